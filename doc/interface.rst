@@ -1,0 +1,444 @@
+Kobellite-DFU interface
+=======================
+
+Kobellite-DFU is seen from outside through five port groups: the input pixel stream, the output pixel stream, the register port, the test access port (TAP) and the scan ports. This document states what is seen at each of them, fully enough to verify the block from its ports. The network itself, the pixel slot and the arithmetic are specified in the Kobellite-DFU plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk``
+     - input pixel: depth [15:0], intensity [23:16], photon count [31:24]
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - input beat accepted
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last pixel of a stripe row
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - ``clk``
+     - [0] first pixel of a stripe, [1] first pixel of a frame
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - output pixel: depth [15:0], confidence [23:16], flags [31:24]
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - output beat accepted
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of an output row
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - ``clk``
+     - [0] first beat of a stripe, [1] first beat of a frame
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - access request
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access done
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high
+   * - ``reg_err``
+     - out
+     - 1
+     - ``reg_clk``
+     - access refused, valid while ``reg_ack`` is high
+   * - ``tap_tck``
+     - in
+     - 1
+     -
+     - test clock, 50 MHz, asynchronous to ``clk``
+   * - ``tap_tms``
+     - in
+     - 1
+     - ``tap_tck``
+     - test mode select
+   * - ``tap_tdi``
+     - in
+     - 1
+     - ``tap_tck``
+     - test data in
+   * - ``tap_tdo``
+     - out
+     - 1
+     - ``tap_tck`` falling
+     - test data out
+   * - ``tap_trst_n``
+     - in
+     - 1
+     - async
+     - test reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - scan chain outputs
+
+Both streams follow the AXI4-Stream handshake: a beat moves on a rising edge of ``clk`` where ``tvalid`` and ``tready`` are both high, and ``tvalid``, ``tdata``, ``tlast`` and ``tuser`` hold while ``tvalid`` is high and ``tready`` is low.
+
+Frames and stripes
+------------------
+
+A frame is ``width`` x ``height`` pixels, set in the GEOMETRY register (640 x 480 after reset). It is delivered as S = ceil(``width`` / 118) stripes, in order s = 0 to S - 1. Stripe s is 128 pixels wide and ``height`` rows high, and its stripe column c (0 to 127) carries image column x = 118 s - 5 + c. Each stripe is sent in row-major order, one beat per pixel, 128 beats a row, so a stripe is 128 x ``height`` beats.
+
+Beats whose image column lies outside 0 to ``width`` - 1 are padding. Their content is ignored, because the network treats every position outside the image as zero. For 640 columns, stripe 0 starts with five padding columns and stripe 5 ends with 73.
+
+.. list-table:: Input beat markers
+   :header-rows: 1
+
+   * - signal
+     - set on
+   * - ``s_axis_tlast``
+     - stripe column 127 of every row
+   * - ``s_axis_tuser[0]``
+     - the first beat of every stripe
+   * - ``s_axis_tuser[1]``
+     - the first beat of stripe 0, together with ``s_axis_tuser[0]``
+
+The input fields are unsigned. Depth 0 means that the pixel had no lidar return.
+
+Output stream
+-------------
+
+For every stripe, and for each row y = 0 to ``height`` - 1 of it, the block sends the pixels of stripe columns 5 to 122 whose image column is below ``width``. Stripe s therefore gives image columns 118 s to min(118 s + 117, ``width`` - 1), the stripes together give every image column exactly once, and a frame is ``width`` x ``height`` output beats. The five stripe columns at each side are the halo that the five 3x3 layers on the longest path consume.
+
+.. list-table:: Output beat
+   :header-rows: 1
+
+   * - field
+     - bits
+     - content
+   * - depth
+     - [15:0]
+     - dense depth, unsigned
+   * - confidence
+     - [23:16]
+     - confidence, 0 to 255
+   * - flags
+     - [24]
+     - the depth was clamped to 0 or 65,535
+   * -
+     - [25]
+     - the confidence was clamped to 0 or 255
+   * -
+     - [31:26]
+     - zero
+
+``m_axis_tlast`` is set on the last beat of each output row (118 beats in a full stripe, 50 in stripe 5 of a 640-wide frame). ``m_axis_tuser[0]`` is set on the first beat of each stripe and ``m_axis_tuser[1]`` on the first beat of the frame. The output content does not depend on ``m_axis_tready`` or on gaps in the input: backpressure only delays beats, and no beat is lost or repeated. While ``m_axis_tready`` is low the block stops at the next pixel slot once its output buffer is full, and then holds ``s_axis_tready`` low.
+
+Throughput
+----------
+
+The block works in pixel slots of 120 ``clk`` cycles, one slot for each input beat of a stripe and 651 flush slots after the last beat of each stripe. A 640 x 480 frame takes 6 x (61,440 + 651) slots, which is 44.7 M cycles or 22.4 frames a second at 1.0 GHz, against the 20 required. The input beat for a slot is accepted at or before the slot's start, and the block takes no input during the flush slots of a stripe.
+
+Operating states
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``s_axis_tready``
+     - what happens to input beats
+   * - in reset
+     - 0
+     - none accepted
+   * - disabled (CONTROL.enable = 0), no frame in progress
+     - 1
+     - accepted and discarded
+   * - enabled, waiting for a frame
+     - 1
+     - accepted and discarded, except a beat with ``s_axis_tuser`` = 2'b11, which starts a frame as its first pixel
+   * - frame in progress
+     - 1 while a slot can take the beat
+     - taken as pixels, one a slot
+   * - load window open
+     - 0
+     - none accepted
+   * - BIST mode
+     - 0
+     - none accepted
+
+After a core reset the block is disabled. The host loads weights and parameters in a load window, writes the geometry, sets CONTROL.enable, and the next beat marked as the first pixel of a frame starts processing. A frame store that holds ``s_axis_tvalid`` high from power-up therefore never stalls, and no frame is computed with weights that were not loaded. Clearing CONTROL.enable during a frame takes effect when that frame has ended.
+
+Inside a frame the block counts pixels itself. A beat whose ``s_axis_tlast`` or ``s_axis_tuser`` does not match its position by that count sets STATUS.framing_error and is used as the pixel of its position. The frame ends after the flush slots of stripe S - 1, and FRAME_COUNT then increments.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` and ``reg_err`` valid for as long as ``reg_ack`` is high. The host then lowers ``reg_req``, the block lowers ``reg_ack``, and the host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. An access takes about eight ``reg_clk`` cycles because the request and the acknowledge each pass a two-flop synchronizer. The register file lives in the ``clk`` domain.
+
+An access that is refused completes with ``reg_err`` high, read data 0 and no effect. That is the outcome for an address that is not in the map, a write to a read-only register, a write to a load-window register while the window is closed, and the out-of-range values named below.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - read
+     - 0x4B444655
+     - block identifier
+   * - 0x01
+     - CONTROL
+     - read, write
+     - 0
+     - [0] enable, [1] load_request
+   * - 0x02
+     - STATUS
+     - read, write 1 to clear [2]
+     - 0
+     - [0] load_window_open, [1] frame_active, [2] framing_error
+   * - 0x03
+     - GEOMETRY
+     - read, write in window
+     - 0x01E00280
+     - [9:0] width, [25:16] height, 1 to 1,023 each
+   * - 0x04
+     - DEPTH_SHIFT
+     - read, write in window
+     - 0
+     - [3:0] right shift of the depth field
+   * - 0x05
+     - FRAME_COUNT
+     - read
+     - 0
+     - [15:0] frames completed, wrapping
+   * - 0x07
+     - WEIGHT_INDEX
+     - read, write in window
+     - 0
+     - [7:0] weight word index, 0 to 191; a write stores the staging words as that weight word
+   * - 0x08 to 0x0F
+     - WEIGHT_DATA0 to 7
+     - read, write in window
+     - none
+     - staging word k holds bits [32k + 31 : 32k] of a weight word
+   * - 0x40 + c
+     - BIAS[c], c = 0 to 57
+     - read, write in window
+     - none
+     - [23:0] signed bias of output channel c
+   * - 0x80 + c
+     - SCALE[c], c = 0 to 57
+     - read, write in window
+     - none
+     - [15:0] unsigned multiplier, [20:16] shift of output channel c
+
+Unused bits read as 0 and are ignored on write. A GEOMETRY write with a zero width or height and a WEIGHT_INDEX write of 192 or more are refused. The output channel numbers c and the weight word layout are given in the Kobellite-DFU plan. Weight words cannot be read back through the register port.
+
+Load window
+-----------
+
+Weights, parameters, geometry and depth shift change only inside a load window, so that a frame is never computed with a mix of two settings. The host sets CONTROL.load_request. The window opens at the next frame boundary, which is at once when no frame is in progress and otherwise after the last pixel slot of the current frame. STATUS.load_window_open then reads 1 and ``s_axis_tready`` stays low. Output beats of the frame before may still leave while the window is open. The host clears CONTROL.load_request to close the window, and the block then waits for a frame start as described above. A full load is 192 x 9 + 2 x 58 = 1,844 accesses, about 150 us, which fits in the 5 ms between frames at 20 frames a second.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - load requested during a frame
+     - the frame completes with the old settings and the window opens after its last slot
+   * - window-register write while the window is closed
+     - refused with ``reg_err``, no effect
+   * - CONTROL.enable cleared during a frame
+     - the frame completes, and the block is disabled after it
+   * - load_request and enable both set while no frame is in progress
+     - the window opens, and no frame starts until it closes
+   * - read of any register during a frame
+     - allowed, returns the current value
+   * - WEIGHT_INDEX write in BIST mode
+     - completes without ``reg_err`` but does not reach the weight macro, which BIST owns
+   * - output backpressure
+     - the block stops at the next slot boundary with its output buffer full, and resumes without loss
+   * - input gap inside a stripe
+     - the next slot waits for the beat
+   * - framing marker in the wrong place
+     - STATUS.framing_error is set, the pixel count is kept
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer. No port accepts a transfer while the logic behind it is in reset: the asynchronously asserted reset holds ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access under way stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values. A write can therefore take effect twice, which is harmless, and a read returns the value after reset. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
+   * - ``reg_rst_n`` alone
+     - The register port front end is cleared and ``reg_ack`` is held low. An access under way is abandoned: a write may or may not have taken effect, and is never partly done, because the crossing data registers have no reset and change only on the handshake. The host may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and that access completes normally once the core side has seen the abandoned request fall. The datapath and the register file are not affected.
+   * - ``tap_trst_n``
+     - The TAP controller goes to Test-Logic-Reset, the instruction becomes IDCODE and the test mode register is cleared, all without ``tap_tck`` edges. The block is then in the functional mode. A BIST run in progress is abandoned.
+   * - Test-Logic-Reset state
+     - Clears the test mode register as ``tap_trst_n`` does.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. It is meant to be daisy-chained with the chip's own TAP, and its instruction register is 4 bits long and captures 0b0001. ``tap_tdo`` changes on the falling edge of ``tap_tck`` and is 0 outside the Shift-IR and Shift-DR states.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 0x1
+     - IDCODE (after reset)
+     - 32 bits, 0x1DF05001 (version 1, part 0xDF05, manufacturer field left to the chip)
+   * - 0x2
+     - TEST_MODE
+     - 2 bits, [0] scan mode, [1] BIST mode; 2'b11 is reserved
+   * - 0x3
+     - BIST_CONTROL
+     - 1 bit; Update-DR with 1 starts a BIST run when BIST mode is set, and the bit captures 0
+   * - 0x4
+     - BIST_STATUS
+     - 24 bits, captured, read only
+   * - 0xF and all others
+     - BYPASS
+     - 1 bit, captures 0
+
+Data registers shift from ``tap_tdi`` at the most significant end towards ``tap_tdo`` at bit 0. Update-DR loads TEST_MODE, so a new test mode applies from the Update-DR state.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - done
+   * - [1]
+     - pass: done and no macro failed
+   * - [11:2]
+     - fail, one bit for each macro in the order below
+   * - [15:12]
+     - index of the first macro that failed
+   * - [23:16]
+     - first failing address of that macro
+
+While a run is under way and before the first run the register captures 0. When several macros fail on the same cycle the lowest index is reported first.
+
+.. list-table:: Macro index
+   :header-rows: 1
+
+   * - index
+     - macro
+     - words x bits
+   * - 0
+     - input rows
+     - 256 x 32
+   * - 1 to 6
+     - feature rows of D0, I0, D1, I1, F0 and F1
+     - 256 x 64
+   * - 7 to 9
+     - weight banks 0 to 2
+     - 64 x 256
+
+Memory BIST
+-----------
+
+A BIST run tests all ten macros at the ``clk`` rate with March C-: an ascending write of zeros, ascending read-zero write-one, ascending read-one write-zero, descending read-zero write-one, descending read-one write-zero, and a final read of zeros. Words are all zeros or all ones. The address sweep runs from 0 to 255 and the 64-word banks take part for addresses 0 to 63. A run takes about 2,600 ``clk`` cycles, so the host should wait at least 3 us of ``clk`` before it reads BIST_STATUS, and it can poll done.
+
+While BIST mode is set the datapath is held as in reset and ``s_axis_tready`` and ``m_axis_tvalid`` stay low, and the register file keeps its values and still answers. Leaving BIST mode restarts the datapath as after a core reset, waiting for a frame start if CONTROL.enable is set. A run leaves the macros holding zeros, so weights must be loaded again before the next frame.
+
+Scan
+----
+
+In scan mode (TEST_MODE = 2'b01) every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, and the register port domain is clocked from ``clk`` through the test clock mux. ``scan_en`` high shifts the chains at up to 100 MHz, and low captures at the functional rate. Clock gates are opened by ``scan_en``. The chain lengths and order are written by the layout flow, and ``scan_out`` is 0 in the RTL, before the chains are stitched.

@@ -1,0 +1,281 @@
+Kobellite-DFU plan
+==================
+
+Kobellite-DFU fuses the sparse SPAD depth of one sensor pair with its co-registered intensity image into dense depth and per-pixel confidence. It is one flat hardened block, ``kobellite_dfu``, in ASAP7, clocked at 1.0 GHz and signed off at SS, 0.63 V, 100 C, with hold also checked at FF. A small two-branch INT8 convolution network runs on an array of ``COLUMNS`` = 4 multiply-accumulate columns of eight lanes each. The ports, registers and test access are specified in the Kobellite-DFU interface document.
+
+Network
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - input
+     - kernel
+     - in ch
+     - out ch
+     - output channels c
+     - weight words
+   * - D0
+     - depth and photon count
+     - 3x3
+     - 2
+     - 8
+     - 0 to 7
+     - 0 to 5
+   * - I0
+     - intensity
+     - 3x3
+     - 1
+     - 8
+     - 8 to 15
+     - 6 to 9
+   * - D1
+     - D0
+     - 3x3
+     - 8
+     - 8
+     - 16 to 23
+     - 10 to 27
+   * - I1
+     - I0
+     - 3x3
+     - 8
+     - 8
+     - 24 to 31
+     - 28 to 45
+   * - F0
+     - D1 and I1 concatenated
+     - 3x3
+     - 16
+     - 8
+     - 32 to 39
+     - 46 to 81
+   * - F1
+     - F0
+     - 3x3
+     - 8
+     - 8
+     - 40 to 47
+     - 82 to 99
+   * - F2
+     - F1
+     - 3x3
+     - 8
+     - 8
+     - 48 to 55
+     - 100 to 117
+   * - H
+     - F2, centre tap
+     - 1x1
+     - 8
+     - 2
+     - 56 (depth), 57 (confidence)
+     - 118
+
+Input lanes
+~~~~~~~~~~~
+
+The unpacker turns the stream fields into signed INT8 lanes:
+
+* depth lane = min(depth >> DEPTH_SHIFT, 127), so a zero depth stays zero
+* photon lane = min(photon count, 127)
+* intensity lane = intensity - 128
+
+D0 reads channel 0 = depth lane and channel 1 = photon lane. I0 reads the intensity lane. F0's input channels 0 to 7 are D1's outputs and 8 to 15 are I1's.
+
+Padding
+~~~~~~~
+
+Every layer sees zero for any input position outside the image. A position of stripe s at stripe row y and stripe column c is inside the image when 0 <= y < ``height``, 0 <= c <= 127 and 0 <= 118 s - 5 + c < ``width``. The stripe-column condition keeps a window from wrapping into the next row. Positions in the stripe halo that are inside the image but outside the stripe are also read as zero, which changes only halo outputs that are never sent. As a result each emitted output equals the output of the network run over the whole frame with zero padding at the image edges.
+
+Arithmetic
+~~~~~~~~~~
+
+For output channel c at one position, with window input a and weight w (both signed INT8):
+
+#. acc = sum of w x a over the kernel taps and input channels, as a 32-bit two's-complement sum.
+#. s = acc + bias[c], with the 24-bit bias sign-extended, then clamped to the signed 24-bit range.
+#. p = s x multiplier[c], a 40-bit signed product with the 16-bit multiplier taken as unsigned.
+#. r = (p + 2^(shift[c] - 1)) >> shift[c], an arithmetic shift, with no rounding term when shift[c] is 0.
+#. Layers D0 to F2: y = min(max(r, 0), 127), which is ReLU and INT8 saturation.
+#. Head depth (c = 56): y = min(max(r, 0), 65,535). Head confidence (c = 57): y = min(max(r, 0), 255). The flags record whether the clamp changed r.
+
+The sum of step 1 cannot overflow: it has at most 144 products of at most 2^14 in size.
+
+Weight words
+~~~~~~~~~~~~
+
+A weight word is 256 bits. Column k (0 to 3) takes bits [64 k + 63 : 64 k] and lane l (0 to 7) of that column takes bits [8 l + 7 : 8 l] of its slice. Word n is stored at address n mod 64 of weight bank n / 64. In pass q of a layer, column k computes output channel 4 q + k of that layer, so every layer except H takes two passes, and each word of a pass multiplies the same eight input lanes by four sets of eight weights. Lanes that the table below leaves out carry zero input, so their weights have no effect.
+
+.. list-table:: Lane assignment of one pass
+   :header-rows: 1
+
+   * - layer
+     - words in a pass
+     - word j of the pass, lane l
+   * - D0
+     - 3
+     - window row j, tap column l / 2, input channel l mod 2; lanes 6 and 7 unused
+   * - I0
+     - 2
+     - word 0: tap t = l in raster order; word 1: lane 0 is tap 8, the others unused
+   * - D1, I1, F1, F2
+     - 9
+     - tap t = j in raster order, input channel l
+   * - F0
+     - 18
+     - tap t = j / 2, input channel 8 (j mod 2) + l
+   * - H
+     - 1 (no second pass)
+     - input channel l of F2 at the centre; column 0 gives c = 56 and column 1 gives c = 57, and columns 2 and 3 are unused
+
+Taps are numbered t = 3 i + j for window row i (0 = top) and column j (0 = left). The word of pass q, step j of a layer with P words a pass is the layer's first word plus P q + j.
+
+Schedule
+--------
+
+Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4, F2 level 5 and the head level 6. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot is 120 cycles: steps 0 to 118 issue the weight words in order and step 119 is idle.
+
+After the last beat of a stripe (n = 128 ``height`` - 1) the block runs 651 flush slots with no input, so that the head's last position, 128 ``height`` - 1, is computed in slot 128 ``height`` + 650. Only then does the next stripe begin, or the frame end. A 640 x 480 frame is therefore 6 x 62,091 slots, 44.7 M cycles and 22.4 frames a second. At ``COLUMNS`` = 3 the eight output channels of a layer need three passes, 178 words and 179-cycle slots, which is 15.0 frames a second, so four columns are required.
+
+The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream).
+
+Result queues
+~~~~~~~~~~~~~
+
+A column finishes a result at the end of each pass: every 3 cycles in D0, every 2 in I0 and every 9 or more in the other layers. Each column has a four-entry result queue in front of one shared requantizer that takes one result a cycle. The worst case is the start of a slot: D0 gives 4 results at steps 2 and 5 and I0 gives 4 at steps 7 and 9, so 16 results arrive within 8 cycles. With the requantizer draining one a cycle, in turn over the columns, 4 results arrive at each of four moments 2 or 3 cycles apart and at least 2 leave between them, so no column holds more than 3. The next results come 9 cycles later, from D1, when at most 1 is left. No queue can hold more than 4, and the testbench asserts it.
+
+Microarchitecture
+-----------------
+
+Timing reference
+~~~~~~~~~~~~~~~~
+
+The sequencer issues step t of a slot in cycle T (a registered ``issue_valid`` and ``issue_step``). The weight path then runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - weight path
+     - operand path
+   * - T
+     - step decoded to bank and address
+     - step known
+   * - T + 1
+     - address register at the macro pins
+     - window and masks sampled and selected
+   * - T + 2
+     - macro read (about 250 ps at SS with derate)
+     - lane selection
+   * - T + 3
+     - capture register beside the banks
+     - lane selection
+   * - T + 4
+     - broadcast register at each column
+     - operand register at each column
+   * - T + 5
+     - product register (8 products)
+     -
+   * - T + 6
+     - adder-tree register, accumulator updated at the end of the cycle
+     -
+
+That is six cycles from the registered read address to the accumulator update, and the accumulate loop is one 32-bit addition a cycle. Pass boundaries (clear and last) travel with the step. A finished pass enters its column's result queue, then the three-stage requantizer, which writes each result with its channel number c to the layer's result assembly register.
+
+Windows and line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layer's input is held in a 3x3 window register. Every window shifts by one column at the start of a slot (the cycle of step 0), from a staged column of three pixels: the two older rows read from the line buffer's SRAM and the newest row from the result register of the layer before it (or the input pixel). For layer level k in slot n, the staged column is that of position m = n - 130 (k - 1) - 1 computed in the slot before, and its rows are positions m - 256, m - 128 and m. The line buffer reads the first two at addresses m mod 256 and (m + 128) mod 256 early in the slot, before it writes position m at address m mod 256 once all eight channels of m are there. Each line buffer therefore makes two reads and one write a slot.
+
+.. list-table:: Line buffers
+   :header-rows: 1
+
+   * - buffer
+     - macro
+     - holds
+     - feeds the window of
+   * - input rows
+     - ``fakeram7_256x32``
+     - the input lanes (depth, photon, intensity), 24 of 32 bits
+     - D0 and I0
+   * - feature 0
+     - ``fakeram_256x64``
+     - D0 output, 8 channels
+     - D1
+   * - feature 1
+     - ``fakeram_256x64``
+     - I0 output
+     - I1
+   * - feature 2, 3
+     - ``fakeram_256x64``
+     - D1 and I1 outputs
+     - F0 (concatenated)
+   * - feature 4
+     - ``fakeram_256x64``
+     - F0 output
+     - F1
+   * - feature 5
+     - ``fakeram_256x64``
+     - F1 output
+     - F2
+
+F1's last result arrives about cycle 112 of a slot, so its staged column is complete before the next slot starts. F2's results arrive up to about cycle 10 of the next slot, so F2's result assembly register is copied to a separate head operand register when its eighth channel arrives. The head reads that register at step 118, and the head result for slot n therefore leaves early in slot n + 1.
+
+The tap masks come from one row and column counter for each level, kept by the sequencer and updated at the start of each slot together with the windows.
+
+Memories and collars
+~~~~~~~~~~~~~~~~~~~~
+
+Every macro sits in a BIST collar (``dfu_mbist_collar``) that holds the BIST multiplexer and the registers at the macro's input pins, and compares read data over a two-stage pipeline. The collar contains the SRAM wrapper, which gates the macro's clock on the cycles that access it through an ``ICGx1`` in the clock gate wrapper. Macro outputs go straight into registers. The kit ships no simulation model for ``fakeram7_64x256``, so the project has its own model of each macro.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns, 10 ns in scan shift
+     - datapath, register file, BIST
+   * - ``reg_clk``
+     - 10 ns
+     - register port front end, on ``clk`` through the test clock mux in scan mode
+   * - ``tap_tck``
+     - 20 ns
+     - TAP and test mode register, in every mode
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. All other registers use the synchronous domain reset, because ASAP7's scan flops have no asynchronous reset, and the asynchronously asserted reset masks the handshake outputs and forces every clock gate open. The register port crossing is a four-phase request and acknowledge handshake, each level through a two-flop synchronizer, with data registers that have no reset and load only on the handshake. The TAP starts the BIST through a toggle synchronizer and reads its status once the synchronized done bit is set. The test mode register is static during a test and reaches the core directly, and the datapath is held in reset through a synchronized copy of the BIST mode bit.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - test mode register
+     - ``scan_en``
+     - ``clk``
+     - other clocks
+   * - ``func``
+     - 2'b00
+     - 0
+     - 1.0 GHz
+     - ``reg_clk`` 100 MHz, ``tap_tck`` 50 MHz
+   * - ``shift``
+     - 2'b01
+     - 1
+     - 100 MHz, every scanned domain
+     - ``tap_tck`` 50 MHz
+   * - ``capture``
+     - 2'b01
+     - 0
+     - 1.0 GHz, every scanned domain
+     - ``tap_tck`` 50 MHz
+   * - ``bist``
+     - 2'b10
+     - 0
+     - 1.0 GHz
+     - ``reg_clk`` 100 MHz, ``tap_tck`` 50 MHz
