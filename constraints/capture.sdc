@@ -1,0 +1,83 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+create_clock -name tap_tck -period 20000 [get_ports tap_tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# the test mode register (u_tap, bit 0 scan, bit 1 BIST) selects scan, which puts the register port
+# domain on clk through the test clock mux and bypasses the reset synchronizers; a QN output carries
+# the complement
+foreach {bit value} {0 1 1 0} {
+    set register [get_cells "u_tap.test_mode\\\[$bit\\\]*"]
+    set output [get_pins -of_objects $register -filter "direction == output"]
+    if {[string match *QN [get_full_name $output]]} { set value [expr {1 - $value}] }
+    set_case_analysis $value $output
+}
+# the tester drops scan enable for the capture cycles
+set_case_analysis 0 [get_ports scan_en]
+# the tester holds the register port still during capture, out of reset and idle
+set_case_analysis 1 [get_ports reg_rst_n]
+set_case_analysis 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+
+# port electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# input stream
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 400 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_output_delay {*}$outside -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# output stream
+set_input_delay {*}$outside -max 550 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max 550 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+
+# scan
+set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# register port
+# its domain runs on clk in scan; the tester does not strobe the outputs in an at-speed capture, so
+# they keep only their hold check
+set_output_delay {*}$outside -max 4000 [get_ports {reg_ack reg_rdata[*] reg_err}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*] reg_err}]
+set_false_path -setup -to [get_ports {reg_ack reg_rdata[*] reg_err}]
+
+# test access port
+set outside [at_mean_arrival tap_tck]
+set_input_delay {*}$outside -max 8000 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {tap_tms tap_tdi tap_trst_n}]
+set_output_delay {*}$outside -max 8000 [get_ports tap_tdo]
+set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
+
+# core reset
+# rst_n is asynchronous and reaches the domain's registers directly in scan, through the bypass of the
+# reset synchronizer; its paths are bounded to one core clock period
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# clock domain crossings
+# clk and tap_tck are asynchronous; the memory test start and status pass two-flop synchronizers and
+# each direction is bounded to one core clock period without a hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memories have a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
