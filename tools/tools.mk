@@ -1,0 +1,37 @@
+# programs
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+PIN_CPUS = taskset -c $(CPUS)
+
+# sources, as listed for sign-off
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+
+# a layout stage is one run of the place and route tool on a Tcl script
+RUN_STAGE = $(PIN_CPUS) $(LAYPNR) -exit
+
+# synthesis
+$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl | $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/synth_stages
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	NETLIST=$@ REPORT_DIR=$(BUILD)/reports STAGE_DIR=$(BUILD)/synth_stages \
+	$(PIN_CPUS) $(GATESYN) --run-record $(BUILD)/logs/synth.run.json tools/synth.tcl \
+	  > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/synth.log
+
+# equivalence of the last netlist of the placed flow against the RTL, in a folder of real paths
+# with the inputs one level down, since eqcheck refuses links and inputs beside its job
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST ?= $(BUILD)/3_2_scan_chains.v
+
+$(BUILD)/equiv/passed: $(EQUIV_NETLIST) $(BUILD)/synth.v tools/equiv.tcl
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL_FILES)
+	tclsh tools/equiv.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) "$(CELL_LIBS) $(MACRO_LIBS)" $(DESIGN_TOP) $(BUILD)/synth_stages
+	cd $(EQUIV_DIR) && $(PIN_CPUS) $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; test $$status -eq 0
+	touch $@
