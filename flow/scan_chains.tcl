@@ -1,0 +1,195 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_1_place_global
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# scan flops with place and clock net
+set flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [[$inst getMaster] findMTerm SE] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set clock [[$inst findITerm CLK] getNet]
+    lappend flops [list [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$clock getName]]
+}
+set count [llength $flops]
+
+# chain lengths differ by one flop at most
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend lengths [expr {$count * ($chain + 1) / $scan_chains - $count * $chain / $scan_chains}]
+}
+
+# each chain takes a strip of the die from west to east, up its western half and back down its
+# eastern half, so that it starts and ends at the scan pins on the south edge
+# the path runs in bands of scan_band, alternating in direction
+proc path_order {flops band descending} {
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop name x y
+        set row [expr {int(floor($y / $band))}]
+        if {$descending} {
+            set row [expr {-$row}]
+        }
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+    }
+    lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }
+}
+
+# walking the path, a flop of the current clock net within the next few is taken first, which keeps
+# lockup latches to the places where clock nets change for good
+proc group_clocks {flops window} {
+    set ordered {}
+    set clock ""
+    while {[llength $flops] > 0} {
+        set pick 0
+        for {set index 0} {$index < min($window, [llength $flops])} {incr index} {
+            if {[lindex $flops $index 3] eq $clock} {
+                set pick $index
+                break
+            }
+        }
+        set flop [lindex $flops $pick]
+        set flops [lreplace $flops $pick $pick]
+        lappend ordered $flop
+        set clock [lindex $flop 3]
+    }
+    return $ordered
+}
+
+set by_x [lsort -real -index 1 $flops]
+set first 0
+set chains {}
+foreach length $lengths {
+    set strip [lrange $by_x $first [expr {$first + $length - 1}]]
+    incr first $length
+    set half [expr {$length / 2}]
+    set west [lrange $strip 0 [expr {$half - 1}]]
+    set east [lrange $strip $half end]
+    set order [concat [path_order $west $scan_band 0] [path_order $east $scan_band 1]]
+    lappend chains [group_clocks $order $scan_window]
+}
+
+# no chain ends on the first stage of a synchronizer
+set index 0
+foreach chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    set swap $last
+    while {$swap > 0 && [string match $sync_first_stage [lindex $chain $swap 0]]} {
+        incr swap -1
+    }
+    if {$swap != $last} {
+        set moved [lindex $chain $swap]
+        set chain [linsert [lreplace $chain $swap $swap] end $moved]
+        lset chains $index $chain
+    }
+    incr index
+}
+
+# stitching
+set lockup_cell [$db findMaster ${lockup_master}_ASAP7_75t_R]
+set lockups 0
+set path_length 0.0
+set report [open $build/scan_chains.txt w]
+set chain_index 0
+foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+    set net [$scan_in getNet]
+    set clock ""
+    set previous ""
+    puts $report "chain $chain_index scan_in\[$chain_index\] scan_out\[$chain_index\] length [llength $chain]"
+    foreach flop $chain {
+        lassign $flop name x y flop_clock
+        if {$clock ne "" && $flop_clock ne $clock} {
+            # lockup latch, open while the launching clock is low, so that the next flop on another
+            # clock net takes the bit of the previous cycle
+            set latch_name "scan_lockup_${chain_index}_$lockups"
+            set latch [odb::dbInst_create $block $lockup_cell $latch_name]
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [$block findNet $clock]
+            set net [odb::dbNet_create $block "${latch_name}_q"]
+            [$latch findITerm Q] connect $net
+            lassign [[$block findInst $previous] getLocation] latch_x latch_y
+            $latch setLocation $latch_x $latch_y
+            $latch setPlacementStatus PLACED
+            $latch setDoNotTouch 1
+            puts $report "  lockup $latch_name $clock"
+            incr lockups
+        }
+        if {$previous ne ""} {
+            set path_length [expr {$path_length + abs($x - $previous_x) + abs($y - $previous_y)}]
+        }
+        set previous_x $x
+        set previous_y $y
+        set inst [$block findInst $name]
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "${name}_scan"]
+            [$inst findITerm QN] connect $net
+        }
+        puts $report "  $name $flop_clock"
+        set clock $flop_clock
+        set previous $name
+    }
+
+    # the scan output's buffer, if synthesis left one, now drives from the chain's end
+    set tied [$scan_out getNet]
+    set driver ""
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set buffer [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
+    if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+    } else {
+        $scan_out disconnect
+        $scan_out connect $net
+    }
+    incr chain_index
+}
+close $report
+
+# ties that now drive nothing
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            if {$loads == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+global_connect
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan chains: $count flops in $scan_chains chains of $shortest to $longest, $lockups lockup latches"
+puts [format "scan chains: %.0f um from flop to flop" $path_length]
+
+# scan pins beside the ends of their chains, then the cells again with the chains in place
+source $flow_dir/pins.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+set placement_legal 0
+source $flow_dir/checks.tcl
+
+save_stage 3_2_scan_chains
+write_verilog $build/3_2_scan_chains.v

@@ -1,0 +1,57 @@
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.0
+set core_aspect_max 1.25
+set core_margin 2.16
+set site asap7sc7p5t
+
+# macros, by master
+set weight_master fakeram7_64x256
+set feature_master fakeram_256x64
+set input_master fakeram7_256x32
+# rows are cut this far around every macro; a wider soft keep-out on the pin edge is left free for hold buffers
+set macro_row_halo 1.08
+set macro_pin_keepout 5.0
+# channel between neighbouring macros, and between the weight banks for the output stream
+set macro_channel 10.0
+set weight_channel 12.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
+set mesh_m7 {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
+set mesh_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+set max_fanout 24
+
+# scan
+set scan_chains 16
+set scan_balance 0.01
+set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1
+# rows of the path that orders a chain, and how far ahead it looks for a flop on the same clock net
+set scan_band 1.08
+set scan_window 16
+set sync_first_stage {*_sync.stage_1*}
+# registers left off the chains: the TAP, which holds the test mode, and the reset synchronizers
+set scan_exclude {u_tap.* u_reset_sync_*}
