@@ -252,7 +252,7 @@ Inside a frame the block counts pixels itself. A beat whose ``s_axis_tlast`` or 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` and ``reg_err`` valid for as long as ``reg_ack`` is high. The host then lowers ``reg_req``, the block lowers ``reg_ack``, and the host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. An access takes about eight ``reg_clk`` cycles because the request and the acknowledge each pass a two-flop synchronizer. The register file lives in the ``clk`` domain.
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` and ``reg_err`` valid for as long as ``reg_ack`` is high. The host then lowers ``reg_req``, the block lowers ``reg_ack``, and the host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. ``reg_rst_n`` must be applied once at power-up, because the acknowledge level is cleared only by it. An access takes about eight ``reg_clk`` cycles because the request and the acknowledge each pass a two-flop synchronizer. The register file lives in the ``clk`` domain.
 
 An access that is refused completes with ``reg_err`` high, read data 0 and no effect. That is the outcome for an address that is not in the map, a write to a read-only register, a write to a load-window register while the window is closed, and the out-of-range values named below.
 
@@ -360,7 +360,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access under way stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values. A write can therefore take effect twice, which is harmless, and a read returns the value after reset. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
+     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access that the core has not yet answered stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values. One that the core answered before the reset completes with the read data and error it was given, because the crossing data registers and the acknowledge level have no core reset. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
    * - ``reg_rst_n`` alone
      - The register port front end is cleared and ``reg_ack`` is held low. An access under way is abandoned: a write may or may not have taken effect, and is never partly done, because the crossing data registers have no reset and change only on the handshake. The host may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and that access completes normally once the core side has seen the abandoned request fall. The datapath and the register file are not affected.
    * - ``tap_trst_n``
