@@ -8,15 +8,21 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# the test mode register (u_tap, bit 0 scan, bit 1 BIST) selects scan, which puts the register port
-# domain on clk through the test clock mux and bypasses the reset synchronizers; a QN output carries
-# the complement
-foreach {bit value} {0 1 1 0} {
-    set register [get_cells "u_tap.test_mode\\\[$bit\\\]*"]
-    set output [get_pins -of_objects $register -filter "direction == output"]
-    if {[string match *QN [get_full_name $output]]} { set value [expr {1 - $value}] }
-    set_case_analysis $value $output
+# outputs of the test mode register in u_tap (bit 0 scan, bit 1 BIST), whose flops may hold the
+# complement on QN
+foreach register [get_cells u_tap.test_mode*] {
+    regexp {test_mode\\?\[(\d)} [get_full_name $register] -> bit
+    set mode_pin($bit) [get_pins -of_objects $register -filter "direction == output"]
+    set mode_low($bit) [string match *QN [get_full_name $mode_pin($bit)]]
 }
+# scan mode on: the register port domain runs on clk through the test clock mux, and the reset
+# synchronizers are bypassed
+set_case_analysis [expr {!$mode_low(0)}] $mode_pin(0)
+# BIST mode off
+set_case_analysis $mode_low(1) $mode_pin(1)
+# the test clock mux is mapped to logic whose redundant term lets the deselected clock reach its
+# output under case analysis, so that clock is stopped at the mux
+set_sense -type clock -stop_propagation -clocks [get_clocks reg_clk] [get_pins -of_objects [get_cells u_reg_clock_mux.*] -filter "direction == output"]
 # the tester drops scan enable for the capture cycles
 set_case_analysis 0 [get_ports scan_en]
 # the tester holds the register port still during capture, out of reset and idle

@@ -8,14 +8,20 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# the test mode register (u_tap, bit 0 scan, bit 1 BIST) is cleared, which leaves the register port
-# on reg_clk and the memory test idle; a QN output carries the complement
-foreach {bit value} {0 0 1 0} {
-    set register [get_cells "u_tap.test_mode\\\[$bit\\\]*"]
-    set output [get_pins -of_objects $register -filter "direction == output"]
-    if {[string match *QN [get_full_name $output]]} { set value [expr {1 - $value}] }
-    set_case_analysis $value $output
+# outputs of the test mode register in u_tap (bit 0 scan, bit 1 BIST), whose flops may hold the
+# complement on QN
+foreach register [get_cells u_tap.test_mode*] {
+    regexp {test_mode\\?\[(\d)} [get_full_name $register] -> bit
+    set mode_pin($bit) [get_pins -of_objects $register -filter "direction == output"]
+    set mode_low($bit) [string match *QN [get_full_name $mode_pin($bit)]]
 }
+# scan mode off: the register port stays on reg_clk behind its reset synchronizer
+set_case_analysis $mode_low(0) $mode_pin(0)
+# BIST mode off: the memory test is idle
+set_case_analysis $mode_low(1) $mode_pin(1)
+# the test clock mux is mapped to logic whose redundant term lets the deselected clock reach its
+# output under case analysis, so that clock is stopped at the mux
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins -of_objects [get_cells u_reg_clock_mux.*] -filter "direction == output"]
 # scan shift is off outside the shift mode
 set_case_analysis 0 [get_ports scan_en]
 
