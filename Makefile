@@ -34,7 +34,7 @@ synth: $(BUILD)/synth.v
 
 # layout stages, each saving a database and a DEF
 STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
 	$(STAGE_ENV) $(RUN_STAGE) flow/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1 || { tail -30 $(BUILD)/logs/2_1_floorplan.log; exit 1; }
