@@ -1,0 +1,56 @@
+Runs
+====
+
+Figures at SS in the functional mode, with ideal clocks and wires estimated from placement. Hold is the worst hold slack before the clock tree, and DRC is counted only once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 first synthesis
+     - synthesis
+     - -94 (estimate)
+     -
+     -
+     -
+     -
+     - 14,914
+   * - 02 test clock mux
+     - detailed placement
+     - -3,248
+     - -147,726
+     - -7.4
+     - 0.099
+     - not routed
+     - 16,724
+   * - 02 clock stopped at the mux
+     - detailed placement
+     - -154
+     - -6,820
+     - -3.5
+     - 0.099
+     - not routed
+     - 16,702
+   * - 03 setup repair after placement
+     - detailed placement
+     - +29
+     - 0
+     - -3.5
+     - 0.099
+     - not routed
+     - 16,709
+   * - 04 scan chain order
+     - scan stitching
+     - see record
+     -
+     -
+     -
+     -
+     -
