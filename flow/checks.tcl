@@ -3,7 +3,7 @@ with_output_to_variable messages {
     check_setup -unconstrained_endpoints
 }
 puts -nonewline $messages
-if {[regexp {unconstrained endpoints} $messages]} {
+if {[regexp {unconstrained endpoint} $messages]} {
     with_output_to_variable listed {
         check_setup -verbose -unconstrained_endpoints
     }
@@ -44,7 +44,6 @@ foreach inst [$block getInsts] {
 }
 
 # every supply pin on its net, and each net one connected grid
-global_connect
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]

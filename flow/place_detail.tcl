@@ -15,6 +15,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # placed timing at the slow corner, ideal clocks
 estimate_parasitics -placement
