@@ -35,35 +35,36 @@ synth: $(BUILD)/synth.v
 # layout stages, each saving a database and a DEF
 STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc
+stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/floorplan.tcl > $(BUILD)/logs/2_1_floorplan.log 2>&1 || { tail -30 $(BUILD)/logs/2_1_floorplan.log; exit 1; }
+	$(call stage,2_1_floorplan,floorplan)
 
 $(BUILD)/2_2_power.odb: $(BUILD)/2_1_floorplan.odb flow/power.tcl flow/bumps.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/power.tcl > $(BUILD)/logs/2_2_power.log 2>&1 || { tail -30 $(BUILD)/logs/2_2_power.log; exit 1; }
+	$(call stage,2_2_power,power)
 
 $(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/scan_swap.tcl > $(BUILD)/logs/2_3_scan_swap.log 2>&1 || { tail -30 $(BUILD)/logs/2_3_scan_swap.log; exit 1; }
+	$(call stage,2_3_scan_swap,scan_swap)
 
 $(BUILD)/3_1_place_global.odb: $(BUILD)/2_3_scan_swap.odb flow/place_global.tcl flow/pins.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/place_global.tcl > $(BUILD)/logs/3_1_place_global.log 2>&1 || { tail -30 $(BUILD)/logs/3_1_place_global.log; exit 1; }
+	$(call stage,3_1_place_global,place_global)
 
 $(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_place_global.odb flow/scan_chains.tcl flow/checks.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/scan_chains.tcl > $(BUILD)/logs/3_2_scan_chains.log 2>&1 || { tail -30 $(BUILD)/logs/3_2_scan_chains.log; exit 1; }
+	$(call stage,3_2_scan_chains,scan_chains)
 
 $(BUILD)/3_3_place_detail.odb: $(BUILD)/3_2_scan_chains.odb flow/place_detail.tcl flow/checks.tcl $(FLOW_COMMON)
-	$(STAGE_ENV) $(RUN_STAGE) flow/place_detail.tcl > $(BUILD)/logs/3_3_place_detail.log 2>&1 || { tail -30 $(BUILD)/logs/3_3_place_detail.log; exit 1; }
+	$(call stage,3_3_place_detail,place_detail)
 
 $(BUILD)/placed.def: $(BUILD)/3_3_place_detail.odb
 	cp $(BUILD)/3_3_place_detail.def $@
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
+place_global: $(BUILD)/3_2_scan_chains.odb
+place_detail placed: $(BUILD)/placed.def
 
 # bump feed points for sign-off's drop analysis, committed beside their generator
 power_sources: $(BUILD)/2_2_power.odb
 	cp $(BUILD)/power_sources.toml flow/power_sources.toml
-place_global: $(BUILD)/3_2_scan_chains.odb
-place_detail placed: $(BUILD)/placed.def
 
 # checks of the placed design
 check_floorplan: $(BUILD)/placed.def
