@@ -4,9 +4,7 @@ load_stage 3_2_scan_chains
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# buffer trees for the scan enable, the resets and the other wide nets, legal rows, then the paths
-# that the buffering left late
-set_max_fanout $max_fanout [current_design]
+# buffer trees for slew and load, the scan enable among them, legal rows, then the late paths
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -42,7 +42,6 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.62
-set max_fanout 24
 
 # scan
 set scan_chains 16

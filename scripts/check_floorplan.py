@@ -198,7 +198,7 @@ def main():
                 if pin == "SI" or (pin == "D" and masters[inst].startswith(lockup)):
                     return inst, pin
             for inst, pin in terminals:
-                if pin == "A" and masters[inst].startswith(("BUF", "HB", "INV")):
+                if pin == "A" and masters[inst].startswith(("BUF", "HB", "INV", "CKINV")):
                     frontier.append(pin_of.get((inst, "Y")))
         return None, None
 
