@@ -30,3 +30,5 @@ The design repair, run for slew, capacitance and a fanout limit of 24, had strun
 After the repair the design holds 40,221 cells besides taps and macros, 11.0% of them LVT and none SLVT, with 2,071 lockup latches among them.
 
 Clocks are ideal, so the 350 ps insertion and its skew are not in these figures yet, and the weight banks' view is typical only, with its 10% derate. Hold (-3.5 ps, ideal) is left to the clock tree stage.
+
+The fanout limit of 24 itself caused the chains: without it the design repair buffers for slew and load alone, inserts far fewer buffers, and the setup repair ends at WNS +40 ps, TNS 0, 16,729 um2. The scan enable then reaches its 11,751 pins through 466 buffers in 14 levels, largest fanout 97, which is slow but well inside the 10 ns shift cycle.

@@ -46,6 +46,14 @@ Figures at SS in the functional mode, with ideal clocks and wires estimated from
      - 0.099
      - not routed
      - 16,709
+   * - 03 no fanout limit in the repair
+     - detailed placement
+     - +40
+     - 0
+     - -3.5
+     - 0.099
+     - not routed
+     - 16,729
    * - 04 scan chain order
      - scan stitching
      - see record
