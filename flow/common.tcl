@@ -5,6 +5,7 @@ set build $::env(BUILD)
 set design_top $::env(DESIGN_TOP)
 
 proc read_views {} {
+    set_thread_count $::env(THREADS)
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
         read_lef $lef
