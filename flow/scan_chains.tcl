@@ -40,25 +40,43 @@ proc path_order {flops band descending} {
     lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }
 }
 
-# walking the path, a flop of the current clock net within the next few is taken first, which keeps
-# lockup latches to the places where clock nets change for good
-proc group_clocks {flops window} {
-    set ordered {}
-    set clock ""
-    while {[llength $flops] > 0} {
-        set pick 0
-        for {set index 0} {$index < min($window, [llength $flops])} {incr index} {
-            if {[lindex $flops $index 3] eq $clock} {
-                set pick $index
-                break
+# the path is then shortened by reversing stretches of it (2-opt, over scan_reach flops ahead), where
+# a change of clock net, which costs a lockup latch, counts as scan_clock_step of wire
+proc link_cost {a b step} {
+    lassign $a - ax ay aclock
+    lassign $b - bx by bclock
+    expr {abs($ax - $bx) + abs($ay - $by) + ($aclock eq $bclock ? 0.0 : $step)}
+}
+
+proc shorten {chain step reach} {
+    set count [llength $chain]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $chain $i]
+            set b [lindex $chain [expr {$i + 1}]]
+            set ab [link_cost $a $b $step]
+            set best 0.0
+            set best_j -1
+            set last [expr {min($count - 2, $i + $reach)}]
+            for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+                set c [lindex $chain $j]
+                set d [lindex $chain [expr {$j + 1}]]
+                set gain [expr {[link_cost $a $c $step] + [link_cost $b $d $step] - $ab - [link_cost $c $d $step]}]
+                if {$gain < $best - 1e-9} {
+                    set best $gain
+                    set best_j $j
+                }
+            }
+            if {$best_j >= 0} {
+                set first [expr {$i + 1}]
+                set chain [lreplace $chain $first $best_j {*}[lreverse [lrange $chain $first $best_j]]]
+                set improved 1
             }
         }
-        set flop [lindex $flops $pick]
-        set flops [lreplace $flops $pick $pick]
-        lappend ordered $flop
-        set clock [lindex $flop 3]
+        if {!$improved} break
     }
-    return $ordered
+    return $chain
 }
 
 set by_x [lsort -real -index 1 $flops]
@@ -71,7 +89,7 @@ foreach length $lengths {
     set west [lrange $strip 0 [expr {$half - 1}]]
     set east [lrange $strip $half end]
     set order [concat [path_order $west $scan_band 0] [path_order $east $scan_band 1]]
-    lappend chains [group_clocks $order $scan_window]
+    lappend chains [shorten $order $scan_clock_step $scan_reach]
 }
 
 # no chain ends on the first stage of a synchronizer

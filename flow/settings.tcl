@@ -48,9 +48,11 @@ set scan_chains 16
 set scan_balance 0.01
 set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1
-# rows of the path that orders a chain, and how far ahead it looks for a flop on the same clock net
+# rows of the path that orders a chain, the wire in um that a change of clock net is worth, and how
+# far ahead the path is searched for a shorter order
 set scan_band 1.08
-set scan_window 16
+set scan_clock_step 5.0
+set scan_reach 60
 set sync_first_stage {*_sync.stage_1*}
 # registers left off the chains: the TAP, which holds the test mode, and the reset synchronizers
 set scan_exclude {u_tap.* u_reset_sync_*}

@@ -24,4 +24,25 @@ The 11,591 scan flops sit on 160 clock gate outputs besides the root clock. The 
 
 Scan wire is the Manhattan distance from each SI pin to its driver, after the cells were placed again with the chains in place. That second placement took 32 look-ahead from 29,476 um to 19,907 um. Keeping each small clock group whole at its centre gave 221 lockup latches but 60,335 um, since the groups are spread.
 
-A look-ahead of 16 was kept. On the current netlist it gives 2,071 lockup latches and 19,633 um after detailed placement, against a placement wirelength of 321,519 um. That is about 6% of signal wire, over the specification's 4%, even with every change of clock net allowed. Coarser clock gating of the parameter table, or fences that keep each gated register bank together, would shorten it; neither was tried.
+The look-ahead was then replaced by a 2-opt pass over each chain, which reverses a stretch of up to 60 flops where that shortens the path, and counts a change of clock net as a given length of wire. Measured on the same placement before the second placement, it beats the look-ahead at every point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - lockup latches
+     - scan wire (um)
+   * - look-ahead 16
+     - 2,071
+     - 25,154
+   * - 2-opt, clock change worth 2 um
+     - 3,078
+     - 15,519
+   * - 2-opt, 5 um
+     - 1,999
+     - 18,661
+   * - 2-opt, 10 um
+     - 1,615
+     - 21,274
+
+After detailed placement the three 2-opt orders give 16,395, 18,567 and 20,398 um. A clock change worth 5 um was kept: 1,999 lockup latches and 18,567 um of scan wire, against a wirelength of 320,360 um after the second placement. That is still about 5.8% of signal wire, over the specification's 4%, and even the order that ignores clock nets (5,660 lockup latches, 13,432 um before the second placement) only reaches it. The gated register banks are spread over the die, so a shorter chain needs either coarser clock gating of the parameter table and windows, or fences that keep each gated bank together. Neither was tried, and the measure here (Manhattan distance from each SI pin to its driver, on placement) stands in for the routed one.

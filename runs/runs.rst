@@ -54,11 +54,11 @@ Figures at SS in the functional mode, with ideal clocks and wires estimated from
      - 0.099
      - not routed
      - 16,729
-   * - 04 scan chain order
-     - scan stitching
-     - see record
-     -
-     -
-     -
-     -
-     -
+   * - 04 scan chain order by 2-opt
+     - detailed placement
+     - +65
+     - 0
+     - -2.4
+     - 0.099
+     - not routed
+     - 16,715
