@@ -24,9 +24,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend lengths [expr {$count * ($chain + 1) / $scan_chains - $count * $chain / $scan_chains}]
 }
 
-# each chain takes a strip of the die from west to east, up its western half and back down its
-# eastern half, so that it starts and ends at the scan pins on the south edge
-# the path runs in bands of scan_band, alternating in direction
+# each chain takes a strip of the die, up its western half and back down its eastern half in bands
+# of alternating direction, so that it starts and ends near the scan pins on the south edge
 proc path_order {flops band descending} {
     set keyed {}
     foreach flop $flops {
