@@ -1,0 +1,36 @@
+# scan shift simulation on netlists of the build
+CHECKS = build/checks
+CHAINS ?= $(BUILD)/scan_chains.txt
+NETLIST_STAGE ?= 3_3_place_detail
+NETLIST ?= $(CHECKS)/$(NETLIST_STAGE).v
+SCAN_DIR ?= $(CHECKS)/scan
+SIM_THREADS ?= 3
+
+# kit cell models of the RVT flavour, with a renamed copy for the LVT cells
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+SRAM_MODELS = $(wildcard sim/*.v)
+
+$(CHECKS)/cells.v: $(CELL_MODELS)
+	mkdir -p $(@D)
+	test -n "$(filter %SEQ_RVT_TT_220101.v,$(CELL_MODELS))"
+	cat $(CELL_MODELS) > $@.tmp
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) >> $@.tmp
+	mv $@.tmp $@
+
+# the placed netlist, written from the layout database
+$(CHECKS)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb tests/scan/write_netlist.tcl
+	mkdir -p $(@D)
+	$(STAGE_ENV) STAGE=$(NETLIST_STAGE) NETLIST_OUT=$@ $(RUN_STAGE) tests/scan/write_netlist.tcl > $(CHECKS)/$(NETLIST_STAGE).log 2>&1 \
+	  || { tail -20 $(CHECKS)/$(NETLIST_STAGE).log; exit 1; }
+
+# simulation: four states, cells without timing, a pass line required
+SIMULATE = $(PIN_CPUS) $(POPPY) sim -nospecify --threads $(SIM_THREADS)
+simulate = $(SIMULATE) --top $(1) $(2) > $(3) 2>&1; status=$$?; tail -25 $(3); test $$status -eq 0 && grep -q "^$(4)" $(3)
+
+.PHONY: scan_shift
+
+scan_shift: $(CHECKS)/cells.v $(NETLIST) $(CHAINS)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/scan_chains.tcl $(CHAINS) $(NETLIST) $(SCAN_DIR)/chains.svh
+	$(call simulate,scan_shift_tb,+incdir+$(SCAN_DIR) $(CHECKS)/cells.v $(SRAM_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/sim.log,SCAN SHIFT PASS)
