@@ -106,7 +106,7 @@ The sum of step 1 cannot overflow: it has at most 144 products of at most 2^14 i
 Weight words
 ~~~~~~~~~~~~
 
-A weight word is 256 bits. Column k (0 to 3) takes bits [64 k + 63 : 64 k] and lane l (0 to 7) of that column takes bits [8 l + 7 : 8 l] of its slice. Word n is stored at address n mod 64 of weight bank n / 64. In pass q of a layer, column k computes output channel 4 q + k of that layer, so every layer except H takes two passes, and each word of a pass multiplies the same eight input lanes by four sets of eight weights. Lanes that the table below leaves out carry zero input, so their weights have no effect.
+A weight word is 256 bits. Column k (0 to 3) takes bits [64 k + 63 : 64 k] and lane l (0 to 7) of that column takes bits [8 l + 7 : 8 l] of its slice. Word n is stored at address n mod 64 of weight bank n / 64. The four-column program reads words 0 to 118, so bank 2 (words 128 to 191) is loaded and tested but not read. It holds the words that a three-column program would need beyond 127. In pass q of a layer, column k computes output channel 4 q + k of that layer, so every layer except H takes two passes, and each word of a pass multiplies the same eight input lanes by four sets of eight weights. Lanes that the table below leaves out carry zero input, so their weights have no effect.
 
 .. list-table:: Lane assignment of one pass
    :header-rows: 1
@@ -135,11 +135,11 @@ Taps are numbered t = 3 i + j for window row i (0 = top) and column j (0 = left)
 Schedule
 --------
 
-Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4, F2 level 5 and the head level 6. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot is 120 cycles: steps 0 to 118 issue the weight words in order and step 119 is idle.
+Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4 and F2 level 5. The head reads F2's result one slot later and computes position n - 651. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot is 120 cycles: steps 0 to 118 issue the weight words in order and step 119 is idle.
 
 After the last beat of a stripe (n = 128 ``height`` - 1) the block runs 651 flush slots with no input, so that the head's last position, 128 ``height`` - 1, is computed in slot 128 ``height`` + 650. Only then does the next stripe begin, or the frame end. A 640 x 480 frame is therefore 6 x 62,091 slots, 44.7 M cycles and 22.4 frames a second. At ``COLUMNS`` = 3 the eight output channels of a layer need three passes, 178 words and 179-cycle slots, which is 15.0 frames a second, so four columns are required.
 
-The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream).
+The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream). A slot whose head result will be sent starts only when the two-entry output buffer has room for it, counting a beat still on its way. Slots that send nothing never wait for output space. ``s_axis_tready`` rises for the first beat of the next stripe once the last flush slot has started, and the frame ends after step 119 of its last slot.
 
 Result queues
 ~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ That is six cycles from the registered read address to the accumulator update, a
 Windows and line buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each layer's input is held in a 3x3 window register. Every window shifts by one column at the start of a slot (the cycle of step 0), from a staged column of three pixels: the two older rows read from the line buffer's SRAM and the newest row from the result register of the layer before it (or the input pixel). For layer level k in slot n, the staged column is that of position m = n - 130 (k - 1) - 1 computed in the slot before, and its rows are positions m - 256, m - 128 and m. The line buffer reads the first two at addresses m mod 256 and (m + 128) mod 256 early in the slot, before it writes position m at address m mod 256 once all eight channels of m are there. Each line buffer therefore makes two reads and one write a slot.
+Each layer's input is held in a 3x3 window register, which moves on by one column between slots. For layer level k in slot n the new column is that of position m = n - 130 (k - 1) - 1, computed in the slot before, and its rows are positions m - 256, m - 128 and m. The newest row comes from the result assembly register of the layer before (or the input pixel) and enters at the end of step 0. The two older rows are read from the line buffer's SRAM at steps 116 and 117 and enter the window's top and middle rows at the end of steps 118 and 119. Every layer samples its window only during its own steps, so none sees a column half moved. Each buffer writes the previous slot's position at step 0, so each line buffer makes one write and two reads a slot. All seven buffers share one address counter a from the sequencer (write at a, reads at a + 1 and a + 129), since the positions of consecutive levels differ by a constant.
 
 .. list-table:: Line buffers
    :header-rows: 1
@@ -221,7 +221,7 @@ Each layer's input is held in a 3x3 window register. Every window shifts by one 
      - F1 output
      - F2
 
-F1's last result arrives about cycle 112 of a slot, so its staged column is complete before the next slot starts. F2's results arrive up to about cycle 10 of the next slot, so F2's result assembly register is copied to a separate head operand register when its eighth channel arrives. The head reads that register at step 118, and the head result for slot n therefore leaves early in slot n + 1.
+F1's last result arrives in cycle 116 of a slot, before the next slot's step 0. F2's results arrive in cycles 2 to 14 of the next slot, so F2's result assembly register is copied to a separate head operand register at F0's first step (step 46), when the previous slot's F2 results are all in and the current slot's have not begun. The head reads that register at step 118, and its result reaches the output buffer by cycle 18 of the next slot.
 
 The tap masks come from one row and column counter for each level, kept by the sequencer and updated at the start of each slot together with the windows.
 
