@@ -215,7 +215,7 @@ For every stripe, and for each row y = 0 to ``height`` - 1 of it, the block send
 Throughput
 ----------
 
-The block works in pixel slots of 120 ``clk`` cycles, one slot for each input beat of a stripe and 651 flush slots after the last beat of each stripe. A 640 x 480 frame takes 6 x (61,440 + 651) slots, which is 44.7 M cycles or 22.4 frames a second at 1.0 GHz, against the 20 required. The input beat for a slot is accepted at or before the slot's start, and the block takes no input during the flush slots of a stripe.
+The block works in pixel slots of 120 ``clk`` cycles, one slot for each input beat of a stripe and 651 flush slots after the last beat of each stripe. A 640 x 480 frame takes 6 x (61,440 + 651) slots, which is 44.7 M cycles or 22.4 frames a second at 1.0 GHz, against the 20 required. The input beat for a slot is accepted at or before the slot's start. During the flush slots of a stripe the block takes no input, except that the first beat of the next stripe can be accepted once the last flush slot has started.
 
 Operating states
 ----------------
