@@ -1,9 +1,12 @@
-# scan shift simulation on netlists of the build
+# scan shift and four-state simulations, on netlists of the build and on the RTL
 CHECKS = build/checks
 CHAINS ?= $(BUILD)/scan_chains.txt
 NETLIST_STAGE ?= 3_3_place_detail
 NETLIST ?= $(CHECKS)/$(NETLIST_STAGE).v
+GATE_NETLIST ?= $(BUILD)/synth.v
 SCAN_DIR ?= $(CHECKS)/scan
+FOUR_STATE_DIR ?= $(CHECKS)/four_state
+FOUR_STATE_RTL ?= $(RTL_FILES)
 SIM_THREADS ?= 3
 
 # kit cell models of the RVT flavour, with a renamed copy for the LVT cells
@@ -28,9 +31,19 @@ $(CHECKS)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb tests/scan/write_net
 SIMULATE = $(PIN_CPUS) $(POPPY) sim -nospecify --threads $(SIM_THREADS)
 simulate = $(SIMULATE) --top $(1) $(2) > $(3) 2>&1; status=$$?; tail -25 $(3); test $$status -eq 0 && grep -q "^$(4)" $(3)
 
-.PHONY: scan_shift
+.PHONY: scan_shift four_state four_state_rtl four_state_gates
 
 scan_shift: $(CHECKS)/cells.v $(NETLIST) $(CHAINS)
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	tclsh tests/scan/scan_chains.tcl $(CHAINS) $(NETLIST) $(SCAN_DIR)/chains.svh
 	$(call simulate,scan_shift_tb,+incdir+$(SCAN_DIR) $(CHECKS)/cells.v $(SRAM_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/sim.log,SCAN SHIFT PASS)
+
+four_state: four_state_rtl four_state_gates
+
+four_state_rtl: $(CHECKS)/cells.v
+	mkdir -p $(FOUR_STATE_DIR)
+	$(call simulate,four_state_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(FOUR_STATE_RTL) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/rtl.log,FOUR STATE PASS)
+
+four_state_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
+	mkdir -p $(FOUR_STATE_DIR)
+	$(call simulate,four_state_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/gates.log,FOUR STATE PASS)
