@@ -26,6 +26,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan place_global place_detail placed ci ci_detail equiv check_floorplan power_sources clean_flow
 all: placed
 
+include tools/checks.mk
+
 $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
 
