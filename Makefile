@@ -23,7 +23,7 @@ export PLATFORM_DIR CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE 
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place_global place_detail placed ci ci_detail equiv check_floorplan power_sources clean_flow
+.PHONY: all check synth floorplan place_global place_detail placed ci ci_detail equiv check_floorplan power_sources clean_flow
 all: placed
 
 include tools/checks.mk
@@ -74,6 +74,10 @@ check_floorplan: $(BUILD)/placed.def
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
+
+# landing checks, as continuous integration runs them
+check:
+	scripts/run_checks.sh
 
 # continuous integration: through global placement, then through detailed placement
 ci: place_global equiv

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# the landing checks: each step runs even when an earlier one failed, and the tally is the last line
+set -u
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/kobellite_dfu.toml
+JOBS=${JOBS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# specification lock, design description, bench and mutants
+step lock signoff lock
+step function signoff run $CONFIG --only lock,design,bench,mutants --out build/signoff/function -j $JOBS
+
+# synthesis through placement, equivalence, floorplan and scan targets
+step flow make ci_detail
+
+# constraints and taps of the placed design
+step early signoff run $CONFIG --early build/kobellite_dfu/placed.def --out build/signoff/early -j $JOBS
+
+# project simulations: reset to known outputs, scan shift through every chain
+step four_state make four_state
+step scan_shift make scan_shift
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
