@@ -19,9 +19,6 @@ foreach register [get_cells u_tap.test_mode*] {
 set_case_analysis $mode_low(0) $mode_pin(0)
 # BIST mode on: the memory test runs and holds the datapath in reset
 set_case_analysis [expr {!$mode_low(1)}] $mode_pin(1)
-# the test clock mux is mapped to logic whose redundant term lets the deselected clock reach its
-# output under case analysis, so that clock is stopped at the mux
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins -of_objects [get_cells u_reg_clock_mux.*] -filter "direction == output"]
 # scan shift is off outside the shift mode
 set_case_analysis 0 [get_ports scan_en]
 
