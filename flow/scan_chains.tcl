@@ -91,20 +91,49 @@ foreach length $lengths {
     lappend chains [shorten $order $scan_clock_step $scan_reach]
 }
 
-# no chain ends on the first stage of a synchronizer
-set index 0
+# a synchronizer's first stage is followed by its own second stage, so that it feeds no lockup latch
+# and never ends a chain; the flop that stood after it takes the second stage's old place
+proc find_flop {chains name} {
+    set index 0
+    foreach chain $chains {
+        set position [lsearch -exact -index 0 $chain $name]
+        if {$position >= 0} {
+            return [list $index $position]
+        }
+        incr index
+    }
+    error "scan flop $name is on no chain"
+}
+
+set first_stages {}
 foreach chain $chains {
-    set last [expr {[llength $chain] - 1}]
-    set swap $last
-    while {$swap > 0 && [string match $sync_first_stage [lindex $chain $swap 0]]} {
-        incr swap -1
+    foreach flop $chain {
+        if {[string match $sync_first_stage [lindex $flop 0]]} {
+            lappend first_stages [lindex $flop 0]
+        }
     }
-    if {$swap != $last} {
-        set moved [lindex $chain $swap]
-        set chain [linsert [lreplace $chain $swap $swap] end $moved]
-        lset chains $index $chain
+}
+foreach first_name $first_stages {
+    set second_name [string map {.stage_1 .stage_2} $first_name]
+    lassign [find_flop $chains $first_name] chain_index position
+    set chain [lindex $chains $chain_index]
+    if {$position == [llength $chain] - 1} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        lset chains $chain_index $chain
+        incr position -1
     }
-    incr index
+    if {[lindex $chain [expr {$position + 1}] 0] eq $second_name} continue
+    lassign [find_flop $chains $second_name] second_chain second_position
+    set second [lindex $chains $second_chain $second_position]
+    set displaced [lindex $chains $chain_index [expr {$position + 1}]]
+    lset chains $second_chain $second_position $displaced
+    lset chains $chain_index [expr {$position + 1}] $second
+}
+foreach first_name $first_stages {
+    lassign [find_flop $chains $first_name] chain_index position
+    if {[lindex $chains $chain_index [expr {$position + 1}] 0] ne [string map {.stage_1 .stage_2} $first_name]} {
+        check_fail "synchronizer stage $first_name is not followed by its second stage"
+    }
 }
 
 # stitching
