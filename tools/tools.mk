@@ -11,7 +11,8 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 
 # a layout stage is one run of the place and route tool on a Tcl script
-RUN_STAGE = $(PIN_CPUS) $(LAYPNR) -exit
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+RUN_STAGE = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PIN_CPUS) $(LAYPNR) -exit
 
 # synthesis
 $(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl | $(BUILD)/logs $(BUILD)/reports
