@@ -4,6 +4,12 @@ source $flow_dir/settings.tcl
 set build $::env(BUILD)
 set design_top $::env(DESIGN_TOP)
 
+# options that only the layout tool in use has, kept apart so that the stages stay portable
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_views {} {
     set_thread_count $::env(THREADS)
     read_lef $::env(TECH_LEF)
@@ -22,16 +28,42 @@ proc load_stage {name} {
 }
 
 # a constraint that names nothing fails the stage
-proc read_constraints {} {
+proc read_mode_constraints {mode args} {
     with_output_to_variable messages {
-        read_sdc $::flow_dir/../constraints/func.sdc
+        read_sdc {*}$args $::flow_dir/../constraints/$mode.sdc
     }
     puts -nonewline $messages
     foreach line [split $messages "\n"] {
         if {[regexp {not found|does nothing|matches nothing} $line]} {
-            check_fail "constraints: $line"
+            check_fail "constraints of $mode: $line"
         }
     }
+}
+
+proc read_constraints {} {
+    read_mode_constraints func
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# every mode at the slow and the fast corner, with the memories' own view in both
+proc read_modes {} {
+    foreach lib $::env(FAST_CELL_LIBS) {
+        read_liberty $lib
+    }
+    foreach mode $::modes {
+        read_mode_constraints $mode -mode $mode
+    }
+
+    # the timer passes no edge through a clock gate whose test enable is held at 1, which would leave
+    # the shift paths of every gated register untimed, so the scan enable stays free in the shift mode
+    set_mode shift
+    unset_case_analysis [get_ports scan_en]
+
+    foreach mode $::modes {
+        define_scene ${mode}_slow -mode $mode -liberty [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)]
+        define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS)]
+    }
+    set_mode func
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

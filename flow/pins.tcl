@@ -27,6 +27,15 @@ lassign [lindex $weights 1] - middle_bottom
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] -region left:[expr {$input_top + 2.0}]-[expr {$north_bottom - 2.0}]
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] -region right:[expr {$lowest_top + 2.0}]-[expr {$middle_bottom - 2.0}]
 set_io_pin_constraint -pin_names [get_ports {rst_n reg_* tap_* scan_*}] -region bottom:$core_left-[expr {$weight_left - 2.0}]
-set clk_x [expr {round($die_width / 2.0 / 0.048) * 0.048}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x 0] -pin_size {0.024 0.096}
+# clk on the vertical pin layer's track nearest the middle of the south edge
+set clock_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+set clk_x 0.0
+foreach track [$clock_grid getGridX] {
+    set x [expr {$track / double($dbu)}]
+    if {abs($x - $die_width / 2.0) < abs($clk_x - $die_width / 2.0)} {
+        set clk_x $x
+    }
+}
+# the pin's centre lies half its length inside the edge, so that the whole shape stays in the die
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x 0.048] -pin_size {0.024 0.096}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144

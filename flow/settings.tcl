@@ -38,7 +38,10 @@ set bump_pad 16.0
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
+
+# timing modes, each timed at the slow and the fast corner
+set modes {func shift capture bist}
 
 # placement
 set place_density 0.62
@@ -56,3 +59,28 @@ set scan_reach 60
 set sync_first_stage {*_sync.stage_1*}
 # registers left off the chains: the TAP, which holds the test mode, and the reset synchronizers
 set scan_exclude {u_tap.* u_reset_sync_*}
+
+# clock tree
+# the tree is built in the capture mode, where the test clock mux passes clk, so that the register port
+# branch behind the mux is balanced with the core; the tree's own skew aim leaves room for routing and derates
+set clock_tree_mode capture
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_skew 50
+# targets of the core clock at the slow corner, in ps
+set clock_insertion_limit 350
+set clock_skew_limit 80
+
+# timing repair, in ps beyond the constraints' own uncertainty
+set setup_margin 10
+set hold_margin 10
+
+# routing and fill
+# each threshold flavour needs fill of its own implant
+set fill_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
