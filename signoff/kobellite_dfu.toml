@@ -47,6 +47,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, placed where a chain passes from one clock net to another"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "flag bits [31:26] of the output beat are zero by the interface"
+
 
 # register port handshake
 [[crossing]]
