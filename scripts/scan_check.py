@@ -1,0 +1,301 @@
+# scan chain lengths, the chains' share of routed signal wire and the SLVT share, on the routed layout
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+CHAINS = 16
+BALANCE = 0.01
+WIRE_SHARE = 0.04
+SLVT_SHARE = 0.35
+LOCKUP_PREFIX = "scan_lockup_"
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
+
+tech = Tech()
+tech.readLef(os.environ["TECH_LEF"])
+for lef in (os.environ["CELL_LEFS"] + " " + os.environ["MACRO_LEFS"]).split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(os.environ["DEF"])
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+failures = []
+
+
+def master_name(iterm):
+    return iterm.getInst().getMaster().getName()
+
+
+def is_repeater(inst):
+    name = inst.getMaster().getName()
+    return name.startswith(("BUF", "HB", "INV"))
+
+
+def output_of(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+# a load serves the scan alone if it is a scan input, a lockup latch's data input, a scan output port,
+# or a buffer or inverter whose own loads all serve the scan alone
+scan_only_memo = {}
+
+
+def net_serves_scan_only(net):
+    key = net.getName()
+    if key in scan_only_memo:
+        return scan_only_memo[key]
+    scan_only_memo[key] = False
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    result = bool(loads or ports)
+    for bterm in ports:
+        result = result and bterm.getName().startswith("scan_out")
+    for iterm in loads:
+        result = result and load_serves_scan_only(iterm)
+    scan_only_memo[key] = result
+    return result
+
+
+def load_serves_scan_only(iterm):
+    inst = iterm.getInst()
+    pin = iterm.getMTerm().getName()
+    if pin == "SI":
+        return True
+    if inst.getName().startswith(LOCKUP_PREFIX) and pin == "D":
+        return True
+    if is_repeater(inst):
+        out = output_of(inst)
+        return out is not None and out.getNet() is not None and net_serves_scan_only(out.getNet())
+    return False
+
+
+# routed wire of a net as a graph of points; a via joins its two layers at one point
+def wire_graph(net):
+    wire = net.getWire()
+    nodes = {}
+    edges = []
+    if wire is None:
+        return nodes, edges
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    by_id = {}
+    current = None
+    layer = None
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            current = None
+        elif op == odb.dbWireDecoder.JUNCTION:
+            layer = decoder.getLayer()
+            current = by_id.get(decoder.getJunctionValue())
+            if current is not None and current[2] != layer.getName():
+                current = (current[0], current[1], layer.getName())
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            node = (point[0], point[1], layer.getName())
+            nodes.setdefault(node, set())
+            if current is not None and current != node:
+                length = abs(node[0] - current[0]) + abs(node[1] - current[1])
+                edges.append((current, node, length))
+            current = node
+            by_id[decoder.getJunctionId()] = node
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            bottom = via.getBottomLayer().getName()
+            top = via.getTopLayer().getName()
+            other = top if current[2] == bottom else bottom
+            node = (current[0], current[1], other)
+            nodes.setdefault(node, set())
+            edges.append((current, node, 0))
+            current = node
+            layer = tech.getDB().getTech().findLayer(other)
+            by_id[decoder.getJunctionId()] = node
+        op = decoder.next()
+    return nodes, edges
+
+
+def pin_nodes(nodes, box, layers):
+    return {node for node in nodes if node[2] in layers and box.xMin() <= node[0] <= box.xMax() and box.yMin() <= node[1] <= box.yMax()}
+
+
+# length of the wire that joins the given points, found by cutting away every leaf that is none of them
+def spanning_length(nodes, edges, terminals):
+    if len(terminals) < 2:
+        return 0
+    adjacent = {node: {} for node in nodes}
+    for a, b, length in edges:
+        if a == b:
+            continue
+        adjacent[a][b] = length
+        adjacent[b][a] = length
+    leaves = [node for node, near in adjacent.items() if len(near) <= 1 and node not in terminals]
+    while leaves:
+        node = leaves.pop()
+        if node not in adjacent:
+            continue
+        for other in list(adjacent[node]):
+            del adjacent[other][node]
+            if len(adjacent[other]) <= 1 and other not in terminals:
+                leaves.append(other)
+        del adjacent[node]
+    return sum(length for node, near in adjacent.items() for length in near.values()) / 2
+
+
+def terminal_nodes(nodes, iterm=None, bterm=None):
+    found = set()
+    shapes = []
+    if iterm is not None:
+        layers = {box.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                  for box in mpin.getGeometry() if box.getTechLayer() is not None}
+        for layer in layers:
+            shapes.append((iterm.getBBox(), layer))
+    else:
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                shapes.append((rect, box.getTechLayer().getName()))
+    for rect, layer in shapes:
+        found |= pin_nodes(nodes, rect, {layer})
+    return found
+
+
+# the scan enable's buffer tree
+enable_nets = set()
+pending = [block.findBTerm("scan_en").getNet()]
+while pending:
+    net = pending.pop()
+    if net is None or net.getName() in enable_nets:
+        continue
+    enable_nets.add(net.getName())
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and is_repeater(iterm.getInst()):
+            out = output_of(iterm.getInst())
+            pending.append(out.getNet() if out is not None else None)
+
+signal_wire = 0
+chain_wire = 0
+enable_wire = 0
+unmatched = 0
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    length = wire.getLength()
+    signal_wire += length
+    if net.getName() in enable_nets:
+        enable_wire += length
+    scan_loads = []
+    other_terminals = []
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isBlock() or iterm.getSigType() in ("POWER", "GROUND"):
+            other_terminals.append(("iterm", iterm))
+        elif iterm.isInputSignal() and load_serves_scan_only(iterm):
+            scan_loads.append(("iterm", iterm))
+        else:
+            other_terminals.append(("iterm", iterm))
+    for bterm in net.getBTerms():
+        if bterm.getName().startswith("scan_out"):
+            scan_loads.append(("bterm", bterm))
+        else:
+            other_terminals.append(("bterm", bterm))
+    if not scan_loads:
+        continue
+    nodes, edges = wire_graph(net)
+    def nodes_of(item):
+        kind, term = item
+        return terminal_nodes(nodes, iterm=term) if kind == "iterm" else terminal_nodes(nodes, bterm=term)
+    scan_points = set()
+    other_points = set()
+    for item in scan_loads:
+        points = nodes_of(item)
+        unmatched += not points
+        scan_points |= points
+    for item in other_terminals:
+        points = nodes_of(item)
+        other_points |= points
+    all_length = spanning_length(nodes, edges, scan_points | other_points)
+    # a net that carries only scan, with its driver as the one other pin, counts in full
+    other_length = spanning_length(nodes, edges, other_points) if len(other_terminals) > 1 else 0
+    chain_wire += max(all_length - other_length, 0)
+
+# chains, from each scan input through the scan inputs of its flops to its scan output; buffers and
+# inverters that the repair put on a flop's output are passed, whatever else they drive
+def scan_successor(net, chain):
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop(0)
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if any(bterm.getName() == "scan_out[%d]" % chain for bterm in net.getBTerms()):
+            return "end", None
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI":
+                return "flop", inst
+            if inst.getName().startswith(LOCKUP_PREFIX) and pin == "D":
+                return "latch", inst
+            if is_repeater(inst):
+                out = output_of(inst)
+                pending.append(out.getNet() if out is not None else None)
+    return None, None
+
+
+lengths = []
+for chain in range(CHAINS):
+    bterm = block.findBTerm("scan_in[%d]" % chain)
+    net = bterm.getNet() if bterm else None
+    flops = 0
+    kind = None
+    visited = set()
+    while net is not None:
+        kind, inst = scan_successor(net, chain)
+        if kind in (None, "end") or inst.getName() in visited:
+            break
+        visited.add(inst.getName())
+        flops += kind == "flop"
+        out = output_of(inst)
+        net = out.getNet() if out is not None else None
+    lengths.append(flops)
+    if kind != "end":
+        failures.append("chain %d ends after %d flops without reaching scan_out[%d]" % (chain, flops, chain))
+
+# cells by threshold voltage, macros and physical cells aside
+cells = 0
+slvt = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getName().startswith(PHYSICAL):
+        continue
+    cells += 1
+    slvt += master.getName().endswith("_SL")
+
+share = chain_wire / signal_wire if signal_wire else 1.0
+spread = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
+print("chain lengths: %s" % " ".join(str(length) for length in lengths))
+print("chain lengths: %d to %d flops, spread %.2f%% of the longest (limit %.0f%%)" % (min(lengths), max(lengths), 100 * spread, 100 * BALANCE))
+print("scan chain wire: %.0f um of %.0f um of routed signal wire, %.2f%% (limit %.0f%%)" % (chain_wire / dbu, signal_wire / dbu, 100 * share, 100 * WIRE_SHARE))
+print("scan enable wire: %.0f um, %.2f%% (not judged)" % (enable_wire / dbu, 100 * enable_wire / signal_wire if signal_wire else 0))
+print("SLVT cells: %d of %d, %.1f%% (limit %.0f%%)" % (slvt, cells, 100.0 * slvt / cells, 100 * SLVT_SHARE))
+if unmatched:
+    failures.append("%d scan loads have no routed wire at their pin" % unmatched)
+if spread > BALANCE:
+    failures.append("chain lengths differ by more than %.0f%%" % (100 * BALANCE))
+if share >= WIRE_SHARE:
+    failures.append("scan chain wire is %.2f%% of routed signal wire" % (100 * share))
+if slvt > SLVT_SHARE * cells:
+    failures.append("SLVT cells are %.1f%% of cells" % (100.0 * slvt / cells))
+for failure in failures:
+    print("FAIL: " + failure)
+sys.exit(1 if failures else 0)
