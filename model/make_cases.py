@@ -281,13 +281,13 @@ def main():
     settings = make_settings(rng, 250, 2, 7, frame)
     frame_case("workload", settings, frame, rng, args.out)
 
-    # first and last stripes with top and bottom rows, odd parameters, two bad markers
-    frame = make_frame(rng, 236, 4, 0.05)
-    settings = make_settings(rng, 236, 4, 3, frame)
+    # first and last stripes with top and bottom rows, odd parameters, three bad markers
+    frame = make_frame(rng, 200, 4, 0.05)
+    settings = make_settings(rng, 200, 4, 3, frame)
     extremes = frame_extremes(settings, frame)
     model.calibrate(settings, frame, rng, keep=extremes)
     stripe_beats = 128 * settings.height
-    markers = ((stripe_beats + 2 * 128 + 127, False, 0), (128 + 40, False, 1))
+    markers = ((stripe_beats + 2 * 128 + 127, False, 0), (128 + 40, False, 1), (stripe_beats, False, 3))
     frame_case("frame", settings, frame, rng, args.out, skip=extremes, markers=markers)
 
     # one partial stripe, depth saturated by a zero shift
@@ -296,9 +296,9 @@ def main():
     frame_case("small", small, frame, rng, args.out)
 
     # settings loaded over the small case's: new geometry, depth shift, three words, parameters
-    frame = make_frame(rng, 60, 2, 0.05)
+    frame = make_frame(rng, 60, 1, 0.05)
     update = small.copy()
-    update.width, update.height, update.depth_shift = 60, 2, 5
+    update.width, update.height, update.depth_shift = 60, 1, 5
     fresh = random_words(rng)
     for index in (1, 50, 118):
         update.words[index] = fresh[index]
