@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail final gds views check_layout signoff ci ci_detail equiv check_floorplan power_sources clean_flow
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout signoff ci ci_detail equiv check_floorplan power_sources clean_flow
 all: placed
 
 include tools/checks.mk
@@ -75,7 +75,10 @@ $(BUILD)/5_1_route_global.odb: $(BUILD)/4_2_clock_repair.odb flow/route_global.t
 $(BUILD)/5_2_route_detail.odb: $(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(FLOW_COMMON)
 	$(call stage,5_2_route_detail,route_detail)
 
-$(BUILD)/6_1_final.odb: $(BUILD)/5_2_route_detail.odb flow/final.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb flow/eco.tcl $(FLOW_COMMON) $(MODE_SDC)
+	$(call stage,5_3_eco,eco)
+
+$(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON) $(MODE_SDC)
 	$(call stage,6_1_final,final)
 
 $(BUILD)/6_1_final.v $(BUILD)/6_1_final.spef: $(BUILD)/6_1_final.odb ;
@@ -144,6 +147,7 @@ place_detail placed: $(BUILD)/placed.def
 clock_tree: $(BUILD)/4_2_clock_repair.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 

@@ -4,7 +4,9 @@ load_stage 3_2_scan_chains
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# buffer trees for slew and load, the scan enable among them, legal rows, then the late paths
+# a buffer at every port, then buffer trees for slew and load, the scan enable among them, legal rows,
+# then the late paths
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

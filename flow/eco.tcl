@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_2_route_detail
+
+# the routed layout as it stands is this stage's result unless a repair follows; it is written before
+# extraction, which drops the router's patches
+save_stage 5_3_eco
+
+set ::clock_tree_built 1
+read_modes
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# timing and limits on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_3_eco_start.spef
+read_spef $build/5_3_eco_start.spef
+proc worst_slack {side} {
+    with_output_to_variable text [list report_worst_slack -$side]
+    regexp {worst slack \S+ (\S+)} $text -> slack
+    return $slack
+}
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    regexp -all {VIOLATED} $text
+}
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+set violations [limit_violations]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew and load violations" $setup_slack $hold_slack $violations]
+
+# a round of repair on the routed layout, only where something fails: the fill makes way, the changed
+# cells are placed and their nets routed again, then the fill returns
+if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin 0
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage 5_3_eco
+
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build/5_3_eco_end.spef
+    read_spef $build/5_3_eco_end.spef
+    puts [format "after the repair: setup %.1f ps, hold %.1f ps, %d slew and load violations" \
+        [worst_slack max] [worst_slack min] [limit_violations]]
+}
