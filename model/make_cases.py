@@ -230,7 +230,7 @@ def register_map_sequence(regs, rng):
 
 
 def closed_window_sequence(regs, rng):
-    """Writes of every window register while the window is closed, and read-back of the old values."""
+    """Writes of every kind of window register while the window is closed, then every value read back."""
     sequence = Sequence(regs)
     sequence.write(0x03, 0x00020003)
     sequence.write(0x04, 9)
@@ -240,10 +240,13 @@ def closed_window_sequence(regs, rng):
     sequence.write(0x07, 1)
     for addr in (0x40, 0x78, 0x79, 0x80, 0xB8, 0xB9):
         sequence.write(addr, int(rng.integers(0, 1 << 32)))
-    for addr in (0x01, 0x02, 0x03, 0x04, 0x07, 0x40, 0x78, 0x79, 0x80, 0xB8, 0xB9):
+    for addr in (0x01, 0x02, 0x03, 0x04, 0x07):
         sequence.read(addr)
     for k in range(8):
         sequence.read(0x08 + k)
+    for c in range(model.CHANNELS):
+        sequence.read(0x40 + c)
+        sequence.read(0x80 + c)
     return sequence
 
 
