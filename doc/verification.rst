@@ -26,7 +26,7 @@ These checks are active in every run, from the moment that the resets have been 
 * output beats held stable while ``m_axis_tready`` is low
 * ``s_axis_tready`` and ``m_axis_tvalid`` low while ``rst_n`` is asserted, and ``reg_ack`` low while ``reg_rst_n`` is asserted
 * no input beat accepted while the load window is open or the block is in BIST mode
-* ``tap_tdo`` at 0 outside Shift-IR and Shift-DR, and the instruction register capturing 0b0001
+* ``tap_tdo`` changing only while ``tap_tck`` is low, at 0 outside Shift-IR and Shift-DR, and the instruction register capturing 0b0001
 * a time limit on every wait and a watchdog on the whole run
 
 Register accesses follow the four-phase handshake and never assume its length. A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
@@ -63,7 +63,7 @@ Runs
      - interface: Resets
      - 11, 12
    * - ``+test=load_window``
-     - The register map from reset: reset values, unmapped addresses, read-only registers, unused bits, zero width or height and weight indexes of 192 or more. Writes of every kind of window register with the window closed are refused and have no effect. A load requested during a frame leaves that frame with the old settings, holds the next frame while the window is open, and applies the new geometry, depth shift, weights and parameters to it. CONTROL.enable cleared during a frame, and load request with enable.
+     - The register map from reset: reset values, unmapped addresses, read-only registers, unused bits, zero width or height and weight indexes of 192 or more. Writes of every kind of window register with the window closed are refused and have no effect, and every BIAS and SCALE entry reads back as loaded. A load requested during a frame leaves that frame with the old settings, holds the next frame while the window is open, and applies the new geometry, depth shift, weights and parameters to it. CONTROL.enable cleared during a frame, and load request with enable.
      - interface: Register port, Load window, Requests that meet
      - 10, 17
    * - ``+test=tap``
@@ -79,7 +79,7 @@ Runs
      - interface: Memory BIST
      -
 
-The twelve runs take about 15 seconds together in Verilator on the RTL.
+The twelve runs take 15 to 25 seconds together in Verilator on the RTL, depending on the machine's load. All of them also pass from random and all-ones initial states (Verilator's ``--x-initial unique``).
 
 Frame rate figure
 -----------------
