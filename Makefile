@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout signoff ci ci_detail equiv check_floorplan power_sources clean_flow
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow
 all: placed
 
 include tools/checks.mk
@@ -133,6 +133,11 @@ check_layout: $(BUILD)/final.def $(BUILD)/6_1_final.spef
 	DEF=$(BUILD)/final.def $(PIN_CPUS) openroad -no_init -python -exit scripts/scan_check.py > $(BUILD)/logs/scan_check.log 2>&1 || status=1; \
 	grep -A20 "^chain lengths" $(BUILD)/logs/scan_check.log; \
 	exit $$status
+
+# picture of the routed block, committed with the documents
+picture: $(BUILD)/final.def
+	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
+	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks
 signoff: $(BUILD)/final.gds
