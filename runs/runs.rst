@@ -1,7 +1,7 @@
 Runs
 ====
 
-Figures at SS in the functional mode, with ideal clocks and wires estimated from placement. Hold is the worst hold slack before the clock tree, and DRC is counted only once the design is routed.
+Figures up to run 04 are at SS in the functional mode, with ideal clocks and wires estimated from placement, and hold is the worst hold slack before the clock tree. From run 05 on they are the worst over all four modes at SS and FF on extracted wires, from sign-off where it ran. DRC is counted only once the design is routed.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +62,27 @@ Figures at SS in the functional mode, with ideal clocks and wires estimated from
      - 0.099
      - not routed
      - 16,715
+   * - 05 clock tree and routing
+     - routed and extracted
+     - +25.2
+     - 0
+     - +10.4
+     - 0
+     - 0 router
+     - 17,144
+   * - 06 first full sign-off
+     - sign-off
+     - +45.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 17,100
+   * - 06 port buffers
+     - sign-off, timing and layout
+     - +34.7
+     - 0
+     - +10.0
+     - 0
+     - 0 router
+     - 17,144
