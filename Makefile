@@ -140,9 +140,10 @@ picture: $(BUILD)/final.def
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds
 	status=0; \
-	signoff run signoff/kobellite_dfu.toml -j 4 || status=1; \
+	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_layout || status=1; \
 	exit $$status
 
