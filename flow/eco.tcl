@@ -39,8 +39,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -setup -setup_margin $eco_margin
+    repair_timing -hold -hold_margin $eco_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1

@@ -68,6 +68,8 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_tree_skew 50
+# the trunk from the south pin ends in the first branch, which stands this near the die centre, in um
+set clock_branch_reach 20
 # targets of the core clock at the slow corner, in ps
 set clock_insertion_limit 350
 set clock_skew_limit 80
@@ -75,6 +77,8 @@ set clock_skew_limit 80
 # timing repair, in ps beyond the constraints' own uncertainty
 set setup_margin 10
 set hold_margin 10
+# a repair on the routed layout aims only a little past zero, since its wires are extracted
+set eco_margin 3
 
 # routing and fill
 # each threshold flavour needs fill of its own implant

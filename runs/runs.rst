@@ -86,3 +86,11 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0 router
      - 17,144
+   * - 08 ECO round, 25 ps hold uncertainty on a copy
+     - routed, ECO
+     - +25.2
+     - 0
+     - +1.6
+     - 0
+     - 0 router
+     - not measured
