@@ -94,3 +94,11 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0 router
      - not measured
+   * - 09 second full sign-off
+     - sign-off
+     - +34.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,144
