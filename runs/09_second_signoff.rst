@@ -50,7 +50,7 @@
      - 230 ps and 25.0 ps
      -
    * - core clock insertion and skew at SS (project check, every mode)
-     - 258 ps and at most 34 ps
+     - 264 ps and 28 to 35 ps
      - 350 ps and 80 ps
    * - clock slew at a register
      - 33.0 ps
