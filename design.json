@@ -28,28 +28,84 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "tap_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kobellite_dfu_tb",
-    "files": ["tb/kobellite_dfu_tb.sv"],
+    "files": [
+      "tb/kobellite_dfu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=frame",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=reset_core",
+      "+test=reset_regport",
+      "+test=load_window",
+      "+test=tap",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=256x64",
+      "+test=bist_fault +sram_fault=64x256",
+      "+test=bist_fault +sram_fault=256x32"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dfu_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_rate_fps", "claimed": 22.4},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_rate_fps",
+    "claimed": 22.4
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
