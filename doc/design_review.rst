@@ -81,7 +81,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - At power-up the frame store holds ``s_axis_tvalid`` high, and the block computes a frame with weights never loaded. After a core reset in mid-frame, the next beat is counted as pixel 0.
      - high
      - After reset the block is disabled and discards beats. Once enabled it discards beats until one marked as the first pixel of a frame.
-     - ``startup``, ``reset_core``
+     - ``reset_core`` (power-up with ``s_axis_tvalid`` high, core reset in mid-frame)
    * - 15
      - Five flush rows are 640 slots, and the head's last position needs 651, so columns 117 to 127 of the last row never leave.
      - high
