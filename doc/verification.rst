@@ -29,7 +29,7 @@ These checks are active in every run, from the moment that the resets have been 
 * ``tap_tdo`` changing only while ``tap_tck`` is low, at 0 outside Shift-IR and Shift-DR, and the instruction register capturing 0b0001
 * a time limit on every wait and a watchdog on the whole run
 
-Register accesses follow the four-phase handshake and never assume its length. A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+Register accesses follow the four-phase handshake and never assume its length. The testbench drives the register port 1 ns after the rising edge of ``reg_clk`` and the TAP 1 ns after the falling edge of ``tap_tck``, so no input changes at an edge that the block's registers sample. A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
 Runs
 ----
@@ -107,6 +107,11 @@ Sign-off builds and runs the testbench with ``signoff run signoff/kobellite_dfu.
 
 The kit's cell models are needed only for the clock gate and the test clock multiplexer, which the RTL instantiates from the kit.
 
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In runs/, record 10, lines were 99.61% (758 of 761) and branches 96.34% (369 of 383), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them.
+
 Limits
 ------
 
@@ -119,3 +124,5 @@ The testbench sees only the ports, so the following are not checked by it:
 * A core reset that meets a register access after the core has served it and before ``reg_ack`` rises. The testbench asserts ``rst_n`` before the request can have crossed, where the outcome is stated.
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
+* The TAP's pause states, which no run passes through (see Coverage).
+* The mutant harness's baseline: the testbench fails on the flattened build of the RTL with no mutant on, while it passes on the RTL (runs/, record 10). Until that is explained, the mutant scores are not measured.

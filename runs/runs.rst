@@ -102,3 +102,11 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,144
+   * - 10 function checks, coverage
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -

@@ -24,9 +24,9 @@ step() {
     fi
 }
 
-# specification lock, design description, bench and mutants
+# specification lock, design description, bench, coverage and mutants
 step lock signoff lock
-step function signoff run $CONFIG --only lock,design,bench,mutants --out build/signoff/function -j $JOBS
+step function signoff run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/function -j $JOBS
 
 # synthesis through placement, equivalence, floorplan and scan targets
 step flow make ci_detail
