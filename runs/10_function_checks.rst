@@ -28,4 +28,4 @@ The mutant harness flattens the RTL and builds the testbench on it. Its run with
 
 The first was in the testbench. Its register tasks are called from initial blocks, where Verilator performs a non-blocking assignment at once, so ``reg_req`` and the address and data changed at the rising edge of ``reg_clk`` and raced with the port's registers. In the flattened build ``reg_ack`` fell one ``reg_clk`` cycle later than on the RTL. The testbench now drives the register port 1 ns after the edge, and the register traffic and the staging registers then match the RTL build cycle for cycle.
 
-The second is not found. With that fix, every input beat, every register access, the window's rows and the feature buffers' assemblies match the RTL build up to 174.4 us, where the first output beat differs. The difference therefore lies between the window and the output stream: the MAC array, the weight store with its SRAM models, or the requantizer. The RTL has no delays for the flattening to drop. The item stays in signoff/pending.
+The second is not found. With that fix, every input beat, every register access, the window's rows and the feature buffers' assemblies match the RTL build up to 174.4 us, where the first output beat differs. The difference therefore lies between the window and the output stream: the MAC array, the weight store with its SRAM models, or the requantizer. The RTL has no delays for the flattening to drop. The ten SRAM models' clocks, addresses, write data and contents also match the RTL build up to the first output beat, so the weights and features reach the MAC array as on the RTL. The failure does not come from the mutations: the harness's unmutated design read back and written out fails in the same way, and so does the RTL after the slang frontend, proc and flatten alone, with no optimization pass. Either the frontend reads an arithmetic construct of the MAC array or the requantizer otherwise than Verilator does, or the RTL holds a construct whose meaning the two tools take differently; which one is not yet known. The item stays in signoff/pending.
