@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
 all: placed
 
 include tools/checks.mk
@@ -139,12 +139,22 @@ picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
-# full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks
+# full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks,
+# among them the scan shift and four-state simulations of the routed netlist
 SIGNOFF_ARGS ?=
+ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_layout || status=1; \
+	$(MAKE) routed_simulations || status=1; \
+	exit $$status
+
+# the project's simulations of the routed netlist: every scan chain shifted, no control output unknown after reset
+routed_simulations: $(BUILD)/6_1_final.odb
+	status=0; \
+	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
+	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
 	exit $$status
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
