@@ -55,7 +55,7 @@ Runs
      - interface: Output stream, Requests that meet
      -
    * - ``+test=reset_core``
-     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, and a CONTROL write and a GEOMETRY write under way across ``rst_n``. A frame after the reset must match the model with the weights and parameters loaded before it.
+     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, a CONTROL write and a GEOMETRY write under way across ``rst_n``, and a CONTROL write that the core has answered before a 4.6 ns ``rst_n`` pulse that ends while the request is still crossing back, which must not be carried out again. A frame after the reset must match the model with the weights and parameters loaded before it.
      - interface: Operating states, Resets
      - 11, 12, 14
    * - ``+test=reset_regport``
@@ -121,7 +121,7 @@ The testbench sees only the ports, so the following are not checked by it:
 * Scan shift and capture. The chains are stitched by the layout flow, so the RTL's ``scan_out`` carries nothing to compare, and the scan mode is only written and read back.
 * TEST_MODE 2'b11, which is reserved, and the outcome of BIST_STATUS after a run that ``tap_trst_n`` abandoned, which the interface document does not state.
 * FRAME_COUNT wrapping, which needs 65,536 frames, and frames taller than 4 rows. The 640 x 480 rate is computed from the measured slot.
-* A core reset that meets a register access after the core has served it and before ``reg_ack`` rises. The testbench asserts ``rst_n`` before the request can have crossed, where the outcome is stated.
+* A core reset that meets a register read after the core has served it and before ``reg_ack`` rises. The write case is in ``reset_core``; the read case rests on the same acknowledge level.
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
 * The TAP's pause states, which no run passes through (see Coverage).
