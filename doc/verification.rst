@@ -110,7 +110,32 @@ The kit's cell models are needed only for the clock gate and the test clock mult
 Coverage
 --------
 
-Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In runs/, record 10, lines were 99.61% (758 of 761) and branches 96.34% (369 of 383), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them.
+Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In sign-off run 12 (runs/, record 12), on the RTL of commit 8eb9919 with the testbench of commit 308a9bd, lines were 99.61% (760 of 763) and branches 96.36% (371 of 385), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic and runs the twelve runs on each (``signoff run signoff/kobellite_dfu.toml --only mutants``); the landing checks run it. Its baseline, the mutant build with no mutant on, failed until commit 8eb9919: the build's Verilog of the head operand's byte store was read by the simulator as a store into byte 0 (runs/, record 11). In sign-off run 12 (runs/, record 12), the check caught 26 of 30 over all modules (86.7%, at least 85%; one more was proved equivalent and replaced) and 18 of 20 in control logic (90%, at least 70%). The register port's repeat of an answered access was a survivor until ``reset_core`` gained its answered-write case.
+
+The six survivors, each read in the RTL; none is proved equivalent, and each stays listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - 1, a feature buffer's functional enable held at 1
+     - The macro then reads at every cycle. Writes still follow the write strobe, and the extra reads are at the address of the last planned access, so the word that the window samples after a planned read is the same.
+   * - 3, BIST ``draining`` set during a paired element
+     - ``draining`` is read only through ``running | draining``, which is already 1, and through the drain count, which stays 0 while ``running`` is 1.
+   * - 11, a 256x64 macro's clock gate held open
+     - The macro does nothing on an edge with its chip enable low; only power changes.
+   * - 21, the 256x32 macro's clock gate not held open in reset
+     - The collar clears the chip enable in reset, and the models do nothing on an edge with it low, whether or not the edge arrives.
+   * - 91 (control), the line position not reset
+     - The line buffer is addressed relative to the line position, rows m - 256 and m - 128 of position m, and the top rows of a stripe are masked, so any starting position gives the same outputs.
+   * - 102 (control), the head operand loaded at every step but F0's first
+     - The F2 results of a slot arrive after its head step, so between F0's first step and the head step ``f2_result`` holds the slot before's results either way.
 
 Limits
 ------
@@ -125,4 +150,4 @@ The testbench sees only the ports, so the following are not checked by it:
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
 * The TAP's pause states, which no run passes through (see Coverage).
-* The mutant harness's baseline: the testbench fails on the flattened build of the RTL with no mutant on, while it passes on the RTL (runs/, record 10). Until that is explained, the mutant scores are not measured.
+* The six surviving mutants listed under Mutants.

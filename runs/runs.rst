@@ -110,3 +110,27 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      -
      -
      -
+   * - 11 full sign-off of the frozen RTL
+     - sign-off
+     - +36.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not kept
+   * - 12 mutants measured, full sign-off
+     - sign-off
+     - +36.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,141
+   * - 13 full sign-off, passed
+     - sign-off
+     - +36.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,141
