@@ -140,13 +140,14 @@ picture: $(BUILD)/final.def
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks,
-# among them the scan shift and four-state simulations of the routed netlist
+# among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds
 	status=0; \
 	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_layout || status=1; \
+	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) routed_simulations || status=1; \
 	exit $$status
 

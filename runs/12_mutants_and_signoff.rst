@@ -51,3 +51,5 @@ Run 13
     SIGNOFF PASS kobellite_dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure equalled run 12's but the testbench's run time on the RTL (22.1 s against 19.6 s), and the record check compared them with runs/signoff.csv. The project's own checks in ``make signoff`` passed with the same figures as in run 12, and ``make signoff`` exited with status 0.
+
+After run 13, ``make signoff`` was given the floorplan check of the placed design as well (pins by side, macro orientation and edges, halos, starting utilization, aspect, routing layers, chains), which until then only the landing checks ran. Run by hand on run 13's build, ``make check_floorplan`` passed with no failed item: die 177.93 x 177.93 um, aspect 1.000, starting utilization 0.530, placed utilization 0.550, ten macros in place, 11,590 of 11,590 scan flops on 16 chains.
