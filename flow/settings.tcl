@@ -1,7 +1,9 @@
 # floorplan
 set core_utilization 0.53
-set core_aspect 1.0
 set core_aspect_max 1.25
+# outline at rtl freeze: 53% of the frozen netlist, 3215 sites by 643 rows
+set core_width 173.610
+set core_height 173.610
 set core_margin 2.16
 set site asap7sc7p5t
 

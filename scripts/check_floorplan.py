@@ -107,6 +107,9 @@ def main():
     core = [min(row[0] for row in floorplan["rows"]), min(row[1] for row in floorplan["rows"]),
             max(row[2] for row in floorplan["rows"]), max(row[3] for row in floorplan["rows"])]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    check.expect(abs(core[2] - core[0] - frozen[0]) < 0.001 and abs(core[3] - core[1] - frozen[1]) < 0.001,
+                 "core %.3f x %.3f um, frozen outline %.3f x %.3f um" % (core[2] - core[0], core[3] - core[1], *frozen))
     twins = dict(zip(settings["scan_master_map"].split()[0::2], settings["scan_master_map"].split()[1::2]))
     tap = settings["tap_master"]
     used = 0.0
