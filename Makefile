@@ -23,6 +23,14 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
 export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
 
+# content stamps of the sources: a stage is redone when the content of its inputs changes, not their dates
+STAMPS = $(BUILD)/stamps
+sources = $(patsubst %,$(STAMPS)/%.sha,$(1))
+.PHONY: FORCE
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include tools/tools.mk
 
 .PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
@@ -42,43 +50,43 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc $(LAYOUT_HO
 MODE_SDC = $(foreach mode,func shift capture bist,constraints/$(mode).sdc)
 stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON))
 	$(call stage,2_1_floorplan,floorplan)
 
-$(BUILD)/2_2_power.odb: $(BUILD)/2_1_floorplan.odb flow/power.tcl flow/bumps.tcl $(FLOW_COMMON)
+$(BUILD)/2_2_power.odb: $(BUILD)/2_1_floorplan.odb $(call sources,flow/power.tcl flow/bumps.tcl $(FLOW_COMMON))
 	$(call stage,2_2_power,power)
 
-$(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/2_3_scan_swap.odb: $(BUILD)/2_2_power.odb $(call sources,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call stage,2_3_scan_swap,scan_swap)
 
-$(BUILD)/3_1_place_global.odb: $(BUILD)/2_3_scan_swap.odb flow/place_global.tcl flow/pins.tcl $(FLOW_COMMON)
+$(BUILD)/3_1_place_global.odb: $(BUILD)/2_3_scan_swap.odb $(call sources,flow/place_global.tcl flow/pins.tcl $(FLOW_COMMON))
 	$(call stage,3_1_place_global,place_global)
 
-$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_place_global.odb flow/scan_chains.tcl flow/checks.tcl $(FLOW_COMMON)
+$(BUILD)/3_2_scan_chains.odb: $(BUILD)/3_1_place_global.odb $(call sources,flow/scan_chains.tcl flow/checks.tcl $(FLOW_COMMON))
 	$(call stage,3_2_scan_chains,scan_chains)
 
-$(BUILD)/3_3_place_detail.odb: $(BUILD)/3_2_scan_chains.odb flow/place_detail.tcl flow/checks.tcl $(FLOW_COMMON)
+$(BUILD)/3_3_place_detail.odb: $(BUILD)/3_2_scan_chains.odb $(call sources,flow/place_detail.tcl flow/checks.tcl $(FLOW_COMMON))
 	$(call stage,3_3_place_detail,place_detail)
 
 $(BUILD)/placed.def: $(BUILD)/3_3_place_detail.odb
 	cp $(BUILD)/3_3_place_detail.def $@
 
-$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_place_detail.odb flow/clock_tree.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_place_detail.odb $(call sources,flow/clock_tree.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,4_1_clock_tree,clock_tree)
 
-$(BUILD)/4_2_clock_repair.odb: $(BUILD)/4_1_clock_tree.odb flow/clock_repair.tcl flow/checks.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/4_2_clock_repair.odb: $(BUILD)/4_1_clock_tree.odb $(call sources,flow/clock_repair.tcl flow/checks.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,4_2_clock_repair,clock_repair)
 
-$(BUILD)/5_1_route_global.odb: $(BUILD)/4_2_clock_repair.odb flow/route_global.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/5_1_route_global.odb: $(BUILD)/4_2_clock_repair.odb $(call sources,flow/route_global.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,5_1_route_global,route_global)
 
-$(BUILD)/5_2_route_detail.odb: $(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(FLOW_COMMON)
+$(BUILD)/5_2_route_detail.odb: $(BUILD)/5_1_route_global.odb $(call sources,flow/route_detail.tcl $(FLOW_COMMON))
 	$(call stage,5_2_route_detail,route_detail)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb flow/eco.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb $(call sources,flow/eco.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,5_3_eco,eco)
 
-$(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(FLOW_COMMON) $(MODE_SDC)
+$(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/final.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,6_1_final,final)
 
 $(BUILD)/6_1_final.v $(BUILD)/6_1_final.spef: $(BUILD)/6_1_final.odb ;
@@ -87,7 +95,7 @@ $(BUILD)/final.def: $(BUILD)/6_1_final.odb
 	cp $(BUILD)/6_1_final.def $@
 
 # the merge takes the kit's cell layouts; the fakeram macros stay empty, since the kit ships none
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+$(BUILD)/final.gds: $(BUILD)/final.def $(call sources,scripts/gds_merge.py)
 	$(PIN_CPUS) klayout -zz -r scripts/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd top=$(DESIGN) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cells="$(CELL_GDS)" -rd out=$@ > $(BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
