@@ -15,7 +15,7 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 RUN_STAGE = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PIN_CPUS) $(LAYPNR) -exit
 
 # synthesis
-$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl | $(BUILD)/logs $(BUILD)/reports
+$(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl) | $(BUILD)/logs $(BUILD)/reports
 	rm -rf $(BUILD)/synth_stages
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
 	NETLIST=$@ REPORT_DIR=$(BUILD)/reports STAGE_DIR=$(BUILD)/synth_stages \
