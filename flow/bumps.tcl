@@ -1,6 +1,8 @@
-# VDD and VSS bumps stand on two square lattices of bump_pitch, offset by half a pitch in x and
-# centred on the die. Each bump feeds its net where that net's M9 straps pass under
-# its pad, at the pad's centre line and near its two edges.
+# VDD and VSS bumps alternate along x at half the bump pitch, so each net stands on a lattice of
+# bump_pitch. The outer columns sit as close to the die's east and west edges as a pad allows,
+# and VDD takes both of them, since the weight banks on the east edge draw the most current.
+# Each bump feeds its net where that net's M9 straps pass under its pad, at the pad's centre line
+# and near its two edges.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,17 +25,17 @@ foreach net [list $power_net $ground_net] {
     }
 }
 
-set columns [expr {int(floor(($die_width - $bump_pad - $step) / $bump_pitch)) + 1}]
+set positions [expr {int(floor(($die_width - $bump_pad) / $step)) + 1}]
 set rows [expr {int(floor(($die_height - $bump_pad) / $bump_pitch)) + 1}]
-set origin_x [expr {($die_width - ($columns - 1) * $bump_pitch - $step) / 2.0}]
+set origin_x [expr {($die_width - ($positions - 1) * $step) / 2.0}]
 set origin_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 set bumps 0
-foreach net [list $power_net $ground_net] shift [list 0.0 $step] {
+foreach net [list $power_net $ground_net] first [list 0 1] {
     set points($net) {}
-    for {set column 0} {$column < $columns} {incr column} {
+    for {set position $first} {$position < $positions} {incr position 2} {
         for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$origin_x + $shift + $column * $bump_pitch}]
+            set x [expr {$origin_x + $position * $step}]
             set y [expr {$origin_y + $row * $bump_pitch}]
             incr bumps
             set fed 0
