@@ -31,7 +31,8 @@ if {[dict size $cells] == 0} {
     fail "$netlist_path: no instances"
 }
 
-# chain definitions as the layout writes them
+# chain definitions as the layout writes them, with the polarity of each cell's content against the
+# bit that entered at scan_in
 set chains {}
 set listed [dict create]
 set file [open $chain_path]
@@ -39,7 +40,7 @@ set line_number 0
 while {[gets $file line] >= 0} {
     incr line_number
     set where "$chain_path:$line_number"
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string match "#*" $line] || [string match "setup *" $line]} continue
     if {[regexp {^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] length (\d+)$} $line -> index port_in port_out length]} {
         if {$index != [llength $chains]} {
             fail "$where: chain $index out of order"
@@ -50,16 +51,30 @@ while {[gets $file line] >= 0} {
     if {[llength $chains] == 0} {
         fail "$where: cell before the first chain"
     }
-    if {[regexp {^  lockup (\S+) (\S+)$} $line -> name clock]} {
-        set kind lockup
-    } elseif {[regexp {^  (\S+) (\S+)$} $line -> name clock]} {
+    set chain [lindex $chains end]
+    if {[regexp {^  scan_out (true|inverted)$} $line -> polarity]} {
+        if {[dict exists $chain out_polarity]} {
+            fail "$where: second scan output of chain [dict get $chain index]"
+        }
+        dict set chain out_polarity $polarity
+        lset chains end $chain
+        continue
+    }
+    if {[dict exists $chain out_polarity]} {
+        fail "$where: cell after the scan output"
+    }
+    if {[regexp {^  flop (\d+) (\S+) (\S+) clk rise \S+ (true|inverted)$} $line -> position name master polarity]} {
         set kind flop
+        set flops [llength [lsearch -all -index 0 [dict get $chain elements] flop]]
+        if {$position != $flops} {
+            fail "$where: flop $position out of order"
+        }
+    } elseif {[regexp {^  lockup (\S+) (\S+) clk low \S+ (true|inverted)$} $line -> name master polarity]} {
+        set kind lockup
     } else {
         fail "$where: unreadable line: $line"
     }
 
-    # the layout escapes brackets in its names, the netlist does not
-    set name [string map {\\ {}} $name]
     if {![dict exists $cells $name]} {
         fail "$where: $name is not in the netlist"
     }
@@ -68,17 +83,13 @@ while {[gets $file line] >= 0} {
     }
     dict set listed $name 1
     set cell [dict get $cells $name]
-
-    # the scan flops have only QN, the lockup latches pass D to Q
-    if {$kind eq "flop" && [regexp {^SDF[HL]x\d+_} $cell]} {
-        set invert 1
-    } elseif {$kind eq "lockup" && [regexp {^DLLx\d+_} $cell]} {
-        set invert 0
-    } else {
+    if {$cell ne $master} {
+        fail "$where: $name is a $cell in the netlist and a $master in the definitions"
+    }
+    if {!($kind eq "flop" && [regexp {^SDF[HL]x\d+_} $cell]) && !($kind eq "lockup" && [regexp {^DLLx\d+_} $cell])} {
         fail "$where: $name is a $cell, which is no $kind of a chain"
     }
-    set chain [lindex $chains end]
-    dict lappend chain elements [list $kind $name $invert]
+    dict lappend chain elements [list $kind $name [expr {$polarity eq "inverted"}]]
     lset chains end $chain
 }
 close $file
@@ -111,6 +122,9 @@ foreach chain $chains {
     if {$flops == 0} {
         fail "[dict get $chain where]: empty chain"
     }
+    if {![dict exists $chain out_polarity]} {
+        fail "[dict get $chain where]: no scan output"
+    }
     set longest [expr {max($longest, $flops)}]
     lappend ports_in [dict get $chain in]
     lappend ports_out [dict get $chain out]
@@ -131,16 +145,15 @@ puts $out "localparam int CHAIN_LENGTH \[CHAIN_COUNT\] = '{[join [lmap chain $ch
 puts $out "localparam int CHAIN_IN \[CHAIN_COUNT\] = '{[join $ports_in {, }]};"
 puts $out "localparam int CHAIN_OUT \[CHAIN_COUNT\] = '{[join $ports_out {, }]};"
 
-# bit p of a chain's mask is set where flop p holds the complement of the bit that entered
+# bit p of a chain's mask is set where flop p's QN holds the complement of the bit that entered, that
+# is where the flop itself holds the bit as it entered
 set masks {}
 foreach chain $chains {
-    set parity 0
     set bits {}
     foreach element [dict get $chain elements] {
-        lassign $element kind name invert
-        set parity [expr {$parity ^ $invert}]
+        lassign $element kind name inverted
         if {$kind eq "flop"} {
-            set bits [linsert $bits 0 $parity]
+            set bits [linsert $bits 0 [expr {!$inverted}]]
         }
     }
     set bits [concat [lrepeat [expr {$longest - [llength $bits]}] 0] $bits]
@@ -149,6 +162,8 @@ foreach chain $chains {
 puts $out "localparam logic \[LONGEST-1:0\] CHAIN_INVERT \[CHAIN_COUNT\] = '{"
 puts $out "    [join $masks ",\n    "]"
 puts $out "};"
+set out_masks [lmap chain $chains { expr {[dict get $chain out_polarity] eq "inverted"} }]
+puts $out "localparam logic CHAIN_OUT_INVERT \[CHAIN_COUNT\] = '{[join $out_masks {, }]};"
 
 puts $out "wire \[LONGEST-1:0\] flop_output \[CHAIN_COUNT\];"
 foreach chain $chains {

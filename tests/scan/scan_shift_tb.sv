@@ -117,7 +117,7 @@ module scan_shift_tb;
         end
       end
       if (shifted >= CHAIN_LENGTH[chain]) begin
-        want = expected[chain][CHAIN_LENGTH[chain] - 1] ^ CHAIN_INVERT[chain][CHAIN_LENGTH[chain] - 1];
+        want = expected[chain][CHAIN_LENGTH[chain] - 1] ^ CHAIN_OUT_INVERT[chain];
         got = scan_out[CHAIN_OUT[chain]];
         if (got !== want) begin
           if (errors[chain] < ERRORS_SHOWN)
