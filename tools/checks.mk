@@ -1,7 +1,7 @@
 # scan shift and four-state simulations, on netlists of the build and on the RTL
 CHECKS = build/checks
-CHAINS ?= $(BUILD)/scan_chains.txt
 NETLIST_STAGE ?= 3_3_place_detail
+CHAINS ?= $(CHECKS)/$(NETLIST_STAGE)_chains.txt
 NETLIST ?= $(CHECKS)/$(NETLIST_STAGE).v
 GATE_NETLIST ?= $(BUILD)/synth.v
 SCAN_DIR ?= $(CHECKS)/scan
@@ -26,6 +26,13 @@ $(CHECKS)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb tests/scan/write_net
 	mkdir -p $(@D)
 	$(STAGE_ENV) STAGE=$(NETLIST_STAGE) NETLIST_OUT=$@ $(RUN_STAGE) tests/scan/write_netlist.tcl > $(CHECKS)/$(NETLIST_STAGE).log 2>&1 \
 	  || { tail -20 $(CHECKS)/$(NETLIST_STAGE).log; exit 1; }
+
+# the chain definitions of the same database, in the hand-off's form
+$(CHECKS)/$(NETLIST_STAGE)_chains.txt: $(BUILD)/$(NETLIST_STAGE).odb $(BUILD)/scan_chains.txt flow/chain_definitions.tcl \
+  constraints/shift.sdc constraints/capture.sdc
+	mkdir -p $(@D)
+	$(STAGE_ENV) STAGE=$(NETLIST_STAGE) STITCHED=$(BUILD)/scan_chains.txt CHAINS_OUT=$@ $(RUN_STAGE) flow/chain_definitions.tcl \
+	  > $(CHECKS)/$(NETLIST_STAGE)_chains.log 2>&1 || { tail -20 $(CHECKS)/$(NETLIST_STAGE)_chains.log; exit 1; }
 
 # simulation: four states, cells without timing, a pass line required
 SIMULATE = $(PIN_CPUS) $(POPPY) sim -nospecify --threads $(SIM_THREADS)
