@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
 all: placed
 
 include tools/checks.mk
@@ -93,33 +93,84 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/gds.log
 
-# hand-off views: abstract, timing per corner, netlist, parasitics, GDS and the constraints of every mode
-VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN).v \
-  $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds $(foreach mode,func shift capture bist,$(VIEWS)/$(mode).sdc)
+# hand-off views of the routed block, into build/handoff: GDS and DEF, netlists, parasitics, the constraints
+# of every mode with the clock insertion, abstract, timing models, chain definitions and the manifest
+HANDOFF = build/handoff
+CORNERS = SS FF
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF=$(HANDOFF)
+handoff_stage = $(HANDOFF_ENV) $(3) $(RUN_STAGE) $(2) > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
+HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(mode).sdc)
+MODES = func shift capture bist
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
+  $(HANDOFF_SDC) $(HANDOFF)/sdc/clock_insertion.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml \
+  $(HANDOFF)/$(DESIGN)_chains.txt
+HANDOFF_CHECKS = $(HANDOFF)/sdc/check.log $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt $(HANDOFF)/timing/arcs_$(corner).txt)
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 
-$(VIEWS):
+$(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/timing:
 	mkdir -p $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/6_1_final.odb flow/abstract.tcl | $(VIEWS)
-	$(call stage,view_lef,abstract)
-
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_1_final.odb flow/timing_view.tcl constraints/func.sdc | $(VIEWS)
-	VIEW_CORNER=$* $(call stage,view_$*,timing_view)
-
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_1_final.odb | $(VIEWS)
-	cp $(BUILD)/6_1_final.v $@
-
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_1_final.odb | $(VIEWS)
-	cp $(BUILD)/6_1_final.spef $@
-
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds | $(VIEWS)
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds | $(HANDOFF)/logs
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
+$(HANDOFF)/$(DESIGN).def: $(BUILD)/final.def | $(HANDOFF)/logs
 	cp $< $@
 
-views: $(VIEW_FILES)
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(BUILD)/6_1_final.odb flow/handoff_netlist.tcl | $(HANDOFF)/logs
+	$(call handoff_stage,netlist,flow/handoff_netlist.tcl)
+
+$(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef &: $(BUILD)/6_1_final.odb flow/extract.tcl | $(HANDOFF)/logs
+	$(call handoff_stage,extract,flow/extract.tcl)
+
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc $(BUILD)/6_1_final.odb $(HANDOFF)/$(DESIGN)_SS.spef flow/mode_constraints.tcl | $(HANDOFF)/logs $(HANDOFF)/sdc
+	$(call handoff_stage,sdc_$*,flow/mode_constraints.tcl,MODE=$*)
+
+# every mode's constraints read against the routed netlist, with no message
+$(HANDOFF)/sdc/check.log: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN).v scripts/check_sdc.tcl
+	status=0; \
+	for mode in $(MODES); do \
+	  NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/sdc/$$mode.sdc $(HANDOFF_ENV) $(RUN_STAGE) scripts/check_sdc.tcl \
+	    > $(HANDOFF)/logs/sdc_check_$$mode.log 2>&1 || status=1; \
+	  grep "^$(HANDOFF)/sdc/" $(HANDOFF)/logs/sdc_check_$$mode.log || { tail -5 $(HANDOFF)/logs/sdc_check_$$mode.log; status=1; }; \
+	done; \
+	test $$status -eq 0 && cat $(HANDOFF)/logs/sdc_check_*.log | grep "^$(HANDOFF)/sdc/" > $@
+
+# insertion and skew of the core clock in every mode, as the layout check measures them
+$(BUILD)/logs/clock_tree_check_%.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef scripts/clock_tree_check.tcl
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef MODE=$* $(PIN_CPUS) openroad -no_init -exit \
+	  scripts/clock_tree_check.tcl > $@.tmp 2>&1; status=$$?; mv $@.tmp $@; test $$status -eq 0
+
+$(HANDOFF)/sdc/clock_insertion.txt: $(foreach mode,$(MODES),$(BUILD)/logs/clock_tree_check_$(mode).log) scripts/clock_insertion.py | $(HANDOFF)/sdc
+	python3 scripts/clock_insertion.py $(foreach mode,$(MODES),$(BUILD)/logs/clock_tree_check_$(mode).log) > $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml &: $(BUILD)/6_1_final.odb flow/abstract.tcl flow/bumps.tcl | $(HANDOFF)/logs
+	$(call handoff_stage,abstract,flow/abstract.tcl)
+
+# one corner a session
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/timing/block_%.txt &: $(BUILD)/6_1_final.odb $(HANDOFF)/$(DESIGN)_%.spef flow/timing_view.tcl scripts/port_slack.tcl constraints/func.sdc | $(HANDOFF)/logs $(HANDOFF)/timing
+	$(call handoff_stage,timing_view_$*,flow/timing_view.tcl,VIEW_CORNER=$*)
+
+# the model's arcs against the block's own timing of the same ports
+$(HANDOFF)/timing/arcs_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/timing/block_%.txt scripts/check_arcs.tcl scripts/port_slack.tcl
+	$(HANDOFF_ENV) VIEW_CORNER=$* $(RUN_STAGE) scripts/check_arcs.tcl > $(HANDOFF)/logs/arcs_$*.log 2>&1; \
+	  status=$$?; grep "^arcs" $(HANDOFF)/logs/arcs_$*.log; test $$status -eq 0 || { tail -20 $(HANDOFF)/logs/arcs_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_chains.txt: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt flow/chain_definitions.tcl constraints/shift.sdc constraints/capture.sdc | $(HANDOFF)/logs
+	$(call handoff_stage,chains,flow/chain_definitions.tcl,STAGE=6_1_final STITCHED=$(BUILD)/scan_chains.txt CHAINS_OUT=$@)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_REPORT) \
+	  --layout $(BUILD)/final.def $(BUILD)/final.gds $(HANDOFF_FILES) > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+handoff: $(HANDOFF)/MANIFEST
+
+# the small views are committed, and sign-off compares them with the ones just built
+views: handoff
+	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt views/
 
 # the project's own checks of the routed layout: clock insertion and skew in every mode, scan chains and
 # their wire, and the SLVT share
@@ -151,10 +202,11 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) routed_simulations || status=1; \
 	exit $$status
 
-# the project's simulations of the routed netlist: every scan chain shifted, no control output unknown after reset
+# the project's simulations of the routed netlist: every scan chain shifted, as the hand-off's chain definitions
+# give them, and no control output unknown after reset
 routed_simulations: $(BUILD)/6_1_final.odb
 	status=0; \
-	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
+	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) CHAINS=$(HANDOFF)/$(DESIGN)_chains.txt SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
 	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
 	exit $$status
 

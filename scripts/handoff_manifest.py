@@ -1,0 +1,79 @@
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--folder", required=True)
+parser.add_argument("--report", required=True)
+parser.add_argument("--layout", nargs=2, required=True, metavar=("DEF", "GDS"))
+parser.add_argument("views", nargs="+")
+arguments = parser.parse_args()
+
+# the sign-off run must be of this very layout
+if not os.path.exists(arguments.report):
+    sys.exit("manifest: no sign-off report at %s; run make signoff first" % arguments.report)
+report = json.load(open(arguments.report))
+recorded = report.get("inputs", {})
+for path in arguments.layout:
+    name = next((key for key in recorded if key.endswith("/" + os.path.basename(path))), None)
+    if name is None:
+        sys.exit("manifest: the sign-off report lists no %s" % os.path.basename(path))
+    if recorded[name] != sha256(path):
+        sys.exit("manifest: %s differs from the layout that sign-off judged" % path)
+
+commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                         check=True).stdout.strip()
+
+# fill that the layout carries, by master, and any metal fill
+masters = {}
+in_components = False
+metal_fill = False
+with open(arguments.layout[0]) as file:
+    for line in file:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            in_components = False
+        elif line.startswith("FILLS"):
+            metal_fill = True
+        elif in_components:
+            match = re.match(r"\s*- \S+ (\S+)", line)
+            if match:
+                kind = re.match(r"(FILLER|DECAP|TAPCELL)", match.group(1))
+                if kind:
+                    masters[kind.group(1)] = masters.get(kind.group(1), 0) + 1
+
+print("# hand-off of %s, written by scripts/handoff_manifest.py" % report.get("top", "?"))
+print("commit %s%s" % (commit, " with uncommitted changes" if changes else ""))
+print("signoff %s verdict %s release %s, report sha256 %s" % (arguments.report, report.get("verdict"),
+      "yes" if report.get("release") else "no", sha256(arguments.report)))
+for path in arguments.layout:
+    print("layout %s sha256 %s, as sign-off judged it" % (path, sha256(path)))
+print("fill: %d filler, %d decap and %d tap cells; %s" % (masters.get("FILLER", 0), masters.get("DECAP", 0),
+      masters.get("TAPCELL", 0), "metal fill present" if metal_fill else "no metal fill"))
+
+checks = [os.path.join(arguments.folder, "timing", name) for name in ("arcs_SS.txt", "arcs_FF.txt")]
+for path in checks:
+    lines = open(path).read().strip().splitlines()
+    print("check %s: %s" % (os.path.basename(path), lines[-1]))
+sdc_lines = open(os.path.join(arguments.folder, "sdc", "check.log")).read().strip().splitlines()
+for line in sdc_lines:
+    print("check sdc: %s" % os.path.basename(line))
+
+print("# view, bytes, sha256")
+for path in arguments.views:
+    print("%s %d %s" % (os.path.relpath(path, arguments.folder), os.path.getsize(path), sha256(path)))
