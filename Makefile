@@ -168,9 +168,11 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest
 
 handoff: $(HANDOFF)/MANIFEST
 
-# the small views are committed, and sign-off compares them with the ones just built
+# the small views are committed, and sign-off compares them with the ones just built, so make signoff
+# writes them ahead of its run; the manifest waits for that run's report
+REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt
 views: handoff
-	cp $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt views/
+	cp $(REBUILT_VIEWS) views/
 
 # the project's own checks of the routed layout: clock insertion and skew in every mode, scan chains and
 # their wire, and the SLVT share
@@ -190,11 +192,12 @@ picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
-# full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks,
+# full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, the sign-off
+# command and the project's own checks,
 # among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(REBUILT_VIEWS)
 	status=0; \
 	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_layout || status=1; \

@@ -52,6 +52,19 @@ what = "constant_output"
 names = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
 reason = "flag bits [31:26] of the output beat are zero by the interface"
 
+# hand-off views, committed beside the ones that make handoff writes from the routed layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*_chains.txt"
+built = "build/handoff/*_chains.txt"
+
 
 # register port handshake
 [[crossing]]
