@@ -109,7 +109,7 @@ The abstract obstructs M1 to M7 over the whole block, since signals route on M1 
 Supplies and bumps
 ------------------
 
-VDD and VSS are each fed by 12 bumps with 16 um pads, on two square lattices of 50 um pitch offset by 25 um in x. The pad centres are at y = 13.965, 63.965, 113.965 and 163.965 um, with x = 26.465, 76.465 and 126.465 um for VDD and x = 51.465, 101.465 and 151.465 um for VSS. Under each pad the abstract gives the M9 strap of its net (1.6 um wide, 16 um long) as the supply pin, 12 pieces for each net. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid.
+The bumps have 16 um pads and stand in seven columns 25 um apart, at x = 13.965, 38.965, 63.965, 88.965, 113.965, 138.965 and 163.965 um, and four rows at y = 13.965, 63.965, 113.965 and 163.965 um. VDD takes the four even columns, the two outer ones included, and VSS the three between them, so each net stands on a lattice of 50 um pitch: 16 bumps for VDD and 12 for VSS. The outer columns go to VDD because the weight banks on the east edge draw the most current. Under each pad the abstract gives the two M9 straps of its net (1.6 um wide, 16 um long) as supply pins. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid.
 
 .. list-table::
    :header-rows: 1

@@ -16,14 +16,9 @@ proc rect {box} {
 }
 
 # supply pins: each net's M9 straps under the pads of its bumps; the rest of the straps is obstruction
-foreach net [list $power_net $ground_net] shift [list 0.0 $step] {
+foreach net [list $power_net $ground_net] {
     set pins($net) {}
-    set pads {}
-    for {set column 0} {$column < $columns} {incr column} {
-        for {set row 0} {$row < $rows} {incr row} {
-            lappend pads [list [expr {$origin_x + $shift + $column * $bump_pitch}] [expr {$origin_y + $row * $bump_pitch}]]
-        }
-    }
+    set pads $bump_pads($net)
     foreach strap [lsort -real -index 0 $straps($net)] {
         lassign $strap strap_x width bottom top
         set left [expr {$strap_x - $width / 2.0}]

@@ -33,11 +33,13 @@ set origin_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 set bumps 0
 foreach net [list $power_net $ground_net] first [list 0 1] {
     set points($net) {}
+    set bump_pads($net) {}
     for {set position $first} {$position < $positions} {incr position 2} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {$origin_x + $position * $step}]
             set y [expr {$origin_y + $row * $bump_pitch}]
             incr bumps
+            lappend bump_pads($net) [list $x $y]
             set fed 0
             foreach strap $straps($net) {
                 lassign $strap strap_x width bottom top
