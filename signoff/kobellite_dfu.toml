@@ -115,3 +115,28 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "in scan the tester drives the resets straight to the registers through the synchronizers' bypass, and holds them still around each capture"
+
+
+# the project's own faults, each planted in a copy and caught by the check or run it names
+[[fault]]
+name = "markers_without_reset"
+patch = "tests/faults/markers_without_reset.patch"
+command = "make -o build/checks/cells.v -o build/kobellite_dfu/synth.v four_state PIN_CPUS= SIM_THREADS=2"
+says = "FOUR STATE FAIL"
+needs = ["build/checks/cells.v", "build/kobellite_dfu/synth.v"]
+
+[[fault]]
+name = "write_before_window"
+patch = "tests/faults/write_before_window.patch"
+fails = "bench:run/test=load_window"
+
+[[fault]]
+name = "requant_half_rate"
+patch = "tests/faults/requant_half_rate.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "trst_needs_tck"
+patch = "tests/faults/trst_needs_tck.patch"
+fails = "bench:run/test=tap"
+
