@@ -119,6 +119,34 @@ reason = "in scan the tester drives the resets straight to the registers through
 
 # the project's own faults, each planted in a copy and caught by the check or run it names
 [[fault]]
+name = "weak_clock_branch"
+build = "python3 tests/faults/weak_clock_buffer.py build/kobellite_dfu/final.def clkbuf_2_1_0_clk HB1xp67"
+command = "make -f tests/faults/layout_checks.mk clock_tree_check_func PIN_CPUS="
+says = "FAIL: skew over"
+needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.spef"]
+
+[[fault]]
+name = "swapped_scan_inputs"
+build = "python3 tests/faults/swap_scan_inputs.py build/kobellite_dfu/final.def 0 1"
+command = "make -f tests/faults/layout_checks.mk scan_check PIN_CPUS="
+says = "without reaching scan_out[0]"
+needs = ["build/kobellite_dfu/final.def"]
+
+[[fault]]
+name = "pin_on_north_edge"
+build = "python3 tests/faults/pin_on_wrong_edge.py build/kobellite_dfu/placed.def tap_tdo"
+command = "make -o build/kobellite_dfu/placed.def check_floorplan"
+says = "FAILED  no pins on the north edge"
+needs = ["build/kobellite_dfu/placed.def", "build/kobellite_dfu/2_1_floorplan.def"]
+
+[[fault]]
+name = "inverted_scan_hold_buffer"
+build = "python3 tests/faults/invert_scan_buffer.py build/kobellite_dfu/6_1_final.v"
+command = "make -o build/checks/cells.v -o build/kobellite_dfu/6_1_final.v -o build/kobellite_dfu/scan_chains.txt scan_shift NETLIST=build/kobellite_dfu/6_1_final.v PIN_CPUS= SIM_THREADS=2"
+says = "SCAN SHIFT FAIL"
+needs = ["build/kobellite_dfu/6_1_final.v", "build/kobellite_dfu/scan_chains.txt", "build/checks/cells.v"]
+
+[[fault]]
 name = "markers_without_reset"
 patch = "tests/faults/markers_without_reset.patch"
 command = "make -o build/checks/cells.v -o build/kobellite_dfu/synth.v four_state PIN_CPUS= SIM_THREADS=2"
@@ -139,4 +167,3 @@ fails = "bench:run/test=workload"
 name = "trst_needs_tck"
 patch = "tests/faults/trst_needs_tck.patch"
 fails = "bench:run/test=tap"
-
