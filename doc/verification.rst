@@ -137,6 +137,56 @@ The six survivors, each read in the RTL; none is proved equivalent, and each sta
    * - 102 (control), the head operand loaded at every step but F0's first
      - The F2 results of a slot arrive after its head step, so between F0's first step and the head step ``f2_result`` holds the slot before's results either way.
 
+Planted faults
+--------------
+
+Sign-off's faults check (``signoff run signoff/kobellite_dfu.toml --only faults``) plants each ``[[fault]]`` of the configuration in a copy of the project and its build. The check or run that the entry names must pass on the clean copy and fail on the planted one. RTL faults are patches. Layout faults are scripts that damage a built file in the copy the way a flow fault would, because a rebuilt layout takes too long for the check. Patches and scripts are kept in ``tests/faults/``, and each begins by saying that it is a deliberate test bug. The clock tree and scan chain checks of ``make check_layout`` run one at a time through ``tests/faults/layout_checks.mk``, and every make command marks its built inputs as old (``make -o``), so nothing upstream of the check is rebuilt in the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 22 20
+
+   * - fault
+     - planted in
+     - fails
+     - seen failing in
+   * - ``weak_clock_branch``
+     - routed DEF: the core clock's second-level branch buffer ``clkbuf_2_1_0_clk`` (BUFx16f) becomes the hold buffer HB1xp67
+     - clock tree check, func mode: skew 168.2 ps and insertion 408.8 ps
+     - faults check on commit 53054be
+   * - ``swapped_scan_inputs``
+     - routed DEF: the input buffers of ``scan_in[0]`` and ``scan_in[1]`` exchanged
+     - scan chain check: chains 0 and 1 miss their scan outputs
+     - faults check on commit 53054be
+   * - ``pin_on_north_edge``
+     - placed DEF: ``tap_tdo`` moved to the north edge at the same x
+     - floorplan check: pins of the south and north edges
+     - faults check on commit 53054be
+   * - ``inverted_scan_hold_buffer``
+     - routed netlist: the first hold buffer on a scan connection (``hold3784``, BUFx4) becomes an INVx4
+     - scan shift simulation: chain 1 mismatches from that flop on
+     - faults check on commit 53054be
+   * - ``markers_without_reset``
+     - ``dfu_out_stream``: no reset on the output buffer's ``tlast`` and ``tuser`` bits
+     - four-state run of the RTL: ``m_axis_tlast`` and ``m_axis_tuser`` unknown in all 400 samples
+     - faults check on commit 53054be
+   * - ``write_before_window``
+     - ``dfu_regs``: window registers written as soon as the load is requested (review case 10)
+     - ``load_window``: a GEOMETRY write before the window opens is accepted
+     - faults check on commit 53054be
+   * - ``requant_half_rate``
+     - ``dfu_requant``: the queues are served every other cycle (review case 1)
+     - ``workload``: the result queue overflow assertion
+     - faults check on commit 53054be
+   * - ``trst_needs_tck``
+     - ``dfu_tap``: ``tap_trst_n`` clears the test mode only on a TCK edge (review case 9)
+     - ``tap``: ``s_axis_tready`` stays low after ``tap_trst_n`` with TCK stopped
+     - faults check on commit 53054be
+
+The structural scan chain check passes buffers and inverters alike, so only the scan shift simulation finds the inverted hold buffer. The swapped scan inputs also leave two scan loads without routed wire at their pins, which the scan chain check reports as well. The clock fault is planted in the func mode's check alone, because every mode takes over two minutes.
+
+The faults check took 820 s with two cores on a shared machine. The clock tree check took 226 s on the clean copy and 170 s with the fault, most of it in reading the constraints, and each RTL fault's testbench build with its twelve runs took 160 to 260 s. The other commands took under a minute each.
+
 Limits
 ------
 
