@@ -205,7 +205,7 @@ picture: $(BUILD)/final.def
 # among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-signoff: $(BUILD)/final.gds $(REBUILT_VIEWS)
+signoff: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v
 	status=0; \
 	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check_layout || status=1; \

@@ -155,9 +155,9 @@ needs = ["build/kobellite_dfu/placed.def", "build/kobellite_dfu/2_1_floorplan.de
 [[fault]]
 name = "inverted_scan_hold_buffer"
 build = "python3 tests/faults/invert_scan_buffer.py build/kobellite_dfu/6_1_final.v"
-command = "make -o build/checks/cells.v -o build/kobellite_dfu/6_1_final.v -o build/kobellite_dfu/scan_chains.txt scan_shift NETLIST=build/kobellite_dfu/6_1_final.v PIN_CPUS= SIM_THREADS=2"
+command = "make -o build/checks/cells.v -o build/kobellite_dfu/6_1_final.v -o build/handoff/kobellite_dfu_chains.txt scan_shift NETLIST=build/kobellite_dfu/6_1_final.v CHAINS=build/handoff/kobellite_dfu_chains.txt PIN_CPUS= SIM_THREADS=2"
 says = "SCAN SHIFT FAIL"
-needs = ["build/kobellite_dfu/6_1_final.v", "build/kobellite_dfu/scan_chains.txt", "build/checks/cells.v"]
+needs = ["build/kobellite_dfu/6_1_final.v", "build/handoff/kobellite_dfu_chains.txt", "build/checks/cells.v"]
 
 [[fault]]
 name = "markers_without_reset"
