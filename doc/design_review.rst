@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Sign-off judges the drop at 1.0 times the power and at the typical corner, so 2.8% there is 3.5% at 1.25 times.
      - medium
      - The limit is 2.4% at the workload's power at SS, and the SRAM figures are added to the views' own.
-     - full sign-off run (power and ir), not yet run
+     - sign-off's power and ir checks on the ``workload`` run's sustained window, 757 slots of steady streaming, at SS (runs/, records 15 and 16)
    * - 9
      - With ``tap_trst_n`` through a synchronizer, a board that holds TRST low without TCK leaves the test mode at its power-up value.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Gated and muxed clock branches and scattered SRAM pins break 80 ps of skew.
      - medium
      - The tree builder balances every sink, SRAM clock pins on the register tree, the test mux fed from an early tap.
-     - clock-tree measurement after routing, not yet run
+     - the project's clock-tree check of the routed layout in every mode, in ``make signoff``, and sign-off's clocks check (runs/, records 12 and 16)
    * - 14
      - At power-up the frame store holds ``s_axis_tvalid`` high, and the block computes a frame with weights never loaded. After a core reset in mid-frame, the next beat is counted as pixel 0.
      - high
