@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations timing_margin
 all: placed
 
 include tools/checks.mk
@@ -133,6 +133,42 @@ check_layout: $(BUILD)/final.def $(BUILD)/6_1_final.spef
 	DEF=$(BUILD)/final.def $(PIN_CPUS) openroad -no_init -python -exit scripts/scan_check.py > $(BUILD)/logs/scan_check.log 2>&1 || status=1; \
 	grep -A20 "^chain lengths" $(BUILD)/logs/scan_check.log; \
 	exit $$status
+
+# timing margin by path class in every mode at both corners, on the routed layout with parasitics extracted
+# as sign-off extracts them; the worst slacks are compared with a sign-off report of the same layout
+MARGIN_LAYOUT ?= $(BUILD)/final.def
+MARGIN_DIR ?= $(BUILD)/timing_margin
+MARGIN_SPEF ?= $(MARGIN_DIR)/extracted.spef
+MARGIN_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+MARGIN_RUNS = $(foreach mode,func shift capture bist,$(foreach corner,SS FF,$(MARGIN_DIR)/$(mode)_$(corner).tsv))
+MARGIN_SEQ_LIBS = $(foreach lib,$(CELL_LIBS) $(FAST_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_DIR)/liberty/$(notdir $(lib))))
+margin_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_DIR)/liberty/$(notdir $(lib)),$(lib))) $(MACRO_LIBS)
+margin_corner = $(word 2,$(subst _, ,$(1)))
+
+# the kit's clock gates pass no rising edge while ENA or SE is held at 1 (a condition on the clock arc), which
+# leaves the gated registers untimed in the shift mode; the analysis reads copies without that condition
+$(MARGIN_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '/^ *pin *\(/ {pin = $$0} /^ *(timing|internal_power) *\(/ {group = $$1} \
+	  !(pin ~ /\(GCLK\)/ && group == "timing" && /when : "\(ENA\) \+ \(!ENA \* SE\)"/)' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^<')" -gt 0
+	mv $@.tmp $@
+
+$(MARGIN_DIR)/extracted.odb $(MARGIN_DIR)/extracted.spef &: $(MARGIN_LAYOUT) scripts/extract_parasitics.tcl
+	mkdir -p $(MARGIN_DIR)
+	LAYOUT=$(MARGIN_LAYOUT) ODB=$(MARGIN_DIR)/extracted.odb SPEF=$(MARGIN_DIR)/extracted.spef $(PIN_CPUS) openroad -no_init -exit \
+	  scripts/extract_parasitics.tcl > $(MARGIN_DIR)/extract.log 2>&1 || { tail -20 $(MARGIN_DIR)/extract.log; exit 1; }
+
+$(MARGIN_DIR)/%.tsv: $(MARGIN_DIR)/extracted.odb $(MARGIN_SPEF) $(MARGIN_SEQ_LIBS) scripts/timing_margin.tcl $(MODE_SDC)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call margin_corner,$*) LAYOUT=$(MARGIN_DIR)/extracted.odb SPEF=$(MARGIN_SPEF) OUT=$@.tmp \
+	LIBS="$(call margin_libs,$(if $(filter FF,$(call margin_corner,$*)),$(FAST_CELL_LIBS),$(CELL_LIBS)))" \
+	  $(PIN_CPUS) openroad -no_init -exit scripts/timing_margin.tcl > $(MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(MARGIN_DIR)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+timing_margin: $(MARGIN_RUNS)
+	python3 scripts/timing_margin_report.py --layout $(MARGIN_LAYOUT) --signoff "$(MARGIN_SIGNOFF)" $(MARGIN_RUNS) \
+	  > $(MARGIN_DIR)/timing_margin.rst || status=1; \
+	cat $(MARGIN_DIR)/timing_margin.rst; exit $${status:-0}
 
 # picture of the routed block, committed with the documents
 picture: $(BUILD)/final.def
