@@ -134,3 +134,11 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,141
+   * - 14 timing margin by path class
+     - analysis of run 13's layout
+     - +36.7
+     - 0
+     - +10.0
+     -
+     -
+     -
