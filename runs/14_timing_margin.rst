@@ -109,6 +109,7 @@ Not covered
 * The SRAMs' access, setup and hold come from their typical-only views with the constraints' 10% derate, at both corners, so every SRAM figure here is an estimate.
 * The class names rest on the kit's scan flops naming their scan input SI and on the SRAMs being marked as memories in their views.
 * The limit names the largest single term, which says where a change would act, not that the other terms are small.
+* The sessions use a few of the timer's inner Tcl commands (a path report into a string, the JSON path format, the worst slack), which a new OpenROAD version may rename. A session then stops with an error and gives no figures.
 
 Report
 ------
