@@ -133,7 +133,7 @@ reason = "in scan the tester drives the resets straight to the registers through
 # the project's own faults, each planted in a copy and caught by the check or run it names
 [[fault]]
 name = "weak_clock_branch"
-build = "python3 tests/faults/weak_clock_buffer.py build/kobellite_dfu/final.def clkbuf_2_1_0_clk HB1xp67"
+build = "python3 tests/faults/weak_clock_buffer.py build/kobellite_dfu/final.def HB1xp67"
 command = "make -f tests/faults/layout_checks.mk clock_tree_check_func PIN_CPUS="
 says = "FAIL: skew over"
 needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.spef"]
