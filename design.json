@@ -81,9 +81,9 @@
       "+test=load_window",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +sram_fault=256x64",
-      "+test=bist_fault +sram_fault=64x256",
-      "+test=bist_fault +sram_fault=256x32"
+      "+test=bist_fault +sram_fault=256x64 +sram_fault_class=word_coupling +sram_fault_macro=u_feature_buffer_3",
+      "+test=bist_fault +sram_fault=64x256 +sram_fault_class=address_coupling",
+      "+test=bist_fault +sram_fault=256x32 +sram_fault_class=transition_rise"
     ]
   },
   "spec": "doc/plan.rst",
