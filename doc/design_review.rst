@@ -1,7 +1,7 @@
 Kobellite-DFU design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives the failing case that they worked through, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. A second review of the plan added cases 14 to 17. Run names are those of the testbench (Kobellite-DFU verification, runs) and of the run records in runs/.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives the failing case that they worked through, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. A second review of the plan added cases 14 to 17, and a review of the memory test added case 18. Run names are those of the testbench (Kobellite-DFU verification, runs) and of the run records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - GEOMETRY and DEPTH_SHIFT are load-window registers like the weights.
      - ``load_window``
+   * - 18
+     - With solid backgrounds every bit of a word is written the same value. An intra-word coupling fault in which a rising aggressor forces its neighbour to 1 (or a falling one forces 0) is therefore never seen, because the same write puts that value into the victim.
+     - medium
+     - A second pass of March C- with a checkerboard background, which writes adjacent bits opposite values. Pairs of bits of equal parity with the forced value equal to the written one still escape, as the plan states.
+     - ``bist_fault`` with the intra-word coupling fault in feature buffer 3; the BIST TAP simulation's ``word_coupling`` run

@@ -230,6 +230,60 @@ Memories and collars
 
 Every macro sits in a BIST collar (``dfu_mbist_collar``) that holds the BIST multiplexer and the registers at the macro's input pins, and compares read data over a two-stage pipeline. The collar contains the SRAM wrapper, which gates the macro's clock on the cycles that access it through an ``ICGx1`` in the clock gate wrapper. Macro outputs go straight into registers. The kit ships no simulation model for ``fakeram7_64x256``, so the project has its own model of each macro.
 
+Memory test
+~~~~~~~~~~~
+
+The memory BIST (``dfu_mbist``) runs March C- on all ten macros at once, at the ``clk`` rate, and runs it twice: first with solid words, in which every bit of a word takes the element's data value, and then with a checkerboard, in which the odd bits are inverted. A checkerboard write of 0 is therefore 0xAAAA_AAAA in every 32 bits, and a write of 1 is 0x5555_5555. The address sweep is 0 to 255, and the 64-word banks take part for addresses 0 to 63.
+
+.. list-table:: March C- elements
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations at each address
+   * - M0
+     - ascending
+     - write 0
+   * - M1
+     - ascending
+     - read 0, write 1
+   * - M2
+     - ascending
+     - read 1, write 0
+   * - M3
+     - descending
+     - read 0, write 1
+   * - M4
+     - descending
+     - read 1, write 0
+   * - M5
+     - ascending
+     - read 0
+
+Each pass is 10 accesses at each of 256 addresses, one a cycle, so the two passes take 5,120 cycles. Counting the start synchronizer and the four cycles that drain the compare pipeline, done is set 5,127 ``clk`` cycles after the TAP's start toggle, which is 5.13 us at 1.0 GHz. A capture of BIST_STATUS sees done from the third rising edge of ``tap_tck`` after it, behind the TAP's two-flop synchronizer.
+
+The collar writes the word of the current background and inverts the odd bits of the read word back in the checkerboard pass, so the expected word is always all zeros or all ones and each group of 32 bits is compared by one AND or OR reduction. The status keeps the first failure of the whole run. Its address does not say in which pass the failure was seen.
+
+.. list-table:: Faults that the two passes detect
+   :header-rows: 1
+
+   * - fault
+     - detected
+   * - stuck-at 0 or 1, rising or falling transition fault, in any cell
+     - by the solid pass
+   * - address decoder faults
+     - by the solid pass
+   * - coupling fault (idempotent, inversion or state) between cells of two different words, any bits
+     - by the solid pass, which gives every bit position the bit-oriented March C-
+   * - idempotent coupling fault between two bits of one word, in which the aggressor's transition forces the victim to the opposite of the aggressor's new value (a rising aggressor forces 0, a falling one forces 1)
+     - by the solid pass, which writes the victim the aggressor's new value
+   * - the same between two bits of opposite parity (adjacent bits among them), in which the victim is forced to the aggressor's new value (a rising aggressor forces 1, a falling one forces 0)
+     - by the checkerboard pass, which writes the two bits opposite values
+   * - the same between two bits of equal parity (bits 10 and 12, for example)
+     - not detected
+
+The last row is the escape that remains. Both backgrounds write bits of equal parity with the same value, so the forced value is the value that the same write puts into the victim, and it never shows. Closing it would take further backgrounds (0011, 00001111 and so on up to half the word), which the BIST does not run. With solid backgrounds alone the fault of the fifth row escaped for every pair of bits, which is why the checkerboard pass was added (Kobellite-DFU design review, case 18).
+
 Size
 ~~~~
 
