@@ -47,3 +47,30 @@ four_state_rtl: $(CHECKS)/cells.v
 four_state_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
 	$(call simulate,four_state_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/gates.log,FOUR STATE PASS)
+
+# memory BIST through the TAP, one simulation for each line of the runs file, all from one build
+BIST_TAP_DIR ?= $(CHECKS)/bist_tap
+BIST_TAP_RUNS = tests/bist/bist_tap.runs
+BIST_TAP_BENCH = tests/bist/bist_tap_tb.sv
+SIM_JOBS ?= 2
+
+# every line of the runs file must end in its pass line, and the row count must match
+simulate_runs = rm -rf $(3) && mkdir -p $(3); \
+  $(PIN_CPUS) $(POPPY) batch --plain -nospecify --threads 1 -j $(SIM_JOBS) --top $(1) $(2) \
+    --lanes $(BIST_TAP_RUNS) --out $(3) > $(3)/batch.log 2>&1; status=$$?; \
+  tail -2 $(3)/batch.log; runs=0; passed=0; \
+  for run in $(3)/rows/*; do \
+    runs=$$((runs + 1)); tail -2 $$run/stdout | head -1; \
+    tail -1 $$run/stdout | grep -qx "$(4)" && passed=$$((passed + 1)); \
+  done; \
+  expected=$$(grep -c '^+' $(BIST_TAP_RUNS)); \
+  echo "$$passed of $$expected runs passed"; \
+  test $$status -eq 0 && test $$expected -gt 0 && test $$runs -eq $$expected && test $$passed -eq $$expected
+
+.PHONY: bist_tap bist_tap_gates
+
+bist_tap: $(CHECKS)/cells.v
+	$(call simulate_runs,bist_tap_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(BIST_TAP_BENCH),$(BIST_TAP_DIR)/rtl,BIST TAP PASS)
+
+bist_tap_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
+	$(call simulate_runs,bist_tap_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) $(BIST_TAP_BENCH),$(BIST_TAP_DIR)/gates,BIST TAP PASS)
