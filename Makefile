@@ -140,7 +140,8 @@ picture: $(BUILD)/final.def
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks,
-# among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
+# among them the floorplan and scan targets of the placed design and the scan shift, four-state and BIST TAP
+# simulations of the routed netlist
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds
@@ -151,11 +152,13 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) routed_simulations || status=1; \
 	exit $$status
 
-# the project's simulations of the routed netlist: every scan chain shifted, no control output unknown after reset
+# the project's simulations of the routed netlist: every scan chain shifted, no control output unknown after reset,
+# and the memory BIST through the TAP with each planted fault
 routed_simulations: $(BUILD)/6_1_final.odb
 	status=0; \
 	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
 	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
+	$(MAKE) bist_tap_gates GATE_NETLIST=$(ROUTED_NETLIST) BIST_TAP_DIR=$(CHECKS)/bist_tap_routed || status=1; \
 	exit $$status
 
 floorplan: $(BUILD)/2_3_scan_swap.odb

@@ -34,9 +34,10 @@ step flow make ci_detail
 # constraints and taps of the placed design
 step early signoff run $CONFIG --early build/kobellite_dfu/placed.def --out build/signoff/early -j $JOBS
 
-# project simulations: reset to known outputs, scan shift through every chain
+# project simulations: reset to known outputs, scan shift through every chain, memory BIST through the TAP
 step four_state make four_state
 step scan_shift make scan_shift
+step bist_tap make bist_tap
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
