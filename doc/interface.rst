@@ -438,6 +438,53 @@ A BIST run tests all ten macros at the ``clk`` rate with March C-: an ascending 
 
 While BIST mode is set the datapath is held as in reset and ``s_axis_tready`` and ``m_axis_tvalid`` stay low, and the register file keeps its values and still answers. Leaving BIST mode restarts the datapath as after a core reset, waiting for a frame start if CONTROL.enable is set. A run leaves the macros holding zeros, so weights must be loaded again before the next frame.
 
+BIST procedure through the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tester runs the BIST with five TAP accesses, each from Run-Test/Idle back to it. ``clk`` must run at the BIST rate throughout, since the test and its status logic are clocked by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - instruction
+     - data register scan
+     - result
+   * - 1
+     - TEST_MODE (0x2)
+     - 2 bits, shift in 2'b10
+     - BIST mode from Update-DR; captures the previous mode
+   * - 2
+     - BIST_CONTROL (0x3)
+     - 1 bit, shift in 1
+     - the run starts at Update-DR; captures 0
+   * - 3
+     - BIST_STATUS (0x4)
+     - 1 bit, repeated until it shifts out 1
+     - done
+   * - 4
+     - BIST_STATUS (0x4)
+     - 24 bits
+     - the status, static until the next start or reset
+   * - 5
+     - TEST_MODE (0x2)
+     - 2 bits, shift in 2'b00
+     - functional mode; captures 2'b10
+
+A one-bit scan of BIST_STATUS reads done alone, so a poll costs six ``tap_tck`` cycles. Done is set 5,127 ``clk`` cycles after the Update-DR of step 2, which is 5.13 us at 1.0 GHz, and a capture of BIST_STATUS sees it from the third rising edge of ``tap_tck`` after that, behind the TAP's two-flop synchronizer. A tester that does not poll can read the status 6 us after step 2.
+
+The excerpt below is from the ``word_coupling`` run of the BIST TAP simulation on the RTL of commit 281ac45, with an intra-word coupling fault planted in weight bank 2 at word 37. Times are simulated time from the start of the resets.
+
+::
+
+    2.088 us  DR TEST_MODE in 10 out 00
+    2.288 us  IR 3 BIST_CONTROL
+    2.408 us  DR BIST_CONTROL in 1, start at clk cycle 2387
+    2.608 us  IR 4 BIST_STATUS
+    7.648 us  DR BIST_STATUS polled 42 times, done seen between clk cycles 5060 and 5180 after the start
+    8.228 us  DR BIST_STATUS out 259801 (done, fail flags 1000000000, first macro 9, first address 37)
+    9.148 us  DR TEST_MODE in 00 out 10
+
 Scan
 ----
 

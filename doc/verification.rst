@@ -71,15 +71,57 @@ Runs
      - interface: Test access port, Resets
      - 9
    * - ``+test=bist``
-     - A BIST run through the TAP on all ten macros. BIST_STATUS reads 0 before any run, after a start outside BIST mode and 2,400 cycles into a run, and 0x000003 once done, no later than 4,000 cycles after the start. A WEIGHT_INDEX write during the run completes without ``reg_err`` and does not disturb the run. The datapath is held in BIST mode and restarts after it, and ``tap_trst_n`` abandons a second run.
-     - interface: Memory BIST, Test access port, Requests that meet
+     - A BIST run through the TAP on all ten macros, with the solid and the checkerboard pass. BIST_STATUS reads 0 before any run, after a start outside BIST mode and 5,000 cycles into a run, and 0x000003 once done, no later than 7,000 cycles after the start. A WEIGHT_INDEX write during the run completes without ``reg_err`` and does not disturb the run. The datapath is held in BIST mode and restarts after it, and ``tap_trst_n`` abandons a second run.
+     - plan: Memory test; interface: Memory BIST, Test access port, Requests that meet
      -
-   * - ``+test=bist_fault +sram_fault=256x64``, ``=64x256``, ``=256x32``
-     - As ``bist``, with the SRAM models' injected fault (bit 5 of word 17 reads 1 in every macro of the type). The expected status follows from the macro index table: 0x1111F9, 0x117E01 and 0x110005.
-     - interface: Memory BIST
-     -
+   * - ``+test=bist_fault`` with ``+sram_fault=256x64 +sram_fault_class=word_coupling +sram_fault_macro=u_feature_buffer_3``, ``+sram_fault=64x256 +sram_fault_class=address_coupling`` and ``+sram_fault=256x32 +sram_fault_class=transition_rise``
+     - As ``bist``, with a fault planted in the SRAM models (see Memory faults). BIST_STATUS must read exactly 0x254041, 0x177E01 and 0x1D0005, which name the macro and the first failing address.
+     - plan: Memory test; interface: Memory BIST
+     - 18
 
 The twelve runs take 15 to 25 seconds together in Verilator on the RTL, depending on the machine's load. All of them also pass from random and all-ones initial states (Verilator's ``--x-initial unique``).
+
+Memory faults
+-------------
+
+The SRAM models in ``sim/`` plant one fault class at a fixed place. ``+sram_fault=TYPE`` (256x32, 256x64 or 64x256) selects the macro type, ``+sram_fault_class`` the class (``stuck_at`` if it is not given), and ``+sram_fault_macro=NAME`` narrows the fault to the one macro whose hierarchical path holds the scope NAME, such as ``u_feature_buffer_3`` or ``g_bank[1]``. The models compare NAME with their own path, so the same options serve the RTL and the netlists. Without ``+sram_fault_macro`` every macro of the type has the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - class
+     - where planted
+     - first caught by
+     - expected BIST_STATUS
+   * - ``stuck_at``
+     - bit 5 of word 17 reads 1
+     - M1 (read 0), solid pass
+     - 0x1111F9 with all six 256x64 macros (BIST TAP simulation)
+   * - ``transition_rise``
+     - bit 12 of word 29 cannot go from 0 to 1
+     - M2 (read 1), solid pass
+     - 0x1D0005 in the 256x32 macro (``bist_fault``), 0x1D8401 in weight bank 1 (BIST TAP simulation)
+   * - ``transition_fall``
+     - bit 3 of word 42 cannot go from 1 to 0
+     - M3 (read 0, descending) after M2's write of 0, solid pass; M1 if the cell starts at 1
+     - 0x2A6101 in feature buffer 5 (BIST TAP simulation)
+   * - ``address_coupling``
+     - a rise of bit 7 of word 58 forces bit 7 of word 23 to 1
+     - M3 (read 0, descending), solid pass
+     - 0x177E01 in all three weight banks (``bist_fault``), 0x170005 in the 256x32 macro (BIST TAP simulation)
+   * - ``word_coupling``
+     - a rise of bit 10 of word 37 forces bit 11 of the same word to 1
+     - M2 (read 1), checkerboard pass
+     - 0x254041 in feature buffer 3 (``bist_fault``), 0x259801 in weight bank 2 (BIST TAP simulation)
+
+The elements are those of the plan (Memory test). The address coupling fault is placed so that only a descending element sees it. M0 writes 0 and makes no rise. M1 and M2 ascend, so they visit the victim (word 23) before the aggressor (word 58). M1 writes the victim 1 before the aggressor's rise forces 1 into it, and M2 reads that 1 and writes 0 before the aggressor falls, which forces nothing. M3 descends, so the aggressor rises first and the victim then reads 1 where 0 is expected.
+
+The intra-word fault couples adjacent bits and forces the value that a solid write puts into the victim, so the solid pass misses it. In the checkerboard pass M1 writes bit 10 with 1 and bit 11 with 0, the rise forces bit 11 to 1, and M2 reads it. On the RTL without the checkerboard pass (commit a2464e8) the ``word_coupling`` run of ``bist_fault`` read 0x000003 and failed.
+
+A fault that starts from an unknown or random cell, as in sign-off's netlist runs, is caught at the same address. Only the falling transition fault can be caught by a different element (M1 instead of M3), which leaves the status the same.
+
+The BIST TAP simulation (``tests/bist``) runs one fault of each class, and a run without a fault, through the TAP pins alone on the RTL and on the routed netlist.
 
 Frame rate figure
 -----------------
@@ -147,7 +189,7 @@ The testbench sees only the ports, so the following are not checked by it:
 * TEST_MODE 2'b11, which is reserved, and the outcome of BIST_STATUS after a run that ``tap_trst_n`` abandoned, which the interface document does not state.
 * FRAME_COUNT wrapping, which needs 65,536 frames, and frames taller than 4 rows. The 640 x 480 rate is computed from the measured slot.
 * A core reset that meets a register read after the core has served it and before ``reg_ack`` rises. The write case is in ``reset_core``; the read case rests on the same acknowledge level.
-* The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
+* Memory faults other than the five planted classes, and intra-word coupling between bits of equal parity, which the BIST does not detect (plan, Memory test). No planted fault is first caught by M4 or M5, so those elements are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
 * The TAP's pause states, which no run passes through (see Coverage).
 * The six surviving mutants listed under Mutants.
