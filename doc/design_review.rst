@@ -101,4 +101,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With solid backgrounds every bit of a word is written the same value. An intra-word coupling fault in which a rising aggressor forces its neighbour to 1 (or a falling one forces 0) is therefore never seen, because the same write puts that value into the victim.
      - medium
      - A second pass of March C- with a checkerboard background, which writes adjacent bits opposite values. Pairs of bits of equal parity with the forced value equal to the written one still escape, as the plan states.
-     - ``bist_fault`` with the intra-word coupling fault in feature buffer 3; the BIST TAP simulation's ``word_coupling`` run
+     - ``bist_fault`` with the intra-word coupling fault in feature buffer 3, and the BIST TAP simulation's ``word_coupling`` run

@@ -453,11 +453,11 @@ A tester runs the BIST with five TAP accesses, each from Run-Test/Idle back to i
    * - 1
      - TEST_MODE (0x2)
      - 2 bits, shift in 2'b10
-     - BIST mode from Update-DR; captures the previous mode
+     - BIST mode from Update-DR, and the previous mode is captured
    * - 2
      - BIST_CONTROL (0x3)
      - 1 bit, shift in 1
-     - the run starts at Update-DR; captures 0
+     - the run starts at Update-DR, and 0 is captured
    * - 3
      - BIST_STATUS (0x4)
      - 1 bit, repeated until it shifts out 1
@@ -469,7 +469,7 @@ A tester runs the BIST with five TAP accesses, each from Run-Test/Idle back to i
    * - 5
      - TEST_MODE (0x2)
      - 2 bits, shift in 2'b00
-     - functional mode; captures 2'b10
+     - functional mode, and 2'b10 is captured
 
 A one-bit scan of BIST_STATUS reads done alone, so a poll costs six ``tap_tck`` cycles. Done is set 5,127 ``clk`` cycles after the Update-DR of step 2, which is 5.13 us at 1.0 GHz, and a capture of BIST_STATUS sees it from the third rising edge of ``tap_tck`` after that, behind the TAP's two-flop synchronizer. A tester that does not poll can read the status 6 us after step 2.
 

@@ -104,7 +104,7 @@ The SRAM models in ``sim/`` plant one fault class at a fixed place. ``+sram_faul
      - 0x1D0005 in the 256x32 macro (``bist_fault``), 0x1D8401 in weight bank 1 (BIST TAP simulation)
    * - ``transition_fall``
      - bit 3 of word 42 cannot go from 1 to 0
-     - M3 (read 0, descending) after M2's write of 0, solid pass; M1 if the cell starts at 1
+     - M3 (read 0, descending) after M2's write of 0, solid pass, or M1 if the cell starts at 1
      - 0x2A6101 in feature buffer 5 (BIST TAP simulation)
    * - ``address_coupling``
      - a rise of bit 7 of word 58 forces bit 7 of word 23 to 1

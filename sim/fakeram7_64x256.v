@@ -64,7 +64,7 @@ module fakeram7_64x256 (
         end
     end
 
-    // word as the faulty cells take it; an unknown old bit makes no transition
+    // the word as the faulty cells store it, where an unknown old bit makes no transition
     function automatic [255:0] stored(input [5:0] address, input [255:0] old_word, input [255:0] new_word);
         stored = new_word;
         if (fault == TRANSITION_RISE && address == RISE_WORD && old_word[RISE_BIT] === 1'b0)

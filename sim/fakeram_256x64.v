@@ -64,7 +64,7 @@ module fakeram_256x64 (
         end
     end
 
-    // word as the faulty cells take it; an unknown old bit makes no transition
+    // the word as the faulty cells store it, where an unknown old bit makes no transition
     function automatic [63:0] stored(input [7:0] address, input [63:0] old_word, input [63:0] new_word);
         stored = new_word;
         if (fault == TRANSITION_RISE && address == RISE_WORD && old_word[RISE_BIT] === 1'b0)

@@ -11,7 +11,7 @@ module bist_tap_tb;
   localparam logic [3:0] IR_BIST_CONTROL = 4'h3;
   localparam logic [3:0] IR_BIST_STATUS = 4'h4;
   localparam int STATUS_BITS = 24;
-  // done is polled with one-bit scans, about 120 clk cycles apart; a run takes about 5,130
+  // done is polled with one-bit scans about 120 clk cycles apart, and a run takes about 5,130
   localparam int POLL_LIMIT = 200;
 
   logic        clk = 1'b0;
