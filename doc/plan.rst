@@ -233,7 +233,7 @@ Every macro sits in a BIST collar (``dfu_mbist_collar``) that holds the BIST mul
 Memory test
 ~~~~~~~~~~~
 
-The memory BIST (``dfu_mbist``) runs March C- on all ten macros at once, at the ``clk`` rate, and runs it twice: first with solid words, in which every bit of a word takes the element's data value, and then with a checkerboard, in which the odd bits are inverted. A checkerboard write of 0 is therefore 0xAAAA_AAAA in every 32 bits, and a write of 1 is 0x5555_5555. The address sweep is 0 to 255, and the 64-word banks take part for addresses 0 to 63.
+The memory BIST (``dfu_mbist``) runs March C- on all ten macros at once, at the ``clk`` rate, and runs it twice: first with solid words, in which every bit of a word takes the element's data value, and then with a checkerboard, in which the odd bits are inverted. A checkerboard write of 0 is therefore 0xAAAA_AAAA in every 32 bits, and a write of 1 is 0x5555_5555. The address sweep is 0 to 255, and the 64-word banks take part for addresses 0 to 63. The last write of a run is the checkerboard's 0, so every macro is left holding 0xAAAA_AAAA in each 32 bits.
 
 .. list-table:: March C- elements
    :header-rows: 1
