@@ -237,8 +237,8 @@ picture: $(BUILD)/final.def
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, the sign-off
-# command and the project's own checks,
-# among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
+# command and the project's own checks, among them the floorplan and scan targets of the placed design and the
+# scan shift, four-state and BIST TAP simulations of the routed netlist
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v
@@ -250,11 +250,12 @@ signoff: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells
 	exit $$status
 
 # the project's simulations of the routed netlist: every scan chain shifted, as the hand-off's chain definitions
-# give them, and no control output unknown after reset
+# give them, no control output unknown after reset, and the memory BIST through the TAP with each planted fault
 routed_simulations: $(BUILD)/6_1_final.odb
 	status=0; \
 	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) CHAINS=$(HANDOFF)/$(DESIGN)_chains.txt SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
 	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
+	$(MAKE) bist_tap_gates GATE_NETLIST=$(ROUTED_NETLIST) BIST_TAP_DIR=$(CHECKS)/bist_tap_routed || status=1; \
 	exit $$status
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
