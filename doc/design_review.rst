@@ -1,7 +1,7 @@
 Kobellite-DFU design review
 ===========================
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives the failing case that they worked through, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. A second review of the plan added cases 14 to 17, and a review of the memory test added case 18. Run names are those of the testbench (Kobellite-DFU verification, runs) and of the run records in runs/.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below gives the failing case that they worked through, its severity, the fix that the specification now carries, and the testbench run or flow run that covers it. A second review of the plan added cases 14 to 17, and a review of the signed-off design added case 18. Run names are those of the testbench (Kobellite-DFU verification, runs) and of the run records in runs/.
 
 .. list-table::
    :header-rows: 1
