@@ -252,7 +252,7 @@ Inside a frame the block counts pixels itself. A beat whose ``s_axis_tlast`` or 
 Register port
 -------------
 
-The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` and ``reg_err`` valid for as long as ``reg_ack`` is high. The host then lowers ``reg_req``, the block lowers ``reg_ack``, and the host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. ``reg_rst_n`` must be applied once at power-up, because the acknowledge level is cleared only by it. An access takes about eight ``reg_clk`` cycles because the request and the acknowledge each pass a two-flop synchronizer. The register file lives in the ``clk`` domain.
+The register port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises. The block raises ``reg_ack`` once the access is done, with ``reg_rdata`` and ``reg_err`` valid for as long as ``reg_ack`` is high. ``reg_rdata`` holds still from the rising edge of ``reg_clk`` two before the one that raises ``reg_ack`` until ``reg_ack`` falls, and ``reg_err`` is gated by ``reg_ack`` and changes only together with it. The output timing of both rests on this. The host then lowers ``reg_req``, the block lowers ``reg_ack``, and the host may raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. ``reg_rst_n`` must be applied once at power-up, because the acknowledge level is cleared only by it. An access takes about eight ``reg_clk`` cycles because the request and the acknowledge each pass a two-flop synchronizer. The register file lives in the ``clk`` domain.
 
 An access that is refused completes with ``reg_err`` high, read data 0 and no effect. That is the outcome for an address that is not in the map, a write to a read-only register, a write to a load-window register while the window is closed, and the out-of-range values named below.
 
@@ -371,49 +371,152 @@ Each domain has its own reset, asserted asynchronously and released through a tw
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1. It is meant to be daisy-chained with the chip's own TAP, and its instruction register is 4 bits long and captures 0b0001. ``tap_tdo`` changes on the falling edge of ``tap_tck`` and is 0 outside the Shift-IR and Shift-DR states.
+The TAP follows IEEE 1149.1 and is meant to be daisy-chained with the chip's own TAP. Its controller has all sixteen states of the standard. It enters Test-Logic-Reset when ``tap_trst_n`` is asserted, without ``tap_tck`` edges, or after five ``tap_tck`` cycles with ``tap_tms`` high. ``tap_tdo`` changes on the falling edge of ``tap_tck``. It carries bit 0 of the instruction or data shift register in Shift-IR and Shift-DR and is 0 in every other state, because the block drives it at all times. Pause-IR and Pause-DR hold the shift register, so a scan can be paused for any number of ``tap_tck`` cycles and resumed through Exit2. The lengths given here are those of this TAP alone, and in a chain the registers of the other devices add to them.
 
-.. list-table:: Instructions
+Instructions
+~~~~~~~~~~~~
+
+The instruction register is 4 bits long. Capture-IR loads 0b0001, Shift-IR shifts it out from bit 0, and the new instruction takes effect on the falling edge of ``tap_tck`` in Update-IR. Test-Logic-Reset selects IDCODE.
+
+.. list-table::
    :header-rows: 1
 
    * - code
      - instruction
-     - data register
+     - register length
    * - 0x1
-     - IDCODE (after reset)
-     - 32 bits, 0x1DF05001 (version 1, part 0xDF05, manufacturer field left to the chip)
+     - IDCODE, selected after reset
+     - 32
    * - 0x2
      - TEST_MODE
-     - 2 bits, [0] scan mode, [1] BIST mode; 2'b11 is reserved
+     - 2
    * - 0x3
      - BIST_CONTROL
-     - 1 bit; Update-DR with 1 starts a BIST run when BIST mode is set, and the bit captures 0
+     - 1
    * - 0x4
      - BIST_STATUS
-     - 24 bits, captured, read only
-   * - 0xF and all others
+     - 24
+   * - 0xF, 0x0 and 0x5 to 0xE
      - BYPASS
-     - 1 bit, captures 0
+     - 1
 
-Data registers shift from ``tap_tdi`` at the most significant end towards ``tap_tdo`` at bit 0. Update-DR loads TEST_MODE, so a new test mode applies from the Update-DR state.
+Data registers
+~~~~~~~~~~~~~~
 
-.. list-table:: BIST_STATUS
+The data registers share one shift register. Shift-DR enters ``tap_tdi`` at the selected register's most significant bit and shifts towards bit 0, which drives ``tap_tdo``, so a value is shifted in and out bit 0 first. Capture-DR loads the value in the capture column. Update-DR takes effect on the falling edge of ``tap_tck``, and only TEST_MODE and BIST_CONTROL have an update stage.
+
+.. list-table::
    :header-rows: 1
 
-   * - bits
+   * - register
+     - bits
      - field
-   * - [0]
+     - reset
+     - capture
+     - Update-DR
+   * - IDCODE
+     - [0]
+     - fixed by the standard
+     -
+     - 1
+     - none
+   * -
+     - [11:1]
+     - manufacturer, left to the chip
+     -
+     - 0x000
+     - none
+   * -
+     - [27:12]
+     - part number
+     -
+     - 0xDF05
+     - none
+   * -
+     - [31:28]
+     - version
+     -
+     - 0x1
+     - none
+   * - TEST_MODE
+     - [0]
+     - scan mode
+     - 0
+     - current value
+     - loaded from the shift register
+   * -
+     - [1]
+     - BIST mode
+     - 0
+     - current value
+     - loaded from the shift register
+   * - BIST_CONTROL
+     - [0]
+     - start
+     -
+     - 0
+     - 1 starts a BIST run if TEST_MODE is 2'b10, 0 does nothing
+   * - BIST_STATUS
+     - [0]
      - done
-   * - [1]
+     - 0
+     - 1 once the run has finished
+     - none
+   * -
+     - [1]
      - pass: done and no macro failed
-   * - [11:2]
-     - fail, one bit for each macro in the order below
-   * - [15:12]
+     - 0
+     - result
+     - none
+   * -
+     - [11:2]
+     - fail flags, bit 2 + k for macro k
+     - 0
+     - result
+     - none
+   * -
+     - [15:12]
      - index of the first macro that failed
-   * - [23:16]
+     - 0
+     - result
+     - none
+   * -
+     - [23:16]
      - first failing address of that macro
+     - 0
+     - result
+     - none
+   * - BYPASS
+     - [0]
+     -
+     -
+     - 0
+     - none
 
-While a run is under way and before the first run the register captures 0. When several macros fail on the same cycle the lowest index is reported first.
+The TEST_MODE reset is ``tap_trst_n`` or Test-Logic-Reset. A TEST_MODE update with 2'b11 is ignored and the mode is kept. The new mode applies from the falling edge of ``tap_tck`` in Update-DR. BIST mode reaches the ``clk`` domain through a two-flop synchronizer, so the datapath is held two ``clk`` cycles later.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - TEST_MODE
+     - mode
+     - effect
+   * - 2'b00
+     - functional
+     - the mode after reset
+   * - 2'b01
+     - scan
+     - the register port domain is clocked from ``clk`` through the test clock mux, and ``rst_n`` and ``reg_rst_n`` bypass their reset synchronizers
+   * - 2'b10
+     - BIST
+     - the datapath is held as in reset and BIST_CONTROL can start a run
+   * - 2'b11
+     - reserved
+     - not accepted
+
+BIST_STATUS lives in the ``clk`` domain and is cleared by ``rst_n`` and at the start of every run. It keeps the result of the last finished run through ``tap_trst_n`` and after BIST mode is left. The TAP takes done through a two-flop synchronizer on ``tap_tck`` and captures the other fields only once it has seen done, when they no longer change. The register therefore captures 0 before the first run, while a run is under way, and after a run that was abandoned by leaving BIST mode. When several macros fail on the same cycle, the lowest index is reported as the first. The first failing address of a weight bank lies between 0 and 63.
+
+A start request crosses into the ``clk`` domain as a toggle and starts the run within four ``clk`` cycles of Update-DR. A start during a run begins the run again from its first element. A start outside BIST mode is ignored, also when BIST mode is set later.
 
 .. list-table:: Macro index
    :header-rows: 1
@@ -421,15 +524,88 @@ While a run is under way and before the first run the register captures 0. When 
    * - index
      - macro
      - words x bits
+     - instance
    * - 0
      - input rows
      - 256 x 32
+     - ``u_input_buffer``
    * - 1 to 6
      - feature rows of D0, I0, D1, I1, F0 and F1
      - 256 x 64
+     - ``u_feature_buffer_0`` to ``u_feature_buffer_5``
    * - 7 to 9
      - weight banks 0 to 2
      - 64 x 256
+     - ``u_weight_store.g_bank[0]`` to ``u_weight_store.g_bank[2]``
+
+The macro itself is ``u_collar.g_sram.u_sram.u_macro`` below each instance.
+
+Procedures
+~~~~~~~~~~
+
+The steps below start from Run-Test/Idle. An instruction scan takes ``tap_tms`` 1, 1, 0, 0 to reach Shift-IR, shifts the code bit 0 first with ``tap_tms`` high on the last bit, and returns with 1, 0. A data scan takes 1, 0, 0 to reach Shift-DR, shifts in the same way and returns with 1, 0. ``tap_tms`` must not stay high for five ``tap_tck`` cycles while a test mode is in use, because Test-Logic-Reset clears it.
+
+.. list-table:: Entering scan mode
+   :header-rows: 1
+
+   * - step
+     - action
+     - shifted in
+     - shifted out
+   * - 1
+     - assert ``tap_trst_n``, or hold ``tap_tms`` high for five ``tap_tck`` cycles, then take ``tap_tms`` low
+     -
+     -
+   * - 2
+     - instruction scan TEST_MODE
+     - 0x2
+     - 0x1
+   * - 3
+     - data scan, scan mode from Update-DR on
+     - 2'b01
+     - current mode, 2'b00
+   * - 4
+     - hold ``tap_tms`` low or stop ``tap_tck``, then shift with ``scan_en`` high and capture with it low, on ``clk``
+     -
+     -
+   * - 5
+     - data scan, functional mode from Update-DR on
+     - 2'b00
+     - 2'b01
+   * - 6
+     - assert ``rst_n`` and ``reg_rst_n``, since the chains leave every register with shifted data
+     -
+     -
+
+.. list-table:: Running the memory BIST
+   :header-rows: 1
+
+   * - step
+     - action
+     - shifted in
+     - shifted out
+   * - 1
+     - instruction scan TEST_MODE, then data scan, BIST mode from Update-DR on
+     - 0x2, then 2'b10
+     - 0x1, then current mode
+   * - 2
+     - instruction scan BIST_CONTROL, then data scan, the run starts
+     - 0x3, then 1
+     - 0x1, then 0
+   * - 3
+     - instruction scan BIST_STATUS
+     - 0x4
+     - 0x1
+   * - 4
+     - data scans of 24 bits until done reads 1, for the run length given under Memory BIST
+     - any
+     - 0 while running, then the result
+   * - 5
+     - instruction scan TEST_MODE, then data scan, functional mode from Update-DR on
+     - 0x2, then 2'b00
+     - 0x1, then 2'b10
+
+A finished run that found no fault reads 0x000003.
 
 Memory BIST
 -----------
