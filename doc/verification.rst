@@ -25,9 +25,12 @@ These checks are active in every run, from the moment that the resets have been 
 * every output beat (data, ``tlast`` and ``tuser``) against the model, and no output beat where none is expected
 * output beats held stable while ``m_axis_tready`` is low
 * ``s_axis_tready`` and ``m_axis_tvalid`` low while ``rst_n`` is asserted, and ``reg_ack`` low while ``reg_rst_n`` is asserted
+* ``reg_rdata`` still from the ``reg_clk`` edge two before the one that raises ``reg_ack`` until ``reg_ack`` falls, and ``reg_err`` changing only in the time step in which ``reg_ack`` changes
 * no input beat accepted while the load window is open or the block is in BIST mode
 * ``tap_tdo`` changing only while ``tap_tck`` is low, at 0 outside Shift-IR and Shift-DR, and the instruction register capturing 0b0001
 * a time limit on every wait and a watchdog on the whole run
+
+The response hold check stands for the 10 ns exception from ``clk`` to ``reg_rdata`` and ``reg_err`` in the constraints. It notes the time of every change of ``reg_rdata`` and of the last three rising edges of ``reg_clk``, and judges each rise of ``reg_ack``. Because ``reg_err`` leaves the block through a gate with ``reg_ack``, a change of the error register before ``reg_ack`` rises cannot be seen at the port, and the register port's response load assertion covers it (see RTL assertions). The check was seen to fail on two copies of the RTL. One with a single acknowledge synchronizer stage fails the tap and reset_regport runs at their first access with new read data (the tap run: "reg_rdata changed at 5571.870 ns, not before the reg_clk edge at 5567.910 ns two before reg_ack rose"). One with ``reg_err`` not gated by ``reg_ack`` fails ``load_window``, whose refused writes set the error register ("reg_err changed to 1 while reg_ack stayed 0").
 
 Register accesses follow the four-phase handshake and never assume its length. The testbench drives the register port 1 ns after the rising edge of ``reg_clk`` and the TAP 1 ns after the falling edge of ``tap_tck``, so no input changes at an edge that the block's registers sample. A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
 
@@ -67,7 +70,7 @@ Runs
      - interface: Register port, Load window, Requests that meet
      - 10, 17
    * - ``+test=tap``
-     - IDCODE from the first TCK edge after power-up, BYPASS for its own code and three codes without a register, TEST_MODE written and read back (BIST and scan), Test-Logic-Reset by TMS, ``tap_trst_n`` with TCK stopped followed by a chained access from the first TCK edge, and ``tap_trst_n`` released just before a TCK edge. The effect of the test mode is seen at ``s_axis_tready``.
+     - IDCODE from the first TCK edge after power-up, BYPASS for its own code and three codes without a register, TEST_MODE written and read back (BIST and scan), Test-Logic-Reset by TMS, ``tap_trst_n`` with TCK stopped followed by a chained access from the first TCK edge, and ``tap_trst_n`` released just before a TCK edge. The effect of the test mode is seen at ``s_axis_tready``. Then scans that pause: TEST_MODE is selected by an instruction scan that waits six TCK cycles in Pause-IR after two bits and again before Update-IR, and BIST mode is written by a data scan that pauses the same way. ``s_axis_tready`` must stay high for 300 ``clk`` cycles in Pause-DR with the whole value shifted in and fall after Update-DR, and a plain scan must then find TEST_MODE still selected and reading 2'b10. An IDCODE read that waits nine TCK cycles in Pause-DR after 13 of its 32 bits must come out whole. A data scan and an instruction scan that leave Capture-DR and Capture-IR with TMS high shift nothing: TEST_MODE must keep 2'b10, and the instruction must become the captured 0b0001, IDCODE. The testbench's model of the controller must have passed through all 16 states by the end.
      - interface: Test access port, Resets
      - 9
    * - ``+test=bist``
@@ -79,7 +82,30 @@ Runs
      - interface: Memory BIST
      -
 
+The paused scans of the tap run were seen to fail on three RTL copies of the TAP. A Pause-DR that shifts leaves BIST mode unwritten ("BIST mode written by a paused scan: s_axis_tready is 1"), a Pause-DR that acts as Update-DR applies the mode early ("test mode applied in Pause-DR, before Update-DR"), and an Exit2-IR that returns to Pause-IR with TMS low puts the controller out of step with the chain. Copies in which Capture-DR or Capture-IR goes straight to Update with TMS high fail on the scans without shift ("TEST_MODE after a data scan without shift read 00, expected 10", and an IDCODE read of 0). A testbench copy without the paused scans fails on the state record, with Pause-DR, Exit2-DR, Pause-IR and Exit2-IR never reached.
+
 The twelve runs take 15 to 25 seconds together in Verilator on the RTL, depending on the machine's load. All of them also pass from random and all-ones initial states (Verilator's ``--x-initial unique``).
+
+RTL assertions
+--------------
+
+The RTL holds immediate assertions in clocked blocks, guarded by reset, which every run evaluates in Verilator and synthesis drops. Two of them cover properties that the testbench cannot see at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - module
+     - assertion
+     - seen to fail
+   * - ``dfu_sequencer``
+     - A slot never starts within 120 cycles of the one before, and once 120 cycles have passed the next starts in the first cycle in which a frame is running and not ending and nothing stalls. A stall is a next slot that needs a pixel which the input stage does not hold yet, or that emits a beat while the output buffer is full. Consecutive slots are therefore exactly 120 cycles apart while nothing stalls. A counter of cycles since the last slot start, read only by the assertions, measures the distance.
+     - RTL copies with the step counter's last and idle steps moved up or down by one (slots of 121 and 119 cycles) stop the frame run at the first slot boundary, 92.96 us into it. The assertion that this one replaced, that the step counter is idle when a slot starts, was implied by the start condition and never failed: with 121-cycle slots the run ended with 798 output mismatches and no failed assertion.
+   * - ``dfu_regport``
+     - At every load of the response registers, the acknowledge level, both stages of its synchronizer and the ``reg_clk`` acknowledge register are all 0. ``reg_ack`` then rises on the third ``reg_clk`` edge after the load at the earliest, as the exception from ``clk`` to ``reg_rdata`` and ``reg_err`` requires. The assertion sits in the load branch, so it follows any change of the load condition.
+     - An RTL copy that also loads the response registers while the acknowledge level is high stops the tap and reset_regport runs at their first register access.
+
+Synthesis of the RTL with both assertions gives 36,210 cells and a netlist identical to that of the frozen RTL of commit 8eb9919.
 
 Frame rate figure
 -----------------
@@ -110,7 +136,7 @@ The kit's cell models are needed only for the clock gate and the test clock mult
 Coverage
 --------
 
-Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In sign-off run 12 (runs/, record 12), on the RTL of commit 8eb9919 with the testbench of commit 308a9bd, lines were 99.61% (760 of 763) and branches 96.36% (371 of 385), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them.
+Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In sign-off run 12 (runs/, record 12), on the RTL of commit 8eb9919 with the testbench of commit 308a9bd, lines were 99.61% (760 of 763) and branches 96.36% (371 of 385), against a bar of 90% for each. Nothing is excluded. All that no run reached lay in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states, the branches that lead to them, and the exits from Capture-DR and Capture-IR with TMS high. The tap run has passed through all of them since commit 3a48618, and ``signoff run signoff/kobellite_dfu.toml --only design,bench,coverage`` on that commit gave lines of 100% (773 of 773) and branches of 100% (391 of 391). That run is not one of the numbered sign-off runs in runs/.
 
 Mutants
 -------
@@ -142,12 +168,12 @@ Limits
 
 The testbench sees only the ports, so the following are not checked by it:
 
-* The result queues and the slot schedule inside the block. The no-overflow proof and the slot length rest on the RTL's own assertions, and the testbench sees only the outputs and the measured slot.
+* The result queues and the slot schedule inside the block. The no-overflow proof and the slot length rest on the RTL's own assertions (see RTL assertions), and the testbench sees only the outputs and the measured slot. The assertions do not exist in the netlists, so sign-off's runs on them have only the port checks.
+* Register accesses in scan mode, where the register port runs on ``clk``. The response hold check counts ``reg_clk`` edges, and no run makes an access in scan mode.
 * Scan shift and capture. The chains are stitched by the layout flow, so the RTL's ``scan_out`` carries nothing to compare, and the scan mode is only written and read back.
-* TEST_MODE 2'b11, which is reserved, and the outcome of BIST_STATUS after a run that ``tap_trst_n`` abandoned, which the interface document does not state.
+* A TEST_MODE write of 2'b11, which the interface document gives as ignored, and BIST_STATUS after a run that ``tap_trst_n`` abandoned, which it gives as 0. No run writes the one or reads the other.
 * FRAME_COUNT wrapping, which needs 65,536 frames, and frames taller than 4 rows. The 640 x 480 rate is computed from the measured slot.
 * A core reset that meets a register read after the core has served it and before ``reg_ack`` rises. The write case is in ``reset_core``; the read case rests on the same acknowledge level.
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
-* The TAP's pause states, which no run passes through (see Coverage).
 * The six surviving mutants listed under Mutants.
