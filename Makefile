@@ -179,7 +179,7 @@ handoff: $(HANDOFF)/MANIFEST
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
 REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt
-views: handoff
+views: $(REBUILT_VIEWS)
 	cp $(REBUILT_VIEWS) views/
 
 # the project's own checks of the routed layout: clock insertion and skew in every mode, scan chains and

@@ -288,10 +288,10 @@ BIST
 
 1. Load TEST_MODE = 2'b10 (BIST mode) through the TAP. The datapath is then held in reset and both streams stop.
 2. Load BIST_CONTROL (0x3) with 1 through Shift-DR. Update-DR starts the run.
-3. Keep ``clk`` at 1.0 GHz for at least 3 us, then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
+3. Keep ``clk`` at 1.0 GHz for at least 6 us (a run takes 5,127 cycles), then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
 4. Load TEST_MODE = 2'b00 to return to the functional mode, and load the weights again.
 
-A good block reads BIST_STATUS = 0x000003 (done and pass, no fail bit). A failing macro sets its fail bit, and bits [15:12] and [23:16] give the first failing macro and address. The register map, the macro order and the March C- sequence are in the interface document. The routed netlist's BIST runs, with one fault in each macro type, are sign-off's netlist runs of the testbench (doc/verification.rst).
+A good block reads BIST_STATUS = 0x000003 (done and pass, no fail bit). A failing macro sets its fail bit, and bits [15:12] and [23:16] give the first failing macro and address. The register map, the macro order and the March C- sequence are in the interface document. The routed netlist's BIST runs are the BIST TAP simulation, which drives the TAP pins alone with good memories and with one fault of each class planted in the SRAM models, and sign-off's netlist runs of the testbench (Kobellite-DFU verification, Memory faults).
 
 What was not done or measured
 -----------------------------

@@ -610,9 +610,9 @@ A finished run that found no fault reads 0x000003.
 Memory BIST
 -----------
 
-A BIST run tests all ten macros at the ``clk`` rate with March C-: an ascending write of zeros, ascending read-zero write-one, ascending read-one write-zero, descending read-zero write-one, descending read-one write-zero, and a final read of zeros. Words are all zeros or all ones. The address sweep runs from 0 to 255 and the 64-word banks take part for addresses 0 to 63. A run takes about 2,600 ``clk`` cycles, so the host should wait at least 3 us of ``clk`` before it reads BIST_STATUS, and it can poll done.
+A BIST run tests all ten macros at the ``clk`` rate with March C-: an ascending write of zeros, ascending read-zero write-one, ascending read-one write-zero, descending read-zero write-one, descending read-one write-zero, and a final read of zeros. The sequence runs twice, first with solid words (all zeros or all ones) and then with a checkerboard, in which the odd bits of each word hold the opposite value. The address sweep runs from 0 to 255 and the 64-word banks take part for addresses 0 to 63. A run takes 5,127 ``clk`` cycles, so the host should wait at least 6 us of ``clk`` before it reads BIST_STATUS, and it can poll done.
 
-While BIST mode is set the datapath is held as in reset and ``s_axis_tready`` and ``m_axis_tvalid`` stay low, and the register file keeps its values and still answers. Leaving BIST mode restarts the datapath as after a core reset, waiting for a frame start if CONTROL.enable is set. A run leaves the macros holding zeros, so weights must be loaded again before the next frame.
+While BIST mode is set the datapath is held as in reset and ``s_axis_tready`` and ``m_axis_tvalid`` stay low, and the register file keeps its values and still answers. Leaving BIST mode restarts the datapath as after a core reset, waiting for a frame start if CONTROL.enable is set. A run leaves every word holding the checkerboard with its even bits 0 (0xAAAA_AAAA in each 32 bits), so weights must be loaded again before the next frame.
 
 BIST procedure through the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
