@@ -103,7 +103,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.488 177.93 61.512 ;
+        RECT  177.846 61.92 177.93 61.944 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -111,7 +111,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.92 177.93 61.944 ;
+        RECT  177.846 61.776 177.93 61.8 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -119,7 +119,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.776 177.93 61.8 ;
+        RECT  177.846 61.632 177.93 61.656 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -127,7 +127,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.2 177.93 61.224 ;
+        RECT  177.846 61.488 177.93 61.512 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -135,7 +135,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.632 177.93 61.656 ;
+        RECT  177.846 61.344 177.93 61.368 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -143,7 +143,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.056 177.93 61.08 ;
+        RECT  177.846 61.2 177.93 61.224 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[24]
@@ -151,7 +151,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 60.912 177.93 60.936 ;
+        RECT  177.846 61.056 177.93 61.08 ;
     END
   END m_axis_tdata[24]
   PIN m_axis_tdata[25]
@@ -159,7 +159,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 60.768 177.93 60.792 ;
+        RECT  177.846 60.912 177.93 60.936 ;
     END
   END m_axis_tdata[25]
   PIN m_axis_tdata[26]
@@ -199,7 +199,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  177.846 61.344 177.93 61.368 ;
+        RECT  177.846 60.768 177.93 60.792 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[30]
@@ -319,7 +319,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.856 0 107.88 0.084 ;
+        RECT  95.04 0 95.064 0.084 ;
     END
   END reg_ack
   PIN reg_addr[0]
@@ -327,7 +327,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.272 0 124.296 0.084 ;
+        RECT  125.856 0 125.88 0.084 ;
     END
   END reg_addr[0]
   PIN reg_addr[1]
@@ -335,7 +335,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.84 0 123.864 0.084 ;
+        RECT  127.296 0 127.32 0.084 ;
     END
   END reg_addr[1]
   PIN reg_addr[2]
@@ -343,7 +343,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.552 0 123.576 0.084 ;
+        RECT  126.432 0 126.456 0.084 ;
     END
   END reg_addr[2]
   PIN reg_addr[3]
@@ -351,7 +351,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.536 0 121.56 0.084 ;
+        RECT  122.688 0 122.712 0.084 ;
     END
   END reg_addr[3]
   PIN reg_addr[4]
@@ -359,7 +359,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.512 0 118.536 0.084 ;
+        RECT  120.816 0 120.84 0.084 ;
     END
   END reg_addr[4]
   PIN reg_addr[5]
@@ -367,7 +367,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.392 0 121.416 0.084 ;
+        RECT  120.384 0 120.408 0.084 ;
     END
   END reg_addr[5]
   PIN reg_addr[6]
@@ -375,7 +375,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.96 0 120.984 0.084 ;
+        RECT  123.84 0 123.864 0.084 ;
     END
   END reg_addr[6]
   PIN reg_addr[7]
@@ -383,7 +383,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.464 0 112.488 0.084 ;
+        RECT  120.672 0 120.696 0.084 ;
     END
   END reg_addr[7]
   PIN reg_clk
@@ -391,7 +391,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  87.552 0 87.576 0.084 ;
+        RECT  88.704 0 88.728 0.084 ;
     END
   END reg_clk
   PIN reg_err
@@ -399,7 +399,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.432 0 108.456 0.084 ;
+        RECT  97.2 0 97.224 0.084 ;
     END
   END reg_err
   PIN reg_rdata[0]
@@ -407,7 +407,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.24 0 102.264 0.084 ;
+        RECT  96.768 0 96.792 0.084 ;
     END
   END reg_rdata[0]
   PIN reg_rdata[10]
@@ -415,7 +415,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  111.312 0 111.336 0.084 ;
+        RECT  122.4 0 122.424 0.084 ;
     END
   END reg_rdata[10]
   PIN reg_rdata[11]
@@ -423,7 +423,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.664 0 119.688 0.084 ;
+        RECT  102.24 0 102.264 0.084 ;
     END
   END reg_rdata[11]
   PIN reg_rdata[12]
@@ -431,7 +431,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.192 0 114.216 0.084 ;
+        RECT  106.272 0 106.296 0.084 ;
     END
   END reg_rdata[12]
   PIN reg_rdata[13]
@@ -439,7 +439,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  106.128 0 106.152 0.084 ;
+        RECT  109.584 0 109.608 0.084 ;
     END
   END reg_rdata[13]
   PIN reg_rdata[14]
@@ -447,7 +447,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.44 0 109.464 0.084 ;
+        RECT  121.968 0 121.992 0.084 ;
     END
   END reg_rdata[14]
   PIN reg_rdata[15]
@@ -455,7 +455,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.248 0 103.272 0.084 ;
+        RECT  121.104 0 121.128 0.084 ;
     END
   END reg_rdata[15]
   PIN reg_rdata[16]
@@ -463,7 +463,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.248 0 121.272 0.084 ;
+        RECT  100.368 0 100.392 0.084 ;
     END
   END reg_rdata[16]
   PIN reg_rdata[17]
@@ -471,7 +471,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.344 0 115.368 0.084 ;
+        RECT  108 0 108.024 0.084 ;
     END
   END reg_rdata[17]
   PIN reg_rdata[18]
@@ -479,7 +479,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.712 0 107.736 0.084 ;
+        RECT  122.832 0 122.856 0.084 ;
     END
   END reg_rdata[18]
   PIN reg_rdata[19]
@@ -487,7 +487,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.776 0 115.8 0.084 ;
+        RECT  104.112 0 104.136 0.084 ;
     END
   END reg_rdata[19]
   PIN reg_rdata[1]
@@ -495,7 +495,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.096 0 102.12 0.084 ;
+        RECT  96.912 0 96.936 0.084 ;
     END
   END reg_rdata[1]
   PIN reg_rdata[20]
@@ -503,7 +503,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.544 0 104.568 0.084 ;
+        RECT  103.68 0 103.704 0.084 ;
     END
   END reg_rdata[20]
   PIN reg_rdata[21]
@@ -511,7 +511,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.544 0 122.568 0.084 ;
+        RECT  101.088 0 101.112 0.084 ;
     END
   END reg_rdata[21]
   PIN reg_rdata[22]
@@ -519,7 +519,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.24 0 120.264 0.084 ;
+        RECT  115.056 0 115.08 0.084 ;
     END
   END reg_rdata[22]
   PIN reg_rdata[23]
@@ -527,7 +527,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.112 0 122.136 0.084 ;
+        RECT  101.232 0 101.256 0.084 ;
     END
   END reg_rdata[23]
   PIN reg_rdata[24]
@@ -535,7 +535,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.864 0 126.888 0.084 ;
+        RECT  130.032 0 130.056 0.084 ;
     END
   END reg_rdata[24]
   PIN reg_rdata[25]
@@ -543,7 +543,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.72 0 126.744 0.084 ;
+        RECT  129.888 0 129.912 0.084 ;
     END
   END reg_rdata[25]
   PIN reg_rdata[26]
@@ -551,7 +551,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.448 0 128.472 0.084 ;
+        RECT  131.472 0 131.496 0.084 ;
     END
   END reg_rdata[26]
   PIN reg_rdata[27]
@@ -559,7 +559,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.168 0 129.192 0.084 ;
+        RECT  128.592 0 128.616 0.084 ;
     END
   END reg_rdata[27]
   PIN reg_rdata[28]
@@ -567,7 +567,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.872 0 127.896 0.084 ;
+        RECT  130.752 0 130.776 0.084 ;
     END
   END reg_rdata[28]
   PIN reg_rdata[29]
@@ -575,7 +575,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.016 0 128.04 0.084 ;
+        RECT  130.32 0 130.344 0.084 ;
     END
   END reg_rdata[29]
   PIN reg_rdata[2]
@@ -583,7 +583,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.52 0 101.544 0.084 ;
+        RECT  96.192 0 96.216 0.084 ;
     END
   END reg_rdata[2]
   PIN reg_rdata[30]
@@ -591,7 +591,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.592 0 128.616 0.084 ;
+        RECT  129.024 0 129.048 0.084 ;
     END
   END reg_rdata[30]
   PIN reg_rdata[31]
@@ -599,7 +599,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.16 0 128.184 0.084 ;
+        RECT  131.328 0 131.352 0.084 ;
     END
   END reg_rdata[31]
   PIN reg_rdata[3]
@@ -607,7 +607,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.664 0 101.688 0.084 ;
+        RECT  97.488 0 97.512 0.084 ;
     END
   END reg_rdata[3]
   PIN reg_rdata[4]
@@ -615,7 +615,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  109.152 0 109.176 0.084 ;
+        RECT  120.24 0 120.264 0.084 ;
     END
   END reg_rdata[4]
   PIN reg_rdata[5]
@@ -623,7 +623,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  105.84 0 105.864 0.084 ;
+        RECT  99.072 0 99.096 0.084 ;
     END
   END reg_rdata[5]
   PIN reg_rdata[6]
@@ -631,7 +631,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  111.168 0 111.192 0.084 ;
+        RECT  120.096 0 120.12 0.084 ;
     END
   END reg_rdata[6]
   PIN reg_rdata[7]
@@ -639,7 +639,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.688 0 104.712 0.084 ;
+        RECT  108.144 0 108.168 0.084 ;
     END
   END reg_rdata[7]
   PIN reg_rdata[8]
@@ -647,7 +647,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.608 0 112.632 0.084 ;
+        RECT  97.056 0 97.08 0.084 ;
     END
   END reg_rdata[8]
   PIN reg_rdata[9]
@@ -655,7 +655,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.032 0 112.056 0.084 ;
+        RECT  124.128 0 124.152 0.084 ;
     END
   END reg_rdata[9]
   PIN reg_req
@@ -663,7 +663,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  107.424 0 107.448 0.084 ;
+        RECT  93.744 0 93.768 0.084 ;
     END
   END reg_req
   PIN reg_rst_n
@@ -671,7 +671,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.848 0 88.872 0.084 ;
+        RECT  88.416 0 88.44 0.084 ;
     END
   END reg_rst_n
   PIN reg_wdata[0]
@@ -679,7 +679,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.488 0 97.512 0.084 ;
+        RECT  86.256 0 86.28 0.084 ;
     END
   END reg_wdata[0]
   PIN reg_wdata[10]
@@ -687,7 +687,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.04 0 113.064 0.084 ;
+        RECT  122.544 0 122.568 0.084 ;
     END
   END reg_wdata[10]
   PIN reg_wdata[11]
@@ -695,7 +695,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.048 0 114.072 0.084 ;
+        RECT  117.072 0 117.096 0.084 ;
     END
   END reg_wdata[11]
   PIN reg_wdata[12]
@@ -703,7 +703,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.056 0 115.08 0.084 ;
+        RECT  119.52 0 119.544 0.084 ;
     END
   END reg_wdata[12]
   PIN reg_wdata[13]
@@ -711,7 +711,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.96 0 102.984 0.084 ;
+        RECT  120.96 0 120.984 0.084 ;
     END
   END reg_wdata[13]
   PIN reg_wdata[14]
@@ -719,7 +719,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.504 0 117.528 0.084 ;
+        RECT  114.192 0 114.216 0.084 ;
     END
   END reg_wdata[14]
   PIN reg_wdata[15]
@@ -727,7 +727,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  111.456 0 111.48 0.084 ;
+        RECT  118.656 0 118.68 0.084 ;
     END
   END reg_wdata[15]
   PIN reg_wdata[16]
@@ -735,7 +735,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.944 0 100.968 0.084 ;
+        RECT  105.12 0 105.144 0.084 ;
     END
   END reg_wdata[16]
   PIN reg_wdata[17]
@@ -743,7 +743,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.376 0 101.4 0.084 ;
+        RECT  104.976 0 105 0.084 ;
     END
   END reg_wdata[17]
   PIN reg_wdata[18]
@@ -751,7 +751,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  104.832 0 104.856 0.084 ;
+        RECT  104.688 0 104.712 0.084 ;
     END
   END reg_wdata[18]
   PIN reg_wdata[19]
@@ -759,7 +759,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.232 0 101.256 0.084 ;
+        RECT  105.84 0 105.864 0.084 ;
     END
   END reg_wdata[19]
   PIN reg_wdata[1]
@@ -767,7 +767,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.056 0 97.08 0.084 ;
+        RECT  85.824 0 85.848 0.084 ;
     END
   END reg_wdata[1]
   PIN reg_wdata[20]
@@ -775,7 +775,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.528 0 102.552 0.084 ;
+        RECT  105.984 0 106.008 0.084 ;
     END
   END reg_wdata[20]
   PIN reg_wdata[21]
@@ -783,7 +783,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  103.104 0 103.128 0.084 ;
+        RECT  107.136 0 107.16 0.084 ;
     END
   END reg_wdata[21]
   PIN reg_wdata[22]
@@ -791,7 +791,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.216 0 99.24 0.084 ;
+        RECT  100.512 0 100.536 0.084 ;
     END
   END reg_wdata[22]
   PIN reg_wdata[23]
@@ -799,7 +799,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.8 0 100.824 0.084 ;
+        RECT  100.944 0 100.968 0.084 ;
     END
   END reg_wdata[23]
   PIN reg_wdata[24]
@@ -807,7 +807,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.936 0 99.96 0.084 ;
+        RECT  101.952 0 101.976 0.084 ;
     END
   END reg_wdata[24]
   PIN reg_wdata[25]
@@ -815,7 +815,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.072 0 99.096 0.084 ;
+        RECT  101.664 0 101.688 0.084 ;
     END
   END reg_wdata[25]
   PIN reg_wdata[26]
@@ -823,7 +823,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.584 0 127.608 0.084 ;
+        RECT  130.896 0 130.92 0.084 ;
     END
   END reg_wdata[26]
   PIN reg_wdata[27]
@@ -831,7 +831,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.152 0 127.176 0.084 ;
+        RECT  130.608 0 130.632 0.084 ;
     END
   END reg_wdata[27]
   PIN reg_wdata[28]
@@ -839,7 +839,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.728 0 127.752 0.084 ;
+        RECT  130.464 0 130.488 0.084 ;
     END
   END reg_wdata[28]
   PIN reg_wdata[29]
@@ -847,7 +847,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.44 0 127.464 0.084 ;
+        RECT  131.184 0 131.208 0.084 ;
     END
   END reg_wdata[29]
   PIN reg_wdata[2]
@@ -855,7 +855,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.344 0 97.368 0.084 ;
+        RECT  85.536 0 85.56 0.084 ;
     END
   END reg_wdata[2]
   PIN reg_wdata[30]
@@ -863,7 +863,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.008 0 127.032 0.084 ;
+        RECT  130.176 0 130.2 0.084 ;
     END
   END reg_wdata[30]
   PIN reg_wdata[31]
@@ -871,7 +871,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.296 0 127.32 0.084 ;
+        RECT  131.04 0 131.064 0.084 ;
     END
   END reg_wdata[31]
   PIN reg_wdata[3]
@@ -879,7 +879,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.912 0 96.936 0.084 ;
+        RECT  85.104 0 85.128 0.084 ;
     END
   END reg_wdata[3]
   PIN reg_wdata[4]
@@ -887,7 +887,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.632 0 97.656 0.084 ;
+        RECT  85.968 0 85.992 0.084 ;
     END
   END reg_wdata[4]
   PIN reg_wdata[5]
@@ -895,7 +895,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.92 0 97.944 0.084 ;
+        RECT  86.112 0 86.136 0.084 ;
     END
   END reg_wdata[5]
   PIN reg_wdata[6]
@@ -903,7 +903,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.48 0 96.504 0.084 ;
+        RECT  99.648 0 99.672 0.084 ;
     END
   END reg_wdata[6]
   PIN reg_wdata[7]
@@ -911,7 +911,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.624 0 96.648 0.084 ;
+        RECT  93.168 0 93.192 0.084 ;
     END
   END reg_wdata[7]
   PIN reg_wdata[8]
@@ -919,7 +919,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  97.2 0 97.224 0.084 ;
+        RECT  95.184 0 95.208 0.084 ;
     END
   END reg_wdata[8]
   PIN reg_wdata[9]
@@ -927,7 +927,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.768 0 96.792 0.084 ;
+        RECT  96.336 0 96.36 0.084 ;
     END
   END reg_wdata[9]
   PIN reg_write
@@ -935,7 +935,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  101.088 0 101.112 0.084 ;
+        RECT  103.392 0 103.416 0.084 ;
     END
   END reg_write
   PIN rst_n
@@ -951,7 +951,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.192 0.084 114.216 ;
+        RECT  0 114.912 0.084 114.936 ;
     END
   END s_axis_tdata[0]
   PIN s_axis_tdata[10]
@@ -959,7 +959,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.472 0.084 113.496 ;
+        RECT  0 114.048 0.084 114.072 ;
     END
   END s_axis_tdata[10]
   PIN s_axis_tdata[11]
@@ -967,7 +967,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.328 0.084 113.352 ;
+        RECT  0 113.76 0.084 113.784 ;
     END
   END s_axis_tdata[11]
   PIN s_axis_tdata[12]
@@ -975,7 +975,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.184 0.084 113.208 ;
+        RECT  0 114.192 0.084 114.216 ;
     END
   END s_axis_tdata[12]
   PIN s_axis_tdata[13]
@@ -983,7 +983,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.616 0.084 113.64 ;
+        RECT  0 114.336 0.084 114.36 ;
     END
   END s_axis_tdata[13]
   PIN s_axis_tdata[14]
@@ -991,7 +991,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.76 0.084 113.784 ;
+        RECT  0 114.48 0.084 114.504 ;
     END
   END s_axis_tdata[14]
   PIN s_axis_tdata[15]
@@ -999,7 +999,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 113.904 0.084 113.928 ;
+        RECT  0 114.624 0.084 114.648 ;
     END
   END s_axis_tdata[15]
   PIN s_axis_tdata[16]
@@ -1039,7 +1039,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.048 0.084 114.072 ;
+        RECT  0 114.768 0.084 114.792 ;
     END
   END s_axis_tdata[1]
   PIN s_axis_tdata[20]
@@ -1087,7 +1087,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.336 0.084 114.36 ;
+        RECT  0 113.184 0.084 113.208 ;
     END
   END s_axis_tdata[25]
   PIN s_axis_tdata[26]
@@ -1095,7 +1095,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.48 0.084 114.504 ;
+        RECT  0 113.328 0.084 113.352 ;
     END
   END s_axis_tdata[26]
   PIN s_axis_tdata[27]
@@ -1103,7 +1103,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.624 0.084 114.648 ;
+        RECT  0 113.472 0.084 113.496 ;
     END
   END s_axis_tdata[27]
   PIN s_axis_tdata[28]
@@ -1111,7 +1111,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.768 0.084 114.792 ;
+        RECT  0 113.616 0.084 113.64 ;
     END
   END s_axis_tdata[28]
   PIN s_axis_tdata[29]
@@ -1119,7 +1119,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 114.912 0.084 114.936 ;
+        RECT  0 113.904 0.084 113.928 ;
     END
   END s_axis_tdata[29]
   PIN s_axis_tdata[2]
@@ -1215,7 +1215,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.64 0.084 116.664 ;
+        RECT  0 116.928 0.084 116.952 ;
     END
   END s_axis_tready
   PIN s_axis_tuser[0]
@@ -1223,7 +1223,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.784 0.084 116.808 ;
+        RECT  0 116.64 0.084 116.664 ;
     END
   END s_axis_tuser[0]
   PIN s_axis_tuser[1]
@@ -1231,7 +1231,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 116.928 0.084 116.952 ;
+        RECT  0 116.784 0.084 116.808 ;
     END
   END s_axis_tuser[1]
   PIN s_axis_tvalid
@@ -1247,7 +1247,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  100.368 0 100.392 0.084 ;
+        RECT  104.832 0 104.856 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1255,7 +1255,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.008 0 19.032 0.084 ;
+        RECT  18.432 0 18.456 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -1263,7 +1263,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  102.672 0 102.696 0.084 ;
+        RECT  99.36 0 99.384 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1271,7 +1271,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  108.288 0 108.312 0.084 ;
+        RECT  106.128 0 106.152 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1279,7 +1279,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.648 0 117.672 0.084 ;
+        RECT  113.472 0 113.496 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1287,7 +1287,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.256 0 122.28 0.084 ;
+        RECT  123.984 0 124.008 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1295,7 +1295,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.304 0 128.328 0.084 ;
+        RECT  128.736 0 128.76 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1303,7 +1303,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.768 0 132.792 0.084 ;
+        RECT  132.192 0 132.216 0.084 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1311,7 +1311,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.072 0 27.096 0.084 ;
+        RECT  24.336 0 24.36 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1319,7 +1319,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.824 0 31.848 0.084 ;
+        RECT  31.536 0 31.56 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1327,7 +1327,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.04 0 41.064 0.084 ;
+        RECT  40.176 0 40.2 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1335,7 +1335,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.096 0 48.12 0.084 ;
+        RECT  50.544 0 50.568 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1343,7 +1343,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.464 0 58.488 0.084 ;
+        RECT  56.304 0 56.328 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1351,7 +1351,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.08 0 64.104 0.084 ;
+        RECT  66.096 0 66.12 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1359,7 +1359,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  78.768 0 78.792 0.084 ;
+        RECT  77.472 0 77.496 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1367,7 +1367,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  88.992 0 89.016 0.084 ;
+        RECT  84.96 0 84.984 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1375,7 +1375,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  96.336 0 96.36 0.084 ;
+        RECT  92.448 0 92.472 0.084 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1383,7 +1383,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.648 0 135.672 0.084 ;
+        RECT  135.504 0 135.528 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1391,7 +1391,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.792 0 135.816 0.084 ;
+        RECT  135.648 0 135.672 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1399,7 +1399,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.936 0 135.96 0.084 ;
+        RECT  135.792 0 135.816 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1407,7 +1407,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.08 0 136.104 0.084 ;
+        RECT  135.936 0 135.96 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1415,7 +1415,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.224 0 136.248 0.084 ;
+        RECT  136.08 0 136.104 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1423,7 +1423,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.368 0 136.392 0.084 ;
+        RECT  136.224 0 136.248 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1503,7 +1503,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.096 0 138.12 0.084 ;
+        RECT  137.952 0 137.976 0.084 ;
     END
   END scan_out[9]
   PIN tap_tck
@@ -1511,7 +1511,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.496 0 80.52 0.084 ;
+        RECT  85.248 0 85.272 0.084 ;
     END
   END tap_tck
   PIN tap_tdi
@@ -1519,7 +1519,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.656 0 82.68 0.084 ;
+        RECT  85.392 0 85.416 0.084 ;
     END
   END tap_tdi
   PIN tap_tdo
@@ -1527,7 +1527,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  86.256 0 86.28 0.084 ;
+        RECT  85.68 0 85.704 0.084 ;
     END
   END tap_tdo
   PIN tap_tms
@@ -1535,7 +1535,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.096 0 84.12 0.084 ;
+        RECT  84.672 0 84.696 0.084 ;
     END
   END tap_tms
   PIN tap_trst_n
@@ -1543,7 +1543,7 @@ MACRO kobellite_dfu
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  85.248 0 85.272 0.084 ;
+        RECT  84.24 0 84.264 0.084 ;
     END
   END tap_trst_n
   PIN VDD
@@ -1551,18 +1551,38 @@ MACRO kobellite_dfu
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  28.360 5.965 29.960 21.965 ;
-        RECT  28.360 55.965 29.960 71.965 ;
-        RECT  28.360 105.965 29.960 121.965 ;
-        RECT  28.360 155.965 29.960 171.965 ;
-        RECT  78.360 5.965 79.960 21.965 ;
-        RECT  78.360 55.965 79.960 71.965 ;
-        RECT  78.360 105.965 79.960 121.965 ;
-        RECT  78.360 155.965 79.960 171.965 ;
-        RECT  128.360 5.965 129.960 21.965 ;
-        RECT  128.360 55.965 129.960 71.965 ;
-        RECT  128.360 105.965 129.960 121.965 ;
-        RECT  128.360 155.965 129.960 171.965 ;
+        RECT  8.360 5.965 9.960 21.965 ;
+        RECT  8.360 55.965 9.960 71.965 ;
+        RECT  8.360 105.965 9.960 121.965 ;
+        RECT  8.360 155.965 9.960 171.965 ;
+        RECT  18.360 5.965 19.960 21.965 ;
+        RECT  18.360 55.965 19.960 71.965 ;
+        RECT  18.360 105.965 19.960 121.965 ;
+        RECT  18.360 155.965 19.960 171.965 ;
+        RECT  58.360 5.965 59.960 21.965 ;
+        RECT  58.360 55.965 59.960 71.965 ;
+        RECT  58.360 105.965 59.960 121.965 ;
+        RECT  58.360 155.965 59.960 171.965 ;
+        RECT  68.360 5.965 69.960 21.965 ;
+        RECT  68.360 55.965 69.960 71.965 ;
+        RECT  68.360 105.965 69.960 121.965 ;
+        RECT  68.360 155.965 69.960 171.965 ;
+        RECT  108.360 5.965 109.960 21.965 ;
+        RECT  108.360 55.965 109.960 71.965 ;
+        RECT  108.360 105.965 109.960 121.965 ;
+        RECT  108.360 155.965 109.960 171.965 ;
+        RECT  118.360 5.965 119.960 21.965 ;
+        RECT  118.360 55.965 119.960 71.965 ;
+        RECT  118.360 105.965 119.960 121.965 ;
+        RECT  118.360 155.965 119.960 171.965 ;
+        RECT  158.360 5.965 159.960 21.965 ;
+        RECT  158.360 55.965 159.960 71.965 ;
+        RECT  158.360 105.965 159.960 121.965 ;
+        RECT  158.360 155.965 159.960 171.965 ;
+        RECT  168.360 5.965 169.960 21.965 ;
+        RECT  168.360 55.965 169.960 71.965 ;
+        RECT  168.360 105.965 169.960 121.965 ;
+        RECT  168.360 155.965 169.960 171.965 ;
     END
   END VDD
   PIN VSS
@@ -1570,18 +1590,30 @@ MACRO kobellite_dfu
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  53.360 5.965 54.960 21.965 ;
-        RECT  53.360 55.965 54.960 71.965 ;
-        RECT  53.360 105.965 54.960 121.965 ;
-        RECT  53.360 155.965 54.960 171.965 ;
-        RECT  103.360 5.965 104.960 21.965 ;
-        RECT  103.360 55.965 104.960 71.965 ;
-        RECT  103.360 105.965 104.960 121.965 ;
-        RECT  103.360 155.965 104.960 171.965 ;
-        RECT  153.360 5.965 154.960 21.965 ;
-        RECT  153.360 55.965 154.960 71.965 ;
-        RECT  153.360 105.965 154.960 121.965 ;
-        RECT  153.360 155.965 154.960 171.965 ;
+        RECT  33.360 5.965 34.960 21.965 ;
+        RECT  33.360 55.965 34.960 71.965 ;
+        RECT  33.360 105.965 34.960 121.965 ;
+        RECT  33.360 155.965 34.960 171.965 ;
+        RECT  43.360 5.965 44.960 21.965 ;
+        RECT  43.360 55.965 44.960 71.965 ;
+        RECT  43.360 105.965 44.960 121.965 ;
+        RECT  43.360 155.965 44.960 171.965 ;
+        RECT  83.360 5.965 84.960 21.965 ;
+        RECT  83.360 55.965 84.960 71.965 ;
+        RECT  83.360 105.965 84.960 121.965 ;
+        RECT  83.360 155.965 84.960 171.965 ;
+        RECT  93.360 5.965 94.960 21.965 ;
+        RECT  93.360 55.965 94.960 71.965 ;
+        RECT  93.360 105.965 94.960 121.965 ;
+        RECT  93.360 155.965 94.960 171.965 ;
+        RECT  133.360 5.965 134.960 21.965 ;
+        RECT  133.360 55.965 134.960 71.965 ;
+        RECT  133.360 105.965 134.960 121.965 ;
+        RECT  133.360 155.965 134.960 171.965 ;
+        RECT  143.360 5.965 144.960 21.965 ;
+        RECT  143.360 55.965 144.960 71.965 ;
+        RECT  143.360 105.965 144.960 121.965 ;
+        RECT  143.360 155.965 144.960 171.965 ;
     END
   END VSS
   OBS
@@ -1645,64 +1677,96 @@ MACRO kobellite_dfu
      RECT  3.360 173.360 174.960 174.960 ;
     LAYER M9 ;
      RECT  3.360 2.151 4.960 175.779 ;
-     RECT  8.360 2.151 9.960 175.779 ;
+     RECT  8.360 2.151 9.960 5.965 ;
      RECT  13.360 2.151 14.960 175.779 ;
-     RECT  18.360 2.151 19.960 175.779 ;
+     RECT  18.360 2.151 19.960 5.965 ;
      RECT  23.360 2.151 24.960 175.779 ;
-     RECT  28.360 2.151 29.960 5.965 ;
-     RECT  33.360 2.151 34.960 175.779 ;
+     RECT  28.360 2.151 29.960 175.779 ;
+     RECT  33.360 2.151 34.960 5.965 ;
      RECT  38.360 2.151 39.960 175.779 ;
-     RECT  43.360 2.151 44.960 175.779 ;
+     RECT  43.360 2.151 44.960 5.965 ;
      RECT  48.360 2.151 49.960 175.779 ;
-     RECT  53.360 2.151 54.960 5.965 ;
-     RECT  58.360 2.151 59.960 175.779 ;
+     RECT  53.360 2.151 54.960 175.779 ;
+     RECT  58.360 2.151 59.960 5.965 ;
      RECT  63.360 2.151 64.960 175.779 ;
-     RECT  68.360 2.151 69.960 175.779 ;
+     RECT  68.360 2.151 69.960 5.965 ;
      RECT  73.360 2.151 74.960 175.779 ;
-     RECT  78.360 2.151 79.960 5.965 ;
-     RECT  83.360 2.151 84.960 175.779 ;
+     RECT  78.360 2.151 79.960 175.779 ;
+     RECT  83.360 2.151 84.960 5.965 ;
      RECT  88.360 2.151 89.960 175.779 ;
-     RECT  93.360 2.151 94.960 175.779 ;
+     RECT  93.360 2.151 94.960 5.965 ;
      RECT  98.360 2.151 99.960 175.779 ;
-     RECT  103.360 2.151 104.960 5.965 ;
-     RECT  108.360 2.151 109.960 175.779 ;
+     RECT  103.360 2.151 104.960 175.779 ;
+     RECT  108.360 2.151 109.960 5.965 ;
      RECT  113.360 2.151 114.960 175.779 ;
-     RECT  118.360 2.151 119.960 175.779 ;
+     RECT  118.360 2.151 119.960 5.965 ;
      RECT  123.360 2.151 124.960 175.779 ;
-     RECT  128.360 2.151 129.960 5.965 ;
-     RECT  133.360 2.151 134.960 175.779 ;
+     RECT  128.360 2.151 129.960 175.779 ;
+     RECT  133.360 2.151 134.960 5.965 ;
      RECT  138.360 2.151 139.960 175.779 ;
-     RECT  143.360 2.151 144.960 175.779 ;
+     RECT  143.360 2.151 144.960 5.965 ;
      RECT  148.360 2.151 149.960 175.779 ;
-     RECT  153.360 2.151 154.960 5.965 ;
-     RECT  158.360 2.151 159.960 175.779 ;
+     RECT  153.360 2.151 154.960 175.779 ;
+     RECT  158.360 2.151 159.960 5.965 ;
      RECT  163.360 2.151 164.960 175.779 ;
-     RECT  168.360 2.151 169.960 175.779 ;
+     RECT  168.360 2.151 169.960 5.965 ;
      RECT  173.360 2.151 174.960 175.779 ;
-     RECT  28.360 21.965 29.960 55.965 ;
-     RECT  53.360 21.965 54.960 55.965 ;
-     RECT  78.360 21.965 79.960 55.965 ;
-     RECT  103.360 21.965 104.960 55.965 ;
-     RECT  128.360 21.965 129.960 55.965 ;
-     RECT  153.360 21.965 154.960 55.965 ;
-     RECT  28.360 71.965 29.960 105.965 ;
-     RECT  53.360 71.965 54.960 105.965 ;
-     RECT  78.360 71.965 79.960 105.965 ;
-     RECT  103.360 71.965 104.960 105.965 ;
-     RECT  128.360 71.965 129.960 105.965 ;
-     RECT  153.360 71.965 154.960 105.965 ;
-     RECT  28.360 121.965 29.960 155.965 ;
-     RECT  53.360 121.965 54.960 155.965 ;
-     RECT  78.360 121.965 79.960 155.965 ;
-     RECT  103.360 121.965 104.960 155.965 ;
-     RECT  128.360 121.965 129.960 155.965 ;
-     RECT  153.360 121.965 154.960 155.965 ;
-     RECT  28.360 171.965 29.960 175.779 ;
-     RECT  53.360 171.965 54.960 175.779 ;
-     RECT  78.360 171.965 79.960 175.779 ;
-     RECT  103.360 171.965 104.960 175.779 ;
-     RECT  128.360 171.965 129.960 175.779 ;
-     RECT  153.360 171.965 154.960 175.779 ;
+     RECT  8.360 21.965 9.960 55.965 ;
+     RECT  18.360 21.965 19.960 55.965 ;
+     RECT  33.360 21.965 34.960 55.965 ;
+     RECT  43.360 21.965 44.960 55.965 ;
+     RECT  58.360 21.965 59.960 55.965 ;
+     RECT  68.360 21.965 69.960 55.965 ;
+     RECT  83.360 21.965 84.960 55.965 ;
+     RECT  93.360 21.965 94.960 55.965 ;
+     RECT  108.360 21.965 109.960 55.965 ;
+     RECT  118.360 21.965 119.960 55.965 ;
+     RECT  133.360 21.965 134.960 55.965 ;
+     RECT  143.360 21.965 144.960 55.965 ;
+     RECT  158.360 21.965 159.960 55.965 ;
+     RECT  168.360 21.965 169.960 55.965 ;
+     RECT  8.360 71.965 9.960 105.965 ;
+     RECT  18.360 71.965 19.960 105.965 ;
+     RECT  33.360 71.965 34.960 105.965 ;
+     RECT  43.360 71.965 44.960 105.965 ;
+     RECT  58.360 71.965 59.960 105.965 ;
+     RECT  68.360 71.965 69.960 105.965 ;
+     RECT  83.360 71.965 84.960 105.965 ;
+     RECT  93.360 71.965 94.960 105.965 ;
+     RECT  108.360 71.965 109.960 105.965 ;
+     RECT  118.360 71.965 119.960 105.965 ;
+     RECT  133.360 71.965 134.960 105.965 ;
+     RECT  143.360 71.965 144.960 105.965 ;
+     RECT  158.360 71.965 159.960 105.965 ;
+     RECT  168.360 71.965 169.960 105.965 ;
+     RECT  8.360 121.965 9.960 155.965 ;
+     RECT  18.360 121.965 19.960 155.965 ;
+     RECT  33.360 121.965 34.960 155.965 ;
+     RECT  43.360 121.965 44.960 155.965 ;
+     RECT  58.360 121.965 59.960 155.965 ;
+     RECT  68.360 121.965 69.960 155.965 ;
+     RECT  83.360 121.965 84.960 155.965 ;
+     RECT  93.360 121.965 94.960 155.965 ;
+     RECT  108.360 121.965 109.960 155.965 ;
+     RECT  118.360 121.965 119.960 155.965 ;
+     RECT  133.360 121.965 134.960 155.965 ;
+     RECT  143.360 121.965 144.960 155.965 ;
+     RECT  158.360 121.965 159.960 155.965 ;
+     RECT  168.360 121.965 169.960 155.965 ;
+     RECT  8.360 171.965 9.960 175.779 ;
+     RECT  18.360 171.965 19.960 175.779 ;
+     RECT  33.360 171.965 34.960 175.779 ;
+     RECT  43.360 171.965 44.960 175.779 ;
+     RECT  58.360 171.965 59.960 175.779 ;
+     RECT  68.360 171.965 69.960 175.779 ;
+     RECT  83.360 171.965 84.960 175.779 ;
+     RECT  93.360 171.965 94.960 175.779 ;
+     RECT  108.360 171.965 109.960 175.779 ;
+     RECT  118.360 171.965 119.960 175.779 ;
+     RECT  133.360 171.965 134.960 175.779 ;
+     RECT  143.360 171.965 144.960 175.779 ;
+     RECT  158.360 171.965 159.960 175.779 ;
+     RECT  168.360 171.965 169.960 175.779 ;
   END
 END kobellite_dfu
 END LIBRARY
