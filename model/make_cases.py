@@ -27,7 +27,11 @@ def make_frame(rng, width, height, returns):
         cx, cy = rng.uniform(0, width), rng.uniform(-2, height + 2)
         radius = rng.uniform(3, 12)
         intensity += rng.uniform(-90, 90) * np.exp(-((xx - cx) ** 2 + (yy - cy) ** 2) / (2 * radius ** 2))
-    intensity = np.clip(intensity + rng.normal(0, 6, intensity.shape), 0, 255).astype(np.int64)
+    intensity = intensity + rng.normal(0, 6, intensity.shape)
+
+    # stretch as an exposure control would, so that every case spans the intensity range
+    low, high = np.percentile(intensity, [0.5, 99.5])
+    intensity = np.clip(np.round((intensity - low) * 255 / (high - low)), 0, 255).astype(np.int64)
 
     hit = rng.random((height, width)) < returns
     distance = 900 + 60 * xx + 4000 * np.sin(yy / 5.0 + xx / 50.0) ** 2 + rng.normal(0, 150, xx.shape)
@@ -250,7 +254,7 @@ def closed_window_sequence(regs, rng):
     return sequence
 
 
-def frame_case(name, settings, frame, rng, folder, skip=(), previous=None, markers=()):
+def frame_case(name, settings, frame, rng, folder, skip=(), previous=None, markers=(), geometry=True):
     beats = model.input_beats(settings, frame, rng)
     whole = model.output_beats(settings, model.frame_outputs(settings, frame))
     striped = model.stripe_output_beats(settings, beats)
@@ -264,29 +268,46 @@ def frame_case(name, settings, frame, rng, folder, skip=(), previous=None, marke
         raise SystemExit(f"{name}: a framing marker changed the model's output")
     sequence = Sequence(model.RegisterFile())
     sequence.regs.write(0x01, 0x2)
-    sequence.write_all(model.load_sequence(settings, previous))
+    writes = model.load_sequence(settings, previous)
+    if not geometry:
+        assert (settings.height << 16) | settings.width == model.GEOMETRY_RESET
+        writes = [(addr, data) for addr, data in writes if addr != 0x03]
+    sequence.write_all(writes)
     sequence.save(os.path.join(folder, name + ".regs"))
     write_beats(os.path.join(folder, name + ".in"), beats)
     write_beats(os.path.join(folder, name + ".out"), whole)
     return len(sequence.entries)
 
 
+def full_frame(folder, seed):
+    """One frame at the reset geometry, loaded without a GEOMETRY write."""
+    rng = np.random.default_rng(seed)
+    frame = make_frame(rng, 640, 480, 0.04)
+    settings = make_settings(rng, 640, 480, 7, frame)
+    frame_case("full_frame", settings, frame, rng, folder, geometry=False)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="output folder")
     parser.add_argument("--seed", type=int, default=20240611, help="random seed")
+    parser.add_argument("--full-frame", action="store_true",
+                        help="write only the 640 x 480 case, which is too large to commit")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+    if args.full_frame:
+        full_frame(args.out, args.seed)
+        return 0
     rng = np.random.default_rng(args.seed)
 
-    # sustained workload, three stripes with a short last one
-    frame = make_frame(rng, 250, 2, 0.04)
-    settings = make_settings(rng, 250, 2, 7, frame)
+    # sustained workload, one stripe tall enough for a steady window
+    frame = make_frame(rng, 118, 12, 0.04)
+    settings = make_settings(rng, 118, 12, 7, frame)
     frame_case("workload", settings, frame, rng, args.out)
 
-    # first and last stripes with top and bottom rows, odd parameters, three bad markers
-    frame = make_frame(rng, 200, 4, 0.05)
-    settings = make_settings(rng, 200, 4, 3, frame)
+    # all six stripes at full width, top and bottom rows, odd parameters, three bad markers
+    frame = make_frame(rng, 640, 11, 0.05)
+    settings = make_settings(rng, 640, 11, 3, frame)
     extremes = frame_extremes(settings, frame)
     model.calibrate(settings, frame, rng, keep=extremes)
     stripe_beats = 128 * settings.height
