@@ -47,3 +47,12 @@ four_state_rtl: $(CHECKS)/cells.v
 four_state_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
 	$(call simulate,four_state_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/gates.log,FOUR STATE PASS)
+
+# one whole frame at the reset geometry, beat for beat against the model, with the bench's arrays raised to hold it
+FULL_FRAME_DIR ?= $(CHECKS)/full_frame
+FULL_FRAME_BEATS = 393216
+
+.PHONY: full_frame
+
+full_frame: $(CHECKS)/cells.v $(FULL_FRAME_DIR)/full_frame.out
+	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) tb/kobellite_dfu_tb.sv +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=1.0,$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
