@@ -140,7 +140,8 @@ picture: $(BUILD)/final.def
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off command and the project's own checks,
-# among them the floorplan and scan targets of the placed design and the scan shift and four-state simulations of the routed netlist
+# among them the floorplan and scan targets of the placed design, the scan shift and four-state simulations
+# of the routed netlist, and one whole frame at the reset geometry on the RTL
 SIGNOFF_ARGS ?=
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds
@@ -149,6 +150,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) check_layout || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) routed_simulations || status=1; \
+	$(MAKE) full_frame || status=1; \
 	exit $$status
 
 # the project's simulations of the routed netlist: every scan chain shifted, no control output unknown after reset
@@ -157,6 +159,11 @@ routed_simulations: $(BUILD)/6_1_final.odb
 	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
 	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
 	exit $$status
+
+# input and expected output of the full-frame run, too large to commit
+$(FULL_FRAME_DIR)/full_frame.out: model/make_cases.py model/dfu_model.py
+	mkdir -p $(@D)
+	$(PIN_CPUS) python3 model/make_cases.py --full-frame --out $(@D)
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb

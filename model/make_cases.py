@@ -105,7 +105,9 @@ def check_spread(name, settings, frame, outputs, skip=()):
     confidence = [(word >> 16) & 0xFF for word in words]
     depth_flag = np.mean([(word >> 24) & 1 for word in words])
     confidence_flag = np.mean([(word >> 25) & 1 for word in words])
-    distinct = len(set(depth)) / len(words)
+    # a depth word has 65,536 values, so distinct depths are counted over the first 4,096 pixels
+    sample = depth[:4096]
+    distinct = len(set(sample)) / len(sample)
     if distinct < 0.4:
         problems.append(f"only {distinct:.0%} of depths are distinct")
     if len(set(confidence)) < min(40, len(words) // 4):
