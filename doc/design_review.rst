@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Zero padding only in F0's window: outer rows and columns of the output are wrong.
      - medium
      - Every layer's window is masked outside the image on all four sides from per-level counters and the geometry registers.
-     - ``frame`` (first and last stripe, top and bottom rows, against the model)
+     - ``frame`` (640 x 11 in all six stripes, top and bottom rows and both image edges, against the model); full-frame run, ``make full_frame`` (640 x 480 at the reset geometry, against the model)
    * - 6
      - The parameter table was left out of the budget: about 2,600 flops and a read multiplexer.
      - medium
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Five flush rows are 640 slots, and the head's last position needs 651, so columns 117 to 127 of the last row never leave.
      - high
      - 651 flush slots after every stripe, which keeps 22.4 frames a second.
-     - ``frame`` (every beat of the bottom row against the model)
+     - ``frame`` (every beat of the bottom row of all six stripes against the model, stripe period with the flush slots); full-frame run, ``make full_frame`` (every beat of 640 x 480, frame rate from the first input beat to the last output beat)
    * - 16
      - Stripe start columns and emitted output columns are not defined, so a frame store and the block can disagree.
      - medium

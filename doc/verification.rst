@@ -13,7 +13,7 @@ Its self-test (``python3 model/dfu_model.py``) checks hand-worked values of the 
 Cases
 -----
 
-``model/make_cases.py`` writes the testbench's cases into ``tests/cases``, where a README gives the file formats and the command. Each case is a frame with a smooth intensity image and 3 to 6% of pixels with a lidar return, random weights, and a bias and scale for every channel calibrated on that frame so that outputs spread over their range. The generator refuses a case in which fewer than 40% of the depths are distinct, more than 40% of the pixels are clamped, or a layer has fewer than 20% of its outputs strictly between 0 and 127.
+``model/make_cases.py`` writes the testbench's cases into ``tests/cases``, where a README gives the file formats and the command. Each case is a frame with a smooth intensity image stretched over the range 0 to 255 and 3 to 6% of pixels with a lidar return, random weights, and a bias and scale for every channel calibrated on that frame so that outputs spread over their range. The generator refuses a case in which fewer than 40% of the depths among the first 4,096 pixels are distinct, more than 40% of the pixels are clamped, or a layer has fewer than 20% of its outputs strictly between 0 and 127. With ``--full-frame`` it writes only the 640 x 480 case of the full-frame run, into the build folder, because that case is about 7 MB.
 
 Testbench
 ---------
@@ -43,11 +43,11 @@ Runs
      - specification
      - review finding
    * - ``+test=workload``
-     - Loads all weights and parameters, streams a 250 x 2 frame in three stripes (the last one 14 columns wide) at full rate and measures the pixel slot.
+     - Loads all weights and parameters, streams a 118 x 12 frame in one stripe at full rate, measures the pixel slot and prints the steady window for power.
      - plan: Network, Arithmetic, Schedule; interface: Output stream, Throughput
      - 1, 2, 4
    * - ``+test=frame``
-     - A 200 x 4 frame in two stripes (the second one 82 columns wide) with depth shift 3. One channel reaches the 24-bit clamp on about half of its sums, one has the lowest bias, and two use shifts 0 and 31. Three beats carry wrong markers, which must set STATUS.framing_error and still be used as pixels. The flag is then cleared by writing 1.
+     - A 640 x 11 frame in all six stripes (the last one 50 columns wide) with depth shift 3, so that row 5 is clear of the padding at every level. One channel reaches the 24-bit clamp on about 60% of its sums, one has the lowest bias, and two use shifts 0 and 31. Three beats carry wrong markers, which must set STATUS.framing_error and still be used as pixels. The flag is then cleared by writing 1. The stripe period, flush slots included, must give a slot of at most 120.5 cycles, and no stripe's input may start before the outputs of the stripes before it have left.
      - plan: Padding, Arithmetic; interface: Frames and stripes, Operating states
      - 4, 5, 15, 16
    * - ``+test=backpressure +seed=1`` and ``+seed=2``
@@ -79,22 +79,63 @@ Runs
      - interface: Memory BIST
      -
 
-The twelve runs take 15 to 25 seconds together in Verilator on the RTL, depending on the machine's load. All of them also pass from random and all-ones initial states (Verilator's ``--x-initial unique``).
+The twelve runs take 3.63 M ``clk`` cycles together, of which ``frame`` takes 1.58 M and ``workload`` 0.36 M. In sign-off's bench check with two jobs on a loaded machine they took 48 seconds of Verilator time, against 32 seconds for the runs of commit a2464e8 (2.49 M cycles) measured just before, and the time scales with the cycles. All runs also pass from random and all-ones initial states (Verilator's ``--x-initial unique``).
 
-Frame rate figure
------------------
+Workload figures
+----------------
 
-The workload run takes the pixel slot from the stripe period, which is the number of ``clk`` cycles between the first output beats of successive stripes divided by the stripe's 128 h + 651 slots, so it includes the flush slots. It checks that the slot is at most 120.5 cycles and that no stripe's input starts before the outputs of the stripe before it have left, and prints two figures:
+The workload run takes the pixel slot from its first and last output beats. In a stripe of width w and height h these are positions 5 and 128 (h - 1) + w + 4, so the slot is the number of ``clk`` cycles between them divided by 128 (h - 1) + w - 1. The run checks that the slot is at most 120.5 cycles and prints these figures:
 
-* ``FIGURE slot_cycles``, the measured slot in cycles
-* ``FIGURE frame_rate_fps`` = 1e9 / (T x slot x 6 x 62,091) for a clock period of T ns, the rate of a 640 x 480 frame in six stripes, which sign-off records as ``bench_frame_rate_fps``
+.. list-table::
+   :header-rows: 1
 
-On the RTL the slot is 120.00 cycles and the rate 22.37 frames a second at 1.0 GHz.
+   * - figure
+     - value
+   * - ``slot_cycles``
+     - the measured slot in cycles
+   * - ``frame_rate_fps``
+     - 1e9 / (T x slot x 6 x 62,091) for a clock period of T ns, the rate of a 640 x 480 frame in six stripes, which sign-off records as ``bench_frame_rate_fps``
+   * - ``sustained_from_ns``, ``sustained_to_ns``
+     - the steady window below, in simulation time, over which sign-off takes power and static IR drop
+
+On the RTL the slot is 120.00 cycles and the rate 22.37 frames a second at 1.0 GHz (sign-off's bench check on commit 8003c24). The flush slots are not between those two beats, so the ``frame`` run checks them through the stripe period, and the full-frame run below measures the whole frame.
+
+Steady window
+~~~~~~~~~~~~~
+
+Power and drop are judged while the block streams as it does through most of a 480-row stripe. In that state every level computes inside the image rows and reads no padding row, and there are neither flush slots nor register accesses. In slot n, level k computes position n - 130 k, in row (n - 130 k) div 128, and its 3x3 window reads that row and the rows above and below it. The deepest level is the binding one at the top, because level 5 reaches row 1 in slot 5 x 130 + 128 = 778. At the bottom the flush slots begin after slot 128 h - 1, and in slot 128 h - 1 level 1 computes row h - 2, which reads row h - 1 and no padding. The head computes position n - 651 in every slot from 651 on, so all layers are busy from slot 778.
+
+The window therefore opens when input beat 778 is accepted and closes when the last input beat, 128 h - 1, is accepted. For the 118 x 12 workload frame that is slots 778 to 1,534, which is 757 slots or 90,840 cycles. The run prints ``FIGURE sustained_from_ns 188803.9`` and ``FIGURE sustained_to_ns 279643.9`` at a 1.0 ns clock, and checks that the window lasts at most 120.5 cycles a slot. The window grows by 128 slots with every further row, and the run takes about 358,000 cycles, against 422,000 for the three-stripe frame of two rows that it replaced.
+
+Full frame
+----------
+
+The full-frame run (``make full_frame``) streams one whole 640 x 480 frame at the reset geometry through the testbench on the RTL in the simulator. Its load writes the weights, the parameters and the depth shift (7) but no GEOMETRY. The rule generates the case into ``build/checks/full_frame`` with ``model/make_cases.py --full-frame``, raises the bench's beat arrays through its ``BEATS_MAX`` parameter, and names the folder with ``+case_dir``. The run compares all 307,200 output beats with the model, checks the stripe period as the ``frame`` run does, and prints the frame rate measured from the first input beat to the last output beat beside the rate computed from the slot. It takes about 44.7 M cycles, so ``make signoff`` runs it, and neither the landing checks nor sign-off's bench do.
+
+.. list-table:: Full-frame run on the RTL of commit 8eb9919 with the testbench and rule of commit 7b22320
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - output beats checked against the model
+     - 307,200, no errors
+   * - slot from the stripe period
+     - 120.00 cycles
+   * - first input beat to last output beat
+     - 44,696,783 cycles
+   * - frame rate measured at 1.0 GHz
+     - 22.373 frames a second
+   * - frame rate from the slot
+     - 22.369 frames a second
+   * - simulation time on one core
+     - 8.5 minutes, 10 minutes with the case generation
+
+The measured rate is slightly higher than the one from the slot because the last stripe's flush slots after its last output beat (73 of them) are not counted. A copy of the case with one expected beat changed (beat 150,000, data 0x00B16E8C in place of 0x00B16E8D) made the run report that beat and end with ``BENCH FAIL``, and ``make full_frame`` failed.
 
 Running
 -------
 
-Sign-off builds and runs the testbench with ``signoff run signoff/kobellite_dfu.toml --only design,bench``, taking the runs from ``design.json``. By hand, from the project root::
+Sign-off builds and runs the testbench with ``signoff run signoff/kobellite_dfu.toml --only design,bench``, taking the runs from ``design.json``. ``make full_frame`` runs the full frame. By hand, from the project root::
 
     python3 model/dfu_model.py
     python3 model/make_cases.py
@@ -145,7 +186,8 @@ The testbench sees only the ports, so the following are not checked by it:
 * The result queues and the slot schedule inside the block. The no-overflow proof and the slot length rest on the RTL's own assertions, and the testbench sees only the outputs and the measured slot.
 * Scan shift and capture. The chains are stitched by the layout flow, so the RTL's ``scan_out`` carries nothing to compare, and the scan mode is only written and read back.
 * TEST_MODE 2'b11, which is reserved, and the outcome of BIST_STATUS after a run that ``tap_trst_n`` abandoned, which the interface document does not state.
-* FRAME_COUNT wrapping, which needs 65,536 frames, and frames taller than 4 rows. The 640 x 480 rate is computed from the measured slot.
+* FRAME_COUNT wrapping, which needs 65,536 frames.
+* The 640 x 480 frame on netlists. The full-frame run is made on the RTL alone, and sign-off's bench reaches 11 rows at full width.
 * A core reset that meets a register read after the core has served it and before ``reg_ack`` rises. The write case is in ``reset_core``; the read case rests on the same acknowledge level.
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
