@@ -105,7 +105,7 @@ Steady window
 
 Power and drop are judged while the block streams as it does through most of a 480-row stripe. In that state every level computes inside the image rows and reads no padding row, and there are neither flush slots nor register accesses. In slot n, level k computes position n - 130 k, in row (n - 130 k) div 128, and its 3x3 window reads that row and the rows above and below it. The deepest level is the binding one at the top, because level 5 reaches row 1 in slot 5 x 130 + 128 = 778. At the bottom the flush slots begin after slot 128 h - 1, and in slot 128 h - 1 level 1 computes row h - 2, which reads row h - 1 and no padding. The head computes position n - 651 in every slot from 651 on, so all layers are busy from slot 778.
 
-The window therefore opens when input beat 778 is accepted and closes when the last input beat, 128 h - 1, is accepted. For the 118 x 12 workload frame that is slots 778 to 1,534, which is 757 slots or 90,840 cycles. The run prints ``FIGURE sustained_from_ns 188803.9`` and ``FIGURE sustained_to_ns 279643.9`` at a 1.0 ns clock, and checks that the window lasts at most 120.5 cycles a slot. The window grows by 128 slots with every further row, and the run takes about 358,000 cycles, against 422,000 for the three-stripe frame of two rows that it replaced.
+The window therefore opens when input beat 778 is accepted and closes when the last input beat, 128 h - 1, is accepted. For the 118 x 12 workload frame that is slots 778 to 1,534, which is 757 slots or 90,840 cycles. The run prints ``FIGURE sustained_from_ns 188803.9`` and ``FIGURE sustained_to_ns 279643.9`` at a 1.0 ns clock, and checks that the window lasts at most 120.5 cycles a slot. The window grows by 128 slots with every further row, and the run takes about 358,000 cycles, against 422,000 for the three-stripe frame of two rows that it replaced. The run fails on a frame that leaves fewer than 500 slots in the window, as it did when it was given the 100 x 3 case in place of its own.
 
 Full frame
 ----------
