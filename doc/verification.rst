@@ -151,12 +151,12 @@ The kit's cell models are needed only for the clock gate and the test clock mult
 Coverage
 --------
 
-Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In sign-off run 12 (runs/, record 12), on the RTL of commit 8eb9919 with the testbench of commit 308a9bd, lines were 99.61% (760 of 763) and branches 96.36% (371 of 385), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them.
+Sign-off measures line and branch coverage of the RTL over the twelve runs (``signoff run signoff/kobellite_dfu.toml --only coverage``), and the landing checks run it. In sign-off run 12 (runs/, record 12), on the RTL of commit 8eb9919 with the testbench of commit 308a9bd, lines were 99.61% (760 of 763) and branches 96.36% (371 of 385), against a bar of 90% for each. Nothing is excluded. All that no run reaches lies in the TAP controller's state decoder: the Pause-DR, Exit2-DR, Pause-IR and Exit2-IR states and the branches that lead to them. With the cases and runs of commit 8003c24 (``--only coverage,mutants`` with two jobs) the figures are the same.
 
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic and runs the twelve runs on each (``signoff run signoff/kobellite_dfu.toml --only mutants``); the landing checks run it. Its baseline, the mutant build with no mutant on, failed until commit 8eb9919: the build's Verilog of the head operand's byte store was read by the simulator as a store into byte 0 (runs/, record 11). In sign-off run 12 (runs/, record 12), the check caught 26 of 30 over all modules (86.7%, at least 85%; one more was proved equivalent and replaced) and 18 of 20 in control logic (90%, at least 70%). The register port's repeat of an answered access was a survivor until ``reset_core`` gained its answered-write case.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic and runs the twelve runs on each (``signoff run signoff/kobellite_dfu.toml --only mutants``); the landing checks run it. Its baseline, the mutant build with no mutant on, failed until commit 8eb9919: the build's Verilog of the head operand's byte store was read by the simulator as a store into byte 0 (runs/, record 11). In sign-off run 12 (runs/, record 12), the check caught 26 of 30 over all modules (86.7%, at least 85%; one more was proved equivalent and replaced) and 18 of 20 in control logic (90%, at least 70%). The register port's repeat of an answered access was a survivor until ``reset_core`` gained its answered-write case. With the cases and runs of commit 8003c24 the check again caught 26 of 30 and 18 of 20, with the same six survivors, in 1,610 seconds with two jobs.
 
 The six survivors, each read in the RTL; none is proved equivalent, and each stays listed:
 
