@@ -33,7 +33,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations timing_margin
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin
 all: placed
 
 include tools/checks.mk
@@ -236,17 +236,28 @@ picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
-# full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, the sign-off
-# command and the project's own checks, among them the floorplan and scan targets of the placed design and the
-# scan shift, four-state and BIST TAP simulations of the routed netlist
+# full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, then the sign-off
+# command and, beside it on other cores, the project's own checks
 SIGNOFF_ARGS ?=
+CHECK_CPUS ?= 6-9
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
 signoff: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v
 	status=0; \
+	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \
 	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/logs/project_checks.log; \
+	exit $$status
+
+# the floorplan and scan targets of the placed design, the clock and scan checks of the layout, the routed
+# netlist's simulations, and one whole frame at the reset geometry on the RTL
+project_checks:
+	status=0; \
 	$(MAKE) check_layout || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) routed_simulations || status=1; \
+	$(MAKE) full_frame || status=1; \
+	echo "project checks: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 # the project's simulations of the routed netlist: every scan chain shifted, as the hand-off's chain definitions
@@ -257,6 +268,11 @@ routed_simulations: $(BUILD)/6_1_final.odb
 	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
 	$(MAKE) bist_tap_gates GATE_NETLIST=$(ROUTED_NETLIST) BIST_TAP_DIR=$(CHECKS)/bist_tap_routed || status=1; \
 	exit $$status
+
+# input and expected output of the full-frame run, too large to commit
+$(FULL_FRAME_DIR)/full_frame.out: model/make_cases.py model/dfu_model.py
+	mkdir -p $(@D)
+	$(PIN_CPUS) python3 model/make_cases.py --full-frame --out $(@D)
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb
