@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 CONFIG=signoff/kobellite_dfu.toml
-JOBS=${JOBS:-8}
+JOBS=${JOBS:-12}
 passed=0
 failed=0
 failures=""
