@@ -263,9 +263,9 @@ Sign-off's faults check (``signoff run signoff/kobellite_dfu.toml --only faults`
      - fails
      - seen failing in
    * - ``weak_clock_branch``
-     - routed DEF: the core clock's second-level branch buffer ``clkbuf_2_1_0_clk`` (BUFx16f) becomes the hold buffer HB1xp67
-     - clock tree check, func mode: skew 168.2 ps and insertion 408.8 ps
-     - faults check on commit 53054be
+     - routed DEF: the core clock's first branch buffer below the root (``clkbuf_1_0__f_clk``, BUFx16f, in the layout of the two-pass BIST) becomes the hold buffer HB1xp67
+     - clock tree check, func mode: insertion 513.5 ps (on run 13's layout, where the script then took the second-level buffer ``clkbuf_2_1_0_clk``, skew 168.2 ps and insertion 408.8 ps)
+     - faults check on commits 53054be and ab4abcb
    * - ``swapped_scan_inputs``
      - routed DEF: the input buffers of ``scan_in[0]`` and ``scan_in[1]`` exchanged
      - scan chain check: chains 0 and 1 miss their scan outputs
