@@ -25,7 +25,7 @@ export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
+.PHONY: mutant_proofs mutant_proofs_bad all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations
 all: placed
 
 include tools/checks.mk
@@ -178,6 +178,13 @@ check_floorplan: $(BUILD)/placed.def
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
+
+# proofs of the mutants that no run catches, and each proof's refusal of a change that is not equivalent
+mutant_proofs:
+	$(PIN_CPUS) python3 tests/mutants/prove.py
+
+mutant_proofs_bad:
+	$(PIN_CPUS) python3 tests/mutants/prove.py --bad
 
 # landing checks, as continuous integration runs them
 check:

@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+
+
+class Proof:
+    def __init__(self, name, title, top, files, edits, bad, harness=None, expose=(),
+                 multiclock=False, start="zeros", engine="abc pdr", depth=None, part=None, cut=()):
+        self.name = name
+        self.folder = name + ("_" + part if part else "")
+        self.title = title
+        self.top = top
+        self.files = files
+        self.edits = edits
+        self.bad = bad
+        self.harness = harness
+        self.expose = expose
+        self.multiclock = multiclock
+        self.start = start
+        self.cut = cut
+        self.engine = engine
+        self.depth = depth
+
+
+# clock gate cell and macro stand-ins, read ahead of the RTL
+GATED = ["tests/mutants/clock_gate_cell.v", "tests/mutants/macro_probe.v"]
+PROBE = ["u_macro.u_probe.toggle", "u_macro.u_probe.write", "u_macro.u_probe.address", "u_macro.u_probe.data"]
+
+PROOFS = [
+    Proof(
+        "3", "BIST draining set during a paired element",
+        "dfu_mbist", ["rtl/dfu_sync.v", "rtl/dfu_mbist.v"],
+        [("rtl/dfu_mbist.v",
+          "                write_half <= 1'b1;\n            end else begin\n",
+          "                write_half <= 1'b1;\n                draining <= 1'b1;\n            end else begin\n")],
+        [("rtl/dfu_mbist.v",
+          "                write_half <= 1'b1;\n            end else begin\n",
+          "                write_half <= 1'b1;\n                draining <= 1'b1;\n                drain_count <= 2'd3;\n"
+          "            end else begin\n")]),
+    Proof(
+        "11", "a 256x64 macro's clock gate held open",
+        "dfu_sram_256x64", GATED + ["rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x64.v"],
+        [("rtl/dfu_sram_256x64.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable | 1'b1;")],
+        [("rtl/dfu_sram_256x64.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = ~rst_n;")],
+        expose=PROBE, multiclock=True),
+    Proof(
+        "21", "the 256x32 macro's clock gate not held open in reset",
+        "dfu_sram_256x32", GATED + ["rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x32.v"],
+        [("rtl/dfu_sram_256x32.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable | 1'b0;")],
+        [("rtl/dfu_sram_256x32.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable & rst_n;")],
+        expose=PROBE, multiclock=True),
+    Proof(
+        "102", "the head operand loaded at every step but F0's first",
+        "dfu_operand_select", ["rtl/dfu_operand_select.v"],
+        [("rtl/dfu_operand_select.v",
+          "head_load <= issue_valid & (issue_step == F0_FIRST);",
+          "head_load <= issue_valid & !(issue_step == F0_FIRST);")],
+        [("rtl/dfu_operand_select.v",
+          "head_load <= issue_valid & (issue_step == F0_FIRST);",
+          "head_load <= issue_valid & (issue_step == F0_FIRST - 7'd1);")],
+        harness="tests/mutants/head_operand_harness.sv"),
+    Proof(
+        "102", "the head operand's input timing, shown for the sequencer, MAC array and requantizer",
+        None, GATED[:1] + ["rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mac_array.v",
+                           "rtl/dfu_mac_column.v", "rtl/dfu_requant.v"],
+        [],
+        [("rtl/dfu_mac_array.v",
+          "pass_done <= {COLUMNS{last_pipe[5]}} & tree_columns;",
+          "pass_done <= {COLUMNS{last_pipe[0]}} & tree_columns;")],
+        harness="tests/mutants/result_timing_harness.sv", multiclock=True, start="reset", part="timing",
+        cut=["u_sequencer.frame_active", "u_sequencer.frame_ending", "u_sequencer.input_ready",
+             "u_sequencer.output_ready"]),
+]
+
+
+def apply_edits(source, target, edits):
+    for path, before, after in edits:
+        text = (target / path).read_text()
+        count = text.count(before)
+        if count != 1:
+            raise SystemExit(f"{path}: the text to change is found {count} times, not once")
+        (target / path).write_text(text.replace(before, after))
+
+
+def read_design(proof, folder, label):
+    lines = [f"read_verilog -sv {folder / f}" for f in proof.files]
+    lines += [
+        f"hierarchy -top {proof.top}",
+        "proc",
+        "flatten",
+        "chformal -remove",
+        "opt_clean",
+    ]
+    if proof.expose:
+        lines.append("expose " + " ".join(f"w:{name}" for name in proof.expose))
+    lines += [f"rename {proof.top} {label}", f"design -stash {label}"]
+    return lines
+
+
+def sby_text(proof, work):
+    if proof.top is None:
+        # a property of the design itself, on one copy with the RTL's own assertions removed
+        script = [f"read_verilog -sv {work / 'mutant' / f}" for f in proof.files]
+        script += ["proc", "chformal -remove"]
+    else:
+        script = read_design(proof, work / "gold", "gold") + read_design(proof, work / "mutant", "mutant")
+        script += ["design -copy-from gold -as gold gold", "design -copy-from mutant -as mutant mutant"]
+    if proof.harness:
+        script += [f"read_verilog -sv -formal {ROOT / proof.harness}", "hierarchy -top harness", "proc", "flatten",
+                   "chformal -remove c:*/rtl/*"]
+    else:
+        script += ["miter -equiv -flatten -make_assert gold mutant miter", "hierarchy -top miter"]
+    if proof.cut:
+        script.append("expose -cut " + " ".join(f"w:{name}" for name in proof.cut))
+    if proof.start == "zeros":
+        script.append("setundef -zero -init")
+    script.append("opt_clean")
+    options = ["mode prove"]
+    if proof.multiclock:
+        options.append("multiclock on")
+    if proof.depth:
+        options.append(f"depth {proof.depth}")
+    return "[options]\n{}\n\n[engines]\n{}\n\n[script]\n{}\n".format(
+        "\n".join(options), proof.engine, "\n".join(script))
+
+
+def run(proof, bad, build, timeout):
+    work = build / (proof.folder + ("_bad" if bad else ""))
+    shutil.rmtree(work, ignore_errors=True)
+    for side in ("gold", "mutant"):
+        for f in proof.files:
+            (work / side / f).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / f, work / side / f)
+    apply_edits(ROOT, work / "mutant", proof.bad if bad else proof.edits)
+    (work / "proof.sby").write_text(sby_text(proof, work))
+    # the solver runs in its own process group, so that a time-out ends all of it
+    with open(work / "sby.log", "w") as log:
+        process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "TIMEOUT", work
+    status = re.findall(r"^.*DONE \((\w+), rc=\d+\)", (work / "sby.log").read_text(), re.M)
+    return (status[-1] if status else "ERROR"), work
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bad", action="store_true", help="prove each non-equivalent change instead, which must fail")
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--build", default="build/mutant_proofs")
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+
+    build = (ROOT / args.build).resolve()
+    failed = 0
+    for proof in PROOFS:
+        if args.only and proof.name not in args.only:
+            continue
+        status, work = run(proof, args.bad, build, args.timeout)
+        if args.bad:
+            good = status == "FAIL"
+            verdict = "refused, as it must be" if good else f"NOT REFUSED ({status})"
+            print(f"mutant {proof.name}, non-equivalent change: {verdict}   [{work}]")
+        else:
+            good = status == "PASS"
+            verdict = "equivalent (proved)" if good else f"NOT PROVED ({status})"
+            print(f"mutant {proof.name}, {proof.title}: {verdict}   [{work}]")
+        failed += not good
+        sys.stdout.flush()
+    print("MUTANT PROOFS " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
