@@ -29,6 +29,7 @@ include tools/tools.mk
 all: placed
 
 include tools/checks.mk
+include tools/mutants.mk
 
 $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
@@ -181,10 +182,12 @@ equiv: $(BUILD)/equiv/passed
 
 # proofs of the mutants that no run catches, and each proof's refusal of a change that is not equivalent
 mutant_proofs:
-	$(PIN_CPUS) python3 tests/mutants/prove.py
+	status=0; $(MAKE) --no-print-directory mutant_equivalence || status=1; \
+	$(PIN_CPUS) python3 tests/mutants/prove.py || status=1; exit $$status
 
 mutant_proofs_bad:
-	$(PIN_CPUS) python3 tests/mutants/prove.py --bad
+	status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
+	$(PIN_CPUS) python3 tests/mutants/prove.py --bad || status=1; exit $$status
 
 # landing checks, as continuous integration runs them
 check:

@@ -1,7 +1,8 @@
-// stand-in for the SRAM models in the clock gate proofs. The models act only
+// stand-in for the SRAM models in the clock gate checks. The models act only
 // on a rising clock edge with ce_in high, taking we_in, addr_in and wd_in, so
 // two models that see the same such edges with the same pins hold the same
-// words and read the same data. The probe records exactly those edges.
+// words and read the same data. The probe records exactly those edges, and
+// its read data shows the record, so that an edge lost or added changes it.
 module macro_probe #(
     parameter ADDRESS_BITS = 8,
     parameter BITS = 64

@@ -13,9 +13,11 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 
 class Proof:
-    def __init__(self, name, title, top, files, edits, bad, harness=None, expose=(),
-                 multiclock=False, start="zeros", engine="abc pdr", depth=None, part=None, cut=()):
+    def __init__(self, name, title, top, files, edits, bad, harness=None, multiclock=False,
+                 start="zeros", engine="abc pdr", depth=None, part=None, cut=(), checker="sby", reset=None):
         self.name = name
+        self.checker = checker
+        self.reset = reset
         self.folder = name + ("_" + part if part else "")
         self.title = title
         self.top = top
@@ -23,7 +25,6 @@ class Proof:
         self.edits = edits
         self.bad = bad
         self.harness = harness
-        self.expose = expose
         self.multiclock = multiclock
         self.start = start
         self.cut = cut
@@ -31,9 +32,29 @@ class Proof:
         self.depth = depth
 
 
-# clock gate cell and macro stand-ins, read ahead of the RTL
-GATED = ["tests/mutants/clock_gate_cell.v", "tests/mutants/macro_probe.v"]
-PROBE = ["u_macro.u_probe.toggle", "u_macro.u_probe.write", "u_macro.u_probe.address", "u_macro.u_probe.data"]
+# the clock gate cell's function, for the proofs here, and the macro stand-in, for the equivalence checks
+GATE_CELL = "tests/mutants/clock_gate_cell.v"
+MACRO = "tests/mutants/macro_probe.v"
+
+# A queue entry's clock gate passes an edge exactly when its enable stood high before it (scan_en
+# is low), so the entry is written as a register on clk with that enable, and the proof needs no
+# model of gated clocks. The parameter table's gates stay, and drop out with the result values.
+ENTRY_ENABLE = (
+    "rtl/dfu_requant.v",
+    """                dfu_clock_gate u_entry_gate (
+                    .clk(clk),
+                    .enable((push && write_pointer == entry) || !rst_n),
+                    .test_enable(scan_en),
+                    .gated_clk(entry_clock)
+                );
+
+                always @(posedge entry_clock)
+                    data <= {pass_index, pass_sum[32*column +: 32]};
+""",
+    """                always @(posedge clk)
+                    if ((push && write_pointer == entry) || !rst_n)
+                        data <= {pass_index, pass_sum[32*column +: 32]};
+""")
 
 PROOFS = [
     Proof(
@@ -45,27 +66,28 @@ PROOFS = [
         [("rtl/dfu_mbist.v",
           "                write_half <= 1'b1;\n            end else begin\n",
           "                write_half <= 1'b1;\n                draining <= 1'b1;\n                drain_count <= 2'd3;\n"
-          "            end else begin\n")]),
+          "            end else begin\n")],
+        checker="equivalence", reset="core_rst_n"),
     Proof(
         "11", "a 256x64 macro's clock gate held open",
-        "dfu_sram_256x64", GATED + ["rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x64.v"],
+        "dfu_sram_256x64", [MACRO, "rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x64.v"],
         [("rtl/dfu_sram_256x64.v",
           "assign gate_enable = chip_enable | ~rst_n;",
           "assign gate_enable = chip_enable | 1'b1;")],
         [("rtl/dfu_sram_256x64.v",
           "assign gate_enable = chip_enable | ~rst_n;",
           "assign gate_enable = ~rst_n;")],
-        expose=PROBE, multiclock=True),
+        checker="equivalence", reset="rst_n"),
     Proof(
         "21", "the 256x32 macro's clock gate not held open in reset",
-        "dfu_sram_256x32", GATED + ["rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x32.v"],
+        "dfu_sram_256x32", [MACRO, "rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x32.v"],
         [("rtl/dfu_sram_256x32.v",
           "assign gate_enable = chip_enable | ~rst_n;",
           "assign gate_enable = chip_enable | 1'b0;")],
         [("rtl/dfu_sram_256x32.v",
           "assign gate_enable = chip_enable | ~rst_n;",
           "assign gate_enable = chip_enable & rst_n;")],
-        expose=PROBE, multiclock=True),
+        checker="equivalence", reset="rst_n"),
     Proof(
         "102", "the head operand loaded at every step but F0's first",
         "dfu_operand_select", ["rtl/dfu_operand_select.v"],
@@ -78,13 +100,14 @@ PROOFS = [
         harness="tests/mutants/head_operand_harness.sv"),
     Proof(
         "102", "the head operand's input timing, shown for the sequencer, MAC array and requantizer",
-        None, GATED[:1] + ["rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mac_array.v",
+        None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mac_array.v",
                            "rtl/dfu_mac_column.v", "rtl/dfu_requant.v"],
-        [],
-        [("rtl/dfu_mac_array.v",
+        [ENTRY_ENABLE],
+        [ENTRY_ENABLE,
+         ("rtl/dfu_mac_array.v",
           "pass_done <= {COLUMNS{last_pipe[5]}} & tree_columns;",
           "pass_done <= {COLUMNS{last_pipe[0]}} & tree_columns;")],
-        harness="tests/mutants/result_timing_harness.sv", multiclock=True, start="reset", part="timing",
+        harness="tests/mutants/result_timing_harness.sv", start="reset", part="timing",
         cut=["u_sequencer.frame_active", "u_sequencer.frame_ending", "u_sequencer.input_ready",
              "u_sequencer.output_ready"]),
 ]
@@ -108,8 +131,6 @@ def read_design(proof, folder, label):
         "chformal -remove",
         "opt_clean",
     ]
-    if proof.expose:
-        lines.append("expose " + " ".join(f"w:{name}" for name in proof.expose))
     lines += [f"rename {proof.top} {label}", f"design -stash {label}"]
     return lines
 
@@ -141,7 +162,7 @@ def sby_text(proof, work):
         "\n".join(options), proof.engine, "\n".join(script))
 
 
-def run(proof, bad, build, timeout):
+def prepare(proof, bad, build):
     work = build / (proof.folder + ("_bad" if bad else ""))
     shutil.rmtree(work, ignore_errors=True)
     for side in ("gold", "mutant"):
@@ -149,6 +170,13 @@ def run(proof, bad, build, timeout):
             (work / side / f).parent.mkdir(parents=True, exist_ok=True)
             shutil.copy(ROOT / f, work / side / f)
     apply_edits(ROOT, work / "mutant", proof.bad if bad else proof.edits)
+    (work / "proof.env").write_text(
+        f"number={proof.name}\ntop={proof.top}\nreset={proof.reset}\ntitle=\"{proof.title}\"\nfiles=\"{' '.join(proof.files)}\"\n")
+    return work
+
+
+def run(proof, bad, build, timeout):
+    work = prepare(proof, bad, build)
     (work / "proof.sby").write_text(sby_text(proof, work))
     # the solver runs in its own process group, so that a time-out ends all of it
     with open(work / "sby.log", "w") as log:
@@ -170,12 +198,21 @@ def main():
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--build", default="build/mutant_proofs")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--prepare", metavar="MUTANT",
+                        help="only write the two copies for the equivalence check of this mutant, and print their folder")
     args = parser.parse_args()
 
     build = (ROOT / args.build).resolve()
+    if args.prepare:
+        chosen = [proof for proof in PROOFS if proof.name == args.prepare and proof.checker == "equivalence"]
+        if not chosen:
+            raise SystemExit(f"no equivalence check for mutant {args.prepare}")
+        print(prepare(chosen[0], args.bad, build))
+        return 0
+
     failed = 0
     for proof in PROOFS:
-        if args.only and proof.name not in args.only:
+        if proof.checker != "sby" or (args.only and proof.name not in args.only):
             continue
         status, work = run(proof, args.bad, build, args.timeout)
         if args.bad:
@@ -188,7 +225,7 @@ def main():
             print(f"mutant {proof.name}, {proof.title}: {verdict}   [{work}]")
         failed += not good
         sys.stdout.flush()
-    print("MUTANT PROOFS " + ("FAIL" if failed else "PASS"))
+    print("MUTANT PROOFS " + ("FAIL" if failed else "PASS") + (", non-equivalent changes" if args.bad else ""))
     return 1 if failed else 0
 
 
