@@ -28,6 +28,7 @@ ${GATESYN:-gatesyn} --top "$top" $library_options --threads 2 --same-polarity -o
     echo "clock: clk"
     echo "reset: {$reset: 0}"
     echo "reset_cycles: 2"
+    [ -n "$constants" ] && echo "constants: {$constants}"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"
     echo "threads: 2"

@@ -1,5 +1,6 @@
 # surviving mutants that the equivalence checker proves, each module copy against its RTL
-EQUIVALENT_MUTANTS = 3 11 21
+# for 102, the queue entries of its timing proof
+EQUIVALENT_MUTANTS = 3 11 21 102
 
 define check_mutants
 	@failed=0; \
