@@ -182,11 +182,11 @@ equiv: $(BUILD)/equiv/passed
 
 # proofs of the mutants that no run catches, and each proof's refusal of a change that is not equivalent
 mutant_proofs:
-	status=0; $(MAKE) --no-print-directory mutant_equivalence || status=1; \
+	@status=0; $(MAKE) --no-print-directory mutant_equivalence || status=1; \
 	$(PIN_CPUS) python3 tests/mutants/prove.py || status=1; exit $$status
 
 mutant_proofs_bad:
-	status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
+	@status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
 	$(PIN_CPUS) python3 tests/mutants/prove.py --bad || status=1; exit $$status
 
 # landing checks, as continuous integration runs them

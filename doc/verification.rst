@@ -117,25 +117,36 @@ Mutants
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic and runs the twelve runs on each (``signoff run signoff/kobellite_dfu.toml --only mutants``); the landing checks run it. Its baseline, the mutant build with no mutant on, failed until commit 8eb9919: the build's Verilog of the head operand's byte store was read by the simulator as a store into byte 0 (runs/, record 11). In sign-off run 12 (runs/, record 12), the check caught 26 of 30 over all modules (86.7%, at least 85%; one more was proved equivalent and replaced) and 18 of 20 in control logic (90%, at least 70%). The register port's repeat of an answered access was a survivor until ``reset_core`` gained its answered-write case.
 
-The six survivors, each read in the RTL; none is proved equivalent, and each stays listed:
+The same six mutants survived a run of the mutant check alone on this RTL (``signoff run signoff/kobellite_dfu.toml --only mutants``, on commit a2464e8), which again caught 26 of 30 and 18 of 20. The check takes no account of the proofs below, so these are its scores.
+
+Each survivor was read against the testbench for a port sequence that could show it: output back-pressure, a core reset in mid-frame or between an access and its answer, BIST and TAP sequences, register writes in the load window and ``scan_en``. None was found. Four are proved equivalent to the RTL by ``make mutant_proofs``, and two stay survivors. The Mutant proofs document in ``tests/mutants`` gives the method, scopes and assumptions of each proof.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no run catches it
+     - result
+     - reason
    * - 1, a feature buffer's functional enable held at 1
-     - The macro then reads at every cycle. Writes still follow the write strobe, and the extra reads are at the address of the last planned access, so the word that the window samples after a planned read is the same.
+     - survivor
+     - The macro then reads at every cycle at the address of the last planned access, and writes still follow the write strobe. The window samples the read data only in the cycle after a planned read, except in a core reset, when its clock gates are open and it takes the held read data, which then differs. Those columns leave the window within three slots, and the sequencer masks them, because a frame must begin after the reset and layer F2's first rows lie above the image. The first part is local to the collar and the window, but the masking needs the sequencer's position counters and the MAC array's handling of a pass cut by the reset, and is not proved.
    * - 3, BIST ``draining`` set during a paired element
-     - ``draining`` is read only through ``running | draining``, which is already 1, and through the drain count, which stays 0 while ``running`` is 1.
+     - proved equivalent
+     - ``draining`` is read only through ``running | draining``, which is already 1, and through the drain count, which stays 0 while ``running`` is 1. Proved by the equivalence checker on ``dfu_mbist`` from reset, with no input assumption.
    * - 11, a 256x64 macro's clock gate held open
-     - The macro does nothing on an edge with its chip enable low; only power changes.
+     - proved equivalent
+     - The macro does nothing on an edge with its chip enable low. Proved by the equivalence checker on ``dfu_sram_256x64`` from reset, with the kit's clock gate and a macro stand-in that shows every enabled macro edge and the pins it takes.
    * - 21, the 256x32 macro's clock gate not held open in reset
-     - The collar clears the chip enable in reset, and the models do nothing on an edge with it low, whether or not the edge arrives.
+     - proved equivalent
+     - An edge that the gate no longer passes in reset finds the chip enable low. Proved as for mutant 11, on ``dfu_sram_256x32``.
    * - 91 (control), the line position not reset
-     - The line buffer is addressed relative to the line position, rows m - 256 and m - 128 of position m, and the top rows of a stripe are masked, so any starting position gives the same outputs.
+     - survivor
+     - Every buffer address is the line position plus a constant, so after a reset the mutant's buffers are the RTL's turned by a fixed offset for every position written since. Positions from before the reset are read only for rows above the image, which the masks clear, so no output changes. That last step is the same masking argument as for mutant 1, over all seven line buffers, and is not proved.
    * - 102 (control), the head operand loaded at every step but F0's first
-     - The F2 results of a slot arrive after its head step, so between F0's first step and the head step ``f2_result`` holds the slot before's results either way.
+     - proved equivalent
+     - The F2 results of a slot arrive after its head step, and those of the slot before have all arrived by F0's first step. Proved with SymbiYosys on ``dfu_operand_select`` under that timing and the step order, which a second proof shows on the sequencer, MAC array and requantizer from reset. That proof writes the requantizer's gated queue entries as registers with enables, and the equivalence checker shows that copy equal to the RTL.
+
+``make mutant_proofs`` passed on commit 11bf732 in 260 s on two cores (the equivalence checks in about 25 s, the two SymbiYosys proofs of mutant 102 in about 110 and 130 s), and the requantizer check added later passes in 15 s. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The proofs are not part of the landing checks, which are close to their time limit.
 
 Limits
 ------
@@ -150,4 +161,4 @@ The testbench sees only the ports, so the following are not checked by it:
 * The memory BIST with faults other than the SRAM models' one stuck bit. Elements of March C- after the first read are checked only by the passing run and by the bounds on its length.
 * The rounding addition of the requantizer at its very top. With a sum near the 24-bit clamp, a multiplier near 65,535 and a shift of 24 or more, p + 2^(shift - 1) no longer fits in 40 bits, and the plan does not give the width of that addition. Only the head could show the difference, and the cases keep clear of it.
 * The TAP's pause states, which no run passes through (see Coverage).
-* The six surviving mutants listed under Mutants.
+* Mutants 1 and 91, which survive and are not proved equivalent (see Mutants).

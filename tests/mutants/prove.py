@@ -14,10 +14,12 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 class Proof:
     def __init__(self, name, title, top, files, edits, bad, harness=None, multiclock=False,
-                 start="zeros", engine="abc pdr", depth=None, part=None, cut=(), checker="sby", reset=None):
+                 start="zeros", engine="abc pdr", depth=None, part=None, cut=(), checker="sby", reset=None,
+                 constants=""):
         self.name = name
         self.checker = checker
         self.reset = reset
+        self.constants = constants
         self.folder = name + ("_" + part if part else "")
         self.title = title
         self.top = top
@@ -88,6 +90,12 @@ PROOFS = [
           "assign gate_enable = chip_enable | ~rst_n;",
           "assign gate_enable = chip_enable & rst_n;")],
         checker="equivalence", reset="rst_n"),
+    Proof(
+        "102", "the requantizer's queue entries as registers with their gates' enables, for the timing proof",
+        "dfu_requant", ["rtl/dfu_clock_gate.v", "rtl/dfu_requant.v"],
+        [ENTRY_ENABLE],
+        [(ENTRY_ENABLE[0], ENTRY_ENABLE[1], ENTRY_ENABLE[2].replace("(push && write_pointer == entry) || !rst_n", "push"))],
+        checker="equivalence", reset="rst_n", constants="scan_en: 0", part="entries"),
     Proof(
         "102", "the head operand loaded at every step but F0's first",
         "dfu_operand_select", ["rtl/dfu_operand_select.v"],
@@ -171,7 +179,7 @@ def prepare(proof, bad, build):
             shutil.copy(ROOT / f, work / side / f)
     apply_edits(ROOT, work / "mutant", proof.bad if bad else proof.edits)
     (work / "proof.env").write_text(
-        f"number={proof.name}\ntop={proof.top}\nreset={proof.reset}\ntitle=\"{proof.title}\"\nfiles=\"{' '.join(proof.files)}\"\n")
+        f"number={proof.name}\ntop={proof.top}\nreset={proof.reset}\nconstants=\"{proof.constants}\"\ntitle=\"{proof.title}\"\nfiles=\"{' '.join(proof.files)}\"\n")
     return work
 
 
@@ -197,7 +205,7 @@ def main():
     parser.add_argument("--bad", action="store_true", help="prove each non-equivalent change instead, which must fail")
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--build", default="build/mutant_proofs")
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--prepare", metavar="MUTANT",
                         help="only write the two copies for the equivalence check of this mutant, and print their folder")
     args = parser.parse_args()
@@ -221,7 +229,7 @@ def main():
             print(f"mutant {proof.name}, non-equivalent change: {verdict}   [{work}]")
         else:
             good = status == "PASS"
-            verdict = "equivalent (proved)" if good else f"NOT PROVED ({status})"
+            verdict = ("equivalent (proved)" if proof.top else "holds (proved)") if good else f"NOT PROVED ({status})"
             print(f"mutant {proof.name}, {proof.title}: {verdict}   [{work}]")
         failed += not good
         sys.stdout.flush()
