@@ -9,13 +9,11 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-HERE = pathlib.Path(__file__).resolve().parent
 
 
 class Proof:
-    def __init__(self, name, title, top, files, edits, bad, harness=None, multiclock=False,
-                 start="zeros", engine="abc pdr", depth=None, part=None, cut=(), checker="sby", reset=None,
-                 constants=""):
+    def __init__(self, name, title, top, files, edits, bad, harness=None, start="zeros", part=None, cut=(),
+                 checker="sby", reset=None, constants=""):
         self.name = name
         self.checker = checker
         self.reset = reset
@@ -27,11 +25,8 @@ class Proof:
         self.edits = edits
         self.bad = bad
         self.harness = harness
-        self.multiclock = multiclock
         self.start = start
         self.cut = cut
-        self.engine = engine
-        self.depth = depth
 
 
 # the clock gate cell's function, for the proofs here, and the macro stand-in, for the equivalence checks
@@ -151,23 +146,14 @@ def sby_text(proof, work):
     else:
         script = read_design(proof, work / "gold", "gold") + read_design(proof, work / "mutant", "mutant")
         script += ["design -copy-from gold -as gold gold", "design -copy-from mutant -as mutant mutant"]
-    if proof.harness:
-        script += [f"read_verilog -sv -formal {ROOT / proof.harness}", "hierarchy -top harness", "proc", "flatten",
-                   "chformal -remove c:*/rtl/*"]
-    else:
-        script += ["miter -equiv -flatten -make_assert gold mutant miter", "hierarchy -top miter"]
+    script += [f"read_verilog -sv -formal {ROOT / proof.harness}", "hierarchy -top harness", "proc", "flatten",
+               "chformal -remove c:*/rtl/*"]
     if proof.cut:
         script.append("expose -cut " + " ".join(f"w:{name}" for name in proof.cut))
     if proof.start == "zeros":
         script.append("setundef -zero -init")
     script.append("opt_clean")
-    options = ["mode prove"]
-    if proof.multiclock:
-        options.append("multiclock on")
-    if proof.depth:
-        options.append(f"depth {proof.depth}")
-    return "[options]\n{}\n\n[engines]\n{}\n\n[script]\n{}\n".format(
-        "\n".join(options), proof.engine, "\n".join(script))
+    return "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format("\n".join(script))
 
 
 def prepare(proof, bad, build):
