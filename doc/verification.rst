@@ -146,7 +146,7 @@ Each survivor was read against the testbench for a port sequence that could show
      - proved equivalent
      - The F2 results of a slot arrive after its head step, and those of the slot before have all arrived by F0's first step. Proved with SymbiYosys on ``dfu_operand_select`` under that timing and the step order, which a second proof shows on the sequencer, MAC array and requantizer from reset. That proof writes the requantizer's gated queue entries as registers with enables, and the equivalence checker shows that copy equal to the RTL.
 
-``make mutant_proofs`` passed on commit 11bf732 in 260 s on two cores (the equivalence checks in about 25 s, the two SymbiYosys proofs of mutant 102 in about 110 and 130 s), and the requantizer check added later passes in 15 s. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The proofs are not part of the landing checks, which are close to their time limit.
+``make mutant_proofs`` passed on commit 9f0269e in 429 s on two cores of a loaded machine, and in 260 s on commit 11bf732 before the requantizer check, which takes 15 s. Most of the time goes to the two SymbiYosys proofs of mutant 102. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The refusal by the timing proof of mutant 102 needs a counterexample about 120 cycles deep. It took 7 minutes on an idle machine, and under a load of five or more it ran past the 20-minute limit twice, so ``make mutant_proofs_bad`` can then fail on it. The proofs are not part of the landing checks, which are close to their time limit.
 
 Limits
 ------
