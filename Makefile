@@ -33,10 +33,11 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin
+.PHONY: all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad
 all: placed
 
 include tools/checks.mk
+include tools/mutants.mk
 
 $(BUILD)/logs $(BUILD)/reports:
 	mkdir -p $@
@@ -294,6 +295,15 @@ check_floorplan: $(BUILD)/placed.def
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
+
+# proofs of the mutants that no run catches, and each proof's refusal of a change that is not equivalent
+mutant_proofs:
+	@status=0; $(MAKE) --no-print-directory mutant_equivalence || status=1; \
+	$(PIN_CPUS) python3 tests/mutants/prove.py || status=1; exit $$status
+
+mutant_proofs_bad:
+	@status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
+	$(PIN_CPUS) python3 tests/mutants/prove.py --bad || status=1; exit $$status
 
 # landing checks, as continuous integration runs them
 check:

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import shutil
+import signal
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+
+class Proof:
+    def __init__(self, name, title, top, files, edits, bad, harness=None, start="zeros", part=None, cut=(),
+                 checker="sby", reset=None, constants=""):
+        self.name = name
+        self.checker = checker
+        self.reset = reset
+        self.constants = constants
+        self.folder = name + ("_" + part if part else "")
+        self.title = title
+        self.top = top
+        self.files = files
+        self.edits = edits
+        self.bad = bad
+        self.harness = harness
+        self.start = start
+        self.cut = cut
+
+
+# the clock gate cell's function, for the proofs here, and the macro stand-in, for the equivalence checks
+GATE_CELL = "tests/mutants/clock_gate_cell.v"
+MACRO = "tests/mutants/macro_probe.v"
+
+# A queue entry's clock gate passes an edge exactly when its enable stood high before it (scan_en
+# is low), so the entry is written as a register on clk with that enable, and the proof needs no
+# model of gated clocks. The parameter table's gates stay, and drop out with the result values.
+ENTRY_ENABLE = (
+    "rtl/dfu_requant.v",
+    """                dfu_clock_gate u_entry_gate (
+                    .clk(clk),
+                    .enable((push && write_pointer == entry) || !rst_n),
+                    .test_enable(scan_en),
+                    .gated_clk(entry_clock)
+                );
+
+                always @(posedge entry_clock)
+                    data <= {pass_index, pass_sum[32*column +: 32]};
+""",
+    """                always @(posedge clk)
+                    if ((push && write_pointer == entry) || !rst_n)
+                        data <= {pass_index, pass_sum[32*column +: 32]};
+""")
+
+PROOFS = [
+    Proof(
+        "3", "BIST draining set during a paired element",
+        "dfu_mbist", ["rtl/dfu_sync.v", "rtl/dfu_mbist.v"],
+        [("rtl/dfu_mbist.v",
+          "                write_half <= 1'b1;\n            end else begin\n",
+          "                write_half <= 1'b1;\n                draining <= 1'b1;\n            end else begin\n")],
+        [("rtl/dfu_mbist.v",
+          "                write_half <= 1'b1;\n            end else begin\n",
+          "                write_half <= 1'b1;\n                draining <= 1'b1;\n                drain_count <= 2'd3;\n"
+          "            end else begin\n")],
+        checker="equivalence", reset="core_rst_n"),
+    Proof(
+        "11", "a 256x64 macro's clock gate held open",
+        "dfu_sram_256x64", [MACRO, "rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x64.v"],
+        [("rtl/dfu_sram_256x64.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable | 1'b1;")],
+        [("rtl/dfu_sram_256x64.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = ~rst_n;")],
+        checker="equivalence", reset="rst_n"),
+    Proof(
+        "21", "the 256x32 macro's clock gate not held open in reset",
+        "dfu_sram_256x32", [MACRO, "rtl/dfu_clock_gate.v", "rtl/dfu_sram_256x32.v"],
+        [("rtl/dfu_sram_256x32.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable | 1'b0;")],
+        [("rtl/dfu_sram_256x32.v",
+          "assign gate_enable = chip_enable | ~rst_n;",
+          "assign gate_enable = chip_enable & rst_n;")],
+        checker="equivalence", reset="rst_n"),
+    Proof(
+        "102", "the requantizer's queue entries as registers with their gates' enables, for the timing proof",
+        "dfu_requant", ["rtl/dfu_clock_gate.v", "rtl/dfu_requant.v"],
+        [ENTRY_ENABLE],
+        [(ENTRY_ENABLE[0], ENTRY_ENABLE[1], ENTRY_ENABLE[2].replace("(push && write_pointer == entry) || !rst_n", "push"))],
+        checker="equivalence", reset="rst_n", constants="scan_en: 0", part="entries"),
+    Proof(
+        "102", "the head operand loaded at every step but F0's first",
+        "dfu_operand_select", ["rtl/dfu_operand_select.v"],
+        [("rtl/dfu_operand_select.v",
+          "head_load <= issue_valid & (issue_step == F0_FIRST);",
+          "head_load <= issue_valid & !(issue_step == F0_FIRST);")],
+        [("rtl/dfu_operand_select.v",
+          "head_load <= issue_valid & (issue_step == F0_FIRST);",
+          "head_load <= issue_valid & (issue_step == F0_FIRST - 7'd1);")],
+        harness="tests/mutants/head_operand_harness.sv"),
+    Proof(
+        "102", "the head operand's input timing, shown for the sequencer, MAC array and requantizer",
+        None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mac_array.v",
+                           "rtl/dfu_mac_column.v", "rtl/dfu_requant.v"],
+        [ENTRY_ENABLE],
+        [ENTRY_ENABLE,
+         ("rtl/dfu_mac_array.v",
+          "pass_done <= {COLUMNS{last_pipe[5]}} & tree_columns;",
+          "pass_done <= {COLUMNS{last_pipe[0]}} & tree_columns;")],
+        harness="tests/mutants/result_timing_harness.sv", start="reset", part="timing",
+        cut=["u_sequencer.frame_active", "u_sequencer.frame_ending", "u_sequencer.input_ready",
+             "u_sequencer.output_ready"]),
+]
+
+
+def apply_edits(source, target, edits):
+    for path, before, after in edits:
+        text = (target / path).read_text()
+        count = text.count(before)
+        if count != 1:
+            raise SystemExit(f"{path}: the text to change is found {count} times, not once")
+        (target / path).write_text(text.replace(before, after))
+
+
+def read_design(proof, folder, label):
+    lines = [f"read_verilog -sv {folder / f}" for f in proof.files]
+    lines += [
+        f"hierarchy -top {proof.top}",
+        "proc",
+        "flatten",
+        "chformal -remove",
+        "opt_clean",
+    ]
+    lines += [f"rename {proof.top} {label}", f"design -stash {label}"]
+    return lines
+
+
+def sby_text(proof, work):
+    if proof.top is None:
+        # a property of the design itself, on one copy with the RTL's own assertions removed
+        script = [f"read_verilog -sv {work / 'mutant' / f}" for f in proof.files]
+        script += ["proc", "chformal -remove"]
+    else:
+        script = read_design(proof, work / "gold", "gold") + read_design(proof, work / "mutant", "mutant")
+        script += ["design -copy-from gold -as gold gold", "design -copy-from mutant -as mutant mutant"]
+    script += [f"read_verilog -sv -formal {ROOT / proof.harness}", "hierarchy -top harness", "proc", "flatten",
+               "chformal -remove c:*/rtl/*"]
+    if proof.cut:
+        script.append("expose -cut " + " ".join(f"w:{name}" for name in proof.cut))
+    if proof.start == "zeros":
+        script.append("setundef -zero -init")
+    script.append("opt_clean")
+    return "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format("\n".join(script))
+
+
+def prepare(proof, bad, build):
+    work = build / (proof.folder + ("_bad" if bad else ""))
+    shutil.rmtree(work, ignore_errors=True)
+    for side in ("gold", "mutant"):
+        for f in proof.files:
+            (work / side / f).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / f, work / side / f)
+    apply_edits(ROOT, work / "mutant", proof.bad if bad else proof.edits)
+    (work / "proof.env").write_text(
+        f"number={proof.name}\ntop={proof.top}\nreset={proof.reset}\nconstants=\"{proof.constants}\"\ntitle=\"{proof.title}\"\nfiles=\"{' '.join(proof.files)}\"\n")
+    return work
+
+
+def run(proof, bad, build, timeout):
+    work = prepare(proof, bad, build)
+    (work / "proof.sby").write_text(sby_text(proof, work))
+    # the solver runs in its own process group, so that a time-out ends all of it
+    with open(work / "sby.log", "w") as log:
+        process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "TIMEOUT", work
+    status = re.findall(r"^.*DONE \((\w+), rc=\d+\)", (work / "sby.log").read_text(), re.M)
+    return (status[-1] if status else "ERROR"), work
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bad", action="store_true", help="prove each non-equivalent change instead, which must fail")
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--build", default="build/mutant_proofs")
+    parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--prepare", metavar="MUTANT",
+                        help="only write the two copies for the equivalence check of this mutant, and print their folder")
+    args = parser.parse_args()
+
+    build = (ROOT / args.build).resolve()
+    if args.prepare:
+        chosen = [proof for proof in PROOFS if proof.name == args.prepare and proof.checker == "equivalence"]
+        if not chosen:
+            raise SystemExit(f"no equivalence check for mutant {args.prepare}")
+        print(prepare(chosen[0], args.bad, build))
+        return 0
+
+    failed = 0
+    for proof in PROOFS:
+        if proof.checker != "sby" or (args.only and proof.name not in args.only):
+            continue
+        status, work = run(proof, args.bad, build, args.timeout)
+        if args.bad:
+            good = status == "FAIL"
+            verdict = "refused, as it must be" if good else f"NOT REFUSED ({status})"
+            print(f"mutant {proof.name}, non-equivalent change: {verdict}   [{work}]")
+        else:
+            good = status == "PASS"
+            verdict = ("equivalent (proved)" if proof.top else "holds (proved)") if good else f"NOT PROVED ({status})"
+            print(f"mutant {proof.name}, {proof.title}: {verdict}   [{work}]")
+        failed += not good
+        sys.stdout.flush()
+    print("MUTANT PROOFS " + ("FAIL" if failed else "PASS") + (", non-equivalent changes" if args.bad else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
