@@ -258,7 +258,7 @@ Each survivor was read against the testbench for a port sequence that could show
      - proved equivalent
      - The F2 results of a slot arrive after its head step, and those of the slot before have all arrived by F0's first step. Proved with SymbiYosys on ``dfu_operand_select`` under that timing and the step order, which a second proof shows on the sequencer, MAC array and requantizer from reset. That proof writes the requantizer's gated queue entries as registers with enables, and the equivalence checker shows that copy equal to the RTL.
 
-``make mutant_proofs`` passed on commit 9f0269e in 429 s on two cores of a loaded machine, and in 260 s on commit 11bf732 before the requantizer check, which takes 15 s. Most of the time goes to the two SymbiYosys proofs of mutant 102. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The refusal by the timing proof of mutant 102 needs a counterexample about 120 cycles deep. It took 7 minutes on an idle machine, and under a load of five or more it ran past the 20-minute limit twice, so ``make mutant_proofs_bad`` can then fail on it. The proofs are not part of the landing checks, which are close to their time limit.
+``make mutant_proofs`` passed on commit ec796ed, whose ``dfu_mbist`` has the checkerboard pass, on four cores in under ten minutes. It passed on commit 9f0269e in 429 s on two cores of a loaded machine, and in 260 s on commit 11bf732 before the requantizer check, which takes 15 s. Most of the time goes to the two SymbiYosys proofs of mutant 102. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The refusal by the timing proof of mutant 102 needs a counterexample about 120 cycles deep. It took 7 minutes on an idle machine, and under a load of five or more it ran past the 20-minute limit twice, so ``make mutant_proofs_bad`` can then fail on it. The proofs are not part of the landing checks, which are close to their time limit.
 
 Planted faults
 --------------
