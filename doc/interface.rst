@@ -649,7 +649,34 @@ A tester runs the BIST with five TAP accesses, each from Run-Test/Idle back to i
 
 A one-bit scan of BIST_STATUS reads done alone, so a poll costs six ``tap_tck`` cycles. Done is set 5,127 ``clk`` cycles after the Update-DR of step 2, which is 5.13 us at 1.0 GHz, and a capture of BIST_STATUS sees it from the third rising edge of ``tap_tck`` after that, behind the TAP's two-flop synchronizer. A tester that does not poll can read the status 6 us after step 2.
 
-The excerpt below is from the ``word_coupling`` run of the BIST TAP simulation on the RTL of commit 281ac45, with an intra-word coupling fault planted in weight bank 2 at word 37. Times are simulated time from the start of the resets.
+The BIST TAP simulation (``tests/bist``) drives only the TAP pins, ``clk`` and the resets. On the routed netlist of sign-off run 16 (``make signoff`` on commit b462beb, runs/, record 16) all six of its runs passed and read these statuses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault planted in the SRAM models
+     - BIST_STATUS
+   * - ``good``
+     - none
+     - 0x000003, done and pass
+   * - ``stuck_at``
+     - every 256x64 macro, bit 5 of word 17 reads 1
+     - 0x1111F9, macros 1 to 6 fail, first macro 1, address 17
+   * - ``transition_rise``
+     - weight bank 1, bit 12 of word 29 cannot rise
+     - 0x1D8401, first macro 8, address 29
+   * - ``transition_fall``
+     - feature buffer 5, bit 3 of word 42 cannot fall
+     - 0x2A6101, first macro 6, address 42
+   * - ``address_coupling``
+     - the 256x32 macro, a rise of word 58 bit 7 forces word 23 bit 7 to 1
+     - 0x170005, first macro 0, address 23
+   * - ``word_coupling``
+     - weight bank 2, a rise of bit 10 of word 37 forces bit 11 to 1
+     - 0x259801, first macro 9, address 37
+
+The excerpt below is the ``word_coupling`` run on that routed netlist. Times are simulated time from the start of the resets.
 
 ::
 
@@ -659,6 +686,8 @@ The excerpt below is from the ``word_coupling`` run of the BIST TAP simulation o
     2.608 us  IR 4 BIST_STATUS
     7.648 us  DR BIST_STATUS polled 42 times, done seen between clk cycles 5060 and 5180 after the start
     8.228 us  DR BIST_STATUS out 259801 (done, fail flags 1000000000, first macro 9, first address 37)
+    8.808 us  DR BIST_STATUS out 259801 (done, fail flags 1000000000, first macro 9, first address 37)
+    9.008 us  IR 2 TEST_MODE
     9.148 us  DR TEST_MODE in 00 out 10
 
 Scan
