@@ -52,7 +52,7 @@ module fakeram7_256x32 (
         void'($value$plusargs("sram_fault=%s", fault_type));
         void'($value$plusargs("sram_fault_class=%s", fault_class));
         void'($value$plusargs("sram_fault_macro=%s", fault_macro));
-        if (fault_type == "256x32" && (fault_macro == "" || path_holds({$sformatf("%m"), "."}, {".", fault_macro, "."}))) begin
+        if (fault_type == "256x32" && (fault_macro == "" || path_holds({$sformatf("%m"), "."}, {fault_macro, "."}))) begin
             case (fault_class)
                 "stuck_at": fault = STUCK_AT;
                 "transition_rise": fault = TRANSITION_RISE;
