@@ -142,3 +142,19 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      -
      -
      -
+   * - 15 power and drop on the sustained window, bump columns
+     - power and drop of run 13's layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 16 full sign-off from an empty build, two-pass BIST
+     - sign-off
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 17,342
