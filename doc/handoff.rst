@@ -53,7 +53,7 @@ Views
 
 The abstract, the two timing models and the chain definitions are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. The build is deterministic: two builds from the same database gave byte-equal files. ``make signoff`` writes these four before its sign-off run. The manifest needs that run's report (``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
 
-The GDS carries cell fill only: 23,130 filler cells, 48,294 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. A clean ``make handoff`` takes 2 min 17 s on two cores when ``make signoff`` has left the clock check logs, and about 10 minutes more when it has to measure the clock in the four modes itself.
+The GDS carries cell fill only: 24,158 filler cells, 48,214 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. A clean ``make handoff`` takes 2 min 17 s on two cores when ``make signoff`` has left the clock check logs, and about 10 minutes more when it has to measure the clock in the four modes itself.
 
 Outline and pins
 ----------------
@@ -118,11 +118,11 @@ The bumps have 16 um pads and stand in seven columns 25 um apart, at x = 13.965,
      - value
      - source
    * - power at the sustained workload, SS, one block
-     - 28.9 mW, 19.5 mW of it in the SRAMs
-     - sign-off run 12, to be filled again from the final run
+     - 32.0 mW on the workload's sustained window, 20.2 mW of it in the SRAMs
+     - sign-off runs 16 and 17
    * - static drop at that power
-     - 1.59% of the supply, against the specification's 2.4% at 1.0 times the power (3% at 1.25 times)
-     - sign-off run 12, to be filled again from the final run
+     - 0.79% of the supply (5.0 mV), against the specification's 2.4% at 1.0 times the power (3% at 1.25 times)
+     - sign-off runs 16 and 17
 
 Both figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
@@ -172,17 +172,17 @@ The core clock tree is built from the ``clk`` pin on the south edge. Its inserti
      - earliest (ps)
      - skew (ps)
    * - func, bist
-     - 13,537
-     - 269.4
-     - 241.8
-     - 27.6
+     - 13,709
+     - 272.8
+     - 243.2
+     - 29.6
    * - shift, capture
-     - 13,597
-     - 269.4
-     - 241.8
-     - 27.6
+     - 13,772
+     - 272.8
+     - 240.2
+     - 32.6
 
-The frame store and the perception fabric balance to 350 ps, so the chip's tree may take at most 350 - 269.4 = 80.6 ps at SS from its root to each block's ``clk`` pin. The timing models give the tree of each clock at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``). Without derates they put ``clk`` at 202 to 240 ps at SS and 124 to 149 ps at FF for a sharp edge at the pin. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
+The frame store and the perception fabric balance to 350 ps, so the chip's tree may take at most 350 - 272.8 = 77.2 ps at SS from its root to each block's ``clk`` pin. The timing models give the tree of each clock at each corner (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``). Without derates they put ``clk`` at 204 to 243 ps at SS and 125 to 152 ps at FF for a sharp edge at the pin. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
 
 Timing models
 -------------
@@ -199,10 +199,10 @@ Each model is written in a session of its own corner, from the functional constr
      - worst difference
    * - SS
      - 298
-     - 0.49 ps (``scan_out[1]``)
+     - 0.54 ps (``scan_out[2]``)
    * - FF
      - 298
-     - 0.32 ps (``scan_out[1]``)
+     - 0.34 ps (``scan_out[8]``)
 
 The check failed, as it should, when one block slack was moved by 3 ps. The models are of the functional mode only.
 
@@ -317,5 +317,4 @@ What was not done or measured
      - sign-off's DRC with the kit's deck passed without it
    * - clock insertion measured at SS only
      - the project's clock check runs at SS; the FF figures above come from the models
-   * - power and drop from run 12
-     - to be filled again from the final run after the BIST change
+
