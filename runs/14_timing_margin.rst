@@ -1,7 +1,7 @@
-14 Timing margin by path class on sign-off run 13's layout
-==========================================================
+14 Timing margin by path class on the final layout
+==================================================
 
-Sign-off run 13 passed with two timing figures: setup +36.7 ps at worst (func, capture and bist at SS) and hold +10.0 ps at worst (shift at FF). ``make timing_margin`` splits every timed endpoint into path classes by where its worst path starts and ends, in each of the four modes at SS and at FF, and names the worst path of each class with what it spends. The figures below are of run 13's layout, ``build/kobellite_dfu/final.def`` of commit 2e1edb4 (sha256 6be51df12c8f), and will be regenerated on the final layout after integration.
+The final layout (sign-off runs 16 and 17) passed with two timing figures: setup +33.9 ps at worst (func, capture and bist at SS) and hold +9.9 ps at worst (every mode at FF). ``make timing_margin`` splits every timed endpoint into path classes by where its worst path starts and ends, in each of the four modes at SS and at FF, and names the worst path of each class with what it spends. The figures below are of ``build/kobellite_dfu/final.def`` built by run 16 from commit b462beb (sha256 eb259f49fc00), the layout that run 17 judged. The analysis was first made on run 13's layout (commit 2e1edb4), whose figures are given where they differ.
 
 Method
 ------
@@ -42,12 +42,12 @@ Each class's worst path is described by these terms:
 Agreement with sign-off
 -----------------------
 
-The worst setup and hold slack of every mode and corner equals run 13's ``report.json`` figures to 0.1 ps. The worst path in each of sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` files is the worst path of one class here, with the same start, end and slack. The endpoint counts and the counts under 15 ps also equal those of sign-off's own per-endpoint slack lists in ``timing/MODE/CORNER/sta.tsv``: no setup endpoint in any mode or corner, none for hold at SS, and 111 (func, shift, bist) and 109 (capture) for hold at FF. Those counts were read once by hand, and the script does not read those files.
+The worst setup and hold slack of every mode and corner equals run 16's ``report.json`` figures to 0.1 ps, and the report below shows both side by side. On run 13's layout the same held, and there the worst path in each of sign-off's ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` files was also found to be the worst path of one class here, with the same start, end and slack, and the counts under 15 ps equal to those of sign-off's per-endpoint lists. Those last two comparisons were made once by hand on run 13's layout and not repeated, and the script does not read those files.
 
 Classes on their margin
 -----------------------
 
-No class is within 15 ps for setup, and no class is within 15 ps for hold at SS. For hold at FF, four classes hold every endpoint under 15 ps, and three more lie just above it. The hold uncertainty of 8 ps is inside every figure.
+No class is within 15 ps for setup, and no class is within 15 ps for hold at SS. For hold at FF, 159 endpoints (func, bist) and 157 (shift, capture) lie under 15 ps, against 111 and 109 on run 13's layout, in six classes. The hold uncertainty of 8 ps is inside every figure.
 
 .. list-table:: Hold at FF, classes under 20 ps
    :header-rows: 1
@@ -57,43 +57,48 @@ No class is within 15 ps for setup, and no class is within 15 ps for hold at SS.
      - endpoints under 15 ps
      - limit
      - what would move it
-   * - recovery and removal
-     - +10.0 (shift), +10.2 (func, bist)
-     - 6
-     - removal time at the reset pins of both stages of the ``reg_clk`` reset synchronizer, against 52 ps from ``reg_rst_n`` through four buffers (+10.0 ps), and at the TAP's four state flops from ``tap_trst_n`` (+13.8 ps)
-     - a delay cell on each reset's branch to these pins, or a minimum input delay above 0 ps for ``reg_rst_n`` and ``tap_trst_n`` from the integrator
    * - register to scan input
+     - +9.9
+     - 104 to 105
+     - adjacent flops whose output feeds the next scan input directly (no cell, 1 um), here a BIST compare flag into the register file's staging register, with 11.3 ps of skew against the path
+     - a hold buffer on each of these links, which their setup slack (250 ps or more at SS) easily pays for; the routed repair aims only a few ps past zero
+   * - recovery and removal
      - +10.4
-     - 71
-     - adjacent flops whose output feeds the next scan input directly (no cell, 1 um), 5 ps of skew and the scan input's hold time
-     - a hold buffer on each of these links, which their setup slack (298 ps or more at SS, in capture) easily pays for; the routed repair aims only 3 ps past zero
+     - 4 to 6
+     - removal time at the TAP's state flops from ``tap_trst_n`` through two cells, and at the ``reg_clk`` reset synchronizer
+     - a delay cell on each reset's branch to these pins, or a minimum input delay above 0 ps for ``reg_rst_n`` and ``tap_trst_n`` from the integrator
    * - register to SRAM
-     - +11.4
-     - 33
-     - the macro's 50 ps hold time at ``wd_in`` against 69 ps from the collar's pin register
+     - +11.9
+     - 46
+     - the macro's 50 ps hold time at ``wd_in`` against 73 ps from the collar's pin register
      - a delay cell between the collar's pin registers and the macro; the 50 ps rests on the typical-only view, so this margin is an estimate
-   * - register to register
-     - +14.7
+   * - ``reg_clk domain``
+     - +12.1
      - 1
-     - 13.5 ps of skew from the capture register beside the weight banks to a column's broadcast register, one cell between them
+     - a scan link between two request registers of the register port, 7.7 ps of skew
+     - a hold buffer on that link
+   * - input to scan input
+     - +13.8 (capture) to +14.6 (shift)
+     - 1
+     - ``scan_in[7]`` with 0 ps of minimum input delay, captured 24.9 ps after its reference register
+     - a delay cell at the port buffer, or a larger minimum input delay from the tester
+   * - register to register
+     - +13.9
+     - 1
+     - 14.1 ps of skew from a weight register beside the weight banks to a column's broadcast register, one cell between them
      - a hold buffer, or a closer balance of the banks' and the columns' leaf clocks
-   * - input to register (shift), ``reg_clk domain``
-     - +15.0, +15.2
-     - 0
-     - ``reg_wdata`` with 0 ps of minimum input delay at its reference register, captured 16 ps later than that register
-     - a delay cell at the port buffer, or a larger minimum input delay
    * - ``tap_tck domain``
-     - +15.8
+     - +19.1
      - 0
-     - ``tap_tms`` with 0 ps of minimum input delay, captured 11.5 ps later than its reference register
-     - the same as the register port
+     - ``tap_tms`` with 0 ps of minimum input delay into the TAP's state register
+     - the same as the input classes
 
-For setup the nearest class is register to register at +36.7 ps (SS, func, capture and bist): the multiply of a MAC column from the operand register to the product register, 20 cells and 895 ps of the 1,000 ps period, with no wire to speak of (11 um, 8% of the load). It is limited by logic depth alone, and only a shallower multiplier or faster cells would move it: the layout holds no SLVT cell, against the specification's ceiling of 35%. The port classes come next (input to register +114.0 ps with 400 ps of input budget, register to output +114.7 ps with 550 ps of output budget), then the register port's read multiplexer under the 1 ns crossing bound (+149.0 ps, 12 cells). The SRAM classes have over 360 ps of setup slack at SS. In the shift and capture modes the worst setup path is the reset's mask of ``m_axis_tvalid``, bounded to 1 ns from ``rst_n`` less the 550 ps output budget (+136.6 ps, 10 cells over 177 um).
+For setup the nearest class is register to register at +33.9 ps (SS, func, capture and bist): the adder tree of a MAC column from the product register to the tree register, 18 cells and 903 ps of the 1,000 ps period, with almost no wire (19 um, 12% of the load) and 13.5 ps of skew against it. It is limited by logic depth, and only a shallower tree or faster cells would move it: the layout holds no SLVT cell, against the specification's ceiling of 35%. The port classes come next (input to register +105.7 ps from ``m_axis_tready`` with 400 ps of input budget, register to output +151.3 ps), then the register port's read multiplexer under the 1 ns crossing bound (+183.6 ps). The SRAM classes have over 250 ps of setup slack at SS. In the shift and capture modes the worst setup path is the reset's bound from ``rst_n`` (+206.9 ps).
 
 Run time
 --------
 
-``make -j2 timing_margin`` on two cores took 15 min 14 s (28 min of processor time) from an empty folder, and an earlier run 14 min 38 s, while other jobs ran on the machine: under a minute of extraction, then eight sessions of 3 to 4.5 minutes, two at a time. Both runs gave the same results. Most of a session is spent reading the constraints, whose port budgets measure the clock arrival at every register, and the classification itself takes under 20 s. A rerun after a change to the analysis script alone redoes only the sessions. On eight cores (``make -j8 timing_margin CPUS=0-7``) the sessions would run at once.
+On the final layout ``make -j2 timing_margin CPUS=12-14`` took about 16 minutes beside sign-off run 17. On run 13's layout ``make -j2 timing_margin`` on two cores took 15 min 14 s (28 min of processor time) from an empty folder, and an earlier run 14 min 38 s, while other jobs ran on the machine: under a minute of extraction, then eight sessions of 3 to 4.5 minutes, two at a time. Both runs gave the same results. Most of a session is spent reading the constraints, whose port budgets measure the clock arrival at every register, and the classification itself takes under 20 s. A rerun after a change to the analysis script alone redoes only the sessions. On eight cores (``make -j8 timing_margin CPUS=0-7``) the sessions would run at once.
 
 To refresh this record on a new layout, run ``make signoff`` and then ``make -j2 timing_margin``, replace the report below with ``build/kobellite_dfu/timing_margin/timing_margin.rst``, and revise the two sections above from its tables.
 
@@ -105,7 +110,7 @@ Each stop was seen once on a bad input: the report stopped on a copy of the resu
 Not covered
 -----------
 
-* TT, which sign-off also checks, is not analysed here. Its worst hold in run 13 is +10.4 ps (shift), above FF's +10.0 ps.
+* TT, which sign-off also checks, is not analysed here. Its worst hold in run 16 is +14.7 ps, above FF's +9.9 ps.
 * The SRAMs' access, setup and hold come from their typical-only views with the constraints' 10% derate, at both corners, so every SRAM figure here is an estimate.
 * The class names rest on the kit's scan flops naming their scan input SI and on the SRAMs being marked as memories in their views.
 * The limit names the largest single term, which says where a change would act, not that the other terms are small.
@@ -114,7 +119,9 @@ Not covered
 Report
 ------
 
-Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``build/kobellite_dfu/timing_margin/extracted.spef``, compared with build/signoff/kobellite_dfu/report.json, which was run on this layout.
+Written by ``make -j2 timing_margin`` on the final layout, compared with sign-off run 16, pasted in full.
+
+Layout ``build/kobellite_dfu/final.def`` (sha256 eb259f49fc00), parasitics ``build/kobellite_dfu/timing_margin/extracted.spef``, compared with sign-off run 16's report.json, which was run on this layout.
 
 .. list-table:: Worst slack, ps
    :header-rows: 1
@@ -127,52 +134,52 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - hold, sign-off
    * - func
      - SS
-     - +36.7
-     - +36.7
-     - +24.9
-     - +24.9
+     - +33.9
+     - +33.9
+     - +26.0
+     - +26.0
    * - func
      - FF
-     - +260.2
-     - +260.2
-     - +10.2
-     - +10.2
+     - +254.2
+     - +254.2
+     - +9.9
+     - +9.9
    * - shift
      - SS
-     - +136.6
-     - +136.6
-     - +20.0
-     - +20.0
+     - +206.9
+     - +206.9
+     - +26.0
+     - +26.0
    * - shift
      - FF
-     - +285.3
-     - +285.3
-     - +10.0
-     - +10.0
+     - +317.5
+     - +317.5
+     - +9.9
+     - +9.9
    * - capture
      - SS
-     - +36.7
-     - +36.7
-     - +32.0
-     - +32.0
+     - +33.9
+     - +33.9
+     - +26.0
+     - +26.0
    * - capture
      - FF
-     - +271.3
-     - +271.3
-     - +10.4
-     - +10.4
+     - +253.9
+     - +253.9
+     - +9.9
+     - +9.9
    * - bist
      - SS
-     - +36.7
-     - +36.7
-     - +24.9
-     - +24.9
+     - +33.9
+     - +33.9
+     - +26.0
+     - +26.0
    * - bist
      - FF
-     - +260.2
-     - +260.2
-     - +10.2
-     - +10.2
+     - +254.2
+     - +254.2
+     - +9.9
+     - +9.9
 
 .. list-table:: Endpoints with less than 15 ps of slack
    :header-rows: 1
@@ -183,25 +190,25 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - hold SS
      - hold FF
    * - func
-     - 0 of 26761
-     - 0 of 26761
-     - 0 of 24086
-     - 111 of 24086
+     - 0 of 26957
+     - 0 of 26957
+     - 0 of 24276
+     - 159 of 24276
    * - shift
-     - 0 of 26760
-     - 0 of 26760
-     - 0 of 26756
-     - 111 of 26756
+     - 0 of 26956
+     - 0 of 26956
+     - 0 of 26952
+     - 157 of 26952
    * - capture
-     - 0 of 26724
-     - 0 of 26724
-     - 0 of 26754
-     - 109 of 26754
+     - 0 of 26920
+     - 0 of 26920
+     - 0 of 26950
+     - 157 of 26950
    * - bist
-     - 0 of 26761
-     - 0 of 26761
-     - 0 of 24086
-     - 111 of 24086
+     - 0 of 26957
+     - 0 of 26957
+     - 0 of 24276
+     - 159 of 24276
 
 .. list-table:: Worst setup slack by class, ps (endpoints under 15 ps in parentheses)
    :header-rows: 1
@@ -216,167 +223,167 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - capture FF
      - bist FF
    * - register to register
-     - +36.7
-     - +9036.7
-     - +36.7
-     - +36.7
-     - +490.3
-     - +9490.3
-     - +490.3
-     - +490.3
+     - +33.9
+     - +9033.9
+     - +33.9
+     - +33.9
+     - +487.9
+     - +9487.9
+     - +487.9
+     - +487.9
    * - register to scan input
-     - +298.5
-     - +4798.5
-     - +298.5
-     - +298.5
-     - +384.0
-     - +4884.0
-     - +384.0
-     - +384.0
+     - +249.7
+     - +4749.7
+     - +249.7
+     - +249.7
+     - +350.7
+     - +4850.7
+     - +350.7
+     - +350.7
    * - SRAM to register
-     - +368.0
-     - +9368.0
-     - +368.0
-     - +368.0
-     - +561.9
-     - +9561.9
-     - +561.9
-     - +561.9
+     - +257.5
+     - +9257.5
+     - +257.5
+     - +257.5
+     - +510.0
+     - +9510.0
+     - +510.0
+     - +510.0
    * - register to SRAM
-     - +579.8
-     - +9579.8
-     - +579.8
-     - +579.8
-     - +761.4
-     - +9761.4
-     - +761.4
-     - +761.4
+     - +542.3
+     - +9542.3
+     - +542.3
+     - +542.3
+     - +747.8
+     - +9747.8
+     - +747.8
+     - +747.8
    * - input to register
-     - +116.4
-     - +5359.5
-     - +114.0
-     - +116.4
-     - +271.3
-     - +5658.5
-     - +271.3
-     - +271.3
+     - +105.7
+     - +5387.3
+     - +106.9
+     - +105.7
+     - +254.2
+     - +5664.0
+     - +253.9
+     - +254.2
    * - input to scan input
-     - +308.6
-     - +5708.0
-     - +306.2
-     - +308.6
-     - +444.1
-     - +5844.1
-     - +444.1
-     - +444.1
+     - +342.9
+     - +5741.4
+     - +344.1
+     - +342.9
+     - +457.0
+     - +5857.5
+     - +456.7
+     - +457.0
    * - register to output
-     - +114.7
-     - +5600.4
-     - +152.4
-     - +114.7
-     - +260.2
-     - +5801.2
-     - +275.9
-     - +260.2
+     - +151.3
+     - +5641.3
+     - +153.8
+     - +151.3
+     - +273.8
+     - +5813.4
+     - +274.1
+     - +273.8
    * - input to output
      - 
-     - +1679.1
+     - +1583.5
      - 
      - 
      - 
-     - +1811.5
+     - +1783.3
      - 
      - 
    * - clock gate enable
-     - +322.2
-     - +9252.4
-     - +252.4
-     - +322.2
-     - +650.3
-     - +9610.5
-     - +610.5
-     - +650.3
+     - +287.0
+     - +9287.0
+     - +287.0
+     - +287.0
+     - +628.7
+     - +9619.5
+     - +619.5
+     - +628.7
    * - recovery and removal
-     - +1839.6
-     - +1839.6
-     - +1839.6
-     - +1839.6
-     - +1896.7
-     - +1896.7
-     - +1896.7
-     - +1896.7
+     - +1859.3
+     - +1859.3
+     - +1859.3
+     - +1859.3
+     - +1904.2
+     - +1904.2
+     - +1904.2
+     - +1904.2
    * - reg_clk domain
-     - +4851.8
+     - +4768.7
      - 
      - 
-     - +4851.8
-     - +4906.5
+     - +4768.7
+     - +4863.2
      - 
      - 
-     - +4906.5
+     - +4863.2
    * - tap_tck domain
-     - +1765.0
-     - +1765.0
-     - +1765.0
-     - +1765.0
-     - +1878.5
-     - +1878.5
-     - +1878.5
-     - +1878.5
+     - +1743.2
+     - +1743.2
+     - +1743.2
+     - +1743.2
+     - +1869.4
+     - +1869.4
+     - +1869.4
+     - +1869.4
    * - max delay clk to ports
-     - +5632.8
+     - +5664.0
      - 
      - 
-     - +5632.8
-     - +5833.4
+     - +5664.0
+     - +5846.8
      - 
      - 
-     - +5833.4
+     - +5846.8
    * - max delay clk to reg_clk
-     - +866.5
+     - +860.3
      - 
      - 
-     - +866.5
-     - +936.8
+     - +860.3
+     - +934.3
      - 
      - 
-     - +936.8
+     - +934.3
    * - max delay clk to tap_tck
-     - +766.9
-     - +766.9
-     - +766.9
-     - +766.9
-     - +887.5
-     - +887.5
-     - +887.5
-     - +887.5
+     - +771.1
+     - +771.1
+     - +771.1
+     - +771.1
+     - +890.6
+     - +890.6
+     - +890.6
+     - +890.6
    * - max delay from rst_n
-     - +922.7
-     - +136.6
-     - +136.6
-     - +922.7
-     - +959.3
-     - +285.3
-     - +285.3
-     - +959.3
+     - +949.5
+     - +206.9
+     - +206.9
+     - +949.5
+     - +973.1
+     - +317.5
+     - +317.5
+     - +973.1
    * - max delay reg_clk to clk
-     - +149.0
+     - +183.6
      - 
      - 
-     - +149.0
-     - +558.4
+     - +183.6
+     - +571.6
      - 
      - 
-     - +558.4
+     - +571.6
    * - max delay tap_tck to clk
-     - +854.5
-     - +854.5
-     - +854.5
-     - +854.5
-     - +932.4
-     - +932.4
-     - +932.4
-     - +932.4
+     - +852.7
+     - +852.7
+     - +852.7
+     - +852.7
+     - +931.8
+     - +931.8
+     - +931.8
+     - +931.8
 
 .. list-table:: Worst hold slack by class, ps (endpoints under 15 ps in parentheses)
    :header-rows: 1
@@ -391,104 +398,104 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - capture FF
      - bist FF
    * - register to register
-     - +42.5
-     - +42.5
-     - +42.5
-     - +42.5
-     - +14.7 (1)
-     - +14.7 (1)
-     - +14.7 (1)
-     - +14.7 (1)
+     - +45.3
+     - +45.3
+     - +45.3
+     - +45.3
+     - +13.9 (1)
+     - +13.9 (1)
+     - +13.9 (1)
+     - +13.9 (1)
    * - register to scan input
-     - +32.0
-     - +32.0
-     - +32.0
-     - +32.0
-     - +10.4 (71)
-     - +10.4 (71)
-     - +10.4 (71)
-     - +10.4 (71)
+     - +32.8
+     - +32.8
+     - +32.8
+     - +32.8
+     - +9.9 (104)
+     - +9.9 (105)
+     - +9.9 (105)
+     - +9.9 (104)
    * - SRAM to register
-     - +154.0
-     - +154.0
-     - +154.0
-     - +154.0
-     - +169.4
-     - +169.4
-     - +169.4
-     - +169.4
+     - +152.7
+     - +152.7
+     - +152.7
+     - +152.7
+     - +170.8
+     - +170.8
+     - +170.8
+     - +170.8
    * - register to SRAM
-     - +86.2
-     - +86.2
-     - +86.2
-     - +86.2
-     - +11.4 (33)
-     - +11.4 (33)
-     - +11.4 (33)
-     - +11.4 (33)
+     - +86.5
+     - +86.5
+     - +86.5
+     - +86.5
+     - +11.9 (46)
+     - +11.9 (46)
+     - +11.9 (46)
+     - +11.9 (46)
    * - input to register
-     - +59.7
-     - +36.4
-     - +57.4
-     - +59.7
-     - +21.5
-     - +15.0
-     - +21.5
-     - +21.5
+     - +63.5
+     - +38.2
+     - +64.5
+     - +63.5
+     - +25.5
+     - +20.6
+     - +25.2
+     - +25.5
    * - input to scan input
-     - +83.9
-     - +83.3
-     - +81.7
-     - +83.9
-     - +28.0
-     - +28.0
-     - +28.0
-     - +28.0
+     - +56.7
+     - +55.2
+     - +57.7
+     - +56.7
+     - +14.2 (1)
+     - +14.6 (1)
+     - +13.8 (1)
+     - +14.2 (1)
    * - register to output
-     - +115.6
-     - +116.2
-     - +117.9
-     - +115.6
-     - +58.3
-     - +58.3
-     - +58.3
-     - +58.3
+     - +135.1
+     - +136.5
+     - +134.1
+     - +135.1
+     - +66.0
+     - +65.6
+     - +66.3
+     - +66.0
    * - clock gate enable
-     - +190.7
-     - +190.7
-     - +190.7
-     - +190.7
-     - +94.0
-     - +94.0
-     - +94.0
-     - +94.0
+     - +191.4
+     - +191.4
+     - +191.4
+     - +191.4
+     - +93.3
+     - +93.3
+     - +93.3
+     - +93.3
    * - recovery and removal
-     - +24.9
-     - +20.0
-     - +33.6
-     - +24.9
-     - +10.2 (6)
-     - +10.0 (6)
-     - +13.8 (4)
-     - +10.2 (6)
+     - +26.0
+     - +26.0
+     - +26.0
+     - +26.0
+     - +10.4 (6)
+     - +10.4 (4)
+     - +10.4 (4)
+     - +10.4 (6)
    * - reg_clk domain
-     - +41.4
+     - +40.0
      - 
      - 
-     - +41.4
-     - +15.2
+     - +40.0
+     - +12.1 (1)
      - 
      - 
-     - +15.2
+     - +12.1 (1)
    * - tap_tck domain
-     - +38.7
-     - +38.7
-     - +38.7
-     - +38.7
-     - +15.8
-     - +15.8
-     - +15.8
-     - +15.8
+     - +44.1
+     - +44.1
+     - +44.1
+     - +44.1
+     - +19.1
+     - +19.1
+     - +19.1
+     - +19.1
 
 .. list-table:: Worst setup path of each class at SS
    :header-rows: 1
@@ -507,194 +514,194 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - SRAM (ps)
      - limit
    * - register to register
-     - +36.7
+     - +33.9
      - func capture bist
-     - ``u_mac_array.g_column[0].u_column.operand_column[42]$_DFF_P_/QN``
-     - ``u_mac_array.g_column[0].u_column.product[94]$_DFF_P_/D``
-     - 20
-     - 894.8
+     - ``u_mac_array.g_column[1].u_column.product[5]$_DFF_P_/QN``
+     - ``u_mac_array.g_column[1].u_column.tree[14]$_DFF_P_/D``
+     - 18
+     - 903.1
      - 0
-     - 8
-     - 11
-     - -8.2
+     - 12
+     - 19
+     - -13.5
      - 
      - logic depth
    * - register to scan input
-     - +298.5
+     - +249.7
      - func capture bist
-     - ``u_sequencer.tap_valid_2[7]$_DFFE_PP_/QN``
-     - ``scan_lockup_5_634/D``
-     - 0
-     - 157.8
-     - 1
-     - 74
-     - 7
-     - -13.7
+     - ``u_mac_array.first_pipe[5]$_DFF_P_/QN``
+     - ``scan_lockup_10_1599/D``
+     - 4
+     - 203.6
+     - 2
+     - 34
+     - 15
+     - -16.7
      - 
-     - skew
+     - logic depth
    * - SRAM to register
-     - +368.0
+     - +257.5
      - func capture bist
-     - ``u_input_buffer.u_collar.g_sram.u_sram.u_macro/rd_out[20]``
+     - ``u_input_buffer.u_collar.g_sram.u_sram.u_macro/rd_out[16]``
      - ``u_input_buffer.u_collar.group_fail$_SDFF_PP0_/D``
-     - 7
-     - 554.9
+     - 9
+     - 653.7
      - 0
-     - 59
-     - 10
-     - -22.6
+     - 28
+     - 15
+     - -37.0
      - access 239.8
      - logic depth
    * - register to SRAM
-     - +579.8
+     - +542.3
      - func capture bist
-     - ``u_weight_store.g_bank[0].u_collar.pin_write_data[193]$_DFF_P_/QN``
-     - ``u_weight_store.g_bank[0].u_collar.g_sram.u_sram.u_macro/wd_in[193]``
+     - ``u_feature_buffer_4.u_collar.pin_write_data[54]$_DFF_P_/QN``
+     - ``u_feature_buffer_4.u_collar.g_sram.u_sram.u_macro/wd_in[54]``
      - 4
-     - 320.7
-     - 1
-     - 46
-     - 29
-     - -19.4
+     - 350.6
+     - 2
+     - 55
+     - 44
+     - -27.1
      - setup 50.0
      - logic depth
    * - input to register
-     - +114.0
-     - capture
-     - ``s_axis_tvalid``
-     - ``u_unpack.beat_data[24]$_DFFE_PP_/D``
-     - 9
-     - 790.1
-     - 3
-     - 35
-     - 79
-     - -36.2
+     - +105.7
+     - func bist
+     - ``m_axis_tready``
+     - ``u_out_stream.count[1]$_SDFFE_PP0P_/D``
+     - 7
+     - 803.3
+     - 2
+     - 58
+     - 96
+     - -37.6
      - 
      - port budget
    * - input to scan input
-     - +306.2
-     - capture
-     - ``scan_in[2]``
-     - ``u_feature_buffer_0.g_assembly.assembly[2][3]$_DFFE_PP_/SI``
-     - 5
-     - 611.2
+     - +342.9
+     - func bist
+     - ``scan_in[0]``
+     - ``u_feature_buffer_0.u_collar.pin_write$_DFF_P_/SI``
+     - 4
+     - 574.8
      - 1
-     - 66
-     - 52
+     - 75
+     - 49
      - -39.5
      - 
      - port budget
    * - register to output
-     - +114.7
+     - +151.3
      - func bist
      - ``u_reset_sync_core.stage_2$_DFF_PN0_/QN``
      - ``m_axis_tvalid``
-     - 9
-     - 307.5
-     - 3
-     - 52
-     - 103
-     - 2.2
+     - 5
+     - 267.5
+     - 5
+     - 66
+     - 106
+     - -1.2
      - 
      - port budget
    * - input to output
-     - +1679.1
+     - +1583.5
      - shift
      - ``reg_rst_n``
      - ``reg_err``
      - 8
-     - 4290.9
+     - 4386.8
      - 1
      - 72
-     - 203
+     - 177
      - 0.0
      - 
      - port budget
    * - clock gate enable
-     - +252.4
-     - capture
-     - ``u_regport.request_address[0]$_DFFE_PP_/QN``
-     - ``u_requant.g_channel[44].u_scale_gate.u_icg/ENA``
-     - 7
-     - 519.6
+     - +287.0
+     - func capture bist
+     - ``u_bist_mode_sync.stage_2$_DFF_P_/QN``
+     - ``u_requant.g_queue[0].g_entry[0].u_entry_gate.u_icg/ENA``
+     - 8
+     - 471.1
      - 4
-     - 48
-     - 49
-     - -84.1
+     - 31
+     - 63
+     - -90.8
      - 
      - logic depth
    * - recovery and removal
-     - +1839.6
+     - +1859.3
      - func shift capture bist
      - ``tap_trst_n``
      - ``u_tap.instruction[0]$_DFFE_NN1P_/SETN``
-     - 3
-     - 8111.8
+     - 2
+     - 8101.4
      - 0
-     - 41
-     - 76
-     - -18.7
+     - 44
+     - 81
+     - -12.5
      - 
      - port budget
    * - reg_clk domain
-     - +4851.8
+     - +4768.7
      - func bist
-     - ``u_regport.request_address[1]$_DFFE_PP_/QN``
-     - ``scan_lockup_12_1812/D``
-     - 1
-     - 113.1
-     - 0
-     - 13
-     - 1
-     - -5.1
+     - ``u_regport.request_address[5]$_DFFE_PP_/QN``
+     - ``scan_lockup_12_1984/D``
+     - 2
+     - 195.0
+     - 4
+     - 62
+     - 30
+     - -6.3
      - 
      - logic depth
    * - tap_tck domain
-     - +1765.0
+     - +1743.2
      - func shift capture bist
      - ``u_tap.tdo_bit$_DFF_NN0_/QN``
      - ``tap_tdo``
-     - 2
-     - 210.0
-     - 0
-     - 58
-     - 73
-     - 0.2
+     - 3
+     - 230.0
+     - 4
+     - 61
+     - 77
+     - -6.1
      - 
      - port budget
    * - max delay clk to ports
-     - +5632.8
+     - +5664.0
      - func bist
-     - ``u_regport.response_data[1]$_DFFE_PP_/QN``
-     - ``reg_rdata[1]``
+     - ``u_regport.response_data[24]$_DFFE_PP_/QN``
+     - ``reg_rdata[24]``
      - 3
-     - 367.2
-     - 3
-     - 75
-     - 123
+     - 336.0
+     - 5
+     - 74
+     - 103
      - 
      - 
      - port budget
    * - max delay clk to reg_clk
-     - +866.5
+     - +860.3
      - func bist
      - ``u_regport.acknowledge_level$_SDFF_PP0_/QN``
      - ``u_regport.u_acknowledge_sync.stage_1$_DFF_P_/D``
      - 1
-     - 98.7
+     - 103.5
      - 0
-     - 6
+     - 13
      - 1
      - 
      - 
      - logic depth
    * - max delay clk to tap_tck
-     - +766.9
+     - +771.1
      - func shift capture bist
      - ``u_mbist.done$_SDFFE_PP0P_/QN``
      - ``u_tap.data_shift[0]$_DFFE_PP_/D``
      - 3
-     - 226.6
+     - 223.6
      - 0
      - 16
      - 3
@@ -702,41 +709,41 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - 
      - logic depth
    * - max delay from rst_n
-     - +136.6
+     - +206.9
      - shift capture
      - ``rst_n``
      - ``m_axis_tvalid``
-     - 10
-     - 313.4
-     - 7
-     - 57
-     - 177
+     - 5
+     - 243.1
+     - 14
+     - 69
+     - 185
      - 
      - 
      - port budget
    * - max delay reg_clk to clk
-     - +149.0
+     - +183.6
      - func bist
-     - ``u_regport.request_address[5]$_DFFE_PP_/QN``
-     - ``u_regport.response_data[18]$_DFFE_PP_/D``
-     - 12
-     - 820.5
-     - 1
-     - 36
-     - 57
+     - ``u_regport.request_address[3]$_DFFE_PP_/QN``
+     - ``u_regport.response_data[16]$_DFFE_PP_/D``
+     - 15
+     - 795.0
+     - 2
+     - 52
+     - 99
      - 
      - 
      - logic depth
    * - max delay tap_tck to clk
-     - +854.5
+     - +852.7
      - func shift capture bist
      - ``u_tap.bist_start_toggle$_DFFE_NN0P_/QN``
      - ``u_mbist.u_start_sync.stage_1$_DFF_P_/D``
      - 1
-     - 120.0
+     - 110.0
      - 0
-     - 12
-     - 1
+     - 20
+     - 4
      - 
      - 
      - logic depth
@@ -758,194 +765,194 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - SRAM (ps)
      - limit
    * - register to register
-     - +490.3
+     - +487.9
      - func capture bist
-     - ``u_mac_array.g_column[1].u_column.operand_column[27]$_DFF_P_/QN``
-     - ``u_mac_array.g_column[1].u_column.product[62]$_DFF_P_/D``
-     - 18
-     - 454.9
-     - 1
-     - 9
-     - 12
-     - -8.5
+     - ``u_requant.sum_multiplier[2]$_DFF_P_/QN``
+     - ``u_requant.partial_low[31]$_DFF_P_/D``
+     - 20
+     - 452.3
+     - 2
+     - 10
+     - 20
+     - -13.1
      - 
      - logic depth
    * - register to scan input
-     - +384.0
+     - +350.7
      - func capture bist
-     - ``u_sequencer.tap_valid_2[7]$_DFFE_PP_/QN``
-     - ``scan_lockup_5_634/D``
-     - 0
-     - 73.0
-     - 3
-     - 71
-     - 7
-     - -13.0
+     - ``u_mac_array.first_pipe[5]$_DFF_P_/QN``
+     - ``scan_lockup_10_1599/D``
+     - 4
+     - 107.3
+     - 4
+     - 30
+     - 15
+     - -12.0
      - 
-     - skew
+     - logic depth
    * - SRAM to register
-     - +561.9
+     - +510.0
      - func capture bist
-     - ``u_weight_store.g_bank[0].u_collar.g_sram.u_sram.u_macro/rd_out[239]``
-     - ``u_weight_store.g_bank[0].u_collar.group_fail[7]$_SDFF_PP0_/D``
-     - 5
-     - 389.2
-     - 7
-     - 81
-     - 83
-     - -4.2
+     - ``u_input_buffer.u_collar.g_sram.u_sram.u_macro/rd_out[16]``
+     - ``u_input_buffer.u_collar.group_fail$_SDFF_PP0_/D``
+     - 9
+     - 428.8
+     - 0
+     - 24
+     - 15
+     - -20.8
      - access 239.8
      - SRAM access
    * - register to SRAM
-     - +761.4
+     - +747.8
      - func capture bist
-     - ``u_weight_store.g_bank[0].u_collar.pin_write_data[193]$_DFF_P_/QN``
-     - ``u_weight_store.g_bank[0].u_collar.g_sram.u_sram.u_macro/wd_in[193]``
+     - ``u_feature_buffer_4.u_collar.pin_write_data[54]$_DFF_P_/QN``
+     - ``u_feature_buffer_4.u_collar.g_sram.u_sram.u_macro/wd_in[54]``
      - 4
-     - 145.3
-     - 3
-     - 45
-     - 29
-     - -13.3
+     - 160.1
+     - 5
+     - 54
+     - 44
+     - -12.2
      - setup 50.0
      - logic depth
    * - input to register
-     - +271.3
-     - func capture bist
+     - +253.9
+     - capture
      - ``m_axis_tready``
-     - ``u_out_stream.count[0]$_SDFFE_PP0P_/D``
-     - 6
-     - 664.7
+     - ``u_out_stream.count[1]$_SDFFE_PP0P_/D``
+     - 7
+     - 682.7
      - 2
-     - 55
-     - 91
-     - -24.3
+     - 54
+     - 96
+     - -21.4
      - 
      - port budget
    * - input to scan input
-     - +444.1
-     - func capture bist
-     - ``scan_in[2]``
-     - ``u_feature_buffer_0.g_assembly.assembly[2][3]$_DFFE_PP_/SI``
-     - 5
-     - 497.5
+     - +456.7
+     - capture
+     - ``scan_in[0]``
+     - ``u_feature_buffer_0.u_collar.pin_write$_DFF_P_/SI``
+     - 4
+     - 482.4
      - 1
-     - 63
-     - 52
-     - -19.4
+     - 72
+     - 49
+     - -22.1
      - 
      - port budget
    * - register to output
-     - +260.2
+     - +273.8
      - func bist
-     - ``u_reset_sync_core.stage_2$_DFF_PN0_/QN``
-     - ``m_axis_tvalid``
-     - 9
-     - 160.8
-     - 6
-     - 49
-     - 103
-     - 1.0
+     - ``u_out_stream.read_pointer$_SDFFE_PP0P_/QN``
+     - ``m_axis_tdata[16]``
+     - 4
+     - 144.7
+     - 15
+     - 43
+     - 86
+     - -1.4
      - 
      - port budget
    * - input to output
-     - +1811.5
+     - +1783.3
      - shift
      - ``reg_rst_n``
      - ``reg_err``
      - 8
-     - 4158.8
-     - 1
+     - 4186.5
+     - 0
      - 70
-     - 203
+     - 177
      - 0.0
      - 
      - port budget
    * - clock gate enable
-     - +610.5
+     - +619.5
      - capture
-     - ``u_regport.request_address[0]$_DFFE_PP_/QN``
-     - ``u_requant.g_channel[44].u_scale_gate.u_icg/ENA``
+     - ``u_regport.request_address[4]$_DFFE_PP_/QN``
+     - ``u_requant.g_channel[32].u_bias_gate.u_icg/ENA``
      - 7
-     - 266.1
-     - 7
-     - 43
+     - 270.7
+     - 16
      - 49
-     - -44.9
+     - 102
+     - -39.9
      - 
      - logic depth
    * - recovery and removal
-     - +1896.7
+     - +1904.2
      - func shift capture bist
      - ``tap_trst_n``
      - ``u_tap.instruction[0]$_DFFE_NN1P_/SETN``
-     - 3
-     - 8059.5
+     - 2
+     - 8055.2
      - 0
-     - 38
-     - 76
-     - -13.1
+     - 41
+     - 81
+     - -10.9
      - 
      - port budget
    * - reg_clk domain
-     - +4906.5
+     - +4863.2
      - func bist
-     - ``u_regport.request_address[1]$_DFFE_PP_/QN``
-     - ``scan_lockup_12_1812/D``
-     - 1
-     - 59.0
-     - 1
-     - 11
-     - 1
-     - -4.5
+     - ``u_regport.request_address[5]$_DFFE_PP_/QN``
+     - ``scan_lockup_12_1984/D``
+     - 2
+     - 102.0
+     - 7
+     - 58
+     - 30
+     - -4.8
      - 
      - logic depth
    * - tap_tck domain
-     - +1878.5
+     - +1869.4
      - func shift capture bist
      - ``u_tap.tdo_bit$_DFF_NN0_/QN``
      - ``tap_tdo``
-     - 2
-     - 90.0
-     - 22
-     - 57
-     - 73
-     - 2.4
+     - 3
+     - 100.0
+     - 0
+     - 60
+     - 77
+     - 0.2
      - 
      - port budget
    * - max delay clk to ports
-     - +5833.4
+     - +5846.8
      - func bist
-     - ``u_regport.response_data[1]$_DFFE_PP_/QN``
-     - ``reg_rdata[1]``
+     - ``u_regport.response_data[24]$_DFFE_PP_/QN``
+     - ``reg_rdata[24]``
      - 3
-     - 166.6
-     - 7
-     - 73
-     - 123
+     - 153.2
+     - 11
+     - 72
+     - 103
      - 
      - 
      - port budget
    * - max delay clk to reg_clk
-     - +936.8
+     - +934.3
      - func bist
      - ``u_regport.acknowledge_level$_SDFF_PP0_/QN``
      - ``u_regport.u_acknowledge_sync.stage_1$_DFF_P_/D``
      - 1
-     - 45.9
+     - 47.9
      - 0
-     - 5
+     - 12
      - 1
      - 
      - 
      - logic depth
    * - max delay clk to tap_tck
-     - +887.5
+     - +890.6
      - func shift capture bist
      - ``u_mbist.done$_SDFFE_PP0P_/QN``
      - ``u_tap.data_shift[0]$_DFFE_PP_/D``
      - 3
-     - 109.0
+     - 107.5
      - 0
      - 14
      - 3
@@ -953,41 +960,41 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - 
      - logic depth
    * - max delay from rst_n
-     - +285.3
+     - +317.5
      - shift capture
      - ``rst_n``
      - ``m_axis_tvalid``
-     - 10
-     - 164.7
-     - 12
-     - 53
-     - 177
+     - 5
+     - 132.5
+     - 20
+     - 67
+     - 185
      - 
      - 
      - port budget
    * - max delay reg_clk to clk
-     - +558.4
+     - +571.6
      - func bist
-     - ``u_regport.request_address[5]$_DFFE_PP_/QN``
+     - ``u_regport.request_address[3]$_DFFE_PP_/QN``
      - ``u_regport.response_data[5]$_DFFE_PP_/D``
-     - 15
-     - 431.7
-     - 5
-     - 34
-     - 90
+     - 16
+     - 416.5
+     - 6
+     - 52
+     - 132
      - 
      - 
      - logic depth
    * - max delay tap_tck to clk
-     - +932.4
+     - +931.8
      - func shift capture bist
      - ``u_tap.bist_start_toggle$_DFFE_NN0P_/QN``
      - ``u_mbist.u_start_sync.stage_1$_DFF_P_/D``
      - 1
      - 50.0
      - 0
-     - 10
-     - 1
+     - 17
+     - 4
      - 
      - 
      - logic depth
@@ -1009,148 +1016,148 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - SRAM (ps)
      - limit
    * - register to register
-     - +42.5
+     - +45.3
      - func shift capture bist
-     - ``u_weight_store.weight_word[216]$_DFF_P_/QN``
-     - ``u_mac_array.g_column[3].u_column.weight_broadcast[24]$_DFF_P_/D``
+     - ``u_weight_store.weight_word[254]$_DFF_P_/QN``
+     - ``u_mac_array.g_column[3].u_column.weight_broadcast[62]$_DFF_P_/D``
      - 1
-     - 90.4
+     - 90.0
      - 0
-     - 25
-     - 5
-     - 29.1
+     - 24
+     - 3
+     - 27.4
      - 
      - skew
    * - register to scan input
-     - +32.0
+     - +32.8
      - func shift capture bist
-     - ``u_out_stream.beat_user[1][0]$_SDFFE_PP0P_/QN``
-     - ``u_out_stream.beat_last[1]$_SDFFE_PP0P_/SI``
+     - ``u_out_stream.beat_confidence[0][6]$_DFFE_PP_/QN``
+     - ``u_out_stream.beat_confidence[0][5]$_DFFE_PP_/SI``
      - 0
-     - 58.2
+     - 58.3
      - 0
-     - 14
-     - 1
-     - 8.3
+     - 11
+     - 0
+     - 7.6
      - 
      - hold time
    * - SRAM to register
-     - +154.0
+     - +152.7
      - func shift capture bist
-     - ``u_feature_buffer_3.u_collar.g_sram.u_sram.u_macro/rd_out[30]``
-     - ``u_concat.u_window.top_row[2][94]$_DFF_P_/D``
+     - ``u_feature_buffer_3.u_collar.g_sram.u_sram.u_macro/rd_out[21]``
+     - ``u_concat.u_window.top_row[2][85]$_DFF_P_/D``
      - 0
-     - 204.7
+     - 203.6
      - 4
-     - 85
-     - 57
-     - 31.9
+     - 83
+     - 64
+     - 31.8
      - access 196.2
      - skew
    * - register to SRAM
-     - +86.2
+     - +86.5
      - func shift capture bist
-     - ``u_feature_buffer_2.u_collar.pin_address[3]$_DFF_P_/QN``
-     - ``u_feature_buffer_2.u_collar.g_sram.u_sram.u_macro/addr_in[3]``
+     - ``u_feature_buffer_1.u_collar.pin_write_data[56]$_DFF_P_/QN``
+     - ``u_feature_buffer_1.u_collar.g_sram.u_sram.u_macro/wd_in[56]``
      - 2
-     - 148.1
+     - 148.6
      - 1
-     - 13
-     - 6
-     - 3.9
+     - 23
+     - 12
+     - 4.1
      - hold 50.0
      - SRAM hold
    * - input to register
-     - +36.4
+     - +38.2
      - shift
-     - ``reg_wdata[14]``
-     - ``u_regport.request_data[14]$_DFFE_PP_/D``
+     - ``reg_wdata[21]``
+     - ``u_regport.request_data[21]$_DFFE_PP_/D``
      - 2
-     - 90.4
+     - 89.7
      - 14
      - 92
-     - 102
-     - 36.2
+     - 103
+     - 35.3
      - 
      - skew
    * - input to scan input
-     - +81.7
-     - capture
-     - ``scan_in[8]``
-     - ``u_mac_array.g_column[0].u_column.accumulator[28]$_DFF_P_/SI``
-     - 4
-     - 144.5
-     - 4
-     - 65
-     - 49
-     - 39.6
+     - +55.2
+     - shift
+     - ``scan_in[7]``
+     - ``u_feature_buffer_2.u_collar.pin_address[1]$_DFF_P_/SI``
+     - 3
+     - 119.6
+     - 3
+     - 68
+     - 44
+     - 43.1
      - 
      - skew
    * - register to output
-     - +115.6
-     - func bist
-     - ``u_out_stream.beat_confidence[0][7]$_DFFE_PP_/QN``
-     - ``m_axis_tdata[23]``
+     - +134.1
+     - capture
+     - ``u_out_stream.beat_depth[0][3]$_DFFE_PP_/QN``
+     - ``m_axis_tdata[3]``
      - 3
-     - 134.8
-     - 4
-     - 46
-     - 45
-     - 11.2
+     - 152.5
+     - 3
+     - 52
+     - 53
+     - 10.4
      - 
      - skew
    * - clock gate enable
-     - +190.7
+     - +191.4
      - func shift capture bist
      - ``u_requant.g_queue[1].write_pointer[1]$_SDFF_PP0_/QN``
      - ``u_requant.g_queue[1].g_entry[1].u_entry_gate.u_icg/ENA``
      - 1
-     - 132.2
+     - 138.3
      - 1
-     - 53
-     - 26
-     - -36.5
+     - 47
+     - 24
+     - -26.3
      - 
-     - hold time
+     - skew
    * - recovery and removal
-     - +20.0
-     - shift
-     - ``reg_rst_n``
-     - ``u_reset_sync_reg.stage_1$_DFF_PN0_/RESETN``
-     - 4
-     - 93.4
-     - 8
-     - 60
-     - 75
-     - 27.8
+     - +26.0
+     - func shift capture bist
+     - ``tap_trst_n``
+     - ``u_tap.state[0]$_DFF_PN1_/SETN``
+     - 2
+     - 87.5
+     - 15
+     - 44
+     - 78
+     - 17.9
      - 
      - hold time
    * - reg_clk domain
-     - +41.4
+     - +40.0
      - func bist
-     - ``reg_wdata[14]``
-     - ``u_regport.request_data[14]$_DFFE_PP_/D``
-     - 2
-     - 90.4
-     - 14
-     - 92
-     - 102
-     - 31.2
+     - ``u_regport.request_data[12]$_DFFE_PP_/QN``
+     - ``u_regport.request_data[14]$_DFFE_PP_/SI``
+     - 0
+     - 73.8
+     - 0
+     - 17
+     - 1
+     - 16.9
      - 
      - skew
    * - tap_tck domain
-     - +38.7
+     - +44.1
      - func shift capture bist
      - ``tap_tms``
      - ``u_tap.state[0]$_DFF_PN1_/D``
      - 2
-     - 86.8
-     - 13
-     - 66
-     - 75
-     - 20.2
+     - 90.5
+     - 15
+     - 70
+     - 79
+     - 17.9
      - 
-     - skew
+     - hold time
 
 .. list-table:: Worst hold path of each class at FF
    :header-rows: 1
@@ -1169,145 +1176,146 @@ Layout ``build/kobellite_dfu/final.def`` (sha256 6be51df12c8f), parasitics ``bui
      - SRAM (ps)
      - limit
    * - register to register
-     - +14.7
+     - +13.9
      - func shift capture bist
-     - ``u_weight_store.weight_word[222]$_DFF_P_/QN``
-     - ``u_mac_array.g_column[3].u_column.weight_broadcast[30]$_DFF_P_/D``
+     - ``u_weight_store.weight_word[254]$_DFF_P_/QN``
+     - ``u_mac_array.g_column[3].u_column.weight_broadcast[62]$_DFF_P_/D``
      - 1
-     - 43.6
+     - 43.4
      - 0
-     - 24
-     - 2
-     - 13.5
+     - 21
+     - 3
+     - 14.1
      - 
      - skew
    * - register to scan input
-     - +10.4
+     - +9.9
      - func shift capture bist
-     - ``u_out_stream.beat_confidence[1][4]$_DFFE_PP_/QN``
-     - ``u_out_stream.beat_confidence[1][2]$_DFFE_PP_/SI``
+     - ``u_weight_store.g_bank[2].u_collar.group_fail[4]$_SDFF_PP0_/QN``
+     - ``u_regs.staging[1][14]$_DFFE_PP_/SI``
      - 0
-     - 28.5
+     - 36.8
      - 0
-     - 13
+     - 14
      - 1
-     - 5.2
+     - 11.3
      - 
      - skew
    * - SRAM to register
-     - +169.4
+     - +170.8
      - func shift capture bist
-     - ``u_input_buffer.u_collar.g_sram.u_sram.u_macro/rd_out[12]``
-     - ``u_window_input.top_row[2][12]$_DFF_P_/D``
+     - ``u_input_buffer.u_collar.g_sram.u_sram.u_macro/rd_out[13]``
+     - ``u_window_input.middle_row[2][13]$_DFF_P_/D``
      - 0
-     - 198.0
-     - 1
-     - 55
-     - 24
-     - 14.8
+     - 196.6
+     - 0
+     - 34
+     - 8
+     - 11.2
      - access 196.2
      - skew
    * - register to SRAM
-     - +11.4
+     - +11.9
      - func shift capture bist
-     - ``u_feature_buffer_1.u_collar.pin_write_data[11]$_DFF_P_/QN``
-     - ``u_feature_buffer_1.u_collar.g_sram.u_sram.u_macro/wd_in[11]``
-     - 1
-     - 68.7
-     - 3
-     - 29
-     - 23
-     - -0.7
+     - ``u_feature_buffer_5.u_collar.pin_write_data[57]$_DFF_P_/QN``
+     - ``u_feature_buffer_5.u_collar.g_sram.u_sram.u_macro/wd_in[57]``
+     - 2
+     - 72.8
+     - 2
+     - 21
+     - 20
+     - 2.8
      - hold 50.0
      - SRAM hold
    * - input to register
-     - +15.0
+     - +20.6
      - shift
      - ``reg_wdata[14]``
      - ``u_regport.request_data[14]$_DFFE_PP_/D``
      - 2
-     - 46.4
+     - 47.3
      - 23
      - 91
-     - 102
-     - 15.9
+     - 103
+     - 13.0
      - 
      - skew
    * - input to scan input
-     - +28.0
-     - func shift capture bist
-     - ``scan_in[8]``
-     - ``u_mac_array.g_column[0].u_column.accumulator[28]$_DFF_P_/SI``
-     - 4
-     - 67.7
-     - 6
-     - 62
-     - 49
-     - 22.1
+     - +13.8
+     - capture
+     - ``scan_in[7]``
+     - ``u_feature_buffer_2.u_collar.pin_address[1]$_DFF_P_/SI``
+     - 3
+     - 55.5
+     - 5
+     - 65
+     - 44
+     - 24.9
      - 
      - skew
    * - register to output
-     - +58.3
-     - func shift capture bist
-     - ``u_out_stream.beat_confidence[0][7]$_DFFE_PP_/QN``
-     - ``m_axis_tdata[23]``
+     - +65.6
+     - shift
+     - ``u_out_stream.beat_depth[0][3]$_DFFE_PP_/QN``
+     - ``m_axis_tdata[3]``
      - 3
-     - 71.0
-     - 7
-     - 44
-     - 45
-     - 4.7
+     - 80.0
+     - 5
+     - 50
+     - 53
+     - 6.4
      - 
      - skew
    * - clock gate enable
-     - +94.0
+     - +93.3
      - func shift capture bist
      - ``u_requant.g_queue[1].write_pointer[1]$_SDFF_PP0_/QN``
      - ``u_requant.g_queue[1].g_entry[1].u_entry_gate.u_icg/ENA``
      - 1
-     - 63.2
-     - 3
-     - 49
-     - 26
-     - -25.2
+     - 65.8
+     - 2
+     - 42
+     - 24
+     - -16.8
      - 
-     - hold time
+     - skew
    * - recovery and removal
-     - +10.0
-     - shift
-     - ``reg_rst_n``
-     - ``u_reset_sync_reg.stage_1$_DFF_PN0_/RESETN``
-     - 4
-     - 52.1
-     - 12
-     - 56
-     - 75
-     - 11.9
+     - +10.4
+     - func shift capture bist
+     - ``tap_trst_n``
+     - ``u_tap.state[0]$_DFF_PN1_/SETN``
+     - 2
+     - 47.3
+     - 23
+     - 41
+     - 78
+     - 10.9
      - 
      - hold time
    * - reg_clk domain
-     - +15.2
+     - +12.1
      - func bist
-     - ``reg_wdata[14]``
-     - ``u_regport.request_data[14]$_DFFE_PP_/D``
-     - 2
-     - 46.4
-     - 23
-     - 91
-     - 102
-     - 15.8
+     - ``u_regport.request_data[12]$_DFFE_PP_/QN``
+     - ``u_regport.request_data[14]$_DFFE_PP_/SI``
+     - 0
+     - 34.7
+     - 0
+     - 15
+     - 1
+     - 7.7
      - 
      - skew
    * - tap_tck domain
-     - +15.8
+     - +19.1
      - func shift capture bist
      - ``tap_tms``
      - ``u_tap.state[0]$_DFF_PN1_/D``
      - 2
-     - 46.6
-     - 24
-     - 62
-     - 75
-     - 11.5
+     - 49.5
+     - 26
+     - 66
+     - 79
+     - 10.9
      - 
-     - skew
+     - hold time
+

@@ -135,10 +135,10 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 17,141
    * - 14 timing margin by path class
-     - analysis of run 13's layout
-     - +36.7
+     - analysis of the final layout (runs 16 and 17)
+     - +33.9
      - 0
-     - +10.0
+     - +9.9
      -
      -
      -
