@@ -158,3 +158,11 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,342
+   * - 17 release 1.0, sign-off with --release, passed
+     - sign-off
+     - +33.9
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 17,342
