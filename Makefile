@@ -33,7 +33,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -344,6 +344,19 @@ routed_simulations: $(BUILD)/6_1_final.odb
 $(FULL_FRAME_DIR)/full_frame.out: model/make_cases.py model/dfu_model.py
 	mkdir -p $(@D)
 	$(PIN_CPUS) python3 model/make_cases.py --full-frame --out $(@D)
+
+# ECO 1: the frozen RTL, testbench and model with the change applied, in a copy
+ECO_DIR = build/eco1
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(ECO_DIR)/src/applied
+
+$(ECO_SOURCES): $(call sources,$(RTL_FILES) tb/kobellite_dfu_tb.sv model/dfu_model.py $(ECO_PATCHES))
+	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb model $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR)/src < $$patch || exit 1; done
+	echo $(ECO_PATCHES) > $@
+
+eco_sources: $(ECO_SOURCES)
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb

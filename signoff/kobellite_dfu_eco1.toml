@@ -1,0 +1,118 @@
+include = ["signoff/kobellite_dfu_eco1.limits.toml", "flow/power_sources.toml"]
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth.v"
+def = "build/eco1/kobellite_dfu/final.def"
+gds = "build/eco1/kobellite_dfu/final.gds"
+
+# the kit ships no model for the weight macro, so all three use the project's own
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, placed where a chain passes from one clock net to another"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "flag bits [31:26] of the output beat are zero by the interface"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_level"]
+to = ["u_regport.u_request_sync.stage_1"]
+reason = "request level of the four-phase handshake, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.acknowledge_level"]
+to = ["u_regport.u_acknowledge_sync.stage_1"]
+reason = "acknowledge level of the four-phase handshake, back into the register port clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.request_address", "u_regport.request_data", "u_regport.request_write"]
+reason = "request fields, loaded before the request level rises and held until the acknowledge is seen; the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regport.response_data", "u_regport.response_error"]
+reason = "read data and error leave for the host, loaded before the acknowledge level rises and held while reg_ack is high; the host samples them only once it sees reg_ack"
+
+# memory test start and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle"]
+to = ["u_mbist.u_start_sync.stage_1"]
+reason = "start toggle from the TAP into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done"]
+to = ["u_tap.u_done_sync.stage_1"]
+reason = "memory test done, into the TAP clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.done", "u_mbist.pass", "u_mbist.fail_flags", "u_mbist.first_macro", "u_mbist.first_address"]
+to = ["u_tap.data_shift"]
+reason = "status of a finished memory test, static once done is set and captured only after the synchronized done"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage_1", "u_reset_sync_core.stage_2"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_sync_reg.stage_1", "u_reset_sync_reg.stage_2"]
+modes = ["func", "bist"]
+reason = "register port reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan the tester drives the resets straight to the registers through the synchronizers' bypass, and holds them still around each capture"
+
+
