@@ -23,6 +23,18 @@ $(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sd
 	  > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/synth.log
 
+# synthesis of the ECO's patched RTL, for its function and for sign-off's equivalence check
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+
+$(ECO_DIR)/synth.v: $(ECO_SOURCES) $(call sources,constraints/func.sdc tools/synth.tcl)
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	rm -rf $(ECO_DIR)/synth_stages
+	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	NETLIST=$@ REPORT_DIR=$(ECO_DIR)/reports STAGE_DIR=$(ECO_DIR)/synth_stages \
+	$(PIN_CPUS) $(GATESYN) --run-record $(ECO_DIR)/logs/synth.run.json tools/synth.tcl \
+	  > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(ECO_DIR)/logs/synth.log
+
 # equivalence of the last netlist of the placed flow against the RTL, in a folder of real paths
 # with the inputs one level down, since eqcheck refuses links and inputs beside its job
 EQUIV_DIR = $(realpath $(BUILD))/equiv
