@@ -5,6 +5,12 @@ BUILD ?= build/$(DESIGN)
 CPUS ?= 0-5
 THREADS ?= 6
 
+# ECO 1, built on the release 1.1 layout in a folder of its own
+ECO_DIR = build/eco1
+ECO_BUILD = $(ECO_DIR)/$(DESIGN)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(ECO_DIR)/src/applied
+
 # kit views, slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -346,9 +352,6 @@ $(FULL_FRAME_DIR)/full_frame.out: model/make_cases.py model/dfu_model.py
 	$(PIN_CPUS) python3 model/make_cases.py --full-frame --out $(@D)
 
 # ECO 1: the frozen RTL, testbench and model with the change applied, in a copy
-ECO_DIR = build/eco1
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(ECO_DIR)/src/applied
 
 $(ECO_SOURCES): $(call sources,$(RTL_FILES) tb/kobellite_dfu_tb.sv model/dfu_model.py $(ECO_PATCHES))
 	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
@@ -357,6 +360,34 @@ $(ECO_SOURCES): $(call sources,$(RTL_FILES) tb/kobellite_dfu_tb.sv model/dfu_mod
 	echo $(ECO_PATCHES) > $@
 
 eco_sources: $(ECO_SOURCES)
+
+# the change on the release 1.1 database, once the rebuilt base is found equal to the committed one
+ECO_STAGE_ENV = BUILD=$(ECO_BUILD) BASE=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
+eco_stage = $(ECO_STAGE_ENV) $(RUN_STAGE) $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
+ECO_FLOW = flow/eco1_settings.tcl $(FLOW_COMMON)
+
+$(ECO_BUILD)/logs:
+	mkdir -p $@
+
+$(ECO_BUILD)/eco1_netlist.def: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt $(call sources,flow/eco1.tcl $(ECO_FLOW)) | $(ECO_BUILD)/logs
+	$(call eco_stage,eco1_netlist,flow/eco1.tcl)
+
+$(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/eco1_netlist.def $(call sources,flow/eco1_route.tcl $(ECO_FLOW))
+	mkdir -p $(ECO_BUILD)/reports
+	$(call eco_stage,eco1_route,flow/eco1_route.tcl)
+
+$(ECO_BUILD)/eco1_spliced.def: $(ECO_BUILD)/eco1_routed.def $(ECO_BUILD)/eco1_netlist.def scripts/def_splice.py
+	python3 scripts/def_splice.py --layout $(ECO_BUILD)/eco1_netlist.def --routed $(ECO_BUILD)/eco1_routed.def \
+	  --nets $(ECO_BUILD)/eco1_nets.txt --out $@.tmp
+	mv $@.tmp $@
+
+$(ECO_BUILD)/6_1_final.odb: $(ECO_BUILD)/eco1_spliced.def $(call sources,flow/eco1_final.tcl $(ECO_FLOW) $(MODE_SDC))
+	$(call eco_stage,6_1_final,flow/eco1_final.tcl)
+
+$(ECO_BUILD)/6_1_final.v $(ECO_BUILD)/6_1_final.spef: $(ECO_BUILD)/6_1_final.odb ;
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_final.odb
+	cp $(ECO_BUILD)/6_1_final.def $@
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb

@@ -116,3 +116,40 @@ modes = ["shift", "capture"]
 reason = "in scan the tester drives the resets straight to the registers through the synchronizers' bypass, and holds them still around each capture"
 
 
+
+# metal only on the release 1.1 layout, rebuilt from its own commit and checked against its digests
+[frozen]
+start = "build/kobellite_dfu/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 1 joins spare cells that release 1.1 placed, and routes only its own nets, on M1 to M5"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 30 spares' own nets and the base nets that they join, as the ECO stage lists them
+[[goal]]
+figure = "nets_rerouted"
+max = 70
+
+# within 5 ps of release 1.1's sign-off slacks, +40.1 ps and +10.4 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0351
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0054
