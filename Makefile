@@ -39,7 +39,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: base_check eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -369,7 +369,7 @@ ECO_FLOW = flow/eco1_settings.tcl $(FLOW_COMMON)
 $(ECO_BUILD)/logs:
 	mkdir -p $@
 
-$(ECO_BUILD)/eco1_netlist.def: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt $(call sources,flow/eco1.tcl $(ECO_FLOW)) | $(ECO_BUILD)/logs
+$(ECO_BUILD)/eco1_netlist.def: $(ECO_DIR)/base_checked $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt $(call sources,flow/eco1.tcl $(ECO_FLOW)) | $(ECO_BUILD)/logs
 	$(call eco_stage,eco1_netlist,flow/eco1.tcl)
 
 $(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/eco1_netlist.def $(call sources,flow/eco1_route.tcl $(ECO_FLOW))

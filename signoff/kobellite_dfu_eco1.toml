@@ -153,3 +153,11 @@ min = 0.0351
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0054
+
+# the ECO's own faults
+[[fault]]
+name = "moved_base_cell"
+build = "python3 tests/faults/move_base_cell.py build/kobellite_dfu/final.def"
+command = "make -o build/kobellite_dfu/final.def -o build/kobellite_dfu/6_1_final.v base_check"
+says = "differs from the base"
+needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.v"]
