@@ -97,8 +97,9 @@ bist_tap_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
 # one whole frame at the reset geometry, beat for beat against the model, with the bench's arrays raised to hold it
 FULL_FRAME_DIR ?= $(CHECKS)/full_frame
 FULL_FRAME_BEATS = 393216
+FULL_FRAME_BENCH ?= tb/kobellite_dfu_tb.sv
 
 .PHONY: full_frame
 
 full_frame: $(CHECKS)/cells.v $(FULL_FRAME_DIR)/full_frame.out
-	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) tb/kobellite_dfu_tb.sv +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=1.0,$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
+	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH) +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=1.0,$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
