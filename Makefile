@@ -39,7 +39,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: base_check eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: base_check eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -220,14 +220,15 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest
 	mv $@.tmp $@
 	cat $@
 
-handoff: $(HANDOFF)/MANIFEST
+handoff_layout: $(HANDOFF)/MANIFEST
 
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
 REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt \
   $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_spares.txt
+VIEWS_DIR ?= views
 views: $(REBUILT_VIEWS)
-	cp $(REBUILT_VIEWS) views/
+	cp $(REBUILT_VIEWS) $(VIEWS_DIR)/
 	$(MAKE) pin_table
 
 # the hand-off document's pin table, written from the committed abstract
@@ -316,12 +317,20 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 CHECK_CPUS ?= 6-9
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-signoff: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
+SIGNOFF_CONFIG ?= signoff/kobellite_dfu.toml
+signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
 	status=0; \
 	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \
-	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(PIN_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/project_checks.log; \
+	exit $$status
+
+# both layouts: the release 1.1 base, then ECO 1 on it, each with its own sign-off and project checks
+signoff:
+	status=0; \
+	$(MAKE) signoff_layout || status=1; \
+	$(MAKE) eco1 $(ECO_DIR)/synth.v && $(ECO_MAKE) signoff_layout SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml || status=1; \
 	exit $$status
 
 # the floorplan and scan targets of the placed design, the clock and scan checks of the layout, the routed
@@ -361,6 +370,9 @@ $(ECO_SOURCES): $(call sources,$(RTL_FILES) tb/kobellite_dfu_tb.sv model/dfu_mod
 
 eco_sources: $(ECO_SOURCES)
 
+# the ECO's own stages, left out where the base's rules run on the ECO layout
+ifneq ($(BUILD),$(ECO_BUILD))
+
 # the change on the release 1.1 database, once the rebuilt base is found equal to the committed one
 ECO_STAGE_ENV = BUILD=$(ECO_BUILD) BASE=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
 eco_stage = $(ECO_STAGE_ENV) $(RUN_STAGE) $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
@@ -388,6 +400,47 @@ $(ECO_BUILD)/6_1_final.v $(ECO_BUILD)/6_1_final.spef: $(ECO_BUILD)/6_1_final.odb
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_final.odb
 	cp $(ECO_BUILD)/6_1_final.def $@
+
+# what the base's rules read besides the layout: the planned spares and the floorplan are the base's,
+# and the placement is the ECO layout's own
+$(ECO_BUILD)/spare_cells.txt: $(BUILD)/spare_cells.txt
+	cp $< $@
+
+$(ECO_BUILD)/2_1_floorplan.def: $(BUILD)/2_1_floorplan.odb
+	cp $(BUILD)/2_1_floorplan.def $@
+
+$(ECO_BUILD)/placed.def: $(ECO_BUILD)/final.def
+	cp $< $@
+
+endif
+
+# the base's rules for GDS, hand-off views, checks and sign-off, run on the ECO layout and its sources
+ECO_HANDOFF = $(ECO_DIR)/handoff
+ECO_LAYOUT = $(addprefix $(ECO_BUILD)/,6_1_final.odb 6_1_final.v 6_1_final.spef scan_chains.txt spares_used.txt \
+  spare_cells.txt placed.def 2_1_floorplan.def)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) CHECKS=$(ECO_DIR)/checks \
+  DESIGN_JSON=eco/design.json USED_SPARES=$(ECO_BUILD)/spares_used.txt VIEWS_DIR=views/eco1 \
+  FULL_FRAME_BENCH=$(ECO_DIR)/src/tb/kobellite_dfu_tb.sv SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json \
+  $(addprefix -o ,$(ECO_LAYOUT))
+
+eco1: $(ECO_LAYOUT) $(ECO_BUILD)/final.def $(ECO_SOURCES)
+
+eco1_gds: eco1
+	$(ECO_MAKE) $(ECO_BUILD)/final.gds
+
+eco1_views: eco1
+	$(ECO_MAKE) views
+
+eco1_checks: eco1
+	$(ECO_MAKE) project_checks
+
+# the hand-off is the ECO layout's; release 1.1's views are built by handoff_layout from its own commit
+handoff: eco1
+	$(ECO_MAKE) handoff_layout
+
+eco1_report: eco1
+	python3 scripts/eco_report.py --base $(BUILD)/final.def --eco $(ECO_BUILD)/final.def --nets $(ECO_BUILD)/eco1_nets.txt
+
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb

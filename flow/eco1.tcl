@@ -438,7 +438,7 @@ for {set index 0} {$index < [llength $output]} {incr index} {
     if {[regexp {^chain } [lindex $output $index]]} {
         set chain_header $index
         set count 0
-    } elseif {[regexp {^  } [lindex $output $index]]} {
+    } elseif {[regexp {^  } [lindex $output $index]] && ![regexp {^  lockup } [lindex $output $index]]} {
         incr count
         lset output $chain_header [regsub {length \d+$} [lindex $output $chain_header] "length $count"]
     }

@@ -161,3 +161,24 @@ build = "python3 tests/faults/move_base_cell.py build/kobellite_dfu/final.def"
 command = "make -o build/kobellite_dfu/final.def -o build/kobellite_dfu/6_1_final.v base_check"
 says = "differs from the base"
 needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.v"]
+
+# hand-off views of the ECO layout, committed beside the ones that make handoff writes
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/eco1/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/eco1/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*_chains.txt"
+built = "build/eco1/handoff/*_chains.txt"
+
+[[rebuilt]]
+committed = "views/eco1/*.stil"
+built = "build/eco1/handoff/*.stil"
+
+[[rebuilt]]
+committed = "views/eco1/*_spares.txt"
+built = "build/eco1/handoff/*_spares.txt"
