@@ -5,6 +5,10 @@ BUILD ?= build/$(DESIGN)
 CPUS ?= 0-5
 THREADS ?= 6
 
+# spare cells that a change in the metal layers has taken into use; the checks hold them to the rules of
+# ordinary logic and scan flops, and every other spare to the rules of a free one
+USED_SPARES ?= flow/no_spares_used.txt
+
 # kit views, slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -33,7 +37,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: spares_used eco_sources drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -139,10 +143,11 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc $(BUILD)/6_1_final.odb $(HANDOFF)/$(DESI
 # every mode's constraints read against the routed netlist, with no message, no unclocked register and no
 # unconstrained endpoint; the static timer is the one that a chip team is likely to read them with, and the
 # one that leaves the registers behind a clock gate untimed when its test enable is held
-$(HANDOFF)/sdc/check.log: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN).v scripts/check_sdc.tcl
+$(HANDOFF)/sdc/check.log: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN).v scripts/check_sdc.tcl $(USED_SPARES)
 	status=0; \
 	for mode in $(MODES); do \
-	  NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/sdc/$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) $(PIN_CPUS) sta -no_init -exit \
+	  NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/sdc/$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) USED_SPARES=$(USED_SPARES) \
+	    $(PIN_CPUS) sta -no_init -exit \
 	    scripts/check_sdc.tcl > $(HANDOFF)/logs/sdc_check_$$mode.log 2>&1 || status=1; \
 	  grep "^$(HANDOFF)/sdc/" $(HANDOFF)/logs/sdc_check_$$mode.log || { tail -5 $(HANDOFF)/logs/sdc_check_$$mode.log; status=1; }; \
 	done; \
@@ -167,8 +172,9 @@ $(HANDOFF)/sdc/clock_insertion.txt: $(CLOCK_TREE_LOGS) $(foreach corner,$(CORNER
 	mv $@.tmp $@
 
 # scan_en at its sinks, one corner a session, and the time that its edges need before and after clk
-$(HANDOFF)/timing/scan_enable_%.txt: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_%.spef constraints/shift.sdc scripts/scan_enable.tcl | $(HANDOFF)/timing
-	DEF=$(BUILD)/final.def SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=constraints/shift.sdc CORNER=$* OUT=$@ \
+$(HANDOFF)/timing/scan_enable_%.txt: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_%.spef constraints/shift.sdc scripts/scan_enable.tcl $(USED_SPARES) \
+  | $(HANDOFF)/timing
+	DEF=$(BUILD)/final.def SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=constraints/shift.sdc CORNER=$* OUT=$@ USED_SPARES=$(USED_SPARES) \
 	  $(PIN_CPUS) openroad -no_init -exit scripts/scan_enable.tcl > $(HANDOFF)/logs/scan_enable_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/scan_enable_$*.log; exit 1; }
 
@@ -189,8 +195,9 @@ $(HANDOFF)/timing/arcs_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/timing/block
 	$(HANDOFF_ENV) VIEW_CORNER=$* $(RUN_STAGE) scripts/check_arcs.tcl > $(HANDOFF)/logs/arcs_$*.log 2>&1; \
 	  status=$$?; grep "^arcs" $(HANDOFF)/logs/arcs_$*.log; test $$status -eq 0 || { tail -20 $(HANDOFF)/logs/arcs_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN)_chains.txt: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt flow/chain_definitions.tcl constraints/shift.sdc constraints/capture.sdc | $(HANDOFF)/logs
-	$(call handoff_stage,chains,flow/chain_definitions.tcl,STAGE=6_1_final STITCHED=$(BUILD)/scan_chains.txt CHAINS_OUT=$@)
+$(HANDOFF)/$(DESIGN)_chains.txt: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt flow/chain_definitions.tcl constraints/shift.sdc constraints/capture.sdc \
+  $(USED_SPARES) | $(HANDOFF)/logs
+	$(call handoff_stage,chains,flow/chain_definitions.tcl,STAGE=6_1_final STITCHED=$(BUILD)/scan_chains.txt USED_SPARES=$(USED_SPARES) CHAINS_OUT=$@)
 
 # scan protocol in STIL, kept only when it matches the chain definitions and meets the scan enable timing
 STIL_INPUTS = --chains $(HANDOFF)/$(DESIGN)_chains.txt --lef $(HANDOFF)/$(DESIGN).lef --scan-enable $(HANDOFF)/timing/scan_enable.txt
@@ -205,8 +212,12 @@ $(HANDOFF)/$(DESIGN).stil: $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).
 # spare cells as they stand in the routed layout, against those that placement made
 $(BUILD)/spare_cells.txt: $(BUILD)/3_3_place_detail.odb ;
 
-$(HANDOFF)/$(DESIGN)_spares.txt: $(BUILD)/6_1_final.odb $(BUILD)/spare_cells.txt flow/spare_list.tcl | $(HANDOFF)/logs
-	$(call handoff_stage,spares,flow/spare_list.tcl,STAGE=6_1_final PLANNED=$(BUILD)/spare_cells.txt SPARES_OUT=$@)
+$(HANDOFF)/$(DESIGN)_spares.txt: $(BUILD)/6_1_final.odb $(BUILD)/spare_cells.txt flow/spare_list.tcl $(USED_SPARES) | $(HANDOFF)/logs
+	$(call handoff_stage,spares,flow/spare_list.tcl,STAGE=6_1_final PLANNED=$(BUILD)/spare_cells.txt USED_SPARES=$(USED_SPARES) SPARES_OUT=$@)
+
+# the count of used spares by kind, with their groups, and the spares left
+spares_used: $(BUILD)/spare_cells.txt
+	python3 scripts/spares_used.py --used $(USED_SPARES) --planned $(BUILD)/spare_cells.txt
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_REPORT) \
@@ -243,7 +254,8 @@ check_layout: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF_SDC)
 	    sed -n '/^mode /,$$p' $$log; \
 	  done; \
 	done; \
-	DEF=$(BUILD)/final.def $(PIN_CPUS) openroad -no_init -python -exit scripts/scan_check.py > $(BUILD)/logs/scan_check.log 2>&1 || status=1; \
+	DEF=$(BUILD)/final.def USED_SPARES=$(USED_SPARES) $(PIN_CPUS) openroad -no_init -python -exit scripts/scan_check.py \
+	  > $(BUILD)/logs/scan_check.log 2>&1 || status=1; \
 	grep -A20 "^chain lengths" $(BUILD)/logs/scan_check.log; \
 	exit $$status
 
@@ -375,7 +387,7 @@ power_sources: $(BUILD)/2_2_power.odb
 # checks of the placed design
 check_floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/placed.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --used-spares $(USED_SPARES) --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
 

@@ -161,6 +161,36 @@ if {[llength $chains] == 0} {
     fail "the layout has no scan_in\[0\]"
 }
 
+# spares in use are scan flops like any other, and the other spares stay off the chains
+set used {}
+set file [open $::env(USED_SPARES)]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![regexp {^(spare_\S+)$} $line -> name] || [$block findInst $name] eq "NULL"} {
+        fail "$::env(USED_SPARES): $line is no spare cell of the layout"
+    }
+    if {$name in $used} {
+        fail "$::env(USED_SPARES): $name is listed twice"
+    }
+    lappend used $name
+}
+close $file
+set on_chains {}
+foreach chain $chains {
+    foreach element [lindex $chain 2] {
+        set name [lindex $element 1]
+        if {[string match spare_* $name] && $name ni $used} {
+            fail "chain [lindex $chain 0] passes the spare cell $name, which is not listed as used"
+        }
+        lappend on_chains $name
+    }
+}
+foreach name $used {
+    if {[regexp {^SDF} [master_of [$block findInst $name]]] && $name ni $on_chains} {
+        fail "spare flop $name is listed as used but is on no chain"
+    }
+}
+
 # the chains as stitched, if given, must be the ones traced
 if {[info exists ::env(STITCHED)]} {
     set file [open $::env(STITCHED)]
@@ -179,7 +209,13 @@ if {[info exists ::env(STITCHED)]} {
         fail "[llength $chains] chains traced, [llength $stitched] stitched"
     }
     foreach chain $chains order $stitched {
-        set traced [lmap element [lindex $chain 2] { lindex $element 1 }]
+        # the stitching stage never saw the spares that a later change put on a chain
+        set traced {}
+        foreach element [lindex $chain 2] {
+            if {[lindex $element 1] ni $used} {
+                lappend traced [lindex $element 1]
+            }
+        }
         if {$traced ne $order} {
             set position 0
             while {[lindex $traced $position] eq [lindex $order $position]} {

@@ -159,11 +159,26 @@ class Checker:
             self.failures += 1
 
 
+def read_used_spares(path, masters):
+    used = set()
+    for line in open(path):
+        name = line.strip()
+        if not name or line.startswith("#"):
+            continue
+        if len(name.split()) != 1 or not name.startswith("spare_") or name not in masters:
+            sys.exit("%s: %s is no spare cell of the placed design" % (path, name))
+        if name in used:
+            sys.exit("%s: %s is listed twice" % (path, name))
+        used.add(name)
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--used-spares", required=True, help="spare cells in use, one a line")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
@@ -262,6 +277,7 @@ def main():
         for terminal in terminals:
             pin_of[terminal] = net
     masters = {name: master for name, (master, _) in placed["components"].items()}
+    used = read_used_spares(arguments.used_spares, masters)
     lockup = settings["lockup_master"]
     first_stage = settings["sync_first_stage"]
     # the next chain cell after a net, through buffers that the repair put on the way
@@ -317,10 +333,12 @@ def main():
                          chain, length, lockups, "reaches scan_out" if reached else "does not reach scan_out", end))
         if missing:
             print("        %d changes of clock net without a lockup latch" % missing)
-    # spare flops stay off the chains for a later metal-only change
-    scan_flops = [name for name, master in masters.items() if master.startswith("SDF") and not name.startswith("spare_")]
-    spares_on_chains = sorted(name for name in visited if name.startswith("spare_"))
-    spare_flops = sum(1 for name, master in masters.items() if master.startswith("SDF") and name.startswith("spare_"))
+    # free spare flops stay off the chains for a later metal-only change, and used ones are scan flops
+    def free(name):
+        return name.startswith("spare_") and name not in used
+    scan_flops = [name for name, master in masters.items() if master.startswith("SDF") and not free(name)]
+    spares_on_chains = sorted(name for name in visited if free(name))
+    spare_flops = sum(1 for name, master in masters.items() if master.startswith("SDF") and free(name))
     balance = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
     check.expect(balance <= float(settings["scan_balance"]) and sum(lengths) == len(scan_flops),
                  "%d of %d scan flops on %d chains, lengths %d to %d" % (sum(lengths), len(scan_flops), len(lengths), min(lengths), max(lengths)))

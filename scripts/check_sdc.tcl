@@ -33,8 +33,26 @@ set file [open $sdc]
 set cases [llength [regexp -all -inline -line {^set_case_analysis } [read $file]]]
 close $file
 
-# unclocked register clock pins and unconstrained endpoints, each listed by pin; spare cells have their
-# clock tied by design, so the pins of instances named spare_* are left out and counted apart
+# spares in use, which are checked like every other cell
+set used {}
+set file [open $::env(USED_SPARES)]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![regexp {^(spare_\S+)$} $line -> name] || [llength [get_cells -quiet $name]] != 1} {
+        puts "$sdc: $::env(USED_SPARES): $line is no spare cell of the netlist"
+        exit 1
+    }
+    if {$name in $used} {
+        puts "$sdc: $::env(USED_SPARES): $name is listed twice"
+        exit 1
+    }
+    lappend used $name
+}
+close $file
+
+# unclocked register clock pins and unconstrained endpoints, each listed by pin; free spare cells have
+# their inputs tied by design, so the pins of instances named spare_* are left out and counted apart,
+# unless the cell is in use
 set report [captured {check_setup -verbose -no_clock -unconstrained_endpoints}]
 set counts {unclocked 0 unconstrained 0}
 set stated {}
@@ -55,7 +73,8 @@ foreach line [split $report "\n"] {
     }
     if {$kind ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
         set slash [string last / $pin]
-        if {$slash > 0 && [string match spare_* [string range $pin 0 $slash-1]]} {
+        set inst [string range $pin 0 $slash-1]
+        if {$slash > 0 && [string match spare_* $inst] && $inst ni $used} {
             incr spares
         } else {
             dict incr counts $kind

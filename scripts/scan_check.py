@@ -24,6 +24,19 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 failures = []
 
+# spares in use are scan flops like any other, and the other spares stay off the chains
+used = []
+for line in open(os.environ["USED_SPARES"]):
+    name = line.strip()
+    if not name or line.startswith("#"):
+        continue
+    if len(name.split()) != 1 or not name.startswith(SPARE_PREFIX) or block.findInst(name) is None:
+        failures.append("%s: %s is no spare cell of the layout" % (os.environ["USED_SPARES"], name))
+    elif name in used:
+        failures.append("%s: %s is listed twice" % (os.environ["USED_SPARES"], name))
+    else:
+        used.append(name)
+
 
 def master_name(iterm):
     return iterm.getInst().getMaster().getName()
@@ -308,7 +321,7 @@ for chain, elements in enumerate(chains):
     for kind, name, branch in elements:
         if branch is None:
             failures.append("chain %d: the clock of %s comes from no clock gate, mux or port" % (chain, name))
-        if name.startswith(SPARE_PREFIX):
+        if name.startswith(SPARE_PREFIX) and name not in used:
             failures.append("chain %d passes the spare cell %s" % (chain, name))
         if kind == "latch":
             lockups += 1
@@ -325,8 +338,17 @@ for chain, elements in enumerate(chains):
             runs += 1
         previous = (name, branch)
         latch = None
-spares = sum(inst.getName().startswith(SPARE_PREFIX) for inst in block.getInsts())
-spares_on_chains = sum(name.startswith(SPARE_PREFIX) for elements in chains for _, name, _ in elements)
+def free(name):
+    return name.startswith(SPARE_PREFIX) and name not in used
+
+
+spares = sum(free(inst.getName()) for inst in block.getInsts())
+spares_on_chains = sum(free(name) for elements in chains for _, name, _ in elements)
+on_chains = {name for elements in chains for _, name, _ in elements}
+used_flops = [name for name in used if block.findInst(name).getMaster().getName().startswith("SDF")]
+for name in used_flops:
+    if name not in on_chains:
+        failures.append("spare flop %s is listed as used but is on no chain" % name)
 
 # cells by threshold voltage, macros and physical cells aside
 cells = 0
@@ -344,6 +366,8 @@ print("chain lengths: %s" % " ".join(str(length) for length in lengths))
 print("chain lengths: %d to %d flops, spread %.2f%% of the longest (limit %.0f%%)" % (min(lengths), max(lengths), 100 * spread, 100 * BALANCE))
 print("lockup latches: %d, at every change of clock branch, between %d runs of one branch" % (lockups, runs))
 print("spare cells: %d, %d of them on a chain" % (spares, spares_on_chains))
+if used:
+    print("used spare cells: %d, %d flops, %d of them on a chain" % (len(used), len(used_flops), len(on_chains.intersection(used_flops))))
 print("scan chain wire: %.0f um of %.0f um of routed signal wire, %.2f%% (limit %.0f%%)" % (chain_wire / dbu, signal_wire / dbu, 100 * share, 100 * WIRE_SHARE))
 print("scan enable wire: %.0f um, %.2f%% (not judged)" % (enable_wire / dbu, 100 * enable_wire / signal_wire if signal_wire else 0))
 print("scan chain and enable wire: %.0f um, %.2f%% (not judged)" % ((chain_wire + enable_wire) / dbu, 100 * (chain_wire + enable_wire) / signal_wire if signal_wire else 0))

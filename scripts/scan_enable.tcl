@@ -34,11 +34,29 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 set period [get_property [get_clocks clk] period]
 
-# sinks: the scan enable pins of scan flops and clock gates; spare cells have theirs tied
+# spares in use, whose scan enable is a sink like any other
+set used {}
+set file [open $::env(USED_SPARES)]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![regexp {^(spare_\S+)$} $line -> name] || [llength [get_cells -quiet $name]] != 1} {
+        puts "scan enable, corner $corner: $::env(USED_SPARES): $line is no spare cell of the layout"
+        exit 1
+    }
+    if {$name in $used} {
+        puts "scan enable, corner $corner: $::env(USED_SPARES): $name is listed twice"
+        exit 1
+    }
+    lappend used $name
+}
+close $file
+
+# sinks: the scan enable pins of scan flops and clock gates; free spare cells have theirs tied
 set sinks {}
 set spares 0
 foreach pin [get_pins */SE] {
-    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $cell] && $cell ni $used} {
         incr spares
         continue
     }

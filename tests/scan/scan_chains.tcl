@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: scan_chains.tcl CHAINS NETLIST OUTPUT"
+if {[llength $argv] != 4} {
+    puts stderr "usage: scan_chains.tcl CHAINS NETLIST USED_SPARES OUTPUT"
     exit 2
 }
-lassign $argv chain_path netlist_path output_path
+lassign $argv chain_path netlist_path used_path output_path
 
 proc fail {message} {
     puts stderr "scan chains: $message"
@@ -30,6 +30,21 @@ close $file
 if {[dict size $cells] == 0} {
     fail "$netlist_path: no instances"
 }
+
+# spares in use, which are scan flops like any other
+set used [dict create]
+set file [open $used_path]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![regexp {^(spare_\S+)$} $line -> name] || ![dict exists $cells $name]} {
+        fail "$used_path: $line is no spare cell of the netlist"
+    }
+    if {[dict exists $used $name]} {
+        fail "$used_path: $name is listed twice"
+    }
+    dict set used $name 1
+}
+close $file
 
 # chain definitions as the layout writes them, with the polarity of each cell's content against the
 # bit that entered at scan_in
@@ -98,9 +113,9 @@ if {[llength $chains] == 0} {
     fail "$chain_path: no chains"
 }
 
-# every scan flop of the netlist is on exactly one chain, the spare flops aside, which are on none
+# every scan flop of the netlist is on exactly one chain, the free spare flops aside, which are on none
 dict for {name cell} $cells {
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && ![dict exists $used $name]} {
         if {[dict exists $listed $name]} {
             fail "spare cell $name is on a chain"
         }
