@@ -29,9 +29,10 @@ $(CHECKS)/$(NETLIST_STAGE).v: $(BUILD)/$(NETLIST_STAGE).odb tests/scan/write_net
 
 # the chain definitions of the same database, in the hand-off's form
 $(CHECKS)/$(NETLIST_STAGE)_chains.txt: $(BUILD)/$(NETLIST_STAGE).odb $(BUILD)/scan_chains.txt flow/chain_definitions.tcl \
-  constraints/shift.sdc constraints/capture.sdc
+  constraints/shift.sdc constraints/capture.sdc $(USED_SPARES)
 	mkdir -p $(@D)
-	$(STAGE_ENV) STAGE=$(NETLIST_STAGE) STITCHED=$(BUILD)/scan_chains.txt CHAINS_OUT=$@ $(RUN_STAGE) flow/chain_definitions.tcl \
+	$(STAGE_ENV) STAGE=$(NETLIST_STAGE) STITCHED=$(BUILD)/scan_chains.txt USED_SPARES=$(USED_SPARES) CHAINS_OUT=$@ $(RUN_STAGE) \
+	  flow/chain_definitions.tcl \
 	  > $(CHECKS)/$(NETLIST_STAGE)_chains.log 2>&1 || { tail -20 $(CHECKS)/$(NETLIST_STAGE)_chains.log; exit 1; }
 
 # simulation: four states, cells without timing, a pass line required
@@ -40,9 +41,9 @@ simulate = $(SIMULATE) --top $(1) $(2) > $(3) 2>&1; status=$$?; tail -25 $(3); t
 
 .PHONY: scan_shift four_state four_state_rtl four_state_gates
 
-scan_shift: $(CHECKS)/cells.v $(NETLIST) $(CHAINS)
+scan_shift: $(CHECKS)/cells.v $(NETLIST) $(CHAINS) $(USED_SPARES)
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	tclsh tests/scan/scan_chains.tcl $(CHAINS) $(NETLIST) $(SCAN_DIR)/chains.svh
+	tclsh tests/scan/scan_chains.tcl $(CHAINS) $(NETLIST) $(USED_SPARES) $(SCAN_DIR)/chains.svh
 	$(call simulate,scan_shift_tb,+incdir+$(SCAN_DIR) $(CHECKS)/cells.v $(SRAM_MODELS) $(NETLIST) tests/scan/scan_shift_tb.sv,$(SCAN_DIR)/sim.log,SCAN SHIFT PASS)
 
 # the STIL protocol replayed on a netlist: test setup, then three loads of every chain with a capture
