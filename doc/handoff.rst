@@ -242,7 +242,7 @@ The SPEF files come from the router's extraction with the kit's rules (``rcx_pat
 Constraints
 -----------
 
-``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since spare flops have their clock tied, and the number of pins left out is printed. All four modes were read with no message, no unclocked register and no unconstrained endpoint.
+``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since free spares have their inputs tied, and the number of pins left out is printed. A spare that a change has taken into use is named in the used list (see Spare cells) and counted like every other cell. All four modes were read with no message, no unclocked register and no unconstrained endpoint.
 
 The check failed, as it should, in each of these cases:
 
@@ -421,6 +421,8 @@ Spare cells
 The block carries 109 groups of spare cells for a change in the metal layers alone, each of a tie-low cell, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1`` (RVT), on a grid of 12.8 um (Kobellite-DFU plan, Spare cells). ``kobellite_dfu_spares.txt`` lists every spare cell, one a line, as ``GROUP MASTER INSTANCE X Y`` with the cell's origin in um, and lines starting with ``#`` are comments. Instances are named ``spare_GROUP_LABEL``, with the labels ``tie``, ``inv``, ``nand2``, ``nor2``, ``aoi22`` and ``flop``. Every input of a group is on the net ``spare_GROUP_tie_low``, the flop's clock aside, which is on a leaf of the core clock tree, and no output is connected. The list is written from the routed database, and its generator stops if a spare that placement made is missing or has another master, drives a pin, or has an input off its tie, so that a spare which optimization removed or which reached a chain cannot pass into the hand-off.
 
 A change uses a spare by cutting its inputs from the tie net and wiring its pins in the metal layers. The tie cell must stay connected to every input that the change leaves unused.
+
+The spares that a change has used are named in a text file, one instance a line, with lines starting with ``#`` as comments. The make variable ``USED_SPARES`` gives its path, and the default, ``flow/no_spares_used.txt``, names none. The spare list generator, the chain definitions, the scan enable figures, the constraint check, the scan and floorplan checks and the scan shift table all read it. A listed spare is checked as ordinary logic, and a listed flop as a scan flop that must be on a chain. Every other spare keeps the rules above. The spare list then holds only the free spares, and its generator stops on a listed name that is no planned spare or appears twice, and on a listed cell that has every input still on its tie or drives nothing in use. ``make spares_used`` prints the count of used spares by kind, with their groups, and the spares left (``scripts/spares_used.py``).
 
 What was not done or measured
 -----------------------------

@@ -367,7 +367,7 @@ print("chain lengths: %d to %d flops, spread %.2f%% of the longest (limit %.0f%%
 print("lockup latches: %d, at every change of clock branch, between %d runs of one branch" % (lockups, runs))
 print("spare cells: %d, %d of them on a chain" % (spares, spares_on_chains))
 if used:
-    print("used spare cells: %d, %d flops, %d of them on a chain" % (len(used), len(used_flops), len(on_chains.intersection(used_flops))))
+    print("used spare cells: %d, %d of them scan flops, %d of those on a chain" % (len(used), len(used_flops), len(on_chains.intersection(used_flops))))
 print("scan chain wire: %.0f um of %.0f um of routed signal wire, %.2f%% (limit %.0f%%)" % (chain_wire / dbu, signal_wire / dbu, 100 * share, 100 * WIRE_SHARE))
 print("scan enable wire: %.0f um, %.2f%% (not judged)" % (enable_wire / dbu, 100 * enable_wire / signal_wire if signal_wire else 0))
 print("scan chain and enable wire: %.0f um, %.2f%% (not judged)" % ((chain_wire + enable_wire) / dbu, 100 * (chain_wire + enable_wire) / signal_wire if signal_wire else 0))

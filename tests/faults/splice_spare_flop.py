@@ -1,15 +1,15 @@
-# deliberate test bug: takes the flop and inverter of one spare group into use in a routed DEF, as a
-# change in the metal layers would. The spare flop goes on a chain between a flop and its successor,
-# with its scan enable and clock on those of the flop before it, and the inverter drives its data
-# input from the flop before. The edited nets lose their routing. With tied_clock, the spare flop's
-# clock goes to the group's tie instead, as a change that forgot it would leave it.
+# deliberate test bug: takes the flop and inverter of one spare group into use in a DEF, as a change
+# in the metal layers would. The spare flop goes on a chain between two flops of its own clock net,
+# the first such pair in the net's order, with its scan enable on that of the flop before it, and the
+# inverter drives its data input from the flop before. The edited nets lose their routing. With
+# tied_clock, the spare flop's clock goes to the group's tie, as a change that forgot it would leave it.
 import re
 import sys
 
-if len(sys.argv) not in (4, 5) or sys.argv[4:] not in ([], ["tied_clock"]):
-    sys.exit("usage: splice_spare_flop.py DEF GROUP FLOP [tied_clock]")
-path, group, first = sys.argv[1], int(sys.argv[2]), sys.argv[3]
-tied_clock = sys.argv[4:] == ["tied_clock"]
+if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["tied_clock"]):
+    sys.exit("usage: splice_spare_flop.py DEF GROUP [tied_clock]")
+path, group = sys.argv[1], int(sys.argv[2])
+tied_clock = sys.argv[3:] == ["tied_clock"]
 flop = "spare_%d_flop" % group
 inverter = "spare_%d_inv" % group
 tie = "spare_%d_tie_low" % group
@@ -55,12 +55,20 @@ for reference in (pin(flop, "QN"), pin(inverter, "Y")):
     if any(reference in pins_of(net) for net in nets):
         fail("%s is already connected" % reference)
 
-# the flop after the first one on its chain
+# two flops of the spare's clock net, the one's output straight into the other's scan input
+clock_net = net_with(pin(flop, "CLK"))
+clocked = [name.replace("\\", "") for name in re.findall(r"\( (\S+) CLK \)", pins_of(nets[clock_net]))]
+first = second = None
+for candidate in clocked:
+    if candidate.startswith("spare_") or not any(pin(candidate, "QN") in pins_of(net) for net in nets):
+        continue
+    loads = [name.replace("\\", "") for name in re.findall(r"\( (\S+) SI \)", pins_of(nets[net_with(pin(candidate, "QN"))]))]
+    if len(loads) == 1 and loads[0] in clocked:
+        first, second = candidate, loads[0]
+        break
+if first is None:
+    fail("no two flops on the clock net of %s are neighbours on a chain" % flop)
 scan_net = net_with(pin(first, "QN"))
-loads = re.findall(r"\( (\S+) SI \)", pins_of(nets[scan_net]))
-if len(loads) != 1:
-    fail("the output of %s reaches %d scan inputs" % (first, len(loads)))
-second = loads[0].replace("\\", "")
 
 # inputs off the tie
 tie_net = net_with(pin(flop, "SI"))
@@ -82,8 +90,7 @@ def add(index, references):
 nets[scan_net] = nets[scan_net].replace(" " + pin(second, "SI"), "", 1)
 add(scan_net, [pin(flop, "SI"), pin(inverter, "A")])
 add(net_with(pin(first, "SE")), [pin(flop, "SE")])
-clock_net = net_with(pin(flop, "CLK"))
-target = tie_net if tied_clock else net_with(pin(first, "CLK"))
+target = tie_net if tied_clock else clock_net
 if clock_net != target:
     nets[clock_net] = unrouted(nets[clock_net].replace(" " + pin(flop, "CLK"), "", 1))
     add(target, [pin(flop, "CLK")])
