@@ -85,6 +85,9 @@ foreach spare $planned {
             continue
         }
         incr inputs
+        if {$in_use && $net eq "NULL"} {
+            fail "$name/$pin is unconnected"
+        }
         if {$net ne "NULL" && [$net getName] eq "spare_${group}_tie_low"} {
             incr tied
         } elseif {!$in_use} {
