@@ -209,10 +209,11 @@ if {[info exists ::env(STITCHED)]} {
         fail "[llength $chains] chains traced, [llength $stitched] stitched"
     }
     foreach chain $chains order $stitched {
-        # the stitching stage never saw the spares that a later change put on a chain
+        # a stitching written before a change never saw the spares that it put on a chain; one written
+        # by the change holds them in their places
         set traced {}
         foreach element [lindex $chain 2] {
-            if {[lindex $element 1] ni $used} {
+            if {[lindex $element 1] ni $used || [lindex $element 1] in $order} {
                 lappend traced [lindex $element 1]
             }
         }
