@@ -73,27 +73,33 @@ puts $out "# $design_top abstract, written by flow/abstract.tcl from the routed 
 set section head
 set layer ""
 foreach line [lrange $lines 1 end] {
+    # the written supply pins are dropped wherever they stand, since their order among the pins
+    # follows the database's
     if {[regexp {^  PIN (VDD|VSS)$} $line]} {
         set section supply
         continue
     }
     if {$section eq "supply"} {
-        if {[regexp {^  OBS} $line]} {
-            foreach net [list $power_net $ground_net] use {POWER GROUND} {
-                puts $out "  PIN $net"
-                puts $out "    DIRECTION INOUT ;"
-                puts $out "    USE $use ;"
-                puts $out "    PORT"
-                puts $out "      LAYER M9 ;"
-                foreach box $pins($net) {
-                    puts $out [rect $box]
-                }
-                puts $out "    END"
-                puts $out "  END $net"
-            }
-            puts $out $line
-            set section obstructions
+        if {[regexp {^  END (VDD|VSS)$} $line]} {
+            set section head
         }
+        continue
+    }
+    if {$section eq "head" && [regexp {^  OBS} $line]} {
+        foreach net [list $power_net $ground_net] use {POWER GROUND} {
+            puts $out "  PIN $net"
+            puts $out "    DIRECTION INOUT ;"
+            puts $out "    USE $use ;"
+            puts $out "    PORT"
+            puts $out "      LAYER M9 ;"
+            foreach box $pins($net) {
+                puts $out [rect $box]
+            }
+            puts $out "    END"
+            puts $out "  END $net"
+        }
+        puts $out $line
+        set section obstructions
         continue
     }
     if {$section eq "obstructions"} {
