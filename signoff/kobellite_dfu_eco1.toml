@@ -116,3 +116,9 @@ modes = ["shift", "capture"]
 reason = "in scan the tester drives the resets straight to the registers through the synchronizers' bypass, and holds them still around each capture"
 
 
+
+[[fault]]
+name = "eco1_clear_dropped"
+patch = "tests/faults/eco1_clear_dropped.patch"
+build = "make eco_sources"
+fails = "bench:run/test=backpressure,seed=1"
