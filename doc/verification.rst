@@ -330,6 +330,40 @@ The structural scan chain check passes buffers and inverters alike, so only the 
 
 The faults check took 820 s with two cores on a shared machine. The clock tree check took 226 s on the clean copy and 170 s with the fault, most of it in reading the constraints, and each RTL fault's testbench build with its twelve runs took 160 to 260 s. The other commands took under a minute each. The two STIL faults took 18 s together on one core.
 
+ECO 1 runs
+----------
+
+ECO 1 adds STATUS.output_stall (bit 3) and STATUS.input_late (bit 4). The testbench change is a patch in ``eco/`` that ``make eco_sources`` applies to a copy of the testbench, with the same twelve runs and arguments. The model needs no change, because the register sequences of the cases read STATUS only while no frame is in progress, when both bits are 0.
+
+The bits are judged from the stream ports. The beat of a slot is taken at the slot's start and the next slot is due 120 cycles later, so a wait of more than 120 cycles inside a frame with ``s_axis_tready`` high and no beat offered must set input_late, and a wait of at most 100 cycles cannot. A beat held on the output port for more than 240 cycles, with two more beats of its row to come, must set output_stall through the two-entry output buffer, and a hold of at most 100 cycles cannot. A wait between the two bounds leaves its bit uncompared, and the run prints which bits it compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it adds for bits 3 and 4
+   * - ``workload``, ``frame``
+     - With neither stream stalled, STATUS reads exactly 0 (``workload``) and 0x4 (``frame``) at the frame end, so no bit is set at frame start, at the six stripe boundaries, in the last flush slot or at frame end. A write of 0x18 leaves framing_error set.
+   * - ``backpressure +seed=1``
+     - The first frame has placed stalls. An input pause of 150 cycles is absorbed by the beat in the input buffer (STATUS 0x2), and one of 400 cycles sets input_late (0x12). A clear written while a slot waits through a 1,500-cycle pause leaves the bit set. The output is then held for 600 cycles in the flush rows (0x1A), a clear during the hold leaves output_stall set, and once the output flows 0x08 clears only bit 3 and 0x10 only bit 4. The next hold sets output_stall again. The second frame has the random stalls, and its end value is predicted from the port waits.
+   * - ``backpressure +seed=2``
+     - Both frames with random stalls, and STATUS at the end predicted from the port waits (0x18 for this seed).
+   * - ``reset_core``
+     - Both bits set by an input pause and an output hold, then ``rst_n`` in the flush rows with the output held and a STATUS read under way, which returns 0.
+   * - ``reset_regport``
+     - input_late set before ``reg_rst_n`` and read in the first access after it, output_stall set in the flush rows, and both kept through seven more ``reg_rst_n`` pulses in the load window (0x19) before they are cleared.
+   * - ``load_window``
+     - An input pause after CONTROL.enable is cleared in mid-frame sets input_late (0x10 at the frame end).
+   * - ``bist``
+     - BIST mode entered while a frame's slots are due and left again, STATUS 0 in BIST mode and after it.
+
+Run ``eco1_function`` (``signoff run signoff/kobellite_dfu_eco1.toml --only lock,design,bench,coverage,mutants``, on the testbench patch of this section) gave lines of 100% (791 of 791) and branches of 100% (398 of 398). The mutant check caught 26 of 30 over all modules (86.7%, one more proved equivalent and replaced) and 18 of 20 in control logic (90%). One mutant fell in the new logic, the clear of input_late stuck at 0, and ``reset_regport`` caught it. The six survivors are the base's six, those of mutants 1, 3, 11, 21, 91 and 102 in the list above, with the draining mutant numbered 4 in this draw. The twelve runs take about 65 us more simulated time than before, about 3.72 M ``clk`` cycles, mainly because ``reset_core`` now resets in the flush rows, 57 us later.
+
+Two rules of the bits cannot be seen at the ports alone. A clear is kept when it meets an event in the same cycle, but the bench places a clear only in a wait that lasts many cycles, where a clear that won would be undone one cycle later. BIST entry sets nothing, but the gate by the datapath reset matters only when a blocked slot falls due in the very cycle of entry, which the bench cannot place through the TAP. Both rest on the review of the patch.
+
+The planted fault ``eco1_clear_dropped`` drops the write-1-to-clear of output_stall, and ``backpressure +seed=1`` fails on it ("output_stall cleared alone: read of 02 expected 00000012, got 0000001a").
+
 Limits
 ------
 
