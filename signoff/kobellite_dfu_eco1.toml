@@ -182,3 +182,9 @@ built = "build/eco1/handoff/*.stil"
 [[rebuilt]]
 committed = "views/eco1/*_spares.txt"
 built = "build/eco1/handoff/*_spares.txt"
+
+[[fault]]
+name = "eco1_clear_dropped"
+patch = "tests/faults/eco1_clear_dropped.patch"
+build = "make eco_sources"
+fails = "bench:run/test=backpressure,seed=1"
