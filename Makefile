@@ -239,6 +239,7 @@ REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/
   $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_spares.txt
 VIEWS_DIR ?= views
 views: $(REBUILT_VIEWS)
+	mkdir -p $(VIEWS_DIR)
 	cp $(REBUILT_VIEWS) $(VIEWS_DIR)/
 	$(MAKE) pin_table
 

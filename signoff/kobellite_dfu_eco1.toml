@@ -122,7 +122,7 @@ reason = "in scan the tester drives the resets straight to the registers through
 start = "build/kobellite_dfu/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 1 joins spare cells that release 1.1 placed, and routes only its own nets, on M1 to M5"
+reason = "ECO 1 joins spare cells that release 1.1 placed, and routes only its own nets, on M2 to M5 with pin access on M1"
 
 [[goal]]
 figure = "cells_added"
