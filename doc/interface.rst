@@ -276,9 +276,9 @@ An access that is refused completes with ``reg_err`` high, read data 0 and no ef
      - [0] enable, [1] load_request
    * - 0x02
      - STATUS
-     - read, write 1 to clear [2]
+     - read, write 1 to clear [4:2]
      - 0
-     - [0] load_window_open, [1] frame_active, [2] framing_error
+     - [0] load_window_open, [1] frame_active, [2] framing_error, [3] output_stall, [4] input_late
    * - 0x03
      - GEOMETRY
      - read, write in window
@@ -315,7 +315,7 @@ An access that is refused completes with ``reg_err`` high, read data 0 and no ef
      - none
      - [15:0] unsigned multiplier, [20:16] shift of output channel c
 
-Unused bits read as 0 and are ignored on write. A GEOMETRY write with a zero width or height and a WEIGHT_INDEX write of 192 or more are refused. The output channel numbers c and the weight word layout are given in the Kobellite-DFU plan. Weight words cannot be read back through the register port.
+Unused bits read as 0 and are ignored on write. STATUS bits [3] and [4] were added by ECO 1 in release 1.2 (see Stall status). On release 1.1 they read 0 and a write to them has no effect. A GEOMETRY write with a zero width or height and a WEIGHT_INDEX write of 192 or more are refused. The output channel numbers c and the weight word layout are given in the Kobellite-DFU plan. Weight words cannot be read back through the register port.
 
 Load window
 -----------
@@ -349,10 +349,87 @@ Requests that meet
    * - framing marker in the wrong place
      - STATUS.framing_error is set, the pixel count is kept
 
+Stall status
+------------
+
+STATUS.output_stall and STATUS.input_late give the cause of a frame that took longer than its slots. Each bit is set in any ``clk`` cycle in which a pixel slot is due and cannot start for its own reason, and it stays set until the host writes 1 to it or the core is reset. Both can be set in the same cycle. A bit that reads 1 means that at least one slot waited at least one cycle for that reason since the bit was last cleared. The bits count neither the stalls nor their length, so firmware that needs the cause of a missed frame rate clears both bits as it starts a frame and reads them once the frame has ended. The bits were added by ECO 1 (release 1.2) and read 0 on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set in a ``clk`` cycle in which a slot is due and
+   * - [3]
+     - output_stall
+     - the slot's head result will be sent and the two-entry output buffer has no room for it, counting a beat still on its way. Flush slots count, since they send beats. A slot whose result is not sent never waits for output space and never sets the bit.
+   * - [4]
+     - input_late
+     - the slot takes an input beat and none is held for it, because its beat was not accepted at an earlier rising edge of ``clk``. A flush slot takes no beat and never sets the bit.
+
+A frame is in progress while STATUS.frame_active reads 1. It starts at the rising edge of ``clk`` after the one that accepts its first beat (``s_axis_tuser`` = 2'b11, taken while the block is enabled and waiting for a frame). It ends 120 cycles after the start of its last slot, the last of the 651 flush slots of stripe S - 1, and FRAME_COUNT increments as it ends. The frame is ending from the start of that last slot until it ends. Every earlier slot of the frame, the flush slots of the last stripe included, can therefore set the bits, and no slot is due in the last 120 cycles.
+
+A slot is due in a ``clk`` cycle in which a frame is in progress and not ending, the datapath reset (see Resets) is released, and the slot before has finished its 120 cycles. In a frame that never waits, each slot is due for exactly one cycle, the cycle in which it starts, and neither bit is set. A beat that is accepted at the edge that ends the slot's first due cycle is one cycle late and sets input_late.
+
+Neither bit is set while no frame is in progress: in reset, while disabled or waiting for a frame, before a frame's first beat, in the load window and in BIST mode. Output beats of a frame that has ended, which ``m_axis_tready`` may still hold, set nothing. The set terms are gated by the datapath reset, so the cycle in which BIST mode reaches the datapath sets nothing, although the sequencer still shows a slot due in it. A frame that goes on after CONTROL.enable has been cleared can set both bits until it ends.
+
+Clear and read timing
+~~~~~~~~~~~~~~~~~~~~~
+
+A STATUS access acts in the ``clk`` domain once its request has crossed the register port's two-flop synchronizer. Count the rising edges of ``clk`` at the block's pin from the rising edge of ``reg_clk`` at which the block takes the request, which for a host that follows the handshake above is the first one at which ``reg_req`` is high. A write clears the bits, and a read samples them, at the third, the fourth or the fifth of these edges. Which one it is depends on the phase of the two clocks, on how the synchronizer's first stage settles and on the two clock trees inside the block. A set is counted at the edge that ends the cycle in which its condition holds.
+
+.. list-table:: A set of one bit against a STATUS access
+   :header-rows: 1
+
+   * - set at ``clk`` edge
+     - write of 1 to the bit
+     - read
+   * - before the request, or at the first or second edge
+     - cleared
+     - returns 1
+   * - third or fourth edge
+     - order free: cleared or kept
+     - order free: returns 1 or the value before the set
+   * - fifth edge or later
+     - kept
+     - returns the value before the set
+
+In the cycle in which the write acts, a set of the same bit wins, as for framing_error. To clear only what it has seen, firmware reads STATUS and writes back the bits of [4:2] that read 1. A set that comes between the read and the write is then merged into a bit that the host has already seen.
+
+.. list-table:: Set, clear and reset
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a set and a STATUS write of 1 to that bit in the same ``clk`` cycle
+     - the bit stays 1
+   * - a STATUS write of 1 to one of bits [4:2]
+     - that bit alone is cleared, and the bits written with 0 keep their value
+   * - core reset (``rst_n``)
+     - both bits are 0 from the first rising edge of ``clk`` in the reset, a set in the same cycle included, and stay 0 until a frame is in progress again. An access in the first ``reg_clk`` cycle after the reset reads 0 in them. A STATUS write that the core answers after the reset acts on the cleared bits.
+   * - register port reset (``reg_rst_n``)
+     - both bits keep their value. A STATUS write under way when the reset is asserted may or may not take effect, as for every register (Resets). An access in the first ``reg_clk`` cycle after the reset reads the kept bits.
+   * - BIST mode entered
+     - both bits keep their value. The frame in progress is abandoned, the cycle in which BIST mode reaches the datapath sets nothing, also when a slot is due in it, and nothing is set in BIST mode.
+   * - BIST mode left, by TEST_MODE, ``tap_trst_n`` or Test-Logic-Reset
+     - both bits keep their value. The datapath restarts as after a core reset, so nothing is set before the first beat of a new frame.
+   * - CONTROL.enable cleared during a frame
+     - the frame goes on to its end and can set both bits. Nothing is set after it ends.
+   * - ``m_axis_tready`` held low in the flush slots of a stripe, the last stripe included
+     - output_stall is set once a slot whose result is sent waits for output space. input_late is not set.
+   * - ``s_axis_tvalid`` low inside a stripe
+     - input_late is set only if a slot becomes due before its beat is accepted. A pause that the beat held in the input buffer covers sets nothing.
+   * - load requested during a frame
+     - the window opens after the frame's last slot, so every slot of the frame can set the bits and the open window sets nothing
+
+In scan mode the bits are on the scan chains like every other register, and they hold shifted data until the core reset with which a scan test ends.
+
 Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer. No port accepts a transfer while the logic behind it is in reset: the asynchronously asserted reset holds ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low at once.
+
+The datapath reset holds the input unpacker, the sequencer, the MAC array, the requantizer and the output stream. It is asserted while the core reset is asserted (``rst_n`` after its synchronizer) and while BIST mode is set, as seen through its two-flop synchronizer in ``clk``. The register file and the rest of the ``clk`` domain are on the core reset alone, so BIST mode leaves the register file, STATUS included, as it is.
 
 .. list-table::
    :header-rows: 1
