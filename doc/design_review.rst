@@ -102,3 +102,113 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - A second pass of March C- with a checkerboard background, which writes adjacent bits opposite values. Pairs of bits of equal parity with the forced value equal to the written one still escape, as the plan states.
      - ``bist_fault`` with the intra-word coupling fault in feature buffer 3, and the BIST TAP simulation's ``word_coupling`` run
+
+ECO 1
+-----
+
+The plan of ECO 1 (Kobellite-DFU plan, ECO 1: slot stall status) was reviewed twice by reviewers who had no part in it. The first review worked cases through the function, its mode changes and the metal-only budgets, and gave cases E1 to E5, whose fixes the plan carries. The second, independent review had only the requirements, the specification change and the plan of the change, and gave cases R1 to R14. Where the answer is that a case is no fault, the fix column gives the reason. Sign-off run eco1_logic is the ECO configuration's run of the layout checks, without the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A used spare trips the project's own checks. The spare list generator stops on a connected spare, the scan checks fail on a spare on a chain, and the constraint check skips every spare pin, so the new registers escape it.
+     - high
+     - Spares keep their names, and the ECO stage writes the list of the spares it used. The spare list, chain definitions, scan, floorplan, scan enable and constraint checks read it (``USED_SPARES``) and check a listed cell as logic and a listed flop as a scan flop. The base passes an empty list, with its outputs unchanged byte for byte.
+     - the spare list, scan check, chain definitions and constraint check of the ECO layout with its used list (``make eco1_checks``, ``make handoff``), and the planted spare splice ``tests/faults/splice_spare_flop.py``
+   * - E2
+     - Nothing identifies the taped-out base. Its digests lived only in a build folder, so a tool update that places a few cells differently would pass every ECO check while the change is drawn on a base that was never taped out.
+     - high
+     - ``tools/base_1_1.txt`` holds the digests of the 1.1 routed DEF and netlist, the tool versions and the thread count, and ``scripts/check_base.py`` compares the rebuilt base with it before the ECO stage, which stops on any difference.
+     - the base check before every ECO build, and the ECO configuration's planted fault ``moved_base_cell`` (one cell moved by one site), which the check must fail
+   * - E3
+     - An ECO route on the routed database moves wires of untouched nets, because the router reroutes neighbours and clock trunks whatever their wire type. With hold at +10.4 ps at FF, a few ps of trunk change breaks hold on paths that the ECO never touched.
+     - medium
+     - Only the changed nets are routed, in a scratch session in which every other net, the clock included, is held as special wires, and the routed nets are spliced into the base DEF. V5 to M9 are [frozen] layers. ``scripts/eco_report.py`` stops on any net that differs from the base without being listed.
+     - sign-off run eco1_logic: frozen check 13 of 13 items unchanged (base layers, pins, pin order, outline, clock tree, V5 to M9), and slack in every mode at SS and FF (setup +40.0 ps, hold +10.4 ps)
+   * - E4
+     - The first definition of the bits contradicted itself. Flush slots send beats, so a backpressure stall there is real, yet flush slots were excluded for both bits. A frame that runs on after CONTROL.enable is cleared has real stalls, and in the first cycle of BIST entry the set term can still fire.
+     - medium
+     - The flush exclusion holds for input_late alone, "while disabled" became "while no frame is in progress", and both set terms are gated by the datapath reset (Kobellite-DFU interface, Stall status).
+     - runs of the ECO's patched testbench: output held in the flush rows, an input pause after CONTROL.enable is cleared in mid-frame, and BIST mode entered while a slot is due
+   * - E5
+     - "Spares used" is no figure of the sign-off run, and a goal on a figure that the run does not print cannot be judged.
+     - low
+     - Goals of 0 on cells added, removed, moved and resized, and goals on nets rerouted and on slack. The spares used are counted by ``scripts/spares_used.py``.
+     - the goals of sign-off run eco1_logic (cells 0, 0, 0, 0 and 63 nets rerouted), and ``make spares_used`` (30 spares)
+   * - R1
+     - A spare flop has every pin tied low, its clock included. Joining its clock to a ``clk`` leaf changes that leaf net, so the frozen clock tree check fails, or the clock stays tied and the bits never load.
+     - high
+     - No fault. Release 1.1 placed each spare flop with its clock on a leaf of the core clock tree and only its other inputs on the tie (``flow/spare_cells.tcl``), so the ECO leaves every clock net as it is. Scan enable, scan input and the nets that the change reads are among the 63 rerouted nets, listed by name in the plan.
+     - sign-off run eco1_logic: frozen clock tree, 0 changes
+   * - R2
+     - The spare cells are assumed but never shown to exist. The change needs two flops and 12 to 20 gates, and without spares of the right kinds near the logic it cannot be made in metal.
+     - high
+     - The 1.1 layout has 109 spare groups (tie-low, INV, NAND2, NOR2, AOI22 and the scan flop ``SDFHx1``) on a 12.8 um grid. The change maps onto 30 spares from 10 groups, and 624 are left. The plan lists each gate with its spare and place.
+     - the ECO stage, which stops when no free spare of a kind is left, and ``make spares_used``
+   * - R3
+     - "Datapath reset" is not defined. If BIST mode does not hold the datapath, input_late sets on every cycle of a March run entered in mid-frame. If one net both clears the bits and gates the set terms, BIST entry erases them. Gating with the raw test mode bit puts a ``tap_tck`` signal on the status flops' D.
+     - medium
+     - Defined in the interface (Resets) as the core reset or the BIST mode synchronized into ``clk``, held for as long as BIST mode lasts. It gates both set terms as a level. Only the core reset clears the bits, so BIST entry and exit keep them, and the interrupted frame is abandoned.
+     - the ECO testbench's BIST entry while a slot is due, and the crossings check of sign-off run eco1_logic (no unlisted crossing in any mode)
+   * - R4
+     - "Frame running and not ending" is not defined, so it is unclear whether a stall in the 651 flush slots of the last stripe sets output_stall, and whether the load window can overlap those slots.
+     - medium
+     - Defined at the ports in the interface (Stall status): a frame is in progress while STATUS.frame_active reads 1, and it is ending only from the start of its last slot, the last flush slot of stripe S - 1. The last stripe's flush slots count, and the load window opens only after the last slot.
+     - the ECO testbench's output held in the flush rows
+   * - R5
+     - No lockup latch is needed only if the spare flop shares a clock leaf with both chain neighbours. Otherwise the skew between two leaves can break shift hold at FF on the new segments.
+     - medium
+     - Both splices are between flops on the root clock, where the scan plan puts no lockup latch. ``spare_63_flop`` and both its neighbours are on ``clknet_leaf_75_clk``. ``spare_64_flop`` is on ``clknet_leaf_94_clk`` and its neighbours on ``clknet_leaf_95_clk``, so its segments cross two leaves of the root clock, as many 1.1 segments do, and rely on the hold margin.
+     - the scan check of the ECO layout, and shift-mode hold at FF in sign-off run eco1_logic (+10.4 ps, the worst of all modes)
+   * - R6
+     - New functional hold paths at FF through spare gates cannot be fixed, because the ECO can add no hold buffer.
+     - medium
+     - Hold at FF is measured by sign-off in every mode and is +10.4 ps, as in 1.1, so no hold repair was needed.
+     - the slack check of sign-off run eco1_logic
+   * - R7
+     - The changed layer set must include the lowest metals, because every spare input is cut from its tie on M1 or M2, and a spare used with fewer inputs needs a logic 1 that tie-low spares cannot give.
+     - medium
+     - M1 to M5 and V1 to V4 are in the changed set, and V5 to M9 are held. A NAND2 that stands on an AOI22 leaves its B pins on the tie-low cell, so no function needs a logic 1. The router's antenna check found no violation.
+     - ``make eco1_report`` (nine layers changed), and the frozen layer items of sign-off run eco1_logic
+   * - R8
+     - "Setup and hold within 5 ps of 1.1's" is not defined. Taken per path it fails by construction, because the read path gains a gate.
+     - low
+     - The goal is the sign-off worst setup and hold slack over every mode and corner, at least 1.1's less 5 ps (+35.1 ps and +5.4 ps).
+     - the goals of sign-off run eco1_logic (setup +40.0 ps, hold +10.4 ps)
+   * - R9
+     - The race between a clear and a set is given in internal cycles, which cannot be observed at the ports, and a STATUS write in flight at a register port reset is not covered.
+     - low
+     - The interface (Stall status) gives the window at the ports: a STATUS access acts at the third, fourth or fifth ``clk`` edge after the ``reg_clk`` edge that takes the request, the order is free for a set at the third or fourth edge and fixed outside. A STATUS write in flight at a register port reset may or may not take effect, which is the existing behaviour of every register. Firmware reads STATUS and writes back the bits that it saw.
+     - the ECO testbench's clear that meets a set, and the ``reset_regport`` run's writes cut by ``reg_rst_n``. The bounds of the window are not checked at the ports.
+   * - R10
+     - Nothing tells a 1.1 part from a 1.2 part. Firmware reads 0 in bits 3 and 4 on 1.1 and takes it as no stall, and IDCODE is the same.
+     - low
+     - No fix. The ID register and IDCODE are unchanged, and release 1.2 is told by its commit and its hand-off. The case stays open.
+     - open
+   * - R11
+     - The status flops keep the spares' instance names, so equivalence that matches registers by name may leave them unmatched.
+     - low
+     - No fault. Both equivalence checks passed with the spares' names.
+     - equiv and rtl checks of sign-off run eco1_logic
+   * - R12
+     - One sticky bit per cause cannot say which cause missed the frame rate when both are set.
+     - low
+     - No fix. A bit says that a stall of at least one cycle happened since the last clear, and firmware clears the bits at frame start and reads them at frame end (interface, Stall status).
+     - not applicable
+   * - R13
+     - CI does not run the ECO configuration, so a patch that breaks bits 3 and 4 lands without a failure.
+     - low
+     - The landing checks run lock, design and bench on both configurations.
+     - not yet: ``scripts/run_checks.sh`` still runs the base configuration alone
+   * - R14
+     - The base is identified by DEF and netlist digests, but the masks come from the merged GDS, so a change of the kit's cell layouts or of the merge tool is not seen.
+     - low
+     - The GDS carries a write time, so its digest cannot identify the base. The DEF and netlist digests identify it, and the GDS is merged from that DEF by the committed script. Sign-off's frozen check compares the two layouts' DEFs, not their GDS files, which is a limit of this ECO's proof.
+     - the base check, and the frozen check of sign-off run eco1_logic on the DEFs
