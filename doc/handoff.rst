@@ -1,9 +1,70 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database into ``build/handoff/``, checks the constraints and the timing models against the routed block, and ends with a manifest. This document describes release 1.1, whose layout sign-off runs 21 and 22 judged (runs/, records 21 and 22). Its figures come from ``make handoff`` on that layout, unless another run is named.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.2 it builds the layout of ECO 1 and writes its views into ``build/eco1/handoff/``, and ``make handoff_layout`` writes those of the base layout into ``build/handoff/``. This document describes release 1.1, whose layout sign-off runs 21 and 22 judged (runs/, records 21 and 22), and the section Release 1.2 gives what ECO 1 changes. Its figures come from ``make handoff`` on the 1.1 layout, unless another run is named.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, a change in the metal layers alone that adds two sticky bits to STATUS (Kobellite-DFU plan, ECO 1: slot stall status). The chip team gets new masks for M1 to M5 and the vias V1 to V4, nine masks in all. The base layers, V5 to M9, the pins and their order, the outline and the clock tree are those of release 1.1, and sign-off's frozen check holds them unchanged against the rebuilt 1.1 layout (sign-off run eco1_logic). The comparison is made on the two layouts' DEFs, and the GDS is merged from the DEF by ``scripts/gds_merge.py`` as for 1.1.
+
+The register map changes in one register. STATUS (0x02) gains output_stall in bit [3] and input_late in bit [4], both written 1 to clear and cleared by the core reset (Kobellite-DFU interface, Stall status). On a release 1.1 part they read 0. The ID register and IDCODE are unchanged, so software and testers cannot tell the two releases apart at the ports, and a part's release must be known from the chip's own records.
+
+ECO 1 takes 30 of the 654 spare cells, and 624 are left for a later change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - left
+     - used by ECO 1
+   * - tie
+     - ``TIELOx1``
+     - 109
+     - 0
+   * - inv
+     - ``INVx1``
+     - 104
+     - 5
+   * - nand2
+     - ``NAND2x1``
+     - 99
+     - 10
+   * - nor2
+     - ``NOR2x1``
+     - 102
+     - 7
+   * - aoi22
+     - ``AOI22x1``
+     - 103
+     - 6
+   * - flop
+     - ``SDFHx1``
+     - 107
+     - 2
+
+These are the counts of ``make spares_used`` on the ECO layout (``scripts/spares_used.py``). The used spares come from groups 53, 54, 61 to 64 and 72 to 75 and keep their instance names. ``spare_63_flop`` is the output_stall flop and ``spare_64_flop`` the input_late flop.
+
+.. list-table:: Views of release 1.2, committed in ``views/eco1/`` (``make eco1_views``)
+   :header-rows: 1
+
+   * - file
+     - what changed from release 1.1
+   * - ``kobellite_dfu.lef``
+     - written from the ECO layout, and equal byte for byte to the 1.1 abstract in the build of the layout of sign-off run eco1_logic
+   * - ``kobellite_dfu_SS.lib``, ``kobellite_dfu_FF.lib``
+     - timing models written from the ECO layout and its parasitics
+   * - ``kobellite_dfu_chains.txt``
+     - chain 10 holds ``spare_63_flop`` between ``u_regport.response_data[15]`` and ``u_regport.response_data[7]``, and chain 11 holds ``spare_64_flop`` between ``u_requant.partial_low[0]`` and ``u_requant.partial_high[1]``. Both chains are 727 flops long, and the others keep their 725 or 726. The 1,519 lockup latches are those of 1.1.
+   * - ``kobellite_dfu.stil``
+     - the same chains, lengths and cells, written from the chain definitions
+   * - ``kobellite_dfu_spares.txt``
+     - the 624 free spares, without the 30 that ECO 1 uses
+
+The ECO configuration's ``rebuilt`` check holds these copies to the views that ``make handoff`` writes in ``build/eco1/handoff/``. The GDS, DEF, netlists, parasitics and constraints of release 1.2 come from ``make handoff`` and are not committed. The release 1.1 views stay in ``views/`` and stay reproducible from commit cd9fd79, whose layout the ECO build rebuilds and holds to its committed digests before it changes anything.
 
 Views
 -----
