@@ -367,7 +367,7 @@ STATUS.output_stall and STATUS.input_late give the cause of a frame that took lo
      - input_late
      - the slot takes an input beat and none is held for it, because its beat was not accepted at an earlier rising edge of ``clk``. A flush slot takes no beat and never sets the bit.
 
-A frame is in progress while STATUS.frame_active reads 1. It starts at the rising edge of ``clk`` after the one that accepts its first beat (``s_axis_tuser`` = 2'b11, taken while the block is enabled and waiting for a frame). It ends 120 cycles after the start of its last slot, the last of the 651 flush slots of stripe S - 1, and FRAME_COUNT increments as it ends. The frame is ending from the start of that last slot until it ends. Every earlier slot of the frame, the flush slots of the last stripe included, can therefore set the bits, and no slot is due in the last 120 cycles.
+A frame is in progress while STATUS.frame_active reads 1. It starts at the rising edge of ``clk`` after the one that accepts its first beat (``s_axis_tuser`` = 2'b11, taken while the block is enabled and waiting for a frame). It ends after step 119 of its last slot, the last of the 651 flush slots of stripe S - 1, and FRAME_COUNT increments as it ends. The frame is ending from the start of that last slot until it ends. Every earlier slot of the frame, the flush slots of the last stripe included, can therefore set the bits, and no slot is due while the last one runs.
 
 A slot is due in a ``clk`` cycle in which a frame is in progress and not ending, the datapath reset (see Resets) is released, and the slot before has finished its 120 cycles. In a frame that never waits, each slot is due for exactly one cycle, the cycle in which it starts, and neither bit is set. A beat that is accepted at the edge that ends the slot's first due cycle is one cycle late and sets input_late.
 
