@@ -188,3 +188,17 @@ name = "eco1_clear_dropped"
 patch = "tests/faults/eco1_clear_dropped.patch"
 build = "make eco_sources"
 fails = "bench:run/test=backpressure,seed=1"
+
+[[fault]]
+name = "unlisted_spare_on_chain"
+build = "python3 tests/faults/splice_spare_flop.py build/eco1/kobellite_dfu/final.def 5"
+command = "make -f tests/faults/layout_checks.mk scan_check BUILD=build/eco1/kobellite_dfu USED_SPARES=build/eco1/kobellite_dfu/spares_used.txt PIN_CPUS="
+says = "passes the spare cell spare_5_flop"
+needs = ["build/eco1/kobellite_dfu/final.def", "build/eco1/kobellite_dfu/spares_used.txt"]
+
+[[fault]]
+name = "used_spare_still_tied"
+build = "echo spare_17_nand2 >> build/eco1/kobellite_dfu/spares_used.txt"
+command = "make -B -o build/eco1/kobellite_dfu/6_1_final.odb -o build/eco1/kobellite_dfu/spare_cells.txt build/eco1/handoff/kobellite_dfu_spares.txt BUILD=build/eco1/kobellite_dfu HANDOFF=build/eco1/handoff USED_SPARES=build/eco1/kobellite_dfu/spares_used.txt PIN_CPUS= THREADS=2"
+says = "spare_17_nand2 is listed as used, but every input is still tied to spare_17_tie_low"
+needs = ["build/eco1/kobellite_dfu/6_1_final.odb", "build/eco1/kobellite_dfu/spare_cells.txt", "build/eco1/kobellite_dfu/spares_used.txt"]
