@@ -10,6 +10,8 @@ ECO_DIR = build/eco1
 ECO_BUILD = $(ECO_DIR)/$(DESIGN)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES = $(ECO_DIR)/src/applied
+ECO_LAYOUT = $(addprefix $(ECO_BUILD)/,6_1_final.odb 6_1_final.v 6_1_final.spef scan_chains.txt spares_used.txt \
+  spare_cells.txt placed.def 2_1_floorplan.def)
 
 # spare cells that a change in the metal layers has taken into use; the checks hold them to the rules of
 # ordinary logic and scan flops, and every other spare to the rules of a free one
@@ -61,6 +63,9 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc $(LAYOUT_HO
 MODE_SDC = $(foreach mode,func shift capture bist,constraints/$(mode).sdc)
 stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 
+# the base's stages; where these rules run on the ECO layout, its files come from make eco1 alone
+ifneq ($(BUILD),$(ECO_BUILD))
+
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON))
 	$(call stage,2_1_floorplan,floorplan)
 
@@ -101,6 +106,13 @@ $(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/final.tcl $(FLO
 	$(call stage,6_1_final,final)
 
 $(BUILD)/6_1_final.v $(BUILD)/6_1_final.spef: $(BUILD)/6_1_final.odb ;
+
+else
+
+$(ECO_LAYOUT):
+	@test -f $@ || { echo "$@ is written by make eco1"; exit 1; }
+
+endif
 
 $(BUILD)/final.def: $(BUILD)/6_1_final.odb
 	cp $(BUILD)/6_1_final.def $@
@@ -216,7 +228,9 @@ $(HANDOFF)/$(DESIGN).stil: $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).
 	mv $@.tmp $@
 
 # spare cells as they stand in the routed layout, against those that placement made
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/spare_cells.txt: $(BUILD)/3_3_place_detail.odb ;
+endif
 
 $(HANDOFF)/$(DESIGN)_spares.txt: $(BUILD)/6_1_final.odb $(BUILD)/spare_cells.txt flow/spare_list.tcl $(USED_SPARES) | $(HANDOFF)/logs
 	$(call handoff_stage,spares,flow/spare_list.tcl,STAGE=6_1_final PLANNED=$(BUILD)/spare_cells.txt USED_SPARES=$(USED_SPARES) SPARES_OUT=$@)
@@ -429,12 +443,9 @@ endif
 
 # the base's rules for GDS, hand-off views, checks and sign-off, run on the ECO layout and its sources
 ECO_HANDOFF = $(ECO_DIR)/handoff
-ECO_LAYOUT = $(addprefix $(ECO_BUILD)/,6_1_final.odb 6_1_final.v 6_1_final.spef scan_chains.txt spares_used.txt \
-  spare_cells.txt placed.def 2_1_floorplan.def)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) CHECKS=$(ECO_DIR)/checks \
   DESIGN_JSON=eco/design.json USED_SPARES=$(ECO_BUILD)/spares_used.txt VIEWS_DIR=views/eco1 \
-  FULL_FRAME_BENCH=$(ECO_DIR)/src/tb/kobellite_dfu_tb.sv SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json \
-  $(addprefix -o ,$(ECO_LAYOUT))
+  FULL_FRAME_BENCH=$(ECO_DIR)/src/tb/kobellite_dfu_tb.sv SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
 
 eco1: $(ECO_LAYOUT) $(ECO_BUILD)/final.def $(ECO_SOURCES)
 
