@@ -16,6 +16,7 @@ ECO_LAYOUT = $(addprefix $(ECO_BUILD)/,6_1_final.odb 6_1_final.v 6_1_final.spef 
 # spare cells that a change in the metal layers has taken into use; the checks hold them to the rules of
 # ordinary logic and scan flops, and every other spare to the rules of a free one
 USED_SPARES ?= flow/no_spares_used.txt
+PLACED_USED_SPARES ?= $(USED_SPARES)
 
 # kit views, slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -428,15 +429,16 @@ $(ECO_BUILD)/6_1_final.v $(ECO_BUILD)/6_1_final.spef: $(ECO_BUILD)/6_1_final.odb
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_final.odb
 	cp $(ECO_BUILD)/6_1_final.def $@
 
-# what the base's rules read besides the layout: the planned spares and the floorplan are the base's,
-# and the placement is the ECO layout's own
+# what the base's rules read besides the layout: the planned spares, the floorplan and the placed design
+# are the base's, since the change moved no cell; the placed design's checks take it before the change,
+# with no spare in use, and the scan check of the routed layout takes the ECO's chains
 $(ECO_BUILD)/spare_cells.txt: $(BUILD)/spare_cells.txt
 	cp $< $@
 
 $(ECO_BUILD)/2_1_floorplan.def: $(BUILD)/2_1_floorplan.odb
 	cp $(BUILD)/2_1_floorplan.def $@
 
-$(ECO_BUILD)/placed.def: $(ECO_BUILD)/final.def
+$(ECO_BUILD)/placed.def: $(BUILD)/placed.def
 	cp $< $@
 
 endif
@@ -444,7 +446,7 @@ endif
 # the base's rules for GDS, hand-off views, checks and sign-off, run on the ECO layout and its sources
 ECO_HANDOFF = $(ECO_DIR)/handoff
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) CHECKS=$(ECO_DIR)/checks \
-  DESIGN_JSON=eco/design.json USED_SPARES=$(ECO_BUILD)/spares_used.txt VIEWS_DIR=views/eco1 \
+  DESIGN_JSON=eco/design.json USED_SPARES=$(ECO_BUILD)/spares_used.txt PLACED_USED_SPARES=flow/no_spares_used.txt VIEWS_DIR=views/eco1 \
   FULL_FRAME_BENCH=$(ECO_DIR)/src/tb/kobellite_dfu_tb.sv SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
 
 eco1: $(ECO_LAYOUT) $(ECO_BUILD)/final.def $(ECO_SOURCES)
@@ -483,7 +485,7 @@ power_sources: $(BUILD)/2_2_power.odb
 # checks of the placed design
 check_floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/placed.def \
-	  --used-spares $(USED_SPARES) --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --used-spares $(PLACED_USED_SPARES) --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
 
