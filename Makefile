@@ -46,7 +46,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -319,19 +319,29 @@ timing_margin: $(MARGIN_RUNS)
 	cat $(MARGIN_DIR)/timing_margin.rst; exit $${status:-0}
 
 # the windows that the DRC deck has checked on this layout: sign-off's own draw and one further draw for each
-# seed of DRC_SEEDS, each run in a folder of its own
+# seed of DRC_SEEDS, each run in a folder of its own, and draws on earlier layouts (DRC_EARLIER, folders of
+# sign-off runs), which count only where their layout equals this one
 PYTHON_EXE ?= python3
+DRC_CONFIG ?= signoff/$(DESIGN).toml
+DRC_FIRST ?= build/signoff/$(DESIGN)
+DRC_SEED_DIR ?= build/signoff/drc_seeds
 DRC_SEEDS ?=
+DRC_EARLIER ?=
 DRC_JOBS ?= 4
-DRC_RUNS = $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seeds/seed_$(seed))
-build/signoff/drc_seeds/seed_%/report.json: $(BUILD)/final.gds
-	mkdir -p build/signoff/drc_seeds
-	$(PIN_CPUS) signoff run signoff/kobellite_dfu.toml --only drc --seed $* --out $(@D) -j $(DRC_JOBS) > $(@D).log 2>&1; \
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS),$(DRC_SEED_DIR)/seed_$(seed))
+$(DRC_SEED_DIR)/seed_%/report.json: $(BUILD)/final.gds
+	mkdir -p $(DRC_SEED_DIR)
+	$(PIN_CPUS) signoff run $(DRC_CONFIG) --only drc --seed $* --out $(@D) -j $(DRC_JOBS) > $(@D).log 2>&1; \
 	  tail -3 $(@D).log; test -f $@
 
 drc_coverage: $(foreach run,$(DRC_RUNS),$(run)/report.json)
 	$(PYTHON_EXE) scripts/drc_coverage.py --label sign-off $(foreach seed,$(DRC_SEEDS),--label seed_$(seed)) \
-	  build/signoff/$(DESIGN) $(DRC_RUNS)
+	  $(foreach run,$(DRC_EARLIER),--label $(notdir $(run))) $(DRC_FIRST) $(DRC_RUNS) $(DRC_EARLIER)
+
+# the same for the ECO layout, with the base's draws where the change left the layout as it was
+eco1_drc_coverage: eco1
+	$(ECO_MAKE) drc_coverage DRC_CONFIG=signoff/$(DESIGN)_eco1.toml DRC_FIRST=build/signoff/$(DESIGN)_eco1 \
+	  DRC_SEED_DIR=build/signoff/eco1_drc_seeds DRC_EARLIER="$(DRC_EARLIER)"
 
 # picture of the routed block, committed with the documents
 picture: $(BUILD)/final.def
