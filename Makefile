@@ -46,7 +46,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad pin_table check_pin_table
+.PHONY: eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad eco_proofs eco_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -507,6 +507,13 @@ mutant_proofs:
 mutant_proofs_bad:
 	@status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
 	$(PIN_CPUS) python3 tests/mutants/prove.py --bad || status=1; exit $$status
+
+# proofs of the ECO 1 rules that no run reaches from the ports, and their failure on broken copies
+eco_proofs: $(ECO_SOURCES)
+	$(PIN_CPUS) python3 tests/eco/prove.py
+
+eco_proofs_bad: $(ECO_SOURCES)
+	$(PIN_CPUS) python3 tests/eco/prove.py --bad
 
 # landing checks, as continuous integration runs them
 check:
