@@ -360,7 +360,49 @@ The bits are judged from the stream ports. The beat of a slot is taken at the sl
 
 Run ``eco1_function`` (``signoff run signoff/kobellite_dfu_eco1.toml --only lock,design,bench,coverage,mutants``, on the testbench patch of this section) gave lines of 100% (791 of 791) and branches of 100% (398 of 398). The mutant check caught 26 of 30 over all modules (86.7%, one more proved equivalent and replaced) and 18 of 20 in control logic (90%). One mutant fell in the new logic, the clear of input_late stuck at 0, and ``reset_regport`` caught it. The six survivors are the base's six, those of mutants 1, 3, 11, 21, 91 and 102 in the list above, with the draining mutant numbered 4 in this draw. The twelve runs take about 65 us more simulated time than before, about 3.72 M ``clk`` cycles, mainly because ``reset_core`` now resets in the flush rows, 57 us later.
 
-Two rules of the bits cannot be seen at the ports alone. A clear is kept when it meets an event in the same cycle, but the bench places a clear only in a wait that lasts many cycles, where a clear that won would be undone one cycle later. BIST entry sets nothing, but the gate by the datapath reset matters only when a blocked slot falls due in the very cycle of entry, which the bench cannot place through the TAP. Both rest on the review of the patch.
+Two rules of the bits cannot be seen at the ports alone. A clear is kept when it meets an event in the same cycle, but the bench places a clear only in a wait that lasts many cycles, where a clear that won would be undone one cycle later. BIST entry sets nothing, but the gate by the datapath reset matters only when a blocked slot falls due in the very cycle of entry, which the bench cannot place through the TAP. Both are proved instead with SymbiYosys (engine ``abc pdr``, an unbounded proof) on the patched ``dfu_regs`` and ``dfu_sequencer`` that ``make eco_sources`` writes, by ``make eco_proofs``. The properties are immediate assertions in two bind files in ``tests/eco/``, and each proof keeps exactly one of them. Every proof starts from any state of the module's registers, with all inputs free, and the RTL's own assertions are left out, because they do not hold from every state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 40 26
+
+   * - proof
+     - module
+     - property
+     - broken copy
+   * - ``output_stall_kept``, ``input_late_kept``
+     - ``dfu_regs``
+     - after a ``clk`` cycle with ``core_rst_n`` high and the bit's set term high, the bit is 1, also when a STATUS write of 1 to it takes effect in that cycle
+     - the clear given priority over the set term
+   * - ``output_stall_cleared``, ``input_late_cleared``
+     - ``dfu_regs``
+     - after a cycle with ``core_rst_n`` high and the set term low, the bit keeps its value unless a STATUS write has 1 in its position, which clears it
+     - the bit cleared by a write of 1 to either bit 3 or bit 4
+   * - ``core_reset_clears``
+     - ``dfu_regs``
+     - after a cycle with ``core_rst_n`` low, both bits are 0
+     - neither bit in the reset
+   * - ``status_read``
+     - ``dfu_regs``
+     - a STATUS read returns input_late, output_stall, framing_error, ``frame_active`` and the load window in bits 4 to 0, and 0 in bits 31 to 5
+     - bits 3 and 4 swapped in the read word
+   * - ``reset_gate``
+     - ``dfu_sequencer``
+     - ``output_stall`` and ``input_late`` are 0 while ``rst_n`` is low
+     - the set terms without ``rst_n``
+   * - ``frame_gate``
+     - ``dfu_sequencer``
+     - ``output_stall`` and ``input_late`` are 0 while ``frame_active`` is low
+     - the set terms without ``frame_active``
+
+The first three rows fix the next value of each bit in every case, so together they prove the next-state rule of the plan (ECO 1, Function) on ``dfu_regs``. ``make eco_proofs`` proved all eight in 10 s on one core of a loaded machine (commit 5d87a90). ``make eco_proofs_bad`` runs each proof on a copy of the patched module with the change in the last column, and every one failed there with a counterexample of one or two cycles, in 11 s. Either target fails on an error or on a proof stopped at its limit of 120 s, and ``make eco_proofs_bad`` also fails when a broken copy passes.
+
+The proofs do not cover the following, which rest on the testbench runs above and on sign-off:
+
+* The top's wiring. That the sequencer's ``rst_n`` is the datapath reset, including BIST mode, and that its two outputs reach ``dfu_regs`` are seen only through the ``bist`` and ``reset_core`` runs, and the cycle of BIST entry is not reached.
+* The register port. That a STATUS write from the port acts in ``dfu_regs`` as one access and that ``reg_rst_n`` leaves the bits alone rest on ``backpressure`` and ``reset_regport``.
+* The set terms themselves, that is when a slot is due and held back by the output or by a missing beat. The proofs show only that neither term is high outside a frame or in the datapath reset.
+* The netlists. The proofs are made on the patched RTL, to which sign-off's equivalence check holds the ECO's netlists.
 
 The planted fault ``eco1_clear_dropped`` drops the write-1-to-clear of output_stall, and ``backpressure +seed=1`` fails on it ("output_stall cleared alone: read of 02 expected 00000012, got 0000001a").
 
