@@ -130,6 +130,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
 
+    unknown = set(args.only or []) - {proof.name for proof in PROOFS}
+    if unknown:
+        raise SystemExit(f"no proof named {' '.join(sorted(unknown))}")
+
     build = ROOT / args.build
     failed = 0
     for proof in PROOFS:
