@@ -359,7 +359,7 @@ SIGNOFF_CONFIG ?= signoff/kobellite_dfu.toml
 signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
 	status=0; \
 	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \
-	$(PIN_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PIN_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/project_checks.log; \
 	exit $$status

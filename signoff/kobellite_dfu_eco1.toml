@@ -158,7 +158,7 @@ min = 0.0054
 [[fault]]
 name = "moved_base_cell"
 build = "python3 tests/faults/move_base_cell.py build/kobellite_dfu/final.def"
-command = "make -o build/kobellite_dfu/final.def -o build/kobellite_dfu/6_1_final.v base_check"
+command = "make BUILD=build/kobellite_dfu -o build/kobellite_dfu/final.def -o build/kobellite_dfu/6_1_final.v base_check"
 says = "differs from the base"
 needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.v"]
 
