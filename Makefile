@@ -46,7 +46,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad eco_proofs eco_proofs_bad pin_table check_pin_table
+.PHONY: signoff_eco1 eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad eco_proofs eco_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -368,8 +368,12 @@ signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS
 signoff:
 	status=0; \
 	$(MAKE) signoff_layout || status=1; \
-	$(MAKE) eco1 $(ECO_DIR)/synth.v && $(ECO_MAKE) signoff_layout SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml || status=1; \
+	$(MAKE) signoff_eco1 || status=1; \
 	exit $$status
+
+signoff_eco1:
+	$(MAKE) eco1 $(ECO_DIR)/synth.v
+	$(ECO_MAKE) signoff_layout SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml
 
 # the floorplan and scan targets of the placed design, the clock and scan checks of the layout, the routed
 # netlist's simulations, and one whole frame at the reset geometry on the RTL
