@@ -206,3 +206,19 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,259
+   * - 23 ECO 1 on the 1.1 database, checks of the layout (eco1_logic)
+     - sign-off, without the bench
+     - +40.0
+     - 0
+     - +10.4
+     - 0
+     - 0 in the router, DRC not run
+     - 17,259
+   * - 24 full sign-off of the base and the ECO 1 layout; the base passed, the ECO failed one planted fault's harness
+     - sign-off
+     - +40.1 (base), +40.0 (ECO)
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 17,259
