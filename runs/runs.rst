@@ -222,3 +222,19 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,259
+   * - 25 sign-off of the ECO 1 layout alone, passed
+     - sign-off
+     - +40.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 17,259
+   * - 26 release 1.2, ECO 1 sign-off with --release
+     - sign-off
+     - +40.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 17,259
