@@ -5,14 +5,6 @@ BUILD ?= build/$(DESIGN)
 CPUS ?= 0-5
 THREADS ?= 6
 
-# ECO 1, built on the release 1.1 layout in a folder of its own
-ECO_DIR = build/eco1
-ECO_BUILD = $(ECO_DIR)/$(DESIGN)
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(ECO_DIR)/src/applied
-ECO_LAYOUT = $(addprefix $(ECO_BUILD)/,6_1_final.odb 6_1_final.v 6_1_final.spef scan_chains.txt spares_used.txt \
-  spare_cells.txt placed.def 2_1_floorplan.def)
-
 # spare cells that a change in the metal layers has taken into use; the checks hold them to the rules of
 # ordinary logic and scan flops, and every other spare to the rules of a free one
 USED_SPARES ?= flow/no_spares_used.txt
@@ -21,7 +13,7 @@ PLACED_USED_SPARES ?= $(USED_SPARES)
 # kit views, slow corner
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-VT = L R
+VT = L R SL
 CELL_LIBS = $(foreach vt,$(VT),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz)) \
               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 FAST_CELL_LIBS = $(subst _SS_,_FF_,$(CELL_LIBS))
@@ -34,7 +26,10 @@ CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # no scan twin for DFFHQx4 and DFFLQx4, and scan flops come in by the layout's own swap
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
-export PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
+# the layout is built for the 1.2 GHz grade; the 1.0 GHz grade signs the same layout off with its own period
+CLK_PERIOD_PS ?= 833
+
+export CLK_PERIOD_PS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
 
 # content stamps of the sources: a stage is redone when the content of its inputs changes, not their dates
 STAMPS = $(BUILD)/stamps
@@ -46,7 +41,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: signoff_eco1 eco1_drc_coverage base_check spares_used eco_sources eco1 eco1_gds eco1_views eco1_checks eco1_report handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin mutant_proofs mutant_proofs_bad eco_proofs eco_proofs_bad pin_table check_pin_table
+.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -63,9 +58,6 @@ STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 MODE_SDC = $(foreach mode,func shift capture bist,constraints/$(mode).sdc)
 stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
-
-# the base's stages; where these rules run on the ECO layout, its files come from make eco1 alone
-ifneq ($(BUILD),$(ECO_BUILD))
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON))
 	$(call stage,2_1_floorplan,floorplan)
@@ -105,15 +97,6 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb $(call sources,flow/eco.tcl 
 
 $(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/final.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,6_1_final,final)
-
-$(BUILD)/6_1_final.v $(BUILD)/6_1_final.spef: $(BUILD)/6_1_final.odb ;
-
-else
-
-$(ECO_LAYOUT):
-	@test -f $@ || { echo "$@ is written by make eco1"; exit 1; }
-
-endif
 
 $(BUILD)/final.def: $(BUILD)/6_1_final.odb
 	cp $(BUILD)/6_1_final.def $@
@@ -229,9 +212,7 @@ $(HANDOFF)/$(DESIGN).stil: $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).
 	mv $@.tmp $@
 
 # spare cells as they stand in the routed layout, against those that placement made
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/spare_cells.txt: $(BUILD)/3_3_place_detail.odb ;
-endif
 
 $(HANDOFF)/$(DESIGN)_spares.txt: $(BUILD)/6_1_final.odb $(BUILD)/spare_cells.txt flow/spare_list.tcl $(USED_SPARES) | $(HANDOFF)/logs
 	$(call handoff_stage,spares,flow/spare_list.tcl,STAGE=6_1_final PLANNED=$(BUILD)/spare_cells.txt USED_SPARES=$(USED_SPARES) SPARES_OUT=$@)
@@ -247,6 +228,8 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest
 	cat $@
 
 handoff_layout: $(HANDOFF)/MANIFEST
+
+handoff: handoff_layout
 
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
@@ -313,6 +296,21 @@ $(MARGIN_DIR)/%.tsv: $(MARGIN_DIR)/extracted.odb $(MARGIN_SPEF) $(MARGIN_SEQ_LIB
 	  $(PIN_CPUS) openroad -no_init -exit scripts/timing_margin.tcl > $(MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(MARGIN_DIR)/$*.log; exit 1; }
 	mv $@.tmp $@
 
+# the same on the placed design, with wires estimated from the placement and ideal clocks, in the core clock's
+# fast modes at SS, with classes split by the register groups at either end; only classes under 100 ps are listed
+PLACED_MARGIN_DIR = $(BUILD)/timing_margin_placed
+PLACED_MARGIN_RUNS = $(foreach mode,func capture bist,$(PLACED_MARGIN_DIR)/$(mode)_SS.tsv)
+$(PLACED_MARGIN_DIR)/%.tsv: $(BUILD)/placed.def $(MARGIN_SEQ_LIBS) scripts/timing_margin.tcl $(MODE_SDC)
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=SS LAYOUT=$(BUILD)/placed.def SPEF= GROUPS=1 OUT=$@.tmp LIBS="$(call margin_libs,$(CELL_LIBS))" \
+	  $(PIN_CPUS) openroad -no_init -exit scripts/timing_margin.tcl > $(PLACED_MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(PLACED_MARGIN_DIR)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+timing_margin_placed: $(PLACED_MARGIN_RUNS)
+	python3 scripts/timing_margin_report.py --some --below 100 --layout $(BUILD)/placed.def $(PLACED_MARGIN_RUNS) \
+	  > $(PLACED_MARGIN_DIR)/timing_margin.rst || status=1; \
+	cat $(PLACED_MARGIN_DIR)/timing_margin.rst; exit $${status:-0}
+
 timing_margin: $(MARGIN_RUNS)
 	python3 scripts/timing_margin_report.py --layout $(MARGIN_LAYOUT) --signoff "$(MARGIN_SIGNOFF)" $(MARGIN_RUNS) \
 	  > $(MARGIN_DIR)/timing_margin.rst || status=1; \
@@ -338,11 +336,6 @@ drc_coverage: $(foreach run,$(DRC_RUNS),$(run)/report.json)
 	$(PYTHON_EXE) scripts/drc_coverage.py --label sign-off $(foreach seed,$(DRC_SEEDS),--label seed_$(seed)) \
 	  $(foreach run,$(DRC_EARLIER),--label $(notdir $(run))) $(DRC_FIRST) $(DRC_RUNS) $(DRC_EARLIER)
 
-# the same for the ECO layout, with the base's draws where the change left the layout as it was
-eco1_drc_coverage: eco1
-	$(ECO_MAKE) drc_coverage DRC_CONFIG=signoff/$(DESIGN)_eco1.toml DRC_FIRST=build/signoff/$(DESIGN)_eco1 \
-	  DRC_SEED_DIR=build/signoff/eco1_drc_seeds DRC_EARLIER="$(DRC_EARLIER)"
-
 # picture of the routed block, committed with the documents
 picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
@@ -364,16 +357,7 @@ signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS
 	cat $(BUILD)/logs/project_checks.log; \
 	exit $$status
 
-# both layouts: the release 1.1 base, then ECO 1 on it, each with its own sign-off and project checks
-signoff:
-	status=0; \
-	$(MAKE) signoff_layout || status=1; \
-	$(MAKE) signoff_eco1 || status=1; \
-	exit $$status
-
-signoff_eco1:
-	$(MAKE) eco1 $(ECO_DIR)/synth.v
-	$(ECO_MAKE) signoff_layout SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml
+signoff: signoff_layout
 
 # the floorplan and scan targets of the placed design, the clock and scan checks of the layout, the routed
 # netlist's simulations, and one whole frame at the reset geometry on the RTL
@@ -401,86 +385,6 @@ routed_simulations: $(BUILD)/6_1_final.odb
 $(FULL_FRAME_DIR)/full_frame.out: model/make_cases.py model/dfu_model.py
 	mkdir -p $(@D)
 	$(PIN_CPUS) python3 model/make_cases.py --full-frame --out $(@D)
-
-# ECO 1: the frozen RTL, testbench and model with the change applied, in a copy
-
-$(ECO_SOURCES): $(call sources,$(RTL_FILES) tb/kobellite_dfu_tb.sv model/dfu_model.py $(ECO_PATCHES))
-	rm -rf $(ECO_DIR)/src && mkdir -p $(ECO_DIR)/src
-	cp -r rtl tb model $(ECO_DIR)/src/
-	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR)/src < $$patch || exit 1; done
-	echo $(ECO_PATCHES) > $@
-
-eco_sources: $(ECO_SOURCES)
-
-# the ECO's own stages, left out where the base's rules run on the ECO layout
-ifneq ($(BUILD),$(ECO_BUILD))
-
-# the change on the release 1.1 database, once the rebuilt base is found equal to the committed one
-ECO_STAGE_ENV = BUILD=$(ECO_BUILD) BASE=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
-eco_stage = $(ECO_STAGE_ENV) $(RUN_STAGE) $(2) > $(ECO_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }
-ECO_FLOW = flow/eco1_settings.tcl $(FLOW_COMMON)
-
-$(ECO_BUILD)/logs:
-	mkdir -p $@
-
-$(ECO_BUILD)/eco1_netlist.def: $(ECO_DIR)/base_checked $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt $(call sources,flow/eco1.tcl $(ECO_FLOW)) | $(ECO_BUILD)/logs
-	$(call eco_stage,eco1_netlist,flow/eco1.tcl)
-
-$(ECO_BUILD)/eco1_routed.def: $(ECO_BUILD)/eco1_netlist.def $(call sources,flow/eco1_route.tcl $(ECO_FLOW))
-	mkdir -p $(ECO_BUILD)/reports
-	$(call eco_stage,eco1_route,flow/eco1_route.tcl)
-
-$(ECO_BUILD)/eco1_spliced.def: $(ECO_BUILD)/eco1_routed.def $(ECO_BUILD)/eco1_netlist.def scripts/def_splice.py
-	python3 scripts/def_splice.py --layout $(ECO_BUILD)/eco1_netlist.def --routed $(ECO_BUILD)/eco1_routed.def \
-	  --nets $(ECO_BUILD)/eco1_nets.txt --out $@.tmp
-	mv $@.tmp $@
-
-$(ECO_BUILD)/6_1_final.odb: $(ECO_BUILD)/eco1_spliced.def $(call sources,flow/eco1_final.tcl $(ECO_FLOW) $(MODE_SDC))
-	$(call eco_stage,6_1_final,flow/eco1_final.tcl)
-
-$(ECO_BUILD)/6_1_final.v $(ECO_BUILD)/6_1_final.spef: $(ECO_BUILD)/6_1_final.odb ;
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_final.odb
-	cp $(ECO_BUILD)/6_1_final.def $@
-
-# what the base's rules read besides the layout: the planned spares, the floorplan and the placed design
-# are the base's, since the change moved no cell; the placed design's checks take it before the change,
-# with no spare in use, and the scan check of the routed layout takes the ECO's chains
-$(ECO_BUILD)/spare_cells.txt: $(BUILD)/spare_cells.txt
-	cp $< $@
-
-$(ECO_BUILD)/2_1_floorplan.def: $(BUILD)/2_1_floorplan.odb
-	cp $(BUILD)/2_1_floorplan.def $@
-
-$(ECO_BUILD)/placed.def: $(BUILD)/placed.def
-	cp $< $@
-
-endif
-
-# the base's rules for GDS, hand-off views, checks and sign-off, run on the ECO layout and its sources
-ECO_HANDOFF = $(ECO_DIR)/handoff
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) HANDOFF=$(ECO_HANDOFF) CHECKS=$(ECO_DIR)/checks \
-  DESIGN_JSON=eco/design.json USED_SPARES=$(ECO_BUILD)/spares_used.txt PLACED_USED_SPARES=flow/no_spares_used.txt VIEWS_DIR=views/eco1 \
-  FULL_FRAME_BENCH=$(ECO_DIR)/src/tb/kobellite_dfu_tb.sv SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco1/report.json
-
-eco1: $(ECO_LAYOUT) $(ECO_BUILD)/final.def $(ECO_SOURCES)
-
-eco1_gds: eco1
-	$(ECO_MAKE) $(ECO_BUILD)/final.gds
-
-eco1_views: eco1
-	$(ECO_MAKE) views
-
-eco1_checks: eco1
-	$(ECO_MAKE) project_checks
-
-# the hand-off is the ECO layout's; release 1.1's views are built by handoff_layout from its own commit
-handoff: eco1
-	$(ECO_MAKE) handoff_layout
-
-eco1_report: eco1
-	python3 scripts/eco_report.py --base $(BUILD)/final.def --eco $(ECO_BUILD)/final.def --nets $(ECO_BUILD)/eco1_nets.txt
-
 
 floorplan: $(BUILD)/2_3_scan_swap.odb
 place_global: $(BUILD)/3_2_scan_chains.odb
@@ -512,12 +416,12 @@ mutant_proofs_bad:
 	@status=0; $(MAKE) --no-print-directory mutant_equivalence_bad || status=1; \
 	$(PIN_CPUS) python3 tests/mutants/prove.py --bad || status=1; exit $$status
 
-# proofs of the ECO 1 rules that no run reaches from the ports, and their failure on broken copies
-eco_proofs: $(ECO_SOURCES)
-	$(PIN_CPUS) python3 tests/eco/prove.py
+# proofs of the stall status rules that no run reaches from the ports, and their failure on broken copies
+status_proofs:
+	$(PIN_CPUS) python3 tests/status/prove.py
 
-eco_proofs_bad: $(ECO_SOURCES)
-	$(PIN_CPUS) python3 tests/eco/prove.py --bad
+status_proofs_bad:
+	$(PIN_CPUS) python3 tests/status/prove.py --bad
 
 # landing checks, as continuous integration runs them
 check:

@@ -1,7 +1,17 @@
 source /opt/signoff/sdc.tcl
 
+# core clock period in ps, by grade: 1000 under the specification's limits, 833 for the 1.2 GHz grade;
+# each sign-off configuration sets CLK_PERIOD_PS in its modes, and the layout flow in its environment
+if {[info exists ::CLK_PERIOD_PS]} {
+    set clk_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    error "CLK_PERIOD_PS is not set: 1000 for the 1.0 GHz grade, 833 for the 1.2 GHz grade"
+}
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 create_clock -name tap_tck -period 20000 [get_ports tap_tck]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -64,19 +74,19 @@ set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 # synchronizer, the clock gates and the masked handshake outputs are bounded to one core clock period
 # whatever its input delay
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
 # the three clocks are asynchronous and every crossing passes a two-flop synchronizer or is held by a
 # synchronized handshake; each direction is bounded to one core clock period without a hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
 # read data and error leave from core registers that are loaded two reg_clk cycles or more before
 # reg_ack rises and hold while it is high, so they get one reg_clk period less the port budget

@@ -97,7 +97,7 @@ set eco_margin 3
 # routing and fill
 # each threshold flavour needs fill of its own implant
 set fill_cells {}
-foreach flavour {R L} {
+foreach flavour {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

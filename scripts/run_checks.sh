@@ -28,13 +28,11 @@ step() {
 step lock signoff lock
 step function signoff run $CONFIG --only lock,design,bench,coverage,mutants --out build/signoff/function -j $JOBS
 
-# ECO 1: the patched RTL and bench in their copy, with the design description and the bench
-step eco_sources make eco_sources
-step eco_function signoff run signoff/kobellite_dfu_eco1.toml --only lock,design,bench --out build/signoff/eco1_function -j $JOBS
+# the 1.2 GHz grade: its design description and the bench at its clock
+step function_1200mhz signoff run signoff/kobellite_dfu_1200mhz.toml --only lock,design,bench --out build/signoff/function_1200mhz -j $JOBS
 
 # scan protocol against the committed chain definitions and abstract
 step stil python3 scripts/check_stil.py --chains views/kobellite_dfu_chains.txt --lef views/kobellite_dfu.lef views/kobellite_dfu.stil
-step eco_stil python3 scripts/check_stil.py --chains views/eco1/kobellite_dfu_chains.txt --lef views/eco1/kobellite_dfu.lef views/eco1/kobellite_dfu.stil
 
 # the hand-off pin table against the committed abstract
 step pin_table make check_pin_table

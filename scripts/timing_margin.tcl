@@ -21,19 +21,46 @@ if {[file extension $::env(LAYOUT)] eq ".odb"} {
     }
     read_def $::env(LAYOUT)
 }
-read_spef $::env(SPEF)
+# a placed design has no parasitics yet: its wires are estimated from the placement and its clocks are ideal
+set placed [expr {![info exists ::env(SPEF)] || $::env(SPEF) eq ""}]
+if {!$placed} {
+    read_spef $::env(SPEF)
+}
 
 # constraints
 # the port budgets count from the mean clock arrival of the routed tree, which the constraints measure as
 # they are read, so the parasitics come first; they are read once more afterwards, because the port loads
 # set in the constraints do not reach nets whose reduced models that measurement has already built
-set ::clock_tree_built 1
-source $root/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
+if {$placed} {
+    set ::clock_tree_built 0
+    source $root/constraints/$mode.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    source $root/constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_spef $::env(SPEF)
+if {!$placed} {
+    read_spef $::env(SPEF)
+}
+
+# the register or port group that a pin belongs to: its name with bit and generate indices taken out
+proc pin_group {pin} {
+    if {[$pin is_top_level_port]} {
+        set name [get_full_name $pin]
+    } else {
+        set name [get_full_name [$pin instance]]
+    }
+    regsub -all {\\} $name {} name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    regsub {\$_[A-Z0-9_]+_$} $name {} name
+    regsub {_[0-9]+$} $name {} name
+    return $name
+}
 
 proc pin_kind {pin} {
     if {[$pin is_top_level_port]} {
@@ -231,7 +258,7 @@ proc path_detail {end side} {
 
 set out [open $::env(OUT) w]
 puts $out [join [list layout $::env(LAYOUT)] "\t"]
-puts $out [join [list parasitics $::env(SPEF)] "\t"]
+puts $out [join [list parasitics [expr {$placed ? "estimated from placement, ideal clocks" : $::env(SPEF)}]] "\t"]
 foreach {side path_delay} {setup max hold min} {
     set worst_slack [expr {[sta::worst_slack_cmd $path_delay] * $ps}]
     puts $out [join [list worst $side [format %.1f $worst_slack]] "\t"]
@@ -245,6 +272,7 @@ foreach {side path_delay} {setup max hold min} {
     set endpoint_slack [dict create]
     set class_count [dict create]
     set class_near [dict create]
+    set class_failing [dict create]
     set class_worst [dict create]
     foreach end $ends {
         set slack [expr {[$end slack] * $ps}]
@@ -253,26 +281,37 @@ foreach {side path_delay} {setup max hold min} {
             dict set endpoint_slack $endpoint $slack
         }
         set class [path_class $end]
+        if {[info exists ::env(GROUPS)] && $::env(GROUPS) ne ""} {
+            set class "$class: [pin_group [get_property $end startpoint]] to [pin_group [$end pin]]"
+        }
         dict incr class_count $class
         if {$slack < $near_limit} {
             dict incr class_near $class
+        }
+        if {$slack < 0} {
+            dict incr class_failing $class
         }
         if {![dict exists $class_worst $class] || $slack < [lindex [dict get $class_worst $class] 0]} {
             dict set class_worst $class [list $slack $end]
         }
     }
     set near 0
+    set failing 0
     foreach slack [dict values $endpoint_slack] {
         if {$slack < $near_limit} {
             incr near
         }
+        if {$slack < 0} {
+            incr failing
+        }
     }
-    puts $out [join [list endpoints $side [dict size $endpoint_slack] $near] "\t"]
+    puts $out [join [list endpoints $side [dict size $endpoint_slack] $near $failing] "\t"]
 
     dict for {class entry} $class_worst {
         lassign $entry slack end
         set near_class [expr {[dict exists $class_near $class] ? [dict get $class_near $class] : 0}]
-        puts $out [join [concat [list class $side $class [dict get $class_count $class] $near_class [format %.1f $slack]] \
+        set failing_class [expr {[dict exists $class_failing $class] ? [dict get $class_failing $class] : 0}]
+        puts $out [join [concat [list class $side $class [dict get $class_count $class] $near_class $failing_class [format %.1f $slack]] \
             [path_detail $end $side]] "\t"]
     }
 }

@@ -28,6 +28,9 @@ DETAIL_FIELDS = ("start", "end", "cells", "data", "wire", "wire_load", "span", "
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True)
 parser.add_argument("--signoff", default="")
+parser.add_argument("--below", type=float, default=None,
+                    help="list only the classes whose worst slack in some run is below this many ps")
+parser.add_argument("--some", action="store_true", help="the runs given are a chosen part of the modes and corners")
 parser.add_argument("runs", nargs="+")
 options = parser.parse_args()
 
@@ -42,11 +45,11 @@ def read_run(path):
                 run[kind] = fields[1]
             elif kind == "worst" and len(fields) == 3:
                 run["worst"][fields[1]] = float(fields[2])
-            elif kind == "endpoints" and len(fields) == 4:
-                run["endpoints"][fields[1]] = (int(fields[2]), int(fields[3]))
-            elif kind == "class" and len(fields) == 6 + len(DETAIL_FIELDS):
-                detail = dict(zip(DETAIL_FIELDS, fields[6:]))
-                detail.update(count=int(fields[3]), near=int(fields[4]), slack=float(fields[5]))
+            elif kind == "endpoints" and len(fields) == 5:
+                run["endpoints"][fields[1]] = (int(fields[2]), int(fields[3]), int(fields[4]))
+            elif kind == "class" and len(fields) == 7 + len(DETAIL_FIELDS):
+                detail = dict(zip(DETAIL_FIELDS, fields[7:]))
+                detail.update(count=int(fields[3]), near=int(fields[4]), failing=int(fields[5]), slack=float(fields[6]))
                 run["classes"][fields[1]][fields[2]] = detail
             else:
                 sys.exit(f"{path}:{number}: line not understood: {line.rstrip()}")
@@ -67,7 +70,7 @@ for path in options.runs:
         sys.exit(f"{path}: not named MODE_CORNER.tsv")
     runs[mode, corner] = read_run(path)
 missing = [f"{mode}_{corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in runs]
-if missing:
+if missing and not options.some:
     sys.exit("no results for " + ", ".join(missing))
 
 with open(options.layout, "rb") as handle:
@@ -99,20 +102,29 @@ def literal(name):
     return f"``{name}``" if name else ""
 
 
-def order(names):
+def order(names, side=None):
+    if options.below is not None and side is not None:
+        names = [name for name in names
+                 if any(run["classes"][side][name]["slack"] < options.below for run in runs.values() if name in run["classes"][side])]
     known = [name for name in CLASS_ORDER if name in names]
     return known + sorted(name for name in names if name not in CLASS_ORDER)
 
 
 output = []
+modes = [mode for mode in MODES if any((mode, corner) in runs for corner in CORNERS)]
+corners = [corner for corner in CORNERS if any((mode, corner) in runs for mode in MODES)]
+if options.some and signoff is not None:
+    sys.exit("a chosen part of the runs is not compared with sign-off")
 output.append(f"Layout ``{options.layout}`` (sha256 {layout_hash[:12]}), parasitics ``{runs['func', 'SS']['parasitics']}``, "
               f"{signoff_note}.\n")
 
 # worst slack against sign-off
 rows = []
 disagreements = []
-for mode in MODES:
-    for corner in CORNERS:
+for mode in modes:
+    for corner in corners:
+        if (mode, corner) not in runs:
+            continue
         row = [mode, corner]
         for side in SIDES:
             ours = runs[mode, corner]["worst"][side]
@@ -130,55 +142,64 @@ for mode in MODES:
         rows.append(row)
 output.append(table("Worst slack, ps", ["mode", "corner", "setup", "setup, sign-off", "hold", "hold, sign-off"], rows))
 
-# endpoints near zero
+# endpoints that fail, and those near zero
 rows = []
-for mode in MODES:
+for mode in modes:
     row = [mode]
     for side in SIDES:
-        for corner in CORNERS:
-            total, near = runs[mode, corner]["endpoints"][side]
-            row.append(f"{near} of {total}")
+        for corner in corners:
+            if (mode, corner) not in runs:
+                row.append("")
+                continue
+            total, near, failing = runs[mode, corner]["endpoints"][side]
+            row.append(f"{failing} ({near}) of {total}")
     rows.append(row)
-output.append(table(f"Endpoints with less than {NEAR} ps of slack",
-                    ["mode", "setup SS", "setup FF", "hold SS", "hold FF"], rows))
+output.append(table(f"Endpoints with negative slack (with less than {NEAR} ps in parentheses)",
+                    ["mode"] + [f"{side} {corner}" for side in SIDES for corner in corners], rows))
 
 # every class in every mode and corner
-columns = [(mode, corner) for corner in CORNERS for mode in MODES]
+columns = [(mode, corner) for corner in corners for mode in modes if (mode, corner) in runs]
 for side in SIDES:
     names = set()
     for run in runs.values():
         names.update(run["classes"][side])
     rows = []
-    for name in order(names):
+    shown = order(names, side)
+    for name in shown:
         row = [name]
         for key in columns:
             entry = runs[key]["classes"][side].get(name)
             if entry is None:
                 row.append("")
+            elif entry["failing"]:
+                row.append(f"{entry['slack']:+.1f} ({entry['failing']} failing)")
             elif entry["near"]:
                 row.append(f"{entry['slack']:+.1f} ({entry['near']})")
             else:
                 row.append(f"{entry['slack']:+.1f}")
         rows.append(row)
     header = ["class"] + [f"{mode} {corner}" for mode, corner in columns]
-    output.append(table(f"Worst {side} slack by class, ps (endpoints under {NEAR} ps in parentheses)", header, rows))
+    left_out = "" if len(shown) == len(names) else f"; {len(names) - len(shown)} classes at {options.below:g} ps or more left out"
+    output.append(table(f"Worst {side} slack by class, ps (in parentheses: endpoints that fail, else endpoints under {NEAR} ps{left_out})",
+                        header, rows))
 
 # worst path of each class over the modes, at each corner
 for side in SIDES:
-    for corner in CORNERS:
+    for corner in corners:
         names = set()
-        for mode in MODES:
-            names.update(runs[mode, corner]["classes"][side])
+        for mode in modes:
+            if (mode, corner) in runs:
+                names.update(runs[mode, corner]["classes"][side])
         rows = []
-        for name in order(names):
-            entries = [(runs[mode, corner]["classes"][side][name], mode) for mode in MODES
-                       if name in runs[mode, corner]["classes"][side]]
+        for name in order(names, side):
+            entries = [(runs[mode, corner]["classes"][side][name], mode) for mode in modes
+                       if (mode, corner) in runs and name in runs[mode, corner]["classes"][side]]
             entry, _ = min(entries, key=lambda item: item[0]["slack"])
-            modes = " ".join(mode for other, mode in entries if other["slack"] == entry["slack"])
-            rows.append([name, f"{entry['slack']:+.1f}", modes, literal(entry["start"]), literal(entry["end"]),
+            worst_modes = " ".join(mode for other, mode in entries if other["slack"] == entry["slack"])
+            rows.append([name, f"{entry['slack']:+.1f}", sum(other["failing"] for other, _ in entries if other is entry), worst_modes, literal(entry["start"]), literal(entry["end"]),
                          entry["cells"], entry["data"], entry["wire"], entry["wire_load"], entry["span"],
                          entry["skew"], entry["sram"], entry["limit"]])
-        header = ["class", "slack", "modes", "start", "end", "cells", "path (ps)", "wire delay (%)",
+        header = ["class", "slack", "failing endpoints", "modes", "start", "end", "cells", "path (ps)", "wire delay (%)",
                   "wire load (%)", "span (um)", "skew (ps)", "SRAM (ps)", "limit"]
         output.append(table(f"Worst {side} path of each class at {corner}", header, rows))
 

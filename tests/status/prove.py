@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-SOURCES = ROOT / "build/eco1/src/rtl"
+SOURCES = ROOT / "rtl"
 
 
 class Proof:
@@ -76,7 +76,7 @@ def prepare(proof, bad, build):
     work.mkdir(parents=True)
     source = SOURCES / f"{proof.top}.v"
     if not source.is_file():
-        raise SystemExit(f"{source} is missing: run make eco_sources")
+        raise SystemExit(f"{source} is missing: the RTL is incomplete")
     shutil.copy(source, work)
     for path, before, after in (proof.bad if bad else []):
         text = (work / path).read_text()
@@ -92,7 +92,7 @@ def sby_text(proof, work):
     # mapped to registers and the array elements' names are hidden. Each proof keeps its own assertion
     # only, because the RTL's assertions do not hold from every state (the testbench runs check them).
     script = [
-        f"read_slang --top {proof.top} {work / (proof.top + '.v')} {ROOT / 'tests/eco' / proof.checks}",
+        f"read_slang --top {proof.top} {work / (proof.top + '.v')} {ROOT / 'tests/status' / proof.checks}",
         f"hierarchy -top {proof.top}",
         "proc",
         "flatten",
@@ -126,7 +126,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bad", action="store_true", help="run each proof on its broken copy, which must fail")
     parser.add_argument("--only", nargs="*", default=None)
-    parser.add_argument("--build", default="build/eco_proofs")
+    parser.add_argument("--build", default="build/status_proofs")
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
 
@@ -150,7 +150,7 @@ def main():
         print(f"{proof.name}: {proof.title}: {verdict}   [{work.relative_to(ROOT)}]")
         failed += not good
         sys.stdout.flush()
-    print("ECO 1 PROOFS " + ("FAIL" if failed else "PASS") + (", broken copies" if args.bad else ""))
+    print("STALL STATUS PROOFS " + ("FAIL" if failed else "PASS") + (", broken copies" if args.bad else ""))
     return 1 if failed else 0
 
 
