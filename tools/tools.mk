@@ -23,31 +23,6 @@ $(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sd
 	  > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/synth.log
 
-# the rebuilt base of ECO 1 against the release it must equal, tools and threads included
-BASE_IDENTITY = tools/base_1_1.txt
-check_base = python3 scripts/check_base.py --identity $(BASE_IDENTITY) --build $(BUILD) --threads $(THREADS) \
-  --version "gatesyn=$$($(GATESYN) --version)" --version "laypnr=$$($(LAYPNR) --version)"
-
-$(ECO_DIR)/base_checked: $(BUILD)/final.def $(BUILD)/6_1_final.v $(BASE_IDENTITY) scripts/check_base.py
-	mkdir -p $(ECO_DIR)
-	$(check_base)
-	touch $@
-
-base_check: $(BUILD)/final.def $(BUILD)/6_1_final.v
-	$(check_base)
-
-# synthesis of the ECO's patched RTL, for its function and for sign-off's equivalence check
-ECO_RTL_FILES = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
-
-$(ECO_DIR)/synth.v: $(ECO_SOURCES) $(call sources,constraints/func.sdc tools/synth.tcl)
-	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	rm -rf $(ECO_DIR)/synth_stages
-	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
-	NETLIST=$@ REPORT_DIR=$(ECO_DIR)/reports STAGE_DIR=$(ECO_DIR)/synth_stages \
-	$(PIN_CPUS) $(GATESYN) --run-record $(ECO_DIR)/logs/synth.run.json tools/synth.tcl \
-	  > $(ECO_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(ECO_DIR)/logs/synth.log
-
 # equivalence of the last netlist of the placed flow against the RTL, in a folder of real paths
 # with the inputs one level down, since eqcheck refuses links and inputs beside its job
 EQUIV_DIR = $(realpath $(BUILD))/equiv
