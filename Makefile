@@ -26,8 +26,12 @@ CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # no scan twin for DFFHQx4 and DFFLQx4, and scan flops come in by the layout's own swap
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
-# the layout is built for the 1.2 GHz grade; the 1.0 GHz grade signs the same layout off with its own period
-CLK_PERIOD_PS ?= 833
+# the layout is built for the 1.2 GHz grade, and the 1.0 GHz grade signs the same layout off with its own
+# constraints; the period of the checks and hand-off steps that read the constraints follows CLK_PERIOD_PS
+LAYOUT_PERIOD_PS = 833
+CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
+GRADES = 1200mhz 1000mhz
+grade_period = $(if $(filter 1000mhz,$(1)),1000,833)
 
 export CLK_PERIOD_PS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
 
@@ -41,7 +45,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
+.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_grade timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -54,7 +58,7 @@ $(BUILD)/logs $(BUILD)/reports:
 synth: $(BUILD)/synth.v
 
 # layout stages, each saving a database and a DEF
-STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP)
+STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 MODE_SDC = $(foreach mode,func shift capture bist,constraints/$(mode).sdc)
 stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
@@ -114,14 +118,15 @@ HANDOFF = build/handoff
 CORNERS = SS FF
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF=$(HANDOFF)
 handoff_stage = $(HANDOFF_ENV) $(3) $(RUN_STAGE) $(2) > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
-HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(mode).sdc)
 MODES = func shift capture bist
+HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF)/sdc/1200mhz/$(mode).sdc)
+HANDOFF_GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(grade)/$(mode).sdc))
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
-  $(HANDOFF_SDC) $(HANDOFF)/sdc/clock_insertion.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml \
+  $(HANDOFF_GRADE_SDC) $(HANDOFF)/sdc/clock_insertion.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml \
   $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/timing/scan_enable.txt $(HANDOFF)/$(DESIGN).stil \
   $(HANDOFF)/$(DESIGN)_spares.txt
-HANDOFF_CHECKS = $(HANDOFF)/sdc/check.log $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt $(HANDOFF)/timing/arcs_$(corner).txt)
+HANDOFF_CHECKS = $(foreach grade,$(GRADES),$(HANDOFF)/sdc/$(grade)/check.log) $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt $(HANDOFF)/timing/arcs_$(corner).txt)
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 
 $(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/timing:
@@ -139,37 +144,43 @@ $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(BUILD)/6_1_final.odb
 $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef &: $(BUILD)/6_1_final.odb flow/extract.tcl | $(HANDOFF)/logs
 	$(call handoff_stage,extract,flow/extract.tcl)
 
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc $(BUILD)/6_1_final.odb $(HANDOFF)/$(DESIGN)_SS.spef flow/mode_constraints.tcl | $(HANDOFF)/logs $(HANDOFF)/sdc
-	$(call handoff_stage,sdc_$*,flow/mode_constraints.tcl,MODE=$*)
+# each mode's constraints at each grade, with the objects written out as this layout names them
+define grade_constraints
+$(HANDOFF)/sdc/$(1)/%.sdc: constraints/%.sdc $(BUILD)/6_1_final.odb $(HANDOFF)/$(DESIGN)_SS.spef flow/mode_constraints.tcl | $(HANDOFF)/logs
+	mkdir -p $$(@D)
+	$$(call handoff_stage,sdc_$(1)_$$*,flow/mode_constraints.tcl,MODE=$$* CLK_PERIOD_PS=$(call grade_period,$(1)) SDC_OUT=$$@)
 
 # every mode's constraints read against the routed netlist, with no message, no unclocked register and no
 # unconstrained endpoint; the static timer is the one that a chip team is likely to read them with, and the
 # one that leaves the registers behind a clock gate untimed when its test enable is held
-$(HANDOFF)/sdc/check.log: $(HANDOFF_SDC) $(HANDOFF)/$(DESIGN).v scripts/check_sdc.tcl $(USED_SPARES)
+$(HANDOFF)/sdc/$(1)/check.log: $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(1)/$(mode).sdc) $(HANDOFF)/$(DESIGN).v scripts/check_sdc.tcl $(USED_SPARES)
 	status=0; \
 	for mode in $(MODES); do \
-	  NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/sdc/$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) USED_SPARES=$(USED_SPARES) \
+	  NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/sdc/$(1)/$$$$mode.sdc DESIGN_TOP=$(DESIGN_TOP) USED_SPARES=$(USED_SPARES) \
 	    $(PIN_CPUS) sta -no_init -exit \
-	    scripts/check_sdc.tcl > $(HANDOFF)/logs/sdc_check_$$mode.log 2>&1 || status=1; \
-	  grep "^$(HANDOFF)/sdc/" $(HANDOFF)/logs/sdc_check_$$mode.log || { tail -5 $(HANDOFF)/logs/sdc_check_$$mode.log; status=1; }; \
+	    scripts/check_sdc.tcl > $(HANDOFF)/logs/sdc_check_$(1)_$$$$mode.log 2>&1 || status=1; \
+	  grep "^$(HANDOFF)/sdc/" $(HANDOFF)/logs/sdc_check_$(1)_$$$$mode.log || { tail -5 $(HANDOFF)/logs/sdc_check_$(1)_$$$$mode.log; status=1; }; \
 	done; \
-	test $$status -eq 0 && cat $(HANDOFF)/logs/sdc_check_*.log | grep "^$(HANDOFF)/sdc/" > $@
+	test $$$$status -eq 0 && cat $(HANDOFF)/logs/sdc_check_$(1)_*.log | grep "^$(HANDOFF)/sdc/" > $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_constraints,$(grade))))
 
 # insertion, skew and reference latency of the core clock in every mode at both corners, as the layout
 # check measures them with the hand-off constraints
-clock_tree_check = DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/$(1).sdc MODE=$(1) CORNER=$(2) \
+clock_tree_check = DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/1200mhz/$(1).sdc MODE=$(1) CORNER=$(2) \
   $(PIN_CPUS) openroad -no_init -exit scripts/clock_tree_check.tcl > $(3).tmp 2>&1; result=$$?; mv $(3).tmp $(3); test $$result -eq 0
 CLOCK_TREE_LOGS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/logs/clock_tree_check_$(mode)_$(corner).log))
 
-$(BUILD)/logs/clock_tree_check_%_SS.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/%.sdc scripts/clock_tree_check.tcl
+$(BUILD)/logs/clock_tree_check_%_SS.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/1200mhz/%.sdc scripts/clock_tree_check.tcl
 	$(call clock_tree_check,$*,SS,$@)
 
-$(BUILD)/logs/clock_tree_check_%_FF.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/%.sdc scripts/clock_tree_check.tcl
+$(BUILD)/logs/clock_tree_check_%_FF.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/1200mhz/%.sdc scripts/clock_tree_check.tcl
 	$(call clock_tree_check,$*,FF,$@)
 
-# with the balancing window of clk against the neighbours, from the functional port slacks at the clk pin
+# with the balancing window of clk against the neighbours, from the functional port slacks at the clk pin at
+# the 1.2 GHz grade, which holds at 1.0 GHz too, since no port slack shrinks with a longer period
 $(HANDOFF)/sdc/clock_insertion.txt: $(CLOCK_TREE_LOGS) $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt) scripts/clock_insertion.py | $(HANDOFF)/sdc
-	python3 scripts/clock_insertion.py --func-sdc $(HANDOFF)/sdc/func.sdc \
+	python3 scripts/clock_insertion.py --func-sdc $(HANDOFF)/sdc/1200mhz/func.sdc \
 	  --slacks $(foreach corner,$(CORNERS),$(corner)=$(HANDOFF)/timing/block_$(corner).txt) --logs $(CLOCK_TREE_LOGS) > $@.tmp
 	mv $@.tmp $@
 
@@ -267,31 +278,37 @@ check_layout: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF_SDC)
 
 # timing margin by path class in every mode at both corners, on the routed layout with parasitics extracted
 # as sign-off extracts them; the worst slacks are compared with a sign-off report of the same layout
+# at the grade that MARGIN_GRADE names; make timing_margin runs both
+MARGIN_GRADE ?= 1200mhz
 MARGIN_LAYOUT ?= $(BUILD)/final.def
-MARGIN_DIR ?= $(BUILD)/timing_margin
-MARGIN_SPEF ?= $(MARGIN_DIR)/extracted.spef
-MARGIN_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+MARGIN_EXTRACTED = $(BUILD)/timing_margin
+MARGIN_DIR ?= $(MARGIN_EXTRACTED)/$(MARGIN_GRADE)
+MARGIN_SPEF ?= $(MARGIN_EXTRACTED)/extracted.spef
+MARGIN_SIGNOFF ?= build/signoff/$(DESIGN)$(if $(filter 1200mhz,$(MARGIN_GRADE)),_1200mhz)/report.json
 MARGIN_RUNS = $(foreach mode,func shift capture bist,$(foreach corner,SS FF,$(MARGIN_DIR)/$(mode)_$(corner).tsv))
-MARGIN_SEQ_LIBS = $(foreach lib,$(CELL_LIBS) $(FAST_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_DIR)/liberty/$(notdir $(lib))))
-margin_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_DIR)/liberty/$(notdir $(lib)),$(lib))) $(MACRO_LIBS)
+MARGIN_LIB_DIR = $(MARGIN_EXTRACTED)/liberty
+MARGIN_SEQ_LIBS = $(foreach lib,$(CELL_LIBS) $(FAST_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_LIB_DIR)/$(notdir $(lib))))
+margin_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_LIB_DIR)/$(notdir $(lib)),$(lib))) $(MACRO_LIBS)
 margin_corner = $(word 2,$(subst _, ,$(1)))
 
 # the kit's clock gates pass no rising edge while ENA or SE is held at 1 (a condition on the clock arc); no mode
 # holds either now, and the analysis reads copies without that condition, as sign-off reads the libraries
-$(MARGIN_DIR)/liberty/%.lib: $(LIB_DIR)/%.lib
+$(MARGIN_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	awk '/^ *pin *\(/ {pin = $$0} /^ *(timing|internal_power) *\(/ {group = $$1} \
 	  !(pin ~ /\(GCLK\)/ && group == "timing" && /when : "\(ENA\) \+ \(!ENA \* SE\)"/)' $< > $@.tmp
 	test "$$(diff $< $@.tmp | grep -c '^<')" -gt 0
 	mv $@.tmp $@
 
-$(MARGIN_DIR)/extracted.odb $(MARGIN_DIR)/extracted.spef &: $(MARGIN_LAYOUT) scripts/extract_parasitics.tcl
-	mkdir -p $(MARGIN_DIR)
-	LAYOUT=$(MARGIN_LAYOUT) ODB=$(MARGIN_DIR)/extracted.odb SPEF=$(MARGIN_DIR)/extracted.spef $(PIN_CPUS) openroad -no_init -exit \
-	  scripts/extract_parasitics.tcl > $(MARGIN_DIR)/extract.log 2>&1 || { tail -20 $(MARGIN_DIR)/extract.log; exit 1; }
+$(MARGIN_EXTRACTED)/extracted.odb $(MARGIN_EXTRACTED)/extracted.spef &: $(MARGIN_LAYOUT) scripts/extract_parasitics.tcl
+	mkdir -p $(MARGIN_EXTRACTED)
+	LAYOUT=$(MARGIN_LAYOUT) ODB=$(MARGIN_EXTRACTED)/extracted.odb SPEF=$(MARGIN_EXTRACTED)/extracted.spef $(PIN_CPUS) openroad -no_init -exit \
+	  scripts/extract_parasitics.tcl > $(MARGIN_EXTRACTED)/extract.log 2>&1 || { tail -20 $(MARGIN_EXTRACTED)/extract.log; exit 1; }
 
-$(MARGIN_DIR)/%.tsv: $(MARGIN_DIR)/extracted.odb $(MARGIN_SPEF) $(MARGIN_SEQ_LIBS) scripts/timing_margin.tcl $(MODE_SDC)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call margin_corner,$*) LAYOUT=$(MARGIN_DIR)/extracted.odb SPEF=$(MARGIN_SPEF) OUT=$@.tmp \
+$(MARGIN_DIR)/%.tsv: $(MARGIN_EXTRACTED)/extracted.odb $(MARGIN_SPEF) $(MARGIN_SEQ_LIBS) scripts/timing_margin.tcl $(MODE_SDC)
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call margin_corner,$*) LAYOUT=$(MARGIN_EXTRACTED)/extracted.odb SPEF=$(MARGIN_SPEF) OUT=$@.tmp \
+	CLK_PERIOD_PS=$(call grade_period,$(MARGIN_GRADE)) GROUPS=1 \
 	LIBS="$(call margin_libs,$(if $(filter FF,$(call margin_corner,$*)),$(FAST_CELL_LIBS),$(CELL_LIBS)))" \
 	  $(PIN_CPUS) openroad -no_init -exit scripts/timing_margin.tcl > $(MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(MARGIN_DIR)/$*.log; exit 1; }
 	mv $@.tmp $@
@@ -302,7 +319,7 @@ PLACED_MARGIN_DIR = $(BUILD)/timing_margin_placed
 PLACED_MARGIN_RUNS = $(foreach mode,func capture bist,$(PLACED_MARGIN_DIR)/$(mode)_SS.tsv)
 $(PLACED_MARGIN_DIR)/%.tsv: $(BUILD)/placed.def $(MARGIN_SEQ_LIBS) scripts/timing_margin.tcl $(MODE_SDC)
 	mkdir -p $(@D)
-	MODE=$(word 1,$(subst _, ,$*)) CORNER=SS LAYOUT=$(BUILD)/placed.def SPEF= GROUPS=1 OUT=$@.tmp LIBS="$(call margin_libs,$(CELL_LIBS))" \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=SS LAYOUT=$(BUILD)/placed.def SPEF= GROUPS=1 CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) OUT=$@.tmp LIBS="$(call margin_libs,$(CELL_LIBS))" \
 	  $(PIN_CPUS) openroad -no_init -exit scripts/timing_margin.tcl > $(PLACED_MARGIN_DIR)/$*.log 2>&1 || { tail -20 $(PLACED_MARGIN_DIR)/$*.log; exit 1; }
 	mv $@.tmp $@
 
@@ -311,8 +328,11 @@ timing_margin_placed: $(PLACED_MARGIN_RUNS)
 	  > $(PLACED_MARGIN_DIR)/timing_margin.rst || status=1; \
 	cat $(PLACED_MARGIN_DIR)/timing_margin.rst; exit $${status:-0}
 
-timing_margin: $(MARGIN_RUNS)
-	python3 scripts/timing_margin_report.py --layout $(MARGIN_LAYOUT) --signoff "$(MARGIN_SIGNOFF)" $(MARGIN_RUNS) \
+timing_margin:
+	status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory timing_margin_grade MARGIN_GRADE=$$grade || status=1; done; exit $$status
+
+timing_margin_grade: $(MARGIN_RUNS)
+	python3 scripts/timing_margin_report.py --below 100 --layout $(MARGIN_LAYOUT) --signoff "$(MARGIN_SIGNOFF)" $(MARGIN_RUNS) \
 	  > $(MARGIN_DIR)/timing_margin.rst || status=1; \
 	cat $(MARGIN_DIR)/timing_margin.rst; exit $${status:-0}
 
@@ -348,37 +368,43 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 CHECK_CPUS ?= 6-9
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-SIGNOFF_CONFIG ?= signoff/kobellite_dfu.toml
+# the 1.2 GHz grade first, then the 1.0 GHz grade on the same layout, one sign-off run at a time
+SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml
 signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
 	status=0; \
 	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(PIN_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CLK_PERIOD_PS $(PIN_CPUS) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/project_checks.log; \
 	exit $$status
 
 signoff: signoff_layout
 
-# the floorplan and scan targets of the placed design, the clock and scan checks of the layout, the routed
-# netlist's simulations, and one whole frame at the reset geometry on the RTL
+# the floorplan, drop-in and scan targets of the placed design, the clock and scan checks of the layout, the
+# routed netlist's simulations, and one whole frame at the reset geometry on the RTL at the 1.2 GHz grade's clock
 project_checks:
 	status=0; \
 	$(MAKE) check_layout || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) routed_simulations || status=1; \
-	$(MAKE) full_frame || status=1; \
+	$(MAKE) full_frame FULL_FRAME_PERIOD_NS=0.833 || status=1; \
 	echo "project checks: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 # the project's simulations of the routed netlist: every scan chain shifted, as the hand-off's chain definitions
-# give them, the hand-off's STIL protocol replayed, no control output unknown after reset, and the memory BIST
-# through the TAP with each planted fault
+# give them, the hand-off's STIL protocol replayed, and at each grade's core clock no control output unknown
+# after reset and the memory BIST through the TAP with each planted fault
 routed_simulations: $(BUILD)/6_1_final.odb
 	status=0; \
 	$(MAKE) scan_shift NETLIST=$(ROUTED_NETLIST) CHAINS=$(HANDOFF)/$(DESIGN)_chains.txt SCAN_DIR=$(CHECKS)/scan_routed || status=1; \
 	$(MAKE) stil_replay NETLIST=$(ROUTED_NETLIST) STIL_VIEW=$(HANDOFF)/$(DESIGN).stil STIL_REPLAY_DIR=$(CHECKS)/stil_routed || status=1; \
-	$(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) FOUR_STATE_DIR=$(CHECKS)/four_state_routed || status=1; \
-	$(MAKE) bist_tap_gates GATE_NETLIST=$(ROUTED_NETLIST) BIST_TAP_DIR=$(CHECKS)/bist_tap_routed || status=1; \
+	for grade in $(GRADES); do \
+	  period=$$( [ $$grade = 1000mhz ] && echo 1.0 || echo 0.833 ); \
+	  $(MAKE) four_state_gates GATE_NETLIST=$(ROUTED_NETLIST) SIM_CLK_PERIOD_NS=$$period FOUR_STATE_DIR=$(CHECKS)/four_state_routed_$$grade || status=1; \
+	  $(MAKE) bist_tap_gates GATE_NETLIST=$(ROUTED_NETLIST) SIM_CLK_PERIOD_NS=$$period BIST_TAP_DIR=$(CHECKS)/bist_tap_routed_$$grade || status=1; \
+	done; \
 	exit $$status
 
 # input and expected output of the full-frame run, too large to commit

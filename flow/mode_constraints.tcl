@@ -20,19 +20,36 @@ proc at_mean_arrival {clock} {
     return $words
 }
 set ::clock_tree_built 1
-set evaluated [open $handoff/sdc/$mode.evaluated.sdc w]
+set evaluated [open $::env(SDC_OUT).evaluated w]
 puts $evaluated [join [lsearch -all -inline -not -exact $lines $helper] "\n"]
 close $evaluated
-uplevel #0 [list source $handoff/sdc/$mode.evaluated.sdc]
-file delete $handoff/sdc/$mode.evaluated.sdc
+uplevel #0 [list source $::env(SDC_OUT).evaluated]
+file delete $::env(SDC_OUT).evaluated
 
 # the same constraints with every object found on this layout written out by name, so that they
 # need neither the helper nor the test mode register's search
-set out [open $handoff/sdc/$mode.sdc w]
-puts $out "# $mode mode of $design_top, written by flow/mode_constraints.tcl from constraints/$mode.sdc and the routed layout"
+set out [open $::env(SDC_OUT) w]
+puts $out "# $mode mode of $design_top at a core clock period of $clk_period ps, written by flow/mode_constraints.tcl from constraints/$mode.sdc and the routed layout"
 set skipping 0
+set period_block 0
 foreach line $lines {
     if {$line eq $helper} continue
+
+    # the grade's period stands as a number
+    if {[string match "# core clock period in ps, by grade*" $line] || [string match "# each sign-off configuration sets CLK_PERIOD_PS*" $line]} {
+        continue
+    }
+    if {[string match "if \{\\\[info exists ::CLK_PERIOD_PS\\\]\} \{" $line]} {
+        set period_block 1
+        puts $out "set clk_period $clk_period"
+        continue
+    }
+    if {$period_block} {
+        if {$line eq "\}"} {
+            set period_block 0
+        }
+        continue
+    }
     if {[string match "foreach register \\\[get_cells u_tap.test_mode*" $line]} {
         set skipping 1
         continue
@@ -55,7 +72,7 @@ foreach line $lines {
         puts $out "set_case_analysis $value \[get_pins {[get_full_name [set ::mode_pin($bit)]]}\]"
         continue
     }
-    if {[regexp {at_mean_arrival|mode_pin|mode_low} $line]} {
+    if {[regexp {at_mean_arrival|mode_pin|mode_low|CLK_PERIOD_PS} $line]} {
         error "constraints/$mode.sdc: line not written out: $line"
     }
     puts $out $line

@@ -2,7 +2,7 @@
 
 module bist_tap_tb;
 
-  localparam real CLK_PERIOD = 1.0;
+  parameter real CLK_PERIOD = 1.0;
   localparam real REG_CLK_PERIOD = 10.0;
   localparam real TCK_PERIOD = 20.0;
   localparam logic [31:0] IDCODE_VALUE = 32'h1DF0_5001;
@@ -68,6 +68,7 @@ module bist_tap_tb;
   // clocks
 
   initial begin
+    $display("clk period %0.3f ns", CLK_PERIOD);
     #0.37;
     forever #(CLK_PERIOD / 2) clk = ~clk;
   end

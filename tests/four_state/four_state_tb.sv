@@ -2,7 +2,7 @@
 
 module four_state_tb;
 
-  localparam real CLK_PERIOD = 1.0;
+  parameter real CLK_PERIOD = 1.0;
   localparam real REG_CLK_PERIOD = 10.0;
   localparam real TCK_PERIOD = 20.0;
   localparam int RESET_CYCLES = 100;
@@ -82,6 +82,7 @@ module four_state_tb;
   int failed_outputs;
 
   initial begin
+    $display("clk period %0.3f ns", CLK_PERIOD);
     // resets held over several edges of the slowest clock, then outputs sampled a quarter cycle after each clk edge
     #(RESET_CYCLES * CLK_PERIOD + 0.2);
     rst_n = 1'b1;
