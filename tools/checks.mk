@@ -8,8 +8,9 @@ SCAN_DIR ?= $(CHECKS)/scan
 FOUR_STATE_DIR ?= $(CHECKS)/four_state
 FOUR_STATE_RTL ?= $(RTL_FILES)
 SIM_THREADS ?= 3
+SIM_CLK_PERIOD_NS ?= 1.0
 
-# kit cell models of the RVT flavour, with a renamed copy for the LVT cells
+# kit cell models of the RVT flavour, with renamed copies for the LVT and SLVT cells
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
 SRAM_MODELS = $(wildcard sim/*.v)
@@ -19,6 +20,7 @@ $(CHECKS)/cells.v: $(CELL_MODELS)
 	test -n "$(filter %SEQ_RVT_TT_220101.v,$(CELL_MODELS))"
 	cat $(CELL_MODELS) > $@.tmp
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) >> $@.tmp
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODELS) >> $@.tmp
 	mv $@.tmp $@
 
 # the placed netlist, written from the layout database
@@ -66,7 +68,7 @@ four_state_rtl: $(CHECKS)/cells.v
 
 four_state_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
 	mkdir -p $(FOUR_STATE_DIR)
-	$(call simulate,four_state_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/gates.log,FOUR STATE PASS)
+	$(call simulate,four_state_tb,-G CLK_PERIOD=$(SIM_CLK_PERIOD_NS) $(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) tests/four_state/four_state_tb.sv,$(FOUR_STATE_DIR)/gates.log,FOUR STATE PASS)
 
 # memory BIST through the TAP, one simulation for each line of the runs file, all from one build
 BIST_TAP_DIR ?= $(CHECKS)/bist_tap
@@ -93,14 +95,15 @@ bist_tap: $(CHECKS)/cells.v
 	$(call simulate_runs,bist_tap_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(BIST_TAP_BENCH),$(BIST_TAP_DIR)/rtl,BIST TAP PASS)
 
 bist_tap_gates: $(CHECKS)/cells.v $(GATE_NETLIST)
-	$(call simulate_runs,bist_tap_tb,$(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) $(BIST_TAP_BENCH),$(BIST_TAP_DIR)/gates,BIST TAP PASS)
+	$(call simulate_runs,bist_tap_tb,-G CLK_PERIOD=$(SIM_CLK_PERIOD_NS) $(CHECKS)/cells.v $(SRAM_MODELS) $(GATE_NETLIST) $(BIST_TAP_BENCH),$(BIST_TAP_DIR)/gates,BIST TAP PASS)
 
 # one whole frame at the reset geometry, beat for beat against the model, with the bench's arrays raised to hold it
 FULL_FRAME_DIR ?= $(CHECKS)/full_frame
 FULL_FRAME_BEATS = 393216
 FULL_FRAME_BENCH ?= tb/kobellite_dfu_tb.sv
+FULL_FRAME_PERIOD_NS ?= 1.0
 
 .PHONY: full_frame
 
 full_frame: $(CHECKS)/cells.v $(FULL_FRAME_DIR)/full_frame.out
-	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH) +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=1.0,$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
+	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH) +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=$(FULL_FRAME_PERIOD_NS),$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
