@@ -41,7 +41,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
+.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table check_dropin
 all: placed
 
 include tools/checks.mk
@@ -248,6 +248,15 @@ pin_table:
 
 check_pin_table:
 	python3 scripts/pin_table.py views/$(DESIGN).lef --check doc/pins.rst
+
+# release 1.3 takes the place of release 1.2 on the chip, so it keeps 1.2's outline, pins, pin order and bump
+# feed points; the check reads the files as they stand and builds neither, so a missing one fails it
+DROPIN_LEF ?= $(HANDOFF)/$(DESIGN).lef
+DROPIN_SOURCES ?= $(BUILD)/power_sources.toml
+DROPIN_REFERENCE = views/release_1_2
+check_dropin:
+	python3 scripts/check_dropin.py --lef $(DROPIN_LEF) --sources $(DROPIN_SOURCES) \
+	  --reference-lef $(DROPIN_REFERENCE)/$(DESIGN).lef --reference-sources $(DROPIN_REFERENCE)/power_sources.toml
 
 # the project's own checks of the routed layout: clock insertion and skew in every mode at SS and FF, scan
 # chains and their wire, and the SLVT share
