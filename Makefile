@@ -41,7 +41,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
+.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_placed cell_flavours cell_flavours_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table
 all: placed
 
 include tools/checks.mk
@@ -264,6 +264,16 @@ check_layout: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF_SDC)
 	  > $(BUILD)/logs/scan_check.log 2>&1 || status=1; \
 	grep -A20 "^chain lengths" $(BUILD)/logs/scan_check.log; \
 	exit $$status
+
+# cells, area and leakage at SS by threshold-voltage flavour, with the SLVT share against its limit
+count_flavours = $(PIN_CPUS) python3 scripts/cell_flavours.py --def $(1) --cell-libs $(CELL_LIBS) --macro-libs $(MACRO_LIBS) \
+  --lefs $(CELL_LEFS) $(MACRO_LEFS)
+
+cell_flavours: $(BUILD)/final.def
+	$(call count_flavours,$<)
+
+cell_flavours_placed: $(BUILD)/placed.def
+	$(call count_flavours,$<)
 
 # timing margin by path class in every mode at both corners, on the routed layout with parasitics extracted
 # as sign-off extracts them; the worst slacks are compared with a sign-off report of the same layout
