@@ -263,7 +263,7 @@ check_pin_table:
 # release 1.3 takes the place of release 1.2 on the chip, so it keeps 1.2's outline, pins, pin order and bump
 # feed points; the check reads the files as they stand and builds neither, so a missing one fails it
 DROPIN_LEF ?= $(HANDOFF)/$(DESIGN).lef
-DROPIN_SOURCES ?= $(BUILD)/power_sources.toml
+DROPIN_SOURCES ?= $(HANDOFF)/power_sources.toml
 DROPIN_REFERENCE = views/release_1_2
 check_dropin:
 	python3 scripts/check_dropin.py --lef $(DROPIN_LEF) --sources $(DROPIN_SOURCES) \
@@ -407,6 +407,8 @@ project_checks:
 	status=0; \
 	$(MAKE) check_layout || status=1; \
 	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) check_dropin || status=1; \
+	$(MAKE) cell_flavours || status=1; \
 	$(MAKE) routed_simulations || status=1; \
 	$(MAKE) full_frame FULL_FRAME_PERIOD_NS=0.833 || status=1; \
 	echo "project checks: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \

@@ -83,7 +83,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_tree_skew 50
 # the trunk from the south pin ends in the first branch, which stands this near the die centre, in um
-set clock_branch_reach 25
+set clock_branch_reach 30
 # targets of the core clock at the slow corner, in ps
 set clock_insertion_limit 350
 set clock_skew_limit 80

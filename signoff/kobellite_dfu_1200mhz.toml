@@ -148,7 +148,7 @@ name = "weak_clock_branch"
 build = "python3 tests/faults/weak_clock_buffer.py build/kobellite_dfu/final.def HB1xp67"
 command = "make -f tests/faults/layout_checks.mk clock_tree_check_func PIN_CPUS="
 says = "FAIL: insertion over 350 ps"
-needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.spef", "build/handoff/sdc/func.sdc"]
+needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.spef", "build/handoff/sdc/1200mhz/func.sdc"]
 
 [[fault]]
 name = "swapped_scan_inputs"
@@ -220,3 +220,17 @@ build = "python3 tests/faults/flip_stil_inversion.py build/handoff/kobellite_dfu
 command = "make -o build/checks/cells.v -o build/kobellite_dfu/6_1_final.v -o build/handoff/kobellite_dfu.stil stil_replay NETLIST=build/kobellite_dfu/6_1_final.v STIL_VIEW=build/handoff/kobellite_dfu.stil PIN_CPUS= SIM_THREADS=2"
 says = "STIL REPLAY FAIL"
 needs = ["build/kobellite_dfu/6_1_final.v", "build/handoff/kobellite_dfu.stil", "build/checks/cells.v"]
+
+[[fault]]
+name = "moved_tap_tdo"
+build = "python3 tests/faults/move_pin.py build/handoff/kobellite_dfu.lef tap_tdo 3"
+command = "make check_dropin"
+says = "pin tap_tdo moved on M5"
+needs = ["build/handoff/kobellite_dfu.lef", "build/handoff/power_sources.toml"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/faults/slvt_masters.py build/kobellite_dfu/final.def 0.36"
+command = "make -o build/kobellite_dfu/final.def cell_flavours PIN_CPUS="
+says = "FAIL: SLVT cells are 36.0% of cells"
+needs = ["build/kobellite_dfu/final.def"]
