@@ -23,6 +23,25 @@ $(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sd
 	  > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/synth.log
 
+# the identity of the released layout, as the base of a later metal ECO: the routed DEF and netlist, the tools
+# that built them and the thread count; make identity writes it, and identity_check compares a rebuild with it
+LAYOUT_IDENTITY = tools/layout_1_3.txt
+tool_versions = --version "gatesyn=$$($(GATESYN) --version)" --version "laypnr=$$($(LAYPNR) --version)"
+
+identity: $(BUILD)/final.def $(BUILD)/6_1_final.v
+	{ echo "# release 1.3: the routed layout and netlist that make builds from the release commit, the tools that"; \
+	  echo "# built them, and the thread count that they were built with; written by make identity"; \
+	  echo "threads $(THREADS)"; \
+	  echo "version $$($(GATESYN) --version)"; \
+	  echo "version $$($(LAYPNR) --version)"; \
+	  echo "sha256 $$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1) final.def"; \
+	  echo "sha256 $$(sha256sum < $(BUILD)/6_1_final.v | cut -d' ' -f1) 6_1_final.v"; } > $(LAYOUT_IDENTITY).tmp
+	mv $(LAYOUT_IDENTITY).tmp $(LAYOUT_IDENTITY)
+	cat $(LAYOUT_IDENTITY)
+
+identity_check: $(BUILD)/final.def $(BUILD)/6_1_final.v
+	python3 scripts/check_identity.py --identity $(LAYOUT_IDENTITY) --build $(BUILD) --threads $(THREADS) $(tool_versions)
+
 # equivalence of the last netlist of the placed flow against the RTL, in a folder of real paths
 # with the inputs one level down, since eqcheck refuses links and inputs beside its job
 EQUIV_DIR = $(realpath $(BUILD))/equiv
