@@ -80,7 +80,7 @@ $(BUILD)/3_3_place_detail.odb: $(BUILD)/3_2_scan_chains.odb $(call sources,flow/
 $(BUILD)/placed.def: $(BUILD)/3_3_place_detail.odb
 	cp $(BUILD)/3_3_place_detail.def $@
 
-$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_place_detail.odb $(call sources,flow/clock_tree.tcl $(FLOW_COMMON) $(MODE_SDC))
+$(BUILD)/4_1_clock_tree.odb: $(BUILD)/3_3_place_detail.odb $(call sources,flow/clock_tree.tcl flow/spare_clock.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,4_1_clock_tree,clock_tree)
 
 $(BUILD)/4_2_clock_repair.odb: $(BUILD)/4_1_clock_tree.odb $(call sources,flow/clock_repair.tcl flow/checks.tcl $(FLOW_COMMON) $(MODE_SDC))

@@ -11,6 +11,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$c
 set_mode func
 
 detailed_placement
+source $flow_dir/spare_clock.tcl
 check_placement -verbose
 global_connect
 
