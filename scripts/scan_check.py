@@ -1,5 +1,5 @@
 # scan chain lengths, lockup latches at changes of clock branch, the chains' share of routed signal
-# wire and the SLVT share, on the routed layout
+# wire, the spare flops' clock leaves and the SLVT share, on the routed layout
 import os
 import sys
 
@@ -12,6 +12,8 @@ WIRE_SHARE = 0.04
 SLVT_SHARE = 0.35
 LOCKUP_PREFIX = "scan_lockup_"
 SPARE_PREFIX = "spare_"
+FLOP_PREFIXES = ("SDF", "DFF", "ASYNC_DFF")
+CORE_CLOCK = "clk"
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 tech = Tech()
@@ -350,6 +352,38 @@ for name in used_flops:
     if name not in on_chains:
         failures.append("spare flop %s is listed as used but is on no chain" % name)
 
+# a free spare flop is clocked from the leaf of its nearest functional flop on the ungated core clock, by
+# the distance between cell centres; at a tie any of the nearest will do
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+leaf_flops = []
+spare_flops = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith(FLOP_PREFIXES):
+        continue
+    if free(inst.getName()):
+        spare_flops.append(inst)
+    elif not inst.getName().startswith(SPARE_PREFIX) and clock_branch(inst) == CORE_CLOCK:
+        leaf_flops.append((centre(inst), inst.findITerm("CLK").getNet().getName()))
+if not spare_flops or not leaf_flops:
+    failures.append("%d free spare flops and %d flops on the ungated %s" % (len(spare_flops), len(leaf_flops), CORE_CLOCK))
+spare_distance = 0
+spares_off_leaf = 0
+for inst in spare_flops if leaf_flops else []:
+    x, y = centre(inst)
+    distances = [(abs(point[0] - x) + abs(point[1] - y), net) for point, net in leaf_flops]
+    nearest = min(distance for distance, _ in distances)
+    leaves = sorted({net for distance, net in distances if distance == nearest})
+    spare_distance = max(spare_distance, nearest)
+    net = inst.findITerm("CLK").getNet()
+    if net is None or net.getName() not in leaves:
+        spares_off_leaf += 1
+        failures.append("spare flop %s is clocked from %s, not from the leaf of its nearest flop %.2f um away (%s)" % (
+            inst.getName(), net.getName() if net else "no net", nearest / dbu, " ".join(leaves)))
+
 # cells by threshold voltage, macros and physical cells aside
 cells = 0
 slvt = 0
@@ -366,6 +400,7 @@ print("chain lengths: %s" % " ".join(str(length) for length in lengths))
 print("chain lengths: %d to %d flops, spread %.2f%% of the longest (limit %.0f%%)" % (min(lengths), max(lengths), 100 * spread, 100 * BALANCE))
 print("lockup latches: %d, at every change of clock branch, between %d runs of one branch" % (lockups, runs))
 print("spare cells: %d, %d of them on a chain" % (spares, spares_on_chains))
+print("spare flops: %d free, %d of them off the leaf of their nearest flop, farthest %.2f um" % (len(spare_flops), spares_off_leaf, spare_distance / dbu))
 if used:
     print("used spare cells: %d, %d of them scan flops, %d of those on a chain" % (len(used), len(used_flops), len(on_chains.intersection(used_flops))))
 print("scan chain wire: %.0f um of %.0f um of routed signal wire, %.2f%% (limit %.0f%%)" % (chain_wire / dbu, signal_wire / dbu, 100 * share, 100 * WIRE_SHARE))
