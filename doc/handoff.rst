@@ -479,7 +479,7 @@ A good block reads BIST_STATUS = 0x000003 (done and pass, no fail bit). A failin
 Spare cells
 -----------
 
-The block carries 109 groups of spare cells for a change in the metal layers alone, each of a tie-low cell, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1`` (RVT), on a grid of 12.8 um (Kobellite-DFU plan, Spare cells). ``kobellite_dfu_spares.txt`` lists every spare cell, one a line, as ``GROUP MASTER INSTANCE X Y`` with the cell's origin in um, and lines starting with ``#`` are comments. Instances are named ``spare_GROUP_LABEL``, with the labels ``tie``, ``inv``, ``nand2``, ``nor2``, ``aoi22`` and ``flop``. Every input of a group is on the net ``spare_GROUP_tie_low``, the flop's clock aside, which is on a leaf of the core clock tree, and no output is connected. The list is written from the routed database, and its generator stops if a spare that placement made is missing or has another master, drives a pin, or has an input off its tie, so that a spare which optimization removed or which reached a chain cannot pass into the hand-off.
+The block carries 109 groups of spare cells for a change in the metal layers alone, each of a tie-low cell, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1`` (RVT), on a grid of 12.8 um (Kobellite-DFU plan, Spare cells). ``kobellite_dfu_spares.txt`` lists every spare cell, one a line, as ``GROUP MASTER INSTANCE X Y`` with the cell's origin in um, and lines starting with ``#`` are comments. Instances are named ``spare_GROUP_LABEL``, with the labels ``tie``, ``inv``, ``nand2``, ``nor2``, ``aoi22`` and ``flop``. Every input of a group is on the net ``spare_GROUP_tie_low``, the flop's clock aside, which is on the clock leaf of the nearest functional flop on the ungated core clock, and no output is connected. The list is written from the routed database, and its generator stops if a spare that placement made is missing or has another master, drives a pin, or has an input off its tie, so that a spare which optimization removed or which reached a chain cannot pass into the hand-off.
 
 A change uses a spare by cutting its inputs from the tie net and wiring its pins in the metal layers. The tie cell must stay connected to every input that the change leaves unused.
 
