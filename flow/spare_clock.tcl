@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
     set name [$inst getName]
     if {[string match spare_* $name]} {
-        lappend spare_flops $inst
+        lappend spare_flops [list $name $inst]
         continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -62,7 +62,8 @@ set references [lsort -index 0 $references]
 set moved 0
 set farthest 0
 set report [open $build/reports/spare_clock.txt w]
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops] {
+foreach spare [lsort -index 0 $spare_flops] {
+    lassign $spare name inst
     lassign [centre $inst] x y
     set best {}
     foreach reference $references {
@@ -81,7 +82,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         $clock connect $leaf
         incr moved
     }
-    puts $report [format "%s %s %.3f %s %s" [$inst getName] $flop [expr {$distance / double($dbu)}] [$leaf getName] $old_name]
+    puts $report [format "%s %s %.3f %s %s" $name $flop [expr {$distance / double($dbu)}] [$leaf getName] $old_name]
 }
 close $report
 puts [format "spare clock: %d of %d spare flops moved to the leaf of their nearest flop on %s, farthest %.2f um" \
