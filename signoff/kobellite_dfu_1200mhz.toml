@@ -234,3 +234,10 @@ build = "python3 tests/faults/slvt_masters.py build/kobellite_dfu/final.def 0.36
 command = "make -o build/kobellite_dfu/final.def cell_flavours PIN_CPUS="
 says = "FAIL: SLVT cells are 36.0% of cells"
 needs = ["build/kobellite_dfu/final.def"]
+
+[[fault]]
+name = "spare_on_other_leaf"
+build = "python3 tests/faults/spare_on_other_leaf.py build/kobellite_dfu/final.def spare_0_flop"
+command = "make -f tests/faults/layout_checks.mk scan_check PIN_CPUS="
+says = "spare flop spare_0_flop is clocked from"
+needs = ["build/kobellite_dfu/final.def"]
