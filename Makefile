@@ -96,7 +96,7 @@ $(BUILD)/5_1_route_global.odb: $(BUILD)/4_2_clock_repair.odb $(call sources,flow
 $(BUILD)/5_2_route_detail.odb: $(BUILD)/5_1_route_global.odb $(call sources,flow/route_detail.tcl $(FLOW_COMMON))
 	$(call stage,5_2_route_detail,route_detail)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb $(call sources,flow/eco.tcl $(FLOW_COMMON) $(MODE_SDC))
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb $(call sources,flow/eco.tcl flow/spare_clock.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,5_3_eco,eco)
 
 $(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/final.tcl $(FLOW_COMMON) $(MODE_SDC))

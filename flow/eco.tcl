@@ -49,9 +49,14 @@ foreach port [$block getBTerms] {
 }
 puts "input ports without a buffer: [llength $unbuffered] [lmap port $unbuffered { $port getName }]"
 
+# the clock repair and the routing move cells and split leaves, so the spare flops take the leaf of their
+# nearest flop once more, and again after this stage's own placement
+source $flow_dir/spare_clock.tcl
+set spare_clock_changed [lsort -unique $::spare_clock_nets]
+
 # a round of repair on the routed layout, only where something fails: the fill makes way, the changed
 # cells are placed and their nets routed again, then the fill returns
-if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || [llength $unbuffered] > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || [llength $unbuffered] > 0 || [llength $spare_clock_changed] > 0} {
     remove_fillers
     global_route -start_incremental
 
@@ -80,6 +85,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0 || [llength $unbuffer
     repair_timing -setup -setup_margin $eco_margin
     repair_timing -hold -hold_margin $eco_margin
     detailed_placement
+    source $flow_dir/spare_clock.tcl
+    foreach net [lsort -unique [concat $spare_clock_changed $::spare_clock_nets]] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
     filler_placement $fill_cells

@@ -3,6 +3,7 @@
 # flops behind a clock gate or the test clock mux are passed over, because their clock can stop
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::spare_clock_nets {}
 
 # source of a clock net back through the tree's buffers and inverters: a port name, or nothing where
 # another cell drives it
@@ -81,6 +82,10 @@ foreach spare [lsort -index 0 $spare_flops] {
         $clock disconnect
         $clock connect $leaf
         incr moved
+        if {$old ne "NULL"} {
+            lappend ::spare_clock_nets $old
+        }
+        lappend ::spare_clock_nets $leaf
     }
     puts $report [format "%s %s %.3f %s %s" $name $flop [expr {$distance / double($dbu)}] [$leaf getName] $old_name]
 }

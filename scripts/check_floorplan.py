@@ -202,6 +202,7 @@ def main():
     twins = dict(zip(settings["scan_master_map"].split()[0::2], settings["scan_master_map"].split()[1::2]))
     tap = settings["tap_master"]
     used = 0.0
+    macro_area = 0.0
     for name, (master, location) in floorplan["components"].items():
         if master == tap:
             continue
@@ -210,9 +211,12 @@ def main():
                 master = master.replace(plain, scan)
         width, height = sizes[master]
         used += width * height
+        if master.startswith("fakeram"):
+            macro_area += width * height
     target = float(settings["core_utilization"])
     utilization = used / core_area
     check.expect(abs(utilization - target) <= 0.01, "starting utilization %.3f, target %.2f" % (utilization, target))
+    print("        synthesized cells %.1f um2 with scan flops, macros %.1f um2, core %.1f um2" % (used - macro_area, macro_area, core_area))
     placed_used = sum(sizes[master][0] * sizes[master][1] for master, _ in placed["components"].values() if master != tap)
     print("        placed utilization %.3f" % (placed_used / core_area))
 
