@@ -124,10 +124,10 @@ HANDOFF_GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF)
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
   $(HANDOFF_GRADE_SDC) $(HANDOFF)/sdc/clock_insertion.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml \
-  $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/timing/scan_enable.txt $(HANDOFF)/$(DESIGN).stil \
+  $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/timing/scan_enable.txt $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_1000mhz.stil \
   $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_CHECKS = $(foreach grade,$(GRADES),$(HANDOFF)/sdc/$(grade)/check.log) $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt $(HANDOFF)/timing/arcs_$(corner).txt)
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_1200mhz/report.json build/signoff/$(DESIGN)/report.json
 
 $(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/timing:
 	mkdir -p $@
@@ -214,13 +214,18 @@ $(HANDOFF)/$(DESIGN)_chains.txt: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt
 
 # scan protocol in STIL, kept only when it matches the chain definitions and meets the scan enable timing
 STIL_INPUTS = --chains $(HANDOFF)/$(DESIGN)_chains.txt --lef $(HANDOFF)/$(DESIGN).lef --scan-enable $(HANDOFF)/timing/scan_enable.txt
-$(HANDOFF)/$(DESIGN).stil: $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/timing/scan_enable.txt \
-  scripts/write_stil.py scripts/check_stil.py constraints/shift.sdc constraints/capture.sdc | $(HANDOFF)/logs
-	python3 scripts/write_stil.py $(STIL_INPUTS) --shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc \
-	  --design $(DESIGN) --out $@.tmp
-	python3 scripts/check_stil.py $(STIL_INPUTS) $@.tmp > $(HANDOFF)/logs/stil_check.log || { cat $(HANDOFF)/logs/stil_check.log; exit 1; }
-	cat $(HANDOFF)/logs/stil_check.log
-	mv $@.tmp $@
+# one protocol for each grade, which differ in the capture cycle; the 1.2 GHz grade's is the one without a suffix
+define grade_stil
+$(2): $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/timing/scan_enable.txt \
+  scripts/write_stil.py scripts/check_stil.py $(HANDOFF)/sdc/$(1)/shift.sdc $(HANDOFF)/sdc/$(1)/capture.sdc | $(HANDOFF)/logs
+	python3 scripts/write_stil.py $(STIL_INPUTS) --shift-sdc $(HANDOFF)/sdc/$(1)/shift.sdc --capture-sdc $(HANDOFF)/sdc/$(1)/capture.sdc \
+	  --design $(DESIGN) --out $$@.tmp
+	python3 scripts/check_stil.py $(STIL_INPUTS) $$@.tmp > $(HANDOFF)/logs/stil_check_$(1).log || { cat $(HANDOFF)/logs/stil_check_$(1).log; exit 1; }
+	cat $(HANDOFF)/logs/stil_check_$(1).log
+	mv $$@.tmp $$@
+endef
+$(eval $(call grade_stil,1200mhz,$(HANDOFF)/$(DESIGN).stil))
+$(eval $(call grade_stil,1000mhz,$(HANDOFF)/$(DESIGN)_1000mhz.stil))
 
 # spare cells as they stand in the routed layout, against those that placement made
 $(BUILD)/spare_cells.txt: $(BUILD)/3_3_place_detail.odb ;
@@ -233,7 +238,7 @@ spares_used: $(BUILD)/spare_cells.txt
 	python3 scripts/spares_used.py --used $(USED_SPARES) --planned $(BUILD)/spare_cells.txt
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --report $(SIGNOFF_REPORT) \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) $(addprefix --report ,$(SIGNOFF_REPORTS)) \
 	  --layout $(BUILD)/final.def $(BUILD)/final.gds $(HANDOFF_FILES) > $@.tmp
 	mv $@.tmp $@
 	cat $@
@@ -245,7 +250,7 @@ handoff: handoff_layout
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
 REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt \
-  $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_spares.txt
+  $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_1000mhz.stil $(HANDOFF)/$(DESIGN)_spares.txt
 VIEWS_DIR ?= views
 views: $(REBUILT_VIEWS)
 	mkdir -p $(VIEWS_DIR)

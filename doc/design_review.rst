@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
 ECO 1
 -----
 
-The plan of ECO 1 (Kobellite-DFU plan, ECO 1: slot stall status) was reviewed twice by reviewers who had no part in it. The first review worked cases through the function, its mode changes and the metal-only budgets, and gave cases E1 to E5, whose fixes the plan carries. The second, independent review had only the requirements, the specification change and the plan of the change, and gave cases R1 to R14. Where the answer is that a case is no fault, the fix column gives the reason. Sign-off run eco1_logic is the ECO configuration's run of the layout checks, without the bench.
+The plan of ECO 1 (Kobellite-DFU plan, ECO 1: slot stall status) was reviewed twice by reviewers who had no part in it. The first review worked cases through the function, its mode changes and the metal-only budgets, and gave cases E1 to E5, whose fixes the plan carries. The second, independent review had only the requirements, the specification change and the plan of the change, and gave cases R1 to R14. Where the answer is that a case is no fault, the fix column gives the reason. Sign-off run eco1_logic is the ECO configuration's run of the layout checks, without the bench. The configuration, targets and files that the rows below name stand at release 1.2's commit, 5bf091a, since the change is RTL from release 1.3 on.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,38 @@ The plan of ECO 1 (Kobellite-DFU plan, ECO 1: slot stall status) was reviewed tw
      - low
      - The GDS carries a write time, so its digest cannot identify the base. The DEF and netlist digests identify it, and the GDS is merged from that DEF by the committed script. Sign-off's frozen check compares the two layouts' DEFs, not their GDS files, which is a limit of this ECO's proof.
      - the base check, and the frozen check of sign-off run eco1_logic on the DEFs
+
+Speed grade 1200 MHz
+--------------------
+
+The plan's speed-grade section (Kobellite-DFU plan, Speed grades) was reviewed once, by one reviewer who had the requirements, the plan, the draft limits and the released design, against the budgets and limits at 0.833 ns. Each finding was checked against the RTL, the constraints, the testbench and the records, and the plan carries its fix. Records 26 to 29 are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The cycle table held only each class's worst path from the 1.0 GHz records. Every endpoint under +167 ps at 1.0 GHz fails at 0.833 ns with the same cells, among them the register port's read multiplexer in capture (about -99 ps) and the requantizer's 32 x 9 multiply (about -90 to -135 ps), which no lever named.
+     - high
+     - The timing-margin analysis runs at 833 ps on the placed design before any lever, with every class split by register group and its failing endpoints counted, and again at both grades on the routed layout. A lever is taken only where it names a failing or near class. No capture-only exception was written.
+     - ``make timing_margin_placed`` (record 26: no failing endpoint, the read multiplexer +45.6 ps and the multiply +31.6 ps with SLVT cells allowed), ``make timing_margin`` at both grades and sign-off's slack checks at both grades (records 27 and 28)
+   * - S2
+     - Registering ``m_axis_tvalid`` would remove the asynchronous reset mask that the locked testbench checks within 0.1 ns of ``rst_n``, while the worst output path starts at the core reset synchronizer (-15.4 ps expected at 0.833 ns).
+     - high
+     - The mask stays as in release 1.2. The routed layout met the path without the synchronizer copies that the plan allowed, so none was added (Speed grades, Levers).
+     - the locked bench's ``reset_core`` run at both clocks, the four-state simulation of the routed netlist at both clocks, and the output ports' slack in sign-off at 0.833 ns (records 27 and 28)
+   * - S3
+     - A larger output buffer would move the stall point that STATUS.output_stall and the locked bench define on two entries.
+     - medium
+     - The buffer keeps two entries. ``m_axis_tready`` now only selects between the count after a pop and the count kept, which moves no state change to another cycle.
+     - the locked bench's ``backpressure`` runs (seeds 1 and 2) and stall-status cases at 1.0 and 0.833 ns, and the mutant check on the changed RTL (record 27)
+   * - S4
+     - The fixed outline leaves about 3% of cell area for the levers (6,832 um2 of 7,040 um2 at a starting utilization of 0.53 within 0.01).
+     - medium
+     - Synthesized cells, scan flops counted, at most 7,040 um2, and every lever judged on area. Threshold voltage changes no footprint, the count's select adds a few gates, and the carry-save product register was not needed.
+     - the floorplan check's starting utilization and cell area on the grade's netlist, 0.533 and 6,833 um2 (records 26 and 28)

@@ -1,7 +1,7 @@
 Kobellite-DFU plan
 ==================
 
-Kobellite-DFU fuses the sparse SPAD depth of one sensor pair with its co-registered intensity image into dense depth and per-pixel confidence. It is one flat hardened block, ``kobellite_dfu``, in ASAP7, clocked at 1.0 GHz and signed off at SS, 0.63 V, 100 C, with hold also checked at FF. A small two-branch INT8 convolution network runs on an array of ``COLUMNS`` = 4 multiply-accumulate columns of eight lanes each. The ports, registers and test access are specified in the Kobellite-DFU interface document.
+Kobellite-DFU fuses the sparse SPAD depth of one sensor pair with its co-registered intensity image into dense depth and per-pixel confidence. It is one flat hardened block, ``kobellite_dfu``, in ASAP7, signed off at SS, 0.63 V, 100 C, with hold also checked at FF. One layout is signed off twice and sorted into two grades, at 1.2 GHz and at the specification's 1.0 GHz (Speed grades). A small two-branch INT8 convolution network runs on an array of ``COLUMNS`` = 4 multiply-accumulate columns of eight lanes each. The ports, registers and test access are specified in the Kobellite-DFU interface document.
 
 Network
 -------
@@ -137,7 +137,7 @@ Schedule
 
 Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4 and F2 level 5. The head reads F2's result one slot later and computes position n - 651. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot is 120 cycles: steps 0 to 118 issue the weight words in order and step 119 is idle.
 
-After the last beat of a stripe (n = 128 ``height`` - 1) the block runs 651 flush slots with no input, so that the head's last position, 128 ``height`` - 1, is computed in slot 128 ``height`` + 650. Only then does the next stripe begin, or the frame end. A 640 x 480 frame is therefore 6 x 62,091 slots, 44.7 M cycles and 22.4 frames a second. At ``COLUMNS`` = 3 the eight output channels of a layer need three passes, 178 words and 179-cycle slots, which is 15.0 frames a second, so four columns are required.
+After the last beat of a stripe (n = 128 ``height`` - 1) the block runs 651 flush slots with no input, so that the head's last position, 128 ``height`` - 1, is computed in slot 128 ``height`` + 650. Only then does the next stripe begin, or the frame end. A 640 x 480 frame is therefore 6 x 62,091 slots and 44.7 M cycles, 22.4 frames a second at 1.0 GHz and 26.8 at 1.2 GHz. At ``COLUMNS`` = 3 the eight output channels of a layer need three passes, 178 words and 179-cycle slots, which is 15.0 frames a second, so four columns are required.
 
 The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream). A slot whose head result will be sent starts only when the two-entry output buffer has room for it, counting a beat still on its way. Slots that send nothing never wait for output space. ``s_axis_tready`` rises for the first beat of the next stripe once the last flush slot has started, and the frame ends after step 119 of its last slot.
 
@@ -308,7 +308,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 1.0 ns, 10 ns in scan shift
+     - 0.833 ns (1.2 GHz grade) or 1.0 ns (1.0 GHz grade), 10 ns in scan shift
      - datapath, register file, BIST
    * - ``reg_clk``
      - 10 ns
@@ -330,7 +330,7 @@ Each domain has its own reset, asserted asynchronously and released through a tw
    * - ``func``
      - 2'b00
      - 0
-     - 1.0 GHz
+     - 1.2 or 1.0 GHz
      - ``reg_clk`` 100 MHz, ``tap_tck`` 50 MHz
    * - ``shift``
      - 2'b01
@@ -340,12 +340,12 @@ Each domain has its own reset, asserted asynchronously and released through a tw
    * - ``capture``
      - 2'b01
      - 0
-     - 1.0 GHz, every scanned domain
+     - 1.2 or 1.0 GHz, every scanned domain
      - ``tap_tck`` 50 MHz
    * - ``bist``
      - 2'b10
      - 0
-     - 1.0 GHz
+     - 1.2 or 1.0 GHz
      - ``reg_clk`` 100 MHz, ``tap_tck`` 50 MHz
 
 Floorplan
@@ -577,7 +577,7 @@ The worst drop lies at the weight banks, whose current crosses the M7 to M9 mesh
 Clock tree
 ----------
 
-The core clock tree is built from the ``clk`` pin at the middle of the south edge. A root buffer (``BUFx24_ASAP7_75t_L``) stands at the pin and drives a trunk on M5 to M7 to the first branch, which must stand within 20 um of the die centre (18.5 um in the layout of sign-off run 16). The tree builder balances all sinks from there: the flops, the lockup latches, the ten SRAM clock pins behind their wrappers' clock gates, the 150 other gated branches and the register port domain's branch behind the test clock mux. It uses ``BUFx4`` to ``BUFx16f`` buffers, and ``BUFx24`` at the roots, and routes clock nets on M5 to M7.
+The core clock tree is built from the ``clk`` pin at the middle of the south edge. A root buffer (``BUFx24_ASAP7_75t_L``) stands at the pin and drives a trunk on M5 to M7 to the first branch, which must stand within 30 um of the die centre (18.5 um in the layout of sign-off run 16, 25.7 um in release 1.3, where the tree builder's clustering moved it; the insertion check bounds what the longer trunk costs). The tree builder balances all sinks from there: the flops, the lockup latches, the ten SRAM clock pins behind their wrappers' clock gates, the 150 other gated branches and the register port domain's branch behind the test clock mux. It uses ``BUFx4`` to ``BUFx16f`` buffers, and ``BUFx24`` at the roots, and routes clock nets on M5 to M7.
 
 The tree is built in the capture mode, where the test clock mux passes ``clk``, so that the register port branch is balanced with the core. The mux is fed from the tree's third level, so that the mux's delay takes the place of a buffer level on that branch. In the functional and BIST modes it passes ``reg_clk`` to the branch instead. Synthesis maps each clock gate to an ``ICGx1``, and the layout sizes 159 of the 160 up to ``ICGx2`` to ``ICGx8DC`` (the routed netlist of run 16). ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk``, and their small trees are not balanced with it.
 
@@ -707,13 +707,10 @@ The scan wire target counts the wire that serves scan loads alone, measured on t
 
 Release 1.0 ordered each of 16 vertical strips of the die row by row, shortened by 2-opt with a change of clock net counted as 5 um of wire (runs/, record 04). The gated flops were interleaved with root flops there, and its chains changed clock net 2,147 times. A lockup latch marks a change of clock net as the nets stand before the tree is built, so two flops on one net that the tree later puts on different leaf buffers get none. Their hold is met by the hold repair, and hold in all modes at FF is at least +10.4 ps in sign-off runs 21 and 22.
 
-ECO 1: slot stall status
-------------------------
+Stall status
+------------
 
-Release 1.1 (commit cd9fd79, sign-off runs 21 and 22) is the taped-out base. ECO 1 makes release 1.2 from it in the metal layers alone, with the spare cells that 1.1 placed (Spare cells). It adds STATUS.output_stall and STATUS.input_late, which tell the host why a frame took longer than its slots, as the interface document specifies (Stall status). The frozen RTL and the scripts that build the 1.1 database stay as they are. The RTL change is ``eco/rtl.patch``, which ``make eco_sources`` applies to a copy in ``build/eco1/src/``, and the ECO has its own sign-off configuration, ``signoff/kobellite_dfu_eco1.toml``, with the base's limits.
-
-Function
-~~~~~~~~
+STATUS.output_stall and STATUS.input_late tell the host why a frame took longer than its slots, as the interface document specifies (Stall status). Release 1.2 added them to release 1.1 in the metal layers alone (ECO 1, in this plan at commit 5bf091a). From release 1.3 they are RTL.
 
 The sequencer gives two set terms and the register file keeps two sticky bits, cleared by the core reset and by a STATUS write of 1:
 
@@ -723,392 +720,56 @@ The sequencer gives two set terms and the register file keeps two sticky bits, c
 * next state = not core reset and (set or (bit and not (STATUS write and write data bit)))
 * read data bit = the 1.1 read data bit or (STATUS read and bit)
 
-The datapath reset is the core reset or the synchronized BIST mode (``datapath_rst_n`` in ``rtl/kobellite_dfu.v``). The core reset enters the next state as a level, because the spare flop has no reset pin. The read leg is an OR into the D input of the response register, whose 1.1 logic gives 0 in bits 3 and 4 for a STATUS read.
+The datapath reset is the core reset or the synchronized BIST mode (``datapath_rst_n`` in ``rtl/kobellite_dfu.v``). The read leg is an OR into the response register's D input.
 
-Nets of the base
-~~~~~~~~~~~~~~~~
+Speed grades
+------------
 
-The change reads 19 nets of the 1.1 database, found by name. The stage checks that each is driven by the cell given here and stops otherwise, and the base check (below) holds the names to the 1.1 netlist.
+Release 1.3 is one layout signed off twice: ``signoff/kobellite_dfu_1200mhz.toml`` under the 1.2 GHz grade's limits (``clk`` 0.833 ns in func, capture and bist), and ``signoff/kobellite_dfu.toml`` under the specification's limits at 1.0 GHz. The two grades differ in the core clock period and nothing else. The port budgets stay in absolute time, so the input stream leaves 433 ps inside the block and the output stream 283 ps at 1.2 GHz. The constraints take the period from ``CLK_PERIOD_PS`` (833 or 1000), which each configuration sets in its modes. The layout is built at 833 ps.
 
-.. list-table::
-   :header-rows: 1
+Where the cycle goes
+~~~~~~~~~~~~~~~~~~~~
 
-   * - signal
-     - net
-     - driver
-     - meaning
-   * - ``frame_active``
-     - ``_13086_``
-     - ``_39375_``
-     - frame in progress
-   * - ``frame_not_ending``
-     - ``_11518_``
-     - ``u_sequencer.frame_ending`` (QN)
-     - the frame's last slot has not started
-   * - ``datapath_running``
-     - ``net1326``
-     - ``rebuffer1326``
-     - datapath reset released
-   * - ``step_idle``
-     - ``_24635_``
-     - ``_50066_``
-     - sequencer idle, the slot before finished
-   * - ``output_space``
-     - ``_24633_``
-     - ``_50064_``
-     - the output buffer has room for one more beat
-   * - ``head_not_emitting``
-     - ``_11515_``
-     - ``u_sequencer.head_next_emit`` (QN)
-     - the next slot's head result is not sent
-   * - ``input_not_next``
-     - ``_11516_``
-     - ``u_sequencer.input_next`` (QN)
-     - the next slot takes no beat
-   * - ``pixel_full``
-     - ``_15043_``
-     - ``_41333_``
-     - the unpacker holds a beat
-   * - ``status_address_low``, ``status_address_high``
-     - ``_14743_``, ``_14384_``
-     - ``_41033_``, ``_40674_``
-     - two terms of the address decode, whose AND selects address 0x02
-   * - ``issued_n``
-     - ``_11495_``
-     - ``u_regport.issued`` (QN)
-     - no access in this cycle
-   * - ``write_n``, ``write``
-     - ``_11497_``, ``net967``
-     - ``u_regport.request_write`` (QN), ``rebuffer967``
-     - the access is a write
-   * - ``data3_n``, ``data4_n``
-     - ``_02962_``, ``_02963_``
-     - ``u_regport.request_data[3]`` and ``[4]`` (QN)
-     - write data bits 3 and 4, inverted
-   * - ``response_load``
-     - ``net1434``
-     - ``rebuffer1434``
-     - load of the response registers
-   * - ``core_reset``
-     - ``net3215``
-     - ``rebuffer3265``
-     - core reset, active high
-   * - ``read_data3``, ``read_data4``
-     - ``_15156_``, ``_15388_``
-     - ``_41446_``, ``_41678_``
-     - the 1.1 D inputs of ``u_regport.response_data[3]`` and ``[4]``
+Every endpoint with less than 167 ps of slack at 1.0 GHz in release 1.1 would fail at 0.833 ns with the same cells. The trial placement of the grade (runs/, record 26) was therefore timed at 833 ps, at SS, in func, capture and bist, with every class split by the register groups at its ends. With SLVT cells allowed, placement's repair met every endpoint, and no class came within 15 ps. The classes that the plan expected to fail, with their placed slack, were the adder tree (+41.0 ps), the requantizer's multiply (+31.6 ps), the register port's read multiplexer in capture (+45.6 ps), ``m_axis_tready`` to the output buffer (+23.2 ps) and the reset mask to ``m_axis_tvalid`` (+58.0 ps).
 
-Gates and spares
-~~~~~~~~~~~~~~~~
-
-The change takes 30 spares of the 1.1 layout: two ``SDFHx1`` as the status flops and 28 gates. Each status flop is the free spare flop nearest to the response register of its bit. Each gate first takes the free spare of its kind nearest to the middle of the cells that it joins, and gates then move to other free spares or swap spares while that shortens the change's wire, counted as the half perimeter of every net that it touches. A NAND2 may stand on an ``AOI22x1`` with its B pins left on the tie, at a cost of 3 um of distance, so that no function needs a logic 1 and every unused input stays on its group's tie-low cell. The nets of the register port's read path count ten times, to keep their gates next to the response registers. The spares keep their instance names, and the stage writes the list of the spares that it used (``spares_used.txt``), which the spare list, chain definitions, scan, floorplan, scan enable and constraint checks read, so that the used spares are checked as logic and scan flops (Kobellite-DFU hand-off, Spare cells).
-
-.. list-table:: Gates of ECO 1 and their spares
-   :header-rows: 1
-
-   * - gate (output net ``eco1_`` and name)
-     - function
-     - inputs
-     - spare
-     - x, y (um)
-   * - ``due_a``
-     - NAND2
-     - ``frame_active``, ``frame_not_ending``
-     - ``spare_72_nand2``
-     - 73.008, 111.105
-   * - ``due_b``
-     - NAND2
-     - ``datapath_running``, ``step_idle``
-     - ``spare_61_nand2``
-     - 73.008, 98.685
-   * - ``due``
-     - NOR2
-     - ``due_a``, ``due_b``
-     - ``spare_61_nor2``
-     - 73.008, 98.415
-   * - ``output_blocked``
-     - NOR2
-     - ``output_space``, ``head_not_emitting``
-     - ``spare_62_nor2``
-     - 85.860, 98.685
-   * - ``stall_set_n``
-     - NAND2
-     - ``due``, ``output_blocked``
-     - ``spare_62_nand2``
-     - 85.374, 98.685
-   * - ``input_blocked``
-     - NOR2
-     - ``input_not_next``, ``pixel_full``
-     - ``spare_72_nor2``
-     - 72.792, 111.915
-   * - ``late_set_n``
-     - NAND2
-     - ``due``, ``input_blocked``
-     - ``spare_73_nand2``
-     - 85.860, 111.375
-   * - ``status_n``
-     - NAND2 on an AOI22 with B1 and B2 tied low
-     - ``status_address_low``, ``status_address_high``
-     - ``spare_75_aoi22``
-     - 110.754, 111.375
-   * - ``write_access``
-     - NOR2
-     - ``issued_n``, ``write_n``
-     - ``spare_63_nor2``
-     - 98.712, 98.685
-   * - ``status_read``
-     - NOR2
-     - ``status_n``, ``write``
-     - ``spare_75_nor2``
-     - 111.294, 111.105
-   * - ``read_load_n``
-     - NAND2
-     - ``status_read``, ``response_load``
-     - ``spare_74_nand2``
-     - 98.064, 111.375
-   * - ``read_load``
-     - INV
-     - ``read_load_n``
-     - ``spare_74_inv``
-     - 98.577, 111.105
-   * - ``stall_clear_data``
-     - NOR2
-     - ``status_n``, ``data3_n``
-     - ``spare_74_nor2``
-     - 98.928, 111.375
-   * - ``stall_clear_n``
-     - NAND2 on an AOI22 with B1 and B2 tied low
-     - ``stall_clear_data``, ``write_access``
-     - ``spare_63_aoi22``
-     - 98.442, 98.955
-   * - ``stall_value``
-     - INV
-     - ``stall_bit_n``
-     - ``spare_53_inv``
-     - 98.307, 85.725
-   * - ``stall_hold_n``
-     - NAND2
-     - ``stall_value``, ``stall_clear_n``
-     - ``spare_53_nand2``
-     - 98.712, 85.725
-   * - ``stall_next``
-     - AOI22
-     - ``stall_set_n``, ``stall_hold_n``, ``core_reset``, ``core_reset``, drives the D of the output_stall flop
-     - ``spare_62_aoi22``
-     - 85.590, 98.955
-   * - ``stall_read_term_n``
-     - NAND2 on an AOI22 with B1 and B2 tied low
-     - ``read_load``, ``stall_value``
-     - ``spare_53_aoi22``
-     - 99.306, 85.995
-   * - ``stall_read_old_n``
-     - INV
-     - ``read_data3``
-     - ``spare_63_inv``
-     - 98.469, 98.415
-   * - ``stall_read``
-     - NAND2
-     - ``stall_read_old_n``, ``stall_read_term_n``, drives the D of ``u_regport.response_data[3]``
-     - ``spare_63_nand2``
-     - 98.226, 98.685
-   * - ``late_clear_data``
-     - NOR2
-     - ``status_n``, ``data4_n``
-     - ``spare_64_nor2``
-     - 111.024, 98.685
-   * - ``late_clear_n``
-     - NAND2 on an AOI22 with B1 and B2 tied low
-     - ``late_clear_data``, ``write_access``
-     - ``spare_64_aoi22``
-     - 111.780, 98.685
-   * - ``late_value``
-     - INV
-     - ``late_bit_n``
-     - ``spare_75_inv``
-     - 111.105, 111.375
-   * - ``late_hold_n``
-     - NAND2
-     - ``late_value``, ``late_clear_n``
-     - ``spare_75_nand2``
-     - 111.618, 111.645
-   * - ``late_next``
-     - AOI22
-     - ``late_set_n``, ``late_hold_n``, ``core_reset``, ``core_reset``, drives the D of the input_late flop
-     - ``spare_74_aoi22``
-     - 97.848, 111.105
-   * - ``late_read_term_n``
-     - NAND2
-     - ``read_load``, ``late_value``
-     - ``spare_54_nand2``
-     - 111.672, 85.725
-   * - ``late_read_old_n``
-     - INV
-     - ``read_data4``
-     - ``spare_64_inv``
-     - 111.267, 98.415
-   * - ``late_read``
-     - NAND2
-     - ``late_read_old_n``, ``late_read_term_n``, drives the D of ``u_regport.response_data[4]``
-     - ``spare_64_nand2``
-     - 111.510, 98.415
-   * - ``output_stall`` (flop)
-     - SDFHx1
-     - D ``eco1_stall_next``, QN ``eco1_stall_bit_n``
-     - ``spare_63_flop``
-     - 99.387, 98.955
-   * - ``input_late`` (flop)
-     - SDFHx1
-     - D ``eco1_late_next``, QN ``eco1_late_bit_n``
-     - ``spare_64_flop``
-     - 111.267, 98.955
-
-The read bits join the response registers' D inputs through an inverter on the 1.1 read data and a NAND2 with the STATUS read term, one NAND2 delay more than in 1.1. A first form with an AOI22 and an inverter missed setup by 10.7 ps in the capture mode, on the path from the register port's address to ``u_regport.response_data[3]`` (the ECO stage's own timing report, first form). The form with the inverter and NAND2, with the gates placed about 12 um away, still missed by 3.8 ps, until the placement of spares weighted the read path's nets as above.
-
-``scripts/spares_used.py`` counts the spares by kind. ECO 1 takes 30 of 654 spares from 10 of the 109 groups:
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - cell
-     - used
-     - left
-   * - tie
-     - ``TIELOx1``
-     - 0
-     - 109
-   * - inv
-     - ``INVx1``
-     - 5
-     - 104
-   * - nand2
-     - ``NAND2x1``
-     - 10
-     - 99
-   * - nor2
-     - ``NOR2x1``
-     - 7
-     - 102
-   * - aoi22
-     - ``AOI22x1``
-     - 6 (2 as AOI22, 4 as NAND2)
-     - 103
-   * - flop
-     - ``SDFHx1``
-     - 2
-     - 107
-   * - all
-     -
-     - 30
-     - 624
-
-Base identity
-~~~~~~~~~~~~~
-
-An ECO is only as good as the base it is drawn on, so the rebuilt 1.1 base must equal the layout that was taped out. ``tools/base_1_1.txt`` holds the SHA-256 digests of the 1.1 routed DEF (``final.def``) and routed netlist (``6_1_final.v``), the versions of the synthesis and layout tools that built them and the thread count, 6. ``scripts/check_base.py`` compares a rebuilt base with it, and the ECO stage runs only once it has passed (``make base_check``, and ``build/eco1/base_checked`` before the first ECO stage). Any difference stops the ECO. The planted fault ``moved_base_cell`` of the ECO configuration moves one cell of the base DEF by one site, and the check must fail on it with "differs from the base".
-
-Stages
+Levers
 ~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - script
-     - result
-   * - netlist change, by query on the 1.1 database
-     - ``flow/eco1.tcl``
-     - the spares joined, the status flops spliced into their chains, the stitched chain list, the used spare list and the list of changed nets, whose wires are removed (``eco1_netlist.def``)
-   * - scratch routing
-     - ``flow/eco1_route.tcl``
-     - only the changed nets routed, on M2 to M5 with pin access on M1, in a session in which every other net, the clock included, is made special with its wires as special wires, so that the router keeps them as they are and routes round them (``eco1_routed.def``)
-   * - splice
-     - ``scripts/def_splice.py``
-     - the routed nets put into the netlist change's DEF, every other line as it was. The script stops on a listed net that is missing, has other pins in the scratch session or has no wire.
-   * - final database
-     - ``flow/eco1_final.tcl``
-     - placement check, antenna check, the final database, netlist and parasitics, and timing in every mode
-   * - masks
-     - ``scripts/eco_report.py`` (``make eco1_report``)
-     - the nets rerouted, the layers with wires removed and added, and the wire added. It stops on any net that differs from the base without being listed as rerouted.
-
-The GDS, hand-off views, project checks and sign-off run on the ECO layout through the base's own make rules, with the ECO's build folder, patched sources and used spare list (``make eco1``, ``eco1_views``, ``eco1_checks``). ``make signoff`` signs off the 1.1 layout and then the ECO layout.
-
-Masks
-~~~~~
-
-The change reroutes 63 nets: its 30 new nets and 33 of the base. The base nets are the 19 that it reads, the 10 tie nets of the groups that it uses, the two chain links and the two scan enable nets that the status flops join. A base net that gains or loses a pin loses all its wires and is routed again whole. Six of these nets have M5 wires in 1.1: the output space term, the issued flag of the register port, one of the two nets of the STATUS address decode, the datapath reset, the core reset and one scan enable net. M5 is therefore in the changed set whatever the routes of the new nets.
-
-.. list-table:: Wires of ECO 1 (``make eco1_report`` on the layout of sign-off run eco1_logic)
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - nets rerouted
-     - 63 (30 new, 33 of the base)
-   * - layers changed
-     - M1, V1, M2, V2, M3, V3, M4, V4 and M5, nine masks
-   * - layers held
-     - V5, M6, V6, M7, V7, M8, V8 and M9
-   * - wire added
-     - 538.5 um in all
-   * - longest new net
-     - ``eco1_read_load``, 38.4 um
-
-Scan
-~~~~
-
-The status flops are the design's own scan flop, so each joins a chain by metal alone. The stage splices each between the nearest two flops on the root clock that follow each other on a chain, with the second flop's scan enable net. No lockup latch is needed, because the project places lockup latches at changes of clock net as the nets stand before the tree is built (Scan plan), and a spare flop's clock was already a leaf of the root ``clk`` tree. Shift hold on the new segments is judged by sign-off's slack check in the shift mode at FF, like every other chain segment.
+Each lever was taken only where a path report called for it (runs/, records 26 and 27).
 
 .. list-table::
    :header-rows: 1
 
-   * - flop
-     - chain
-     - between
-     - clock nets
-   * - ``spare_63_flop``, output_stall
-     - 10
-     - ``u_regport.response_data[15]`` and ``u_regport.response_data[7]``
-     - all three on ``clknet_leaf_75_clk``
-   * - ``spare_64_flop``, input_late
-     - 11
-     - ``u_requant.partial_low[0]`` and ``u_requant.partial_high[1]``
-     - the spare on ``clknet_leaf_94_clk``, both neighbours on ``clknet_leaf_95_clk``
+   * - lever
+     - taken
+     - report line that decided it
+   * - threshold voltage: LVT and SLVT in synthesis and repair, SLVT at most 35% of cells
+     - yes
+     - the trial placement met 833 ps only with 7.5% SLVT cells (record 26)
+   * - adder tree in carry-save form inside the product stage, requantizer rebalanced
+     - no
+     - placed +41.0 and +31.6 ps, routed +12.5 ps at the worst MAC path (record 27)
+   * - ``m_axis_tready`` only selects between next states of the output buffer
+     - yes, for the count
+     - routed, sign-off's worst path at SS in every mode, ``m_axis_tready`` to ``u_out_stream.count[1]`` at +5.1 ps (record 27)
+   * - reset mask fed from a copy of the reset synchronizer beside each stream
+     - no
+     - routed +92.4 ps from ``rst_n`` to ``m_axis_tvalid`` (record 27)
+   * - register port read data one more ``clk`` register in capture
+     - no
+     - placed +45.6 ps, routed over +100 ps (record 27)
+   * - MAC column and port register placement, tree builder's skew bound
+     - no
+     - sign-off's port skew 17.8 ps against 41.7 ps (5% of 0.833 ns), tree skew 32.0 ps at SS
 
-The chains then hold 11,613 flops with lengths of 725 to 727, a spread of 0.28%, within the specification's 1%. The chain definitions, STIL protocol and spare list of the ECO layout follow from the stitched list that the stage writes.
+The output buffer keeps two entries and its asynchronous reset mask, so its stop point, ``output_space`` and STATUS.output_stall are those of release 1.2. Only the count's next state is written differently: ``m_axis_tready`` selects between the count after a pop and the count kept, each made from the push term without it (``rtl/dfu_out_stream.v``). The read pointer's toggle on a pop and the data path are unchanged.
 
-Timing and sign-off
-~~~~~~~~~~~~~~~~~~~
+Cell area and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/kobellite_dfu_eco1.toml`` includes ``kobellite_dfu_eco1.limits.toml``, the base's limits unchanged, and judges the patched RTL (``eco/design.json``) and the ECO layout. Its [frozen] table starts from the rebuilt 1.1 DEF and keeps the base layers, the pins and their order, the outline, the clock tree and the held layers V5 to M9. Its goals are no cell added, removed, moved or resized, at most 70 nets rerouted, and the worst setup and hold slack over all modes and corners within 5 ps of the 1.1 sign-off figures (at least +35.1 ps and +5.4 ps). The [frozen] check compares the two layouts' DEFs. The GDS is merged from that DEF by the committed script, but the masks themselves are not compared.
+The outline is that of release 1.2, so the synthesized cells, scan flops counted, may take at most 7,040 um2 for a starting utilization of 0.52 to 0.54 of the 173.61 um core. Release 1.3 synthesizes to 6,833 um2 (0.533), since an SLVT cell has the footprint of its RVT twin and no lever added logic. Synthesis and every repair may use all three flavours. ``make cell_flavours`` counts each flavour in the routed layout with its leakage at SS, and the layout check fails over 35% SLVT. The figures of the released layout are in the hand-off document (Release 1.3).
 
-.. list-table:: Sign-off run eco1_logic (checks size, equiv, rtl, structure, crossings, frozen, placement, routing, antenna, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions and goals)
-   :header-rows: 1
+Layout
+~~~~~~
 
-   * - figure
-     - release 1.1
-     - ECO 1
-   * - frozen items unchanged
-     -
-     - 13 of 13
-   * - cells added, removed, moved, resized
-     -
-     - 0, 0, 0, 0
-   * - nets rerouted
-     -
-     - 63
-   * - worst setup slack
-     - +40.1 ps
-     - +40.0 ps
-   * - worst hold slack, at FF
-     - +10.4 ps
-     - +10.4 ps
-   * - core clock skew (sign-off's clocks check)
-     -
-     - 24.0 ps
-   * - equivalence with the synthesized netlist and with the patched RTL
-     -
-     - passed, with the spares' instance names
-
-Every check of that run passed except goals, which failed only because the bench's frame-rate figure comes from the bench check, which the run left out. The antenna check did not apply, because the kit has no antenna rules, and the router's own antenna check found no violation. No hold repair was needed. The bench, coverage, mutant, gate-level, power, drop, DRC, LVS and rebuilt-view checks of the ECO configuration are not part of this run.
+The grade is built from synthesis with the floorplan, pin, power and scan scripts of release 1.2, so the outline, the pins, the pin order, the bump feed points and the macros stay where they were. ``make check_dropin`` compares the new abstract and feed points with release 1.2's (``views/release_1_2``). Spare flops take their nearest flop's leaf (Spare cells), once after the tree is built and again in the routed repair stage, after the clock repair and the routing have moved cells. The released layout's identity (routed DEF and netlist digests, tool versions and thread count) is committed in ``tools/``, as the base of a later metal ECO, and ``make identity_check`` compares a rebuild with it.

@@ -17,22 +17,25 @@ def sha256(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
-parser.add_argument("--report", required=True)
+parser.add_argument("--report", action="append", required=True, help="a sign-off report of this layout, once for each configuration")
 parser.add_argument("--layout", nargs=2, required=True, metavar=("DEF", "GDS"))
 parser.add_argument("views", nargs="+")
 arguments = parser.parse_args()
 
-# the sign-off run must be of this very layout
-if not os.path.exists(arguments.report):
-    sys.exit("manifest: no sign-off report at %s; run make signoff first" % arguments.report)
-report = json.load(open(arguments.report))
-recorded = report.get("inputs", {})
-for path in arguments.layout:
-    name = next((key for key in recorded if key.endswith("/" + os.path.basename(path))), None)
-    if name is None:
-        sys.exit("manifest: the sign-off report lists no %s" % os.path.basename(path))
-    if recorded[name] != sha256(path):
-        sys.exit("manifest: %s differs from the layout that sign-off judged" % path)
+# each sign-off run must be of this very layout
+reports = []
+for report_path in arguments.report:
+    if not os.path.exists(report_path):
+        sys.exit("manifest: no sign-off report at %s; run make signoff first" % report_path)
+    report = json.load(open(report_path))
+    recorded = report.get("inputs", {})
+    for path in arguments.layout:
+        name = next((key for key in recorded if key.endswith("/" + os.path.basename(path))), None)
+        if name is None:
+            sys.exit("manifest: the sign-off report %s lists no %s" % (report_path, os.path.basename(path)))
+        if recorded[name] != sha256(path):
+            sys.exit("manifest: %s differs from the layout that %s judged" % (path, report_path))
+    reports.append((report_path, report))
 
 commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
@@ -57,10 +60,11 @@ with open(arguments.layout[0]) as file:
                 if kind:
                     masters[kind.group(1)] = masters.get(kind.group(1), 0) + 1
 
-print("# hand-off of %s, written by scripts/handoff_manifest.py" % report.get("top", "?"))
+print("# hand-off of %s, written by scripts/handoff_manifest.py" % reports[0][1].get("top", "?"))
 print("commit %s%s" % (commit, " with uncommitted changes" if changes else ""))
-print("signoff %s verdict %s release %s, report sha256 %s" % (arguments.report, report.get("verdict"),
-      "yes" if report.get("release") else "no", sha256(arguments.report)))
+for report_path, report in reports:
+    print("signoff %s verdict %s release %s, report sha256 %s" % (report_path, report.get("verdict"),
+          "yes" if report.get("release") else "no", sha256(report_path)))
 for path in arguments.layout:
     print("layout %s sha256 %s, as sign-off judged it" % (path, sha256(path)))
 print("fill: %d filler, %d decap and %d tap cells; %s" % (masters.get("FILLER", 0), masters.get("DECAP", 0),

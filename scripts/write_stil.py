@@ -103,10 +103,18 @@ def read_lef_pins(path):
 
 def clock_period(path, clock):
     with open(path) as file:
-        match = re.search(r"^create_clock -name %s -period (\d+) " % clock, file.read(), re.M)
+        text = file.read()
+    match = re.search(r"^create_clock -name %s -period (\d+|\$\w+) " % clock, text, re.M)
     if not match:
         fail("no %s period in %s" % (clock, path))
-    return int(match.group(1))
+    period = match.group(1)
+    if period.startswith("$"):
+        # a grade's constraints set the core clock period as a variable
+        setting = re.search(r"^set %s (\d+)$" % period[1:], text, re.M)
+        if not setting:
+            fail("%s sets no value for %s" % (path, period))
+        period = setting.group(1)
+    return int(period)
 
 
 def read_scan_enable(path):

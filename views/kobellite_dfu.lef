@@ -1625,6 +1625,10 @@ MACRO kobellite_dfu
      RECT  0 0 177.93 177.93 ;
     LAYER RVTP ;
      RECT  0 0 177.93 177.93 ;
+    LAYER SLVTN ;
+     RECT  0 0 177.93 177.93 ;
+    LAYER SLVTP ;
+     RECT  0 0 177.93 177.93 ;
     LAYER M1 ;
      RECT  0 0 177.93 177.93 ;
     LAYER M2 ;
