@@ -414,6 +414,7 @@ project_checks:
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_dropin || status=1; \
 	$(MAKE) cell_flavours || status=1; \
+	$(MAKE) identity_check || status=1; \
 	$(MAKE) routed_simulations || status=1; \
 	$(MAKE) full_frame FULL_FRAME_PERIOD_NS=0.833 || status=1; \
 	echo "project checks: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \

@@ -5,66 +5,37 @@ Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, whic
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with ECO 1, a change in the metal layers alone that adds two sticky bits to STATUS (Kobellite-DFU plan, ECO 1: slot stall status). The chip team gets new masks for M1 to M5 and the vias V1 to V4, nine masks in all. The base layers, V5 to M9, the pins and their order, the outline and the clock tree are those of release 1.1, and sign-off's frozen check holds them unchanged against the rebuilt 1.1 layout (sign-off run eco1_logic). The comparison is made on the two layouts' DEFs, and the GDS is merged from the DEF by ``scripts/gds_merge.py`` as for 1.1.
+Release 1.3 is a new layout of release 1.2's function that closes at 1.2 GHz and drops into 1.2's place (Kobellite-DFU plan, Speed grades). The outline, every pin's layer, shape and place, the pin order and the bump feed points are those of release 1.2, which ``make check_dropin`` compares with the copies in ``views/release_1_2/``. Every mask is new.
 
-The register map changes in one register. STATUS (0x02) gains output_stall in bit [3] and input_late in bit [4], both written 1 to clear and cleared by the core reset (Kobellite-DFU interface, Stall status). On a release 1.1 part they read 0. The ID register and IDCODE are unchanged, so software and testers cannot tell the two releases apart at the ports, and a part's release must be known from the chip's own records.
-
-ECO 1 takes 30 of the 654 spare cells, and 624 are left for a later change:
+One die is sorted into two grades. They differ in the core clock and its constraints, and in nothing else:
 
 .. list-table::
    :header-rows: 1
 
-   * - kind
-     - cell
-     - left
-     - used by ECO 1
-   * - tie
-     - ``TIELOx1``
-     - 109
-     - 0
-   * - inv
-     - ``INVx1``
-     - 104
-     - 5
-   * - nand2
-     - ``NAND2x1``
-     - 99
-     - 10
-   * - nor2
-     - ``NOR2x1``
-     - 102
-     - 7
-   * - aoi22
-     - ``AOI22x1``
-     - 103
-     - 6
-   * - flop
-     - ``SDFHx1``
-     - 107
-     - 2
+   * - grade
+     - ``clk`` in func, capture and bist
+     - constraints
+     - STIL protocol
+     - sign-off configuration
+   * - 1.2 GHz
+     - 0.833 ns
+     - ``sdc/1200mhz/``
+     - ``kobellite_dfu.stil``
+     - ``signoff/kobellite_dfu_1200mhz.toml``
+   * - 1.0 GHz
+     - 1.0 ns
+     - ``sdc/1000mhz/``
+     - ``kobellite_dfu_1000mhz.stil``
+     - ``signoff/kobellite_dfu.toml``
 
-These are the counts of ``make spares_used`` on the ECO layout (``scripts/spares_used.py``). The used spares come from groups 53, 54, 61 to 64 and 72 to 75 and keep their instance names. ``spare_63_flop`` is the output_stall flop and ``spare_64_flop`` the input_late flop.
+``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The two STIL protocols differ only in the capture cycle. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a 1.3 part from a 1.2 part. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
 
-.. list-table:: Views of release 1.2, committed in ``views/eco1/`` (``make eco1_views``)
-   :header-rows: 1
+The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints; their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_3.txt`` (``make identity_check``).
 
-   * - file
-     - what changed from release 1.1
-   * - ``kobellite_dfu.lef``
-     - written from the ECO layout, and equal byte for byte to the 1.1 abstract in the build of the layout of sign-off run eco1_logic
-   * - ``kobellite_dfu_SS.lib``, ``kobellite_dfu_FF.lib``
-     - timing models written from the ECO layout and its parasitics
-   * - ``kobellite_dfu_chains.txt``
-     - chain 10 holds ``spare_63_flop`` between ``u_regport.response_data[15]`` and ``u_regport.response_data[7]``, and chain 11 holds ``spare_64_flop`` between ``u_requant.partial_low[0]`` and ``u_requant.partial_high[1]``. Both chains are 727 flops long, and the others keep their 725 or 726. The 1,519 lockup latches are those of 1.1.
-   * - ``kobellite_dfu.stil``
-     - the same chains, lengths and cells, written from the chain definitions
-   * - ``kobellite_dfu_spares.txt``
-     - the 624 free spares, without the 30 that ECO 1 uses
-
-The ECO configuration's ``rebuilt`` check holds these copies to the views that ``make handoff`` writes in ``build/eco1/handoff/``. The GDS, DEF, netlists, parasitics and constraints of release 1.2 come from ``make handoff`` and are not committed. The release 1.1 views stay in ``views/`` and stay reproducible from commit cd9fd79, whose layout the ECO build rebuilds and holds to its committed digests before it changes anything.
+Release 1.2 (commit 5bf091a) was release 1.1 with ECO 1 in the metal layers alone. Its views and its hand-off description stand at that commit, and ``make handoff`` there builds them.
 
 Views
 -----
@@ -90,8 +61,8 @@ Views
    * - ``kobellite_dfu_SS.spef``, ``kobellite_dfu_FF.spef``
      - parasitics for SS (maximum RC) and FF (minimum RC)
      - ``flow/extract.tcl``
-   * - ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
-     - constraints of each mode, every object named as in the routed netlist
+   * - ``sdc/1200mhz/`` and ``sdc/1000mhz/``: ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+     - constraints of each mode at each grade, every object named as in the routed netlist and the core clock period as a number
      - ``flow/mode_constraints.tcl``
    * - ``sdc/clock_insertion.txt``
      - core clock insertion, skew and reference latency of each mode at SS and FF, and the balancing window of ``clk``
@@ -111,8 +82,8 @@ Views
    * - ``kobellite_dfu_chains.txt``
      - scan chain definitions and test setup
      - ``flow/chain_definitions.tcl``
-   * - ``kobellite_dfu.stil``
-     - scan chains, test setup and scan procedures in STIL
+   * - ``kobellite_dfu.stil``, ``kobellite_dfu_1000mhz.stil``
+     - scan chains, test setup and scan procedures in STIL, capturing at 833 ps and at 1000 ps
      - ``scripts/write_stil.py``, checked by ``scripts/check_stil.py``
    * - ``kobellite_dfu_spares.txt``
      - spare cells, with group, master, instance and place
@@ -339,7 +310,7 @@ Scan entry and shift
 Capture
 ~~~~~~~
 
-For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses at up to 1.0 GHz. ``scan_en`` reaches 11,771 pins (the scan enable of every scan flop and clock gate) through a tree that is slow at its far end, so its edges need the times below at the block's pins. Each edge of ``scan_en`` must come at least ``scan_en_setup_before_clk`` before the next rising edge of ``clk`` (before the first capture pulse, and before the first shift pulse after the capture), and at least ``scan_en_hold_after_clk`` after the last rising edge of ``clk`` (the last shift pulse, and the last capture pulse). ``scripts/scan_enable.tcl`` measures them on the routed layout with the hand-off parasitics, at SS and FF in sessions of their own. The required times are the timer's setup and hold checks at every one of those pins, with the shift constraints' 5% derates and 30 ps setup and 8 ps hold uncertainty and with ``scan_en`` driven by the constraints' ``BUFx2_ASAP7_75t_R``. ``scan_enable.py`` adds 100 ps to the worse corner's figure for the tester's edge placement and rounds up to 10 ps. The figures below were measured by ``make handoff`` on the layout of sign-off runs 21 and 22, and ``timing/scan_enable.txt`` holds them as lines of name and value in ps.
+For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses at up to the grade's frequency (1.2 or 1.0 GHz). ``scan_en`` reaches 11,771 pins (the scan enable of every scan flop and clock gate) through a tree that is slow at its far end, so its edges need the times below at the block's pins. Each edge of ``scan_en`` must come at least ``scan_en_setup_before_clk`` before the next rising edge of ``clk`` (before the first capture pulse, and before the first shift pulse after the capture), and at least ``scan_en_hold_after_clk`` after the last rising edge of ``clk`` (the last shift pulse, and the last capture pulse). ``scripts/scan_enable.tcl`` measures them on the routed layout with the hand-off parasitics, at SS and FF in sessions of their own. The required times are the timer's setup and hold checks at every one of those pins, with the shift constraints' 5% derates and 30 ps setup and 8 ps hold uncertainty and with ``scan_en`` driven by the constraints' ``BUFx2_ASAP7_75t_R``. ``scan_enable.py`` adds 100 ps to the worse corner's figure for the tester's edge placement and rounds up to 10 ps. The figures below were measured by ``make handoff`` on the layout of sign-off runs 21 and 22, and ``timing/scan_enable.txt`` holds them as lines of name and value in ps.
 
 .. list-table:: ``scan_en`` timing (ps)
    :header-rows: 1
@@ -458,7 +429,7 @@ A ``!`` before a cell in ``ScanCells`` marks a cell that holds the complement of
 
 Each clock pulse returns low at the end of its cycle, so the inputs change on the falling edge. The shift and TAP clocks rise at 60% of the period, so that the inputs change 40% of the period after the rise, which is the scan and TAP port budget of the shift constraints. The capture clock keeps the waveform of the capture constraints.
 
-``load_unload`` raises ``scan_en`` in a ``shift`` cycle without a clock pulse and then shifts every chain at once, one ``clk`` pulse a bit. Each capture procedure lowers ``scan_en`` in a ``shift`` cycle without a pulse, in which it also forces the pattern inputs and measures the pattern outputs. ``capture`` stops there, ``capture_clk`` adds one ``clk`` pulse and ``launch_capture`` two pulses 1 ns apart, for an at-speed launch and capture. ``scan_en`` therefore changes only in cycles without a pulse. Its edge is placed at the start of the cycle, or later when the hold figure of the scan enable timing asks for it, and the generator stops if the setup figure is then not met. At 0 ps the edge trails the last rise of ``clk`` by 500 ps or more (after a capture pulse) and leads the next by 10,500 ps or more.
+``load_unload`` raises ``scan_en`` in a ``shift`` cycle without a clock pulse and then shifts every chain at once, one ``clk`` pulse a bit. Each capture procedure lowers ``scan_en`` in a ``shift`` cycle without a pulse, in which it also forces the pattern inputs and measures the pattern outputs. ``capture`` stops there, ``capture_clk`` adds one ``clk`` pulse and ``launch_capture`` two pulses one capture cycle apart (833 ps in ``kobellite_dfu.stil``, 1 ns in ``kobellite_dfu_1000mhz.stil``), for an at-speed launch and capture. ``scan_en`` therefore changes only in cycles without a pulse. Its edge is placed at the start of the cycle, or later when the hold figure of the scan enable timing asks for it, and the generator stops if the setup figure is then not met. At 0 ps the edge trails the last rise of ``clk`` by half a capture cycle or more (417 or 500 ps, after a capture pulse) and leads the next by 10,416 or 10,500 ps or more.
 
 Every procedure fixes the TAP in Run-Test/Idle (``tap_trst_n`` high, ``tap_tms``, ``tap_tdi`` and ``tap_tck`` low), ``rst_n`` and ``reg_rst_n`` high, ``reg_clk`` low, and the register port inputs low. It also sets every output to X at its start and before the capture pulses, because a tester compares an output in every vector until its waveform character changes. ``rst_n`` could be a pattern input, because it reaches the registers through the synchronizers' bypass, but it is held to keep its asynchronous edges away from the capture pulses.
 
@@ -471,7 +442,7 @@ BIST
 
 1. Load TEST_MODE = 2'b10 (BIST mode) through the TAP. The datapath is then held in reset and both streams stop.
 2. Load BIST_CONTROL (0x3) with 1 through Shift-DR. Update-DR starts the run.
-3. Keep ``clk`` at 1.0 GHz for at least 6 us (a run takes 5,127 cycles), then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
+3. Keep ``clk`` at the grade's frequency for at least 6 us (a run takes 5,127 cycles), then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
 4. Load TEST_MODE = 2'b00 to return to the functional mode, and load the weights again.
 
 A good block reads BIST_STATUS = 0x000003 (done and pass, no fail bit). A failing macro sets its fail bit, and bits [15:12] and [23:16] give the first failing macro and address. The register map, the macro order and the March C- sequence are in the interface document. The routed netlist's BIST runs are the BIST TAP simulation, which drives the TAP pins alone with good memories and with one fault of each class planted in the SRAM models, and sign-off's netlist runs of the testbench (Kobellite-DFU verification, Memory faults).

@@ -748,16 +748,16 @@ Each lever was taken only where a path report called for it (runs/, records 26 a
      - the trial placement met 833 ps only with 7.5% SLVT cells (record 26)
    * - adder tree in carry-save form inside the product stage, requantizer rebalanced
      - no
-     - placed +41.0 and +31.6 ps, routed +12.5 ps at the worst MAC path (record 27)
+     - placed +41.0 and +31.6 ps, routed +12.5 ps at the worst MAC path in run 28 and +26.8 ps in run 31 (records 27 and 28)
    * - ``m_axis_tready`` only selects between next states of the output buffer
      - yes, for the count
      - routed, sign-off's worst path at SS in every mode, ``m_axis_tready`` to ``u_out_stream.count[1]`` at +5.1 ps (record 27)
    * - reset mask fed from a copy of the reset synchronizer beside each stream
      - no
-     - routed +92.4 ps from ``rst_n`` to ``m_axis_tvalid`` (record 27)
+     - routed +92.4 ps from ``rst_n`` to ``m_axis_tvalid`` in run 28 and +99.7 ps in run 31 (records 27 and 28)
    * - register port read data one more ``clk`` register in capture
      - no
-     - placed +45.6 ps, routed over +100 ps (record 27)
+     - placed +45.6 ps, routed +88.6 ps in run 31 (records 26 and 28)
    * - MAC column and port register placement, tree builder's skew bound
      - no
      - sign-off's port skew 17.8 ps against 41.7 ps (5% of 0.833 ns), tree skew 32.0 ps at SS

@@ -241,3 +241,10 @@ build = "python3 tests/faults/spare_on_other_leaf.py build/kobellite_dfu/final.d
 command = "make -f tests/faults/layout_checks.mk scan_check PIN_CPUS="
 says = "spare flop spare_0_flop is clocked from"
 needs = ["build/kobellite_dfu/final.def"]
+
+[[fault]]
+name = "moved_cell"
+build = "python3 tests/faults/move_cell.py build/kobellite_dfu/final.def"
+command = "make -o build/kobellite_dfu/final.def -o build/kobellite_dfu/6_1_final.v identity_check"
+says = "differs from the released layout"
+needs = ["build/kobellite_dfu/final.def", "build/kobellite_dfu/6_1_final.v"]
