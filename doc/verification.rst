@@ -18,7 +18,7 @@ Cases
 Testbench
 ---------
 
-The testbench instantiates ``kobellite_dfu`` as ``dut``. It drives ``clk`` at the period given by ``+period_ns`` (1.0 ns by default), ``reg_clk`` at 10 ns and ``tap_tck`` at 20 ns, each with its own phase offset. ``tap_tck`` can be stopped. The chip's own TAP is modelled as a one-bit stage that takes BYPASS, placed between the testbench's TDI and ``tap_tdi``, so every TAP access goes through a two-device chain.
+The testbench instantiates ``kobellite_dfu`` as ``dut``. It drives ``clk`` at the period given by ``+period_ns`` (1.0 ns by default, and 0.833 ns in the 1.2 GHz grade's configuration), ``reg_clk`` at 10 ns and ``tap_tck`` at 20 ns, each with its own phase offset. ``tap_tck`` can be stopped. The chip's own TAP is modelled as a one-bit stage that takes BYPASS, placed between the testbench's TDI and ``tap_tdi``, so every TAP access goes through a two-device chain.
 
 These checks are active in every run, from the moment that the resets have been asserted:
 
@@ -330,10 +330,10 @@ The structural scan chain check passes buffers and inverters alike, so only the 
 
 The faults check took 820 s with two cores on a shared machine. The clock tree check took 226 s on the clean copy and 170 s with the fault, most of it in reading the constraints, and each RTL fault's testbench build with its twelve runs took 160 to 260 s. The other commands took under a minute each. The two STIL faults took 18 s together on one core.
 
-ECO 1 runs
-----------
+Stall status runs
+-----------------
 
-ECO 1 adds STATUS.output_stall (bit 3) and STATUS.input_late (bit 4). The testbench change is a patch in ``eco/`` that ``make eco_sources`` applies to a copy of the testbench, with the same twelve runs and arguments. The model needs no change, because the register sequences of the cases read STATUS only while no frame is in progress, when both bits are 0.
+STATUS.output_stall (bit 3) and STATUS.input_late (bit 4) came with ECO 1 in release 1.2, whose testbench change is part of the testbench from release 1.3 on, with the same twelve runs and arguments. The model needs no change, because the register file's bits do not enter the output stream.
 
 The bits are judged from the stream ports. The beat of a slot is taken at the slot's start and the next slot is due 120 cycles later, so a wait of more than 120 cycles inside a frame with ``s_axis_tready`` high and no beat offered must set input_late, and a wait of at most 100 cycles cannot. A beat held on the output port for more than 240 cycles, with two more beats of its row to come, must set output_stall through the two-entry output buffer, and a hold of at most 100 cycles cannot. A wait between the two bounds leaves its bit uncompared, and the run prints which bits it compared.
 
@@ -358,9 +358,9 @@ The bits are judged from the stream ports. The beat of a slot is taken at the sl
    * - ``bist``
      - BIST mode entered while a frame's slots are due and left again, STATUS 0 in BIST mode and after it.
 
-Run ``eco1_function`` (``signoff run signoff/kobellite_dfu_eco1.toml --only lock,design,bench,coverage,mutants``, on the testbench patch of this section) gave lines of 100% (791 of 791) and branches of 100% (398 of 398). The mutant check caught 26 of 30 over all modules (86.7%, one more proved equivalent and replaced) and 18 of 20 in control logic (90%). One mutant fell in the new logic, the clear of input_late stuck at 0, and ``reset_regport`` caught it. The six survivors are the base's six, those of mutants 1, 3, 11, 21, 91 and 102 in the list above, with the draining mutant numbered 4 in this draw. The twelve runs take about 65 us more simulated time than before, about 3.72 M ``clk`` cycles, mainly because ``reset_core`` now resets in the flush rows, 57 us later.
+On the release 1.3 RTL, the function check (``signoff run signoff/kobellite_dfu.toml --only lock,design,bench,coverage,mutants``) passed all twelve runs at 1.0 ns, and the same runs passed at 0.833 ns in the 1.2 GHz grade's configuration (``signoff run signoff/kobellite_dfu_1200mhz.toml --only design,bench``), at 26.85 frames a second. The mutant check caught 26 of 30 over all modules and 18 of 20 in control logic, with the six survivors of release 1.2 (mutants 1, 4, 11, 21, 91 and 102 in this draw, where 4 is the draining mutant numbered 3 in earlier draws). No mutant survived in the output buffer's count, whose next state 1.3 writes as a selection (Kobellite-DFU plan, Speed grades).
 
-Two rules of the bits cannot be seen at the ports alone. A clear is kept when it meets an event in the same cycle, but the bench places a clear only in a wait that lasts many cycles, where a clear that won would be undone one cycle later. BIST entry sets nothing, but the gate by the datapath reset matters only when a blocked slot falls due in the very cycle of entry, which the bench cannot place through the TAP. Both are proved instead with SymbiYosys (engine ``abc pdr``, an unbounded proof) on the patched ``dfu_regs`` and ``dfu_sequencer`` that ``make eco_sources`` writes, by ``make eco_proofs``. The properties are immediate assertions in two bind files in ``tests/eco/``, and each proof keeps exactly one of them. Every proof starts from any state of the module's registers, with all inputs free, and the RTL's own assertions are left out, because they do not hold from every state.
+Two rules of the bits cannot be seen at the ports alone. A clear is kept when it meets an event in the same cycle, but the bench places a clear only in a wait that lasts many cycles, where a clear that won would be undone one cycle later. BIST entry sets nothing, but the gate by the datapath reset matters only when a blocked slot falls due in the very cycle of entry, which the bench cannot place through the TAP. Both are proved instead with SymbiYosys (engine ``abc pdr``, an unbounded proof) on ``dfu_regs`` and ``dfu_sequencer`` of ``rtl/``, by ``make status_proofs``. The properties are immediate assertions in two bind files in ``tests/status/``, and each proof keeps exactly one of them. Every proof starts from any state of the module's registers, with all inputs free, and the RTL's own assertions are left out, because they do not hold from every state.
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +395,16 @@ Two rules of the bits cannot be seen at the ports alone. A clear is kept when it
      - ``output_stall`` and ``input_late`` are 0 while ``frame_active`` is low
      - the set terms without ``frame_active``
 
-The first three rows fix the next value of each bit in every case, so together they prove the next-state rule of the plan (ECO 1, Function) on ``dfu_regs``. ``make eco_proofs`` proved all eight in 10 s on one core of a loaded machine (commit 5d87a90). ``make eco_proofs_bad`` runs each proof on a copy of the patched module with the change in the last column, and every one failed there with a counterexample of one or two cycles, in 11 s. Either target fails on an error or on a proof stopped at its limit of 120 s, and ``make eco_proofs_bad`` also fails when a broken copy passes.
+The first three rows fix the next value of each bit in every case, so together they prove the next-state rule of the plan (Stall status) on ``dfu_regs``. ``make status_proofs`` runs them on ``rtl/`` (``make eco_proofs`` on the patched copy at release 1.2's commit) proved all eight in 10 s on one core of a loaded machine (commit 5d87a90). ``make status_proofs_bad`` (``make eco_proofs_bad`` at release 1.2) runs each proof on a copy of the module with the change in the last column, and every one failed there with a counterexample of one or two cycles, in 11 s. Either target fails on an error or on a proof stopped at its limit of 120 s, and the broken-copy target also fails when a broken copy passes.
 
 The proofs do not cover the following, which rest on the testbench runs above and on sign-off:
 
 * The top's wiring. That the sequencer's ``rst_n`` is the datapath reset, including BIST mode, and that its two outputs reach ``dfu_regs`` are seen only through the ``bist`` and ``reset_core`` runs, and the cycle of BIST entry is not reached.
 * The register port. That a STATUS write from the port acts in ``dfu_regs`` as one access and that ``reg_rst_n`` leaves the bits alone rest on ``backpressure`` and ``reset_regport``.
 * The set terms themselves, that is when a slot is due and held back by the output or by a missing beat. The proofs show only that neither term is high outside a frame or in the datapath reset.
-* The netlists. The proofs are made on the patched RTL, to which sign-off's equivalence check holds the ECO's netlists.
+* The netlists. The proofs are made on the RTL, to which sign-off's equivalence check holds the netlists.
 
-The planted fault ``eco1_clear_dropped`` drops the write-1-to-clear of output_stall, and ``backpressure +seed=1`` fails on it ("output_stall cleared alone: read of 02 expected 00000012, got 0000001a").
+At release 1.2 the planted fault ``eco1_clear_dropped`` dropped the write-1-to-clear of output_stall, and ``backpressure +seed=1`` failed on it ("output_stall cleared alone: read of 02 expected 00000012, got 0000001a"). Release 1.3's configurations do not plant it again.
 
 Limits
 ------

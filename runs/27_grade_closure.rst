@@ -55,7 +55,7 @@ The clock repair and the routed repair stage had moved cells and split leaves af
      - record 28
      - record 28
 
-On the layout of run 31 the project's clock check gave 288.2 ps of insertion and 32.0 ps of skew at SS, and 177.6 ps and 23.4 ps at FF, in every mode. The chains are 725 and 726 flops long with 1,478 lockup latches, and scan chain wire is 3.71% of routed signal wire. ``make cell_flavours`` counts the threshold flavours against release 1.2, rebuilt from its commit (base check passed):
+Global routing ended with 3 tracks of overflow on as many gcell edges in run 29 and 4 in run 31, out of 4,527 after the first routes, and detailed routing ended each with no violation. On the layout of run 31 the project's clock check gave 288.2 ps of insertion and 32.0 ps of skew at SS, and 177.6 ps and 23.4 ps at FF, in every mode. The chains are 725 and 726 flops long with 1,478 lockup latches, and scan chain wire is 3.71% of routed signal wire. ``make cell_flavours`` counts the threshold flavours against release 1.2, rebuilt from its commit (base check passed):
 
 .. list-table:: Cells by threshold flavour, routed, leakage at SS from Liberty (0.63 V, 100 C)
    :header-rows: 1

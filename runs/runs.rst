@@ -238,3 +238,43 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,259
+   * - 27 trial placement of the 1.2 GHz grade, SLVT allowed, 833 ps
+     - detailed placement
+     - +23.2
+     - 0
+     - +30.0 (ideal clocks)
+     - not routed
+     - not routed
+     - placed, 0.533 at the floorplan
+   * - 28 first routed layout of the grade, sign-off's timing checks at 1.2 GHz
+     - sign-off, timing groups only
+     - +5.1
+     - 0
+     - +10.7
+     - log not kept
+     - 0 in the router
+     - 17,170 after the tree
+   * - 29 the output buffer's count selected by m_axis_tready
+     - routed, the flow's timing
+     - +25.0 (flow)
+     - 0
+     - +8.9 (flow)
+     - 3 tracks after global routing
+     - 0 in the router
+     - 17,298
+   * - 30 spare flops on their nearest flop's leaf in the tree stage
+     - sign-off, timing groups only; scan check failed on 5 spares
+     - +23.0
+     - 0
+     - +9.3
+     - log not kept
+     - 0 in the router
+     - 17,332
+   * - 31 spare flops again in the routed repair stage
+     - routed, project checks
+     - +19.8 (flow)
+     - 0
+     - +8.7 (flow)
+     - 4 tracks after global routing
+     - 0 in the router
+     - 17,332
