@@ -294,7 +294,7 @@ At the RTL freeze, commit 8eb9919, synthesis gives 36,200 cells and 11,644 regis
 Spare cells
 ~~~~~~~~~~~
 
-The base layers carry 109 groups of spare cells, so that a later fix can be made in the metal layers alone. A group holds a tie-low cell, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1``, all of the RVT flavour, in 0.77 um2. The 654 spare cells take 84.2 um2, 1.1% of the cell area at detailed placement. The groups stand on a grid of 12.8 um over the rows, off the macro channels and pin keep-outs, and each cell takes the free site nearest its grid point, so every logic cell has a group within about one grid step. Every input is tied to the group's tie cell and every output is left open. The gates and tie cells are kept through optimization, and the flop is clocked from ``clk`` and left free, so that the tree builder gives it a leaf of the core tree. Once the tree is built, the flop's clock pin is moved to the leaf of the nearest functional flop on the ungated core clock, by the distance between cell centres (``flow/spare_clock.tcl``), so that a later change can put it on a chain beside that flop without crossing a clock branch. Flops behind a clock gate or the test clock mux are passed over, because their clock can stop. The scan check of the routed layout fails on a free spare flop that is on another leaf. No spare is on a scan chain.
+The base layers carry 109 groups of spare cells, so that a later fix can be made in the metal layers alone. A group holds a tie-low cell, ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and ``SDFHx1``, all of the RVT flavour, in 0.77 um2. The 654 spare cells take 84.2 um2, 1.1% of the cell area at detailed placement. The groups stand on a grid of 12.8 um over the rows, off the macro channels and pin keep-outs, and each cell takes the free site nearest its grid point, so every logic cell has a group within about one grid step. Every input is tied to the group's tie cell and every output is left open. The gates and tie cells are kept through optimization, and the flop is clocked from ``clk`` and left free, so that the tree builder gives it a leaf of the core tree. Once the tree is built, the flop's clock pin is moved to the leaf of the nearest functional flop on the ungated core clock, by the distance between cell centres (``flow/spare_clock.tcl``), and again in the routed repair stage and after its placement, since the clock repair and the routing move cells and split leaves, so that a later change can put it on a chain beside that flop without crossing a clock branch. Flops behind a clock gate or the test clock mux are passed over, because their clock can stop. The scan check of the routed layout fails on a free spare flop that is on another leaf. No spare is on a scan chain.
 
 The masters are those that a late fix of the control logic needs, because that is where a change after tape-out is most likely (the sequencer, the register file, the handshakes and the TAP). NAND2, NOR2 and the inverter form any missing or changed condition. AOI22 with the inverter forms a 2:1 multiplexer, which overrides a register's next state or selects a corrected value. The flop adds a state bit or a pipeline stage with its clock already balanced. It is the design's own scan flop, so a change can also stitch it into a chain. A drive strength of x1 suffices for the local loads of such a fix.
 
