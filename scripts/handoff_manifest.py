@@ -74,11 +74,14 @@ checks = [os.path.join(arguments.folder, "timing", name) for name in ("arcs_SS.t
 for path in checks:
     lines = open(path).read().strip().splitlines()
     print("check %s: %s" % (os.path.basename(path), lines[-1]))
-sdc_lines = open(os.path.join(arguments.folder, "sdc", "check.log")).read().strip().splitlines()
-for line in sdc_lines:
-    print("check sdc: %s" % os.path.basename(line))
-stil_lines = open(os.path.join(arguments.folder, "logs", "stil_check.log")).read().strip().splitlines()
-print("check %s" % stil_lines[-1].replace("stil check: ", "stil: ", 1))
+for grade in ("1200mhz", "1000mhz"):
+    sdc_lines = open(os.path.join(arguments.folder, "sdc", grade, "check.log")).read().strip().splitlines()
+    if not sdc_lines:
+        sys.exit("manifest: the constraint check of the %s grade wrote nothing" % grade)
+    for line in sdc_lines:
+        print("check sdc %s: %s" % (grade, os.path.basename(line)))
+    stil_lines = open(os.path.join(arguments.folder, "logs", "stil_check_%s.log" % grade)).read().strip().splitlines()
+    print("check %s" % stil_lines[-1].replace("stil check: ", "stil %s: " % grade, 1))
 
 print("# view, bytes, sha256")
 for path in arguments.views:
