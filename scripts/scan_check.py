@@ -190,7 +190,8 @@ while pending:
         continue
     enable_nets.add(net.getName())
     for iterm in net.getITerms():
-        if iterm.isInputSignal() and is_repeater(iterm.getInst()):
+        # the repair may drive the enable through a clock inverter
+        if iterm.isInputSignal() and (is_repeater(iterm.getInst()) or iterm.getInst().getMaster().getName().startswith("CKINV")):
             out = output_of(iterm.getInst())
             pending.append(out.getNet() if out is not None else None)
 
