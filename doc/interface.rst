@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz or 1.0 GHz by grade
    * - ``rst_n``
      - in
      - 1
@@ -215,7 +215,7 @@ For every stripe, and for each row y = 0 to ``height`` - 1 of it, the block send
 Throughput
 ----------
 
-The block works in pixel slots of 120 ``clk`` cycles, one slot for each input beat of a stripe and 651 flush slots after the last beat of each stripe. A 640 x 480 frame takes 6 x (61,440 + 651) slots, which is 44.7 M cycles or 22.4 frames a second at 1.0 GHz, against the 20 required. The input beat for a slot is accepted at or before the slot's start. During the flush slots of a stripe the block takes no input, except that the first beat of the next stripe can be accepted once the last flush slot has started.
+The block works in pixel slots of 120 ``clk`` cycles, one slot for each input beat of a stripe and 651 flush slots after the last beat of each stripe. A 640 x 480 frame takes 6 x (61,440 + 651) slots, which is 44.7 M cycles, 26.8 frames a second at 1.2 GHz and 22.4 at 1.0 GHz, against the 26.5 and 20 required of the two grades. The input beat for a slot is accepted at or before the slot's start. During the flush slots of a stripe the block takes no input, except that the first beat of the next stripe can be accepted once the last flush slot has started.
 
 Operating states
 ----------------
@@ -724,7 +724,7 @@ A tester runs the BIST with five TAP accesses, each from Run-Test/Idle back to i
      - 2 bits, shift in 2'b00
      - functional mode, and 2'b10 is captured
 
-A one-bit scan of BIST_STATUS reads done alone, so a poll costs six ``tap_tck`` cycles. Done is set 5,127 ``clk`` cycles after the Update-DR of step 2, which is 5.13 us at 1.0 GHz, and a capture of BIST_STATUS sees it from the third rising edge of ``tap_tck`` after that, behind the TAP's two-flop synchronizer. A tester that does not poll can read the status 6 us after step 2.
+A one-bit scan of BIST_STATUS reads done alone, so a poll costs six ``tap_tck`` cycles. Done is set 5,127 ``clk`` cycles after the Update-DR of step 2, which is 4.27 us at 1.2 GHz and 5.13 us at 1.0 GHz, and a capture of BIST_STATUS sees it from the third rising edge of ``tap_tck`` after that, behind the TAP's two-flop synchronizer. A tester that does not poll can read the status 6 us after step 2.
 
 The BIST TAP simulation (``tests/bist``) drives only the TAP pins, ``clk`` and the resets. On the routed netlist of sign-off run 16 (``make signoff`` on commit b462beb, runs/, record 16) all six of its runs passed and read these statuses:
 
