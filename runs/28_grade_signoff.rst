@@ -60,3 +60,5 @@ The power rises by 1.19 times at 1.2 GHz against the same layout at 1.0 GHz, in 
 The project's checks passed: the clock check (288.2 ps and 32.0 ps at SS, 177.6 ps and 23.4 ps at FF, every mode), the scan check (16 chains of 725 and 726 flops, 1,478 lockup latches, 0 of 109 spare flops off their nearest flop's leaf, chain wire 3.71%), the floorplan check, the drop-in check against release 1.2's abstract and feed points, the flavour count (8.4% SLVT), the identity check, the scan shift (790 shifts) and STIL replay (23,235 compares) of the routed netlist, the four-state simulation and the six BIST TAP runs of the routed netlist at 0.833 ns and at 1.0 ns, and the whole 640 x 480 frame on the RTL at 0.833 ns (26.858 fps measured, 308,403 checks, 0 errors).
 
 The project's scan check read the scan enable tree as 28 um of wire in this run, because the repair had put a clock inverter at the tree's root, which the check's walk did not pass. The enable tree is not judged. After the fix, the same layout reads 15,128 um (3.84%), and chains and tree together 7.56%. The timing-margin analysis of the routed layout at 833 ps (``make timing_margin_grade``, run before this sign-off on the identical layout of run 31) found no failing endpoint and gave +24.5 ps at ``m_axis_tready`` to the count, +26.7 ps from the sequencer's issue step to the operand select, +26.8 ps in the MAC column's product stage and +29.4 ps in its tree stage, each at SS in capture. Any further gain at 1.2 GHz would come first from the output stream, whose budget leaves 283 ps inside the block, then from the MAC column's two stages together, which the carry-save lever of the plan would rebalance.
+
+After the sign-off, ``make timing_margin`` ran at both grades on the same layout and compared its worst slack in every mode and corner with run 32's reports. Every figure agreed to the tenth of a picosecond: at 1.2 GHz +25.0 ps (func), +24.5 ps (capture) and +99.7 ps (shift) at SS and +9.3 ps of hold at FF, at 1.0 GHz +192.0 ps in func at SS. No endpoint fails at either grade. At 1.2 GHz no setup endpoint at SS is within 15 ps, while 153 hold endpoints at FF are (func).
