@@ -278,3 +278,35 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 4 tracks after global routing
      - 0 in the router
      - 17,332
+   * - 32 full sign-off of the 1.3 layout at both grades, at fdc3898, passed
+     - sign-off
+     - +24.5 (1.2 GHz), +191.5 (1.0 GHz)
+     - 0
+     - +9.3
+     - 4 tracks after global routing
+     - 0
+     - 17,332
+   * - 33 full sign-off at the release commit cb8acdb, passed
+     - sign-off
+     - +24.5 (1.2 GHz), +191.5 (1.0 GHz)
+     - 0
+     - +9.3
+     - 4 tracks after global routing
+     - 0
+     - 17,332
+   * - 34 release 1.3, 1.2 GHz configuration with --release, passed
+     - sign-off
+     - +24.5
+     - 0
+     - +9.3
+     - 4 tracks after global routing
+     - 0
+     - 17,332
+   * - 35 release 1.3, 1.0 GHz configuration with --release, passed
+     - sign-off
+     - +191.5
+     - 0
+     - +9.3
+     - 4 tracks after global routing
+     - 0
+     - 17,332
