@@ -1,7 +1,7 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.2 it builds the layout of ECO 1 and writes its views into ``build/eco1/handoff/``, and ``make handoff_layout`` writes those of the base layout into ``build/handoff/``. This document describes release 1.1, whose layout sign-off runs 21 and 22 judged (runs/, records 21 and 22), and the section Release 1.2 gives what ECO 1 changes. Its figures come from ``make handoff`` on the 1.1 layout, unless another run is named.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.3 it writes them into ``build/handoff/`` from the layout of sign-off runs 32 to 35 (runs/, records 28 and 29). The section Release 1.3 gives the grades and the figures of the new layout that an integrator balances and tests with. The later sections describe the views and procedures, and their figures were measured on release 1.1 (records 21 and 22) unless another run is named. Those figures were not measured again on release 1.3 and hold only for its views as far as the Release 1.3 section repeats them.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
@@ -34,6 +34,32 @@ One die is sorted into two grades. They differ in the core clock and its constra
 ``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The two STIL protocols differ only in the capture cycle. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a 1.3 part from a 1.2 part. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
 
 The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints; their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_3.txt`` (``make identity_check``).
+
+The figures that differ from release 1.1, from ``make handoff`` on the release layout (runs 33 to 35):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - core clock insertion, earliest, mean and latest sink (ps), every mode
+     - 256.2, 272.7, 288.2
+     - 154.2, 166.2, 177.6
+   * - skew (ps)
+     - 32.0
+     - 23.4
+   * - reference pin latency, early and late, func (ps)
+     - 231.1, 273.3
+     - 141.2, 165.3
+   * - neighbours' ``clk`` edge that the functional port slacks allow, after the block's pin, at 1.2 GHz (ps)
+     - 177.8 to 287.2
+     - 124.6 to 208.8
+   * - ``scan_en`` arrival at its 11,773 sinks (ps)
+     - 123.5 to 1,090.1
+     - 60.3 to 555.6
+
+``timing/scan_enable.txt`` asks for ``scan_en_setup_before_clk`` 1,090 ps and ``scan_en_hold_after_clk`` 280 ps, which both STIL protocols keep (10,416 ps and 417 ps at 1.2 GHz, 10,500 ps and 500 ps at 1.0 GHz). The balancing window is the one of ``sdc/clock_insertion.txt``: the chip's insertion to the ``clk`` pin should lie between 62.8 and 172.2 ps at SS (97.8 ps puts the neighbours' edge at the reference latency when they see ``clk`` 350 ps after the chip's root).
 
 Release 1.2 (commit 5bf091a) was release 1.1 with ECO 1 in the metal layers alone. Its views and its hand-off description stand at that commit, and ``make handoff`` there builds them.
 
