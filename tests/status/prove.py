@@ -54,8 +54,8 @@ PROOFS = [
     Proof("core_reset_clears", "the core reset clears both bits",
           "dfu_regs", "status_bits.sv",
           [("dfu_regs.v",
-            "            output_stall_bit <= 1'b0;\n            input_late_bit <= 1'b0;\n            frame_count <= 16'd0;\n",
-            "            frame_count <= 16'd0;\n")]),
+            "            output_stall_bit <= 1'b0;\n            input_late_bit <= 1'b0;\n        end else begin\n",
+            "        end else begin\n")]),
     Proof("status_read", "a STATUS read returns input_late and output_stall in bits 4 and 3, and 0 above",
           "dfu_regs", "status_bits.sv",
           [("dfu_regs.v",
@@ -92,7 +92,8 @@ def sby_text(proof, work):
     # mapped to registers and the array elements' names are hidden. Each proof keeps its own assertion
     # only, because the RTL's assertions do not hold from every state (the testbench runs check them).
     script = [
-        f"read_slang --top {proof.top} {work / (proof.top + '.v')} {ROOT / 'tests/status' / proof.checks}",
+        f"read_slang --top {proof.top} {work / (proof.top + '.v')} {ROOT / 'tests/status' / proof.checks} "
+        f"{ROOT / 'rtl/dfu_clock_gate.v'} {ROOT / 'tests/mutants/clock_gate_cell.v'}",
         f"hierarchy -top {proof.top}",
         "proc",
         "flatten",
@@ -102,7 +103,7 @@ def sby_text(proof, work):
         "select -assert-count 1 t:$check",
         "opt_clean",
     ]
-    return "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format("\n".join(script))
+    return "[options]\nmode prove\nmulticlock on\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format("\n".join(script))
 
 
 def run(proof, bad, build, timeout):
