@@ -107,3 +107,48 @@ FULL_FRAME_PERIOD_NS ?= 1.0
 
 full_frame: $(CHECKS)/cells.v $(FULL_FRAME_DIR)/full_frame.out
 	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH) +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=$(FULL_FRAME_PERIOD_NS),$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
+
+# the RTL in PORT_RTL beside release 1.3's RTL from its commit, every output port compared at every clock
+# edge, in the two directed runs of the power recovery review; the bad copies patch PORT_RTL with a gate
+# opened by the wrong reset, and each must fail its run on a port difference
+PORT_RTL ?= rtl
+PORT_RTL_FILES ?= $(addprefix $(PORT_RTL)/,$(notdir $(RTL_FILES)))
+PORT_DIR ?= $(CHECKS)/ports
+PORT_RELEASE = cb8acdb
+PORT_RUNS = register_reset bist_entry
+PORT_BAD = register_reset:response_gate bist_entry:marker_gate
+PORT_BENCH = tests/ports/port_compare_tb.sv
+PORT_REFERENCE = $(PORT_DIR)/release_1_3/files.f
+
+$(PORT_REFERENCE): tests/ports/release_copy.py
+	python3 tests/ports/release_copy.py --commit $(PORT_RELEASE) --suffix _r13 --out $(@D)
+
+port_run = $(SIMULATE) --top port_compare_tb $(CHECKS)/cells.v $(SRAM_MODELS) $(2) -f $(PORT_REFERENCE) $(PORT_BENCH) \
+  +run=$(1) > $(3) 2>&1
+
+.PHONY: port_compare port_compare_bad
+
+port_compare: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH)
+	@status=0; \
+	for run in $(PORT_RUNS); do \
+	  $(call port_run,$$run,$(PORT_RTL_FILES),$(PORT_DIR)/$$run.log); result=$$?; \
+	  tail -7 $(PORT_DIR)/$$run.log; \
+	  test $$result -eq 0 && grep -q "^PORT COMPARE PASS" $(PORT_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+port_compare_bad: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH)
+	@status=0; \
+	for pair in $(PORT_BAD); do \
+	  run=$${pair%%:*}; fault=tests/ports/$${run}_$${pair#*:}.patch; copy=$(PORT_DIR)/bad_$$run; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(PORT_RTL) $$copy/rtl; \
+	  if ! patch -s -p1 -d $$copy < $$fault; then echo "$$fault does not apply to $(PORT_RTL)"; status=1; continue; fi; \
+	  $(call port_run,$$run,$(addprefix $$copy/rtl/,$(notdir $(PORT_RTL_FILES))),$$copy/sim.log); result=$$?; \
+	  sed -n '/first difference/,/PORT COMPARE/p' $$copy/sim.log; \
+	  if test $$result -ne 0 && grep -q "first difference" $$copy/sim.log && grep -q "PORT COMPARE FAIL" $$copy/sim.log; then \
+	    echo "$$fault: run $$run failed, as it must"; \
+	  else \
+	    echo "$$fault: run $$run did not fail on a port difference"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
