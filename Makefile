@@ -380,6 +380,36 @@ drc_coverage: $(foreach run,$(DRC_RUNS),$(run)/report.json)
 	$(PYTHON_EXE) scripts/drc_coverage.py --label sign-off $(foreach seed,$(DRC_SEEDS),--label seed_$(seed)) \
 	  $(foreach run,$(DRC_EARLIER),--label $(notdir $(run))) $(DRC_FIRST) $(DRC_RUNS) $(DRC_EARLIER)
 
+# power of a sign-off run by kind, by unit and by root-clock register group with its load duty; POWER_SOURCE is the
+# checkout whose RTL and testbench the run signed off, and POWER_CONFIG its sign-off configuration
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_SOURCE ?= .
+POWER_CONFIG ?= $(POWER_SOURCE)/signoff/$(notdir $(POWER_RUN)).toml
+POWER_OUT = $(BUILD)/power_breakdown/$(notdir $(POWER_RUN))
+POWER_OUT_PATH = $(abspath $(POWER_OUT))
+POWER_DESIGN = $(POWER_SOURCE)/design.json
+POWER_BENCH = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(POWER_DESIGN))
+POWER_SIM_FILES = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["files"] + design["bench"]["files"]))' \
+  $(POWER_DESIGN)) $(patsubst $(POWER_SOURCE)/%,%,$(wildcard $(POWER_SOURCE)/sim/*.v)) $(abspath tests/power/cells.v)
+POWER_ARGUMENTS = --config $(POWER_CONFIG) --design $(POWER_DESIGN) --libs $(CELL_LIBS) $(MACRO_LIBS) --lefs $(CELL_LEFS) $(MACRO_LEFS)
+POWER_BREAKDOWN = $(PIN_CPUS) python3 scripts/power_breakdown.py $(POWER_RUN) --out $(POWER_OUT) $(POWER_ARGUMENTS)
+
+.PHONY: power_breakdown power_breakdown_tests
+power_breakdown: $(POWER_OUT)/counts.txt $(POWER_OUT)/sim.log
+	$(POWER_BREAKDOWN) --counts $(POWER_OUT)/counts.txt --sim-log $(POWER_OUT)/sim.log
+
+$(POWER_OUT)/groups.tsv $(POWER_OUT)/window.txt &: $(POWER_RUN)/report.json scripts/power_breakdown.py
+	$(POWER_BREAKDOWN) --groups-only
+
+$(POWER_OUT)/probe.sv: $(POWER_OUT)/groups.tsv scripts/power_probe.py
+	python3 scripts/power_probe.py $< --out $@
+
+include tools/power.mk
+
+# the breakdown stops on a cut power table and on an activity line that it cannot read, and passes on the run itself
+power_breakdown_tests: $(POWER_OUT)/counts.txt $(POWER_OUT)/sim.log
+	$(PIN_CPUS) tests/power/run_tests.sh $(POWER_RUN) $(POWER_OUT) $(POWER_ARGUMENTS)
+
 # picture of the routed block, committed with the documents
 picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
