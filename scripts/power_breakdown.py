@@ -545,6 +545,8 @@ def main():
         kinds[instance] = kind
 
     by_kind = {}
+    by_clock_part = {}
+    clock_part_cells = collections.Counter()
     leakage_by_flavour = collections.Counter()
     macro_lines = [0.0, 0.0, 0.0, 0.0]
     macro_fixed_mw = 0.0
@@ -563,6 +565,12 @@ def main():
             add(by_kind, "flop_data", [values[0] - clock_pin, values[1], values[2], values[3] - clock_pin])
         else:
             add(by_kind, kind, values)
+        if kind == "clock":
+            functions = {pin_info["function"] for pin_info in cells[cell]["pins"].values() if pin_info["direction"] == "output"}
+            part = "clock gates" if cells[cell]["kind"] == "gate" else "tree buffers and inverters" if functions <= {"A", "!A", "(!A)"} \
+                else "muxes and other gates"
+            add(by_clock_part, part, values)
+            clock_part_cells[part] += 1
         flavour = flavour_of(cell)
         if flavour is None and values[2] > 0:
             raise InputError("cell %s of %s has leakage and no threshold flavour" % (cell, instance))
@@ -787,6 +795,12 @@ def main():
     text.append("")
     text.append(markdown_table(["kind"] + list(COLUMNS), kind_rows))
     text.append("")
+    text.append("The clock cells by function:")
+    text.append("")
+    text.append(markdown_table(["clock cells", "count"] + list(COLUMNS),
+                               [[part, "%d" % clock_part_cells[part]] + ["%.3f" % value for value in milliwatt(values)]
+                                for part, values in sorted(by_clock_part.items(), key=lambda item: -item[1][3])]))
+    text.append("")
     text.append("The SRAM figure is the configuration's power setting for each macro plus the power that the macros' own views "
                 "give, as sign-off counts it (macro_power_mw %.3f)." % figures["macro_power_mw"])
     text.append("")
@@ -832,7 +846,8 @@ def main():
     result = {
         "run": os.path.abspath(folder), "name": name, "power_mw": figures["power_mw"], "total_mw": total_mw,
         "window": dict(window, cycles=window_cycles), "clock_ports": roots, "clock_nets": len(clock_nets), "clock_cells": len(clock_cells),
-        "kinds_mw": result_kinds, "logic_mw": dict(zip(COLUMNS, logic)),
+        "kinds_mw": result_kinds,
+        "clock_cells_mw": {part: dict(zip(COLUMNS, milliwatt(values)), cells=clock_part_cells[part]) for part, values in by_clock_part.items()}, "logic_mw": dict(zip(COLUMNS, logic)),
         "sram_mw": {"settings": macro_fixed_mw, "views": macro_lines[3] * 1e3, "total": sram_mw},
         "leakage_by_flavour_mw": {flavour: leakage_by_flavour[flavour] * 1e3 for flavour, _ in FLAVOURS},
         "flop_clock_pin_estimates": estimates,
