@@ -795,6 +795,13 @@ def main():
     text.append("")
     text.append(markdown_table(["kind"] + list(COLUMNS), kind_rows))
     text.append("")
+    sequential = sum(by_kind.get(kind, [0.0] * 4)[3] for kind in ("flop_clock", "flop_data", "lockup")) * 1e3
+    combinational = sum(by_kind.get(kind, [0.0] * 4)[3] for kind in ("combinational", "hold", "repair", "remap", "spare")) * 1e3
+    text.append("Sign-off's own split gives %.3f mW of clock, %.3f mW of sequential and %.3f mW of combinational power, "
+                "against %.3f, %.3f and %.3f mW for the same groups of kinds here."
+                % (figures.get("clock_power_mw", float("nan")), figures.get("sequential_power_mw", float("nan")),
+                   figures.get("combinational_power_mw", float("nan")), by_kind.get("clock", [0.0] * 4)[3] * 1e3, sequential, combinational))
+    text.append("")
     text.append("The clock cells by function:")
     text.append("")
     text.append(markdown_table(["clock cells", "count"] + list(COLUMNS),
