@@ -3,7 +3,7 @@
 POWER_SIM_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique
 POWER_SIM_JOBS ?= 2
-window_value = $$(awk '$$1 == "$(1)" {print $$2}' $(POWER_OUT)/window.txt)
+window_value = $$(awk '$$1 == "$(1)" {print $$2}' $(POWER_OUT_PATH)/window.txt)
 
 $(POWER_OUT)/counts.txt $(POWER_OUT)/sim.log &: $(POWER_OUT)/probe.sv $(POWER_OUT)/window.txt
 	rm -rf $(POWER_OUT)/sim
