@@ -227,9 +227,10 @@ def clock_ports(path):
 
 def macro_settings(config_path):
     config = tomllib.load(open(need(config_path), "rb"))
+    checkout = os.path.dirname(os.path.dirname(os.path.abspath(config_path)))
     settings = {}
     for include in config.get("include", []):
-        included = tomllib.load(open(need(include), "rb"))
+        included = tomllib.load(open(need(os.path.join(checkout, include)), "rb"))
         settings.update(included.get("power", {}).get("macro_mw", {}))
     settings.update(config.get("power", {}).get("macro_mw", {}))
     if not settings:
