@@ -45,7 +45,7 @@ $(STAMPS)/%.sha: % FORCE
 
 include tools/tools.mk
 
-.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_grade timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table check_dropin cell_flavours cell_flavours_placed
+.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco power_recovery final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_grade timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table check_dropin cell_flavours cell_flavours_placed
 all: placed
 
 include tools/checks.mk
@@ -99,7 +99,10 @@ $(BUILD)/5_2_route_detail.odb: $(BUILD)/5_1_route_global.odb $(call sources,flow
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route_detail.odb $(call sources,flow/eco.tcl flow/spare_clock.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,5_3_eco,eco)
 
-$(BUILD)/6_1_final.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/final.tcl $(FLOW_COMMON) $(MODE_SDC))
+$(BUILD)/5_4_power_recovery.odb: $(BUILD)/5_3_eco.odb $(call sources,flow/power_recovery.tcl $(FLOW_COMMON) $(MODE_SDC))
+	$(call stage,5_4_power_recovery,power_recovery)
+
+$(BUILD)/6_1_final.odb: $(BUILD)/5_4_power_recovery.odb $(call sources,flow/final.tcl $(FLOW_COMMON) $(MODE_SDC))
 	$(call stage,6_1_final,final)
 
 $(BUILD)/final.def: $(BUILD)/6_1_final.odb
@@ -446,6 +449,7 @@ clock_tree: $(BUILD)/4_2_clock_repair.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
 eco: $(BUILD)/5_3_eco.odb
+power_recovery: $(BUILD)/5_4_power_recovery.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 

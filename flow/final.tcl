@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_3_eco
+load_stage 5_4_power_recovery
 global_connect
 check_placement -verbose
 set antenna_violations [check_antennas -report_file $build/reports/final_antenna.rpt]
