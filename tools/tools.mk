@@ -55,3 +55,5 @@ $(BUILD)/equiv/passed: $(EQUIV_NETLIST) $(BUILD)/synth.v tools/equiv.tcl
 	cd $(EQUIV_DIR) && $(PIN_CPUS) $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; test $$status -eq 0
 	touch $@
+
+include tools/equiv_release.mk
