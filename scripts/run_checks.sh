@@ -48,6 +48,10 @@ step four_state make four_state
 step scan_shift make scan_shift
 step bist_tap make bist_tap
 
+# the RTL against release 1.3's at the ports, and each run failing on its gate opened by the wrong reset
+step port_compare make port_compare
+step port_compare_bad make port_compare_bad
+
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
