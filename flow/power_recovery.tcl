@@ -17,11 +17,11 @@ write_spef $build/5_4_power_recovery_start.spef
 read_spef $build/5_4_power_recovery_start.spef
 set start_time [clock seconds]
 
-# floors of the stage's own timing, in ps
-# the routed flow read release 1.3's worst setup 4.7 ps below sign-off (+19.8 against +24.5) and its worst
-# hold 0.6 ps below (+8.7 against +9.3); per endpoint the flow's wires gave between 0.3 ps more and 10.8 ps
-# less setup slack than sign-off's, and up to 2.7 ps more hold slack, so each floor keeps a guard above
-# sign-off's bar that covers the worst of these
+# floors of the stage's own timing, in ps, each a guard above sign-off's bar (+20 setup, +9 hold)
+# on release 1.3 the flow read the worst setup 4.7 ps under sign-off (+19.8 against +24.5) and the worst
+# hold 0.6 ps under (+8.7 against +9.3); timed with sign-off's extraction instead, endpoints under 60 ps
+# of setup slack moved by -0.3 to +10.8 ps and endpoints under 30 ps of hold slack by -2.7 to +0.7 ps, so
+# the guards are 2 ps and 3 ps
 set setup_floor 22.0
 set hold_floor 12.0
 # cells whose worst setup slack is this far above the floor are swapped together before the others are
@@ -577,5 +577,5 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $violators_after] > 0} {
     check_placement -verbose
 }
 
-save_stage 5_4_power_recovery
 check_end
+save_stage 5_4_power_recovery
