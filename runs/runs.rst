@@ -310,7 +310,7 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 4 tracks after global routing
      - 0
      - 17,332
-   * - 30 threshold-voltage recovery on release 1.3's routed layout, timing and power groups of sign-off only
+   * - 36 threshold-voltage recovery on release 1.3's routed layout (record 31), timing and power groups of sign-off only
      - sign-off
      - +22.3 (1.2 GHz)
      - 0

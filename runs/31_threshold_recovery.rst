@@ -1,4 +1,4 @@
-30 Threshold-voltage recovery on the routed layout of release 1.3
+31 Threshold-voltage recovery on the routed layout of release 1.3
 ==================================================================
 
 The stage ``5_4_power_recovery`` (``flow/power_recovery.tcl``) ran on release 1.3's own routed database, ``5_3_eco``, with ``make power_recovery CPUS=10-13 THREADS=4``, followed by ``make gds``. It swaps cells in place to a slower threshold flavour of the same footprint, first SLVT to LVT and then LVT to RVT, each cell with the most leakage to gain first. Every cell that drives a clock net, traced from the clock ports, is left out, as are the clock gates, the lockup latches, the test clock mux and the macros. Each swap is judged on timing updated after the swaps before it: the worst setup and hold slack over the cell's pins and the drivers of its input nets, over every mode and corner, may not fall below its floor (+22 ps setup, +12 ps hold), nor drop further where it already was below. Cells with more than 150 ps of setup slack above the floor go in one batch, which is checked and taken back cell by cell where it fails. The stage took 6 min 8 s, of which 5 min 56 s is the swapping.
