@@ -88,16 +88,16 @@ def prepare(proof, bad, build):
 
 
 def sby_text(proof, work):
-    # The counterexample replay takes a name with brackets for a memory word and stops, so memories are
-    # mapped to registers and the array elements' names are hidden. Each proof keeps its own assertion
-    # only, because the RTL's assertions do not hold from every state (the testbench runs check them).
+    # Arrays are read as registers and their elements' names hidden. The weight staging words sit on
+    # gated clocks of their own, which a memory cannot map, and the counterexample replay stops on a
+    # memory word's name. Each proof keeps its own assertion only, because the RTL's assertions do not
+    # hold from every state (the testbench runs check them).
     script = [
-        f"read_slang --top {proof.top} {work / (proof.top + '.v')} {ROOT / 'tests/status' / proof.checks} "
-        f"{ROOT / 'rtl/dfu_clock_gate.v'} {ROOT / 'tests/mutants/clock_gate_cell.v'}",
+        f"read_slang --no-implicit-memories --top {proof.top} {work / (proof.top + '.v')} "
+        f"{ROOT / 'tests/status' / proof.checks} {ROOT / 'rtl/dfu_clock_gate.v'} {ROOT / 'tests/mutants/clock_gate_cell.v'}",
         f"hierarchy -top {proof.top}",
         "proc",
         "flatten",
-        "memory_map",
         "rename -hide w:*[[]*",
         f"chformal -remove t:$check c:u_*.{proof.name} %d",
         "select -assert-count 1 t:$check",
