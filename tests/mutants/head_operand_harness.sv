@@ -21,6 +21,9 @@ module harness (
     wire [63:0] gold_operand;
     wire [63:0] mutant_operand;
 
+    // scan_en is low outside scan mode
+    wire scan_en = 1'b0;
+
     gold u_gold (.*, .operand(gold_operand));
     mutant u_mutant (.*, .operand(mutant_operand));
 

@@ -13,8 +13,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 class Proof:
     def __init__(self, name, title, top, files, edits, bad, harness=None, start="zeros", part=None, cut=(),
-                 checker="sby", reset=None, constants="", open=False):
+                 checker="sby", reset=None, constants="", open=False, multiclock=False):
         self.name = name
+        self.multiclock = multiclock
         self.open = open
         self.checker = checker
         self.reset = reset
@@ -174,14 +175,14 @@ PROOFS = [
         checker="equivalence", reset="rst_n", constants="scan_en: 0", part="entries"),
     Proof(
         "102", "the head operand loaded at every step but F0's first",
-        "dfu_operand_select", ["rtl/dfu_operand_select.v"],
+        "dfu_operand_select", [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_operand_select.v"],
         [("rtl/dfu_operand_select.v",
           "head_load <= issue_valid & (issue_step == F0_FIRST);",
           "head_load <= issue_valid & !(issue_step == F0_FIRST);")],
         [("rtl/dfu_operand_select.v",
           "head_load <= issue_valid & (issue_step == F0_FIRST);",
           "head_load <= issue_valid & (issue_step == F0_FIRST - 7'd1);")],
-        harness="tests/mutants/head_operand_harness.sv"),
+        harness="tests/mutants/head_operand_harness.sv", multiclock=True),
     Proof(
         "102", "the head operand's input timing, shown for the sequencer, MAC array and requantizer",
         None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mac_array.v",
@@ -208,25 +209,27 @@ PROOFS = [
         checker="equivalence", reset="rst_n", part="macro"),
     Proof(
         "1", "the window rows take the macro's data only from an access at the edge before, outside a reset",
-        None, ["rtl/dfu_sequencer.v", "rtl/dfu_mbist_collar.v", "rtl/dfu_sram_256x32.v"],
+        None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mbist_collar.v",
+               "rtl/dfu_sram_256x32.v"],
         [MACRO_CLOCK],
         [MACRO_CLOCK, EARLY_TOP_READ],
-        harness="tests/mutants/window_access_harness.sv", start="reset", part="access"),
+        harness="tests/mutants/window_access_harness.sv", start="reset", part="access", multiclock=True),
 
     # open: the solver has given no answer on these within the time limit
     Proof(
         "1", "window data taken in a core reset never reaches an operand",
-        None, ["rtl/dfu_sequencer.v", "rtl/dfu_window.v", "rtl/dfu_operand_select.v"],
+        None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_window.v",
+               "rtl/dfu_operand_select.v"],
         WINDOW_ENABLES,
         WINDOW_ENABLES + [EARLY_ROWS],
-        harness="tests/mutants/reset_window_harness.sv", start="reset", part="masks", open=True),
+        harness="tests/mutants/reset_window_harness.sv", start="reset", part="masks", open=True, multiclock=True),
     Proof(
         "91", "no word from before the datapath reset reaches an operand",
-        None, ["rtl/dfu_sequencer.v", "rtl/dfu_mbist_collar.v", "rtl/dfu_sram_256x32.v", "rtl/dfu_window.v",
-               "rtl/dfu_operand_select.v"],
+        None, [GATE_CELL, "rtl/dfu_clock_gate.v", "rtl/dfu_sequencer.v", "rtl/dfu_mbist_collar.v",
+               "rtl/dfu_sram_256x32.v", "rtl/dfu_window.v", "rtl/dfu_operand_select.v"],
         WINDOW_ENABLES + [MACRO_CLOCK],
         WINDOW_ENABLES + [MACRO_CLOCK, EARLY_ROWS],
-        harness="tests/mutants/stale_data_harness.sv", start="reset", part="stale", open=True),
+        harness="tests/mutants/stale_data_harness.sv", start="reset", part="stale", open=True, multiclock=True),
 ]
 
 
@@ -260,14 +263,22 @@ def sby_text(proof, work):
     else:
         script = read_design(proof, work / "gold", "gold") + read_design(proof, work / "mutant", "mutant")
         script += ["design -copy-from gold -as gold gold", "design -copy-from mutant -as mutant mutant"]
+    # The RTL's assertions are taken out again after the harness's parameters have derived fresh copies of
+    # its modules. They are found by the proof's own folder, because the checkout's path may hold "rtl" too,
+    # and the proof stops when no assertion of the harness is left.
     script += [f"read_verilog -sv -formal {ROOT / proof.harness}", "hierarchy -top harness", "proc", "flatten",
-               "chformal -remove c:*/rtl/*"]
+               f"chformal -remove c:*{work}/*", "select -assert-min 1 t:$check r:FLAVOR=assert %i"]
     if proof.cut:
         script.append("expose -cut " + " ".join(f"w:{name}" for name in proof.cut))
     if proof.start == "zeros":
         script.append("setundef -zero -init")
-    script.append("opt_clean")
-    return "[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format("\n".join(script))
+
+    # Logic outside the cone of the harness's checks cannot change them, so it goes, with any clock gates in
+    # it. A gated register that stays in the cone needs the multiclock mode, and without it the tool refuses
+    # the proof.
+    script += ["select -set cone t:$check %ci*", "delete c:* @cone %d", "opt_clean"]
+    options = "mode prove\nmulticlock on" if proof.multiclock else "mode prove"
+    return "[options]\n{}\n\n[engines]\nabc pdr\n\n[script]\n{}\n".format(options, "\n".join(script))
 
 
 def prepare(proof, bad, build):
@@ -322,7 +333,8 @@ def main():
 
     failed = 0
     for proof in PROOFS:
-        if proof.checker != "sby" or proof.open != args.open or (args.only and proof.name not in args.only):
+        chosen = not args.only or {proof.name, proof.folder} & set(args.only)
+        if proof.checker != "sby" or proof.open != args.open or not chosen:
             continue
         status, work = run(proof, args.bad, build, args.timeout)
         if args.bad:

@@ -26,7 +26,7 @@ module harness (
 
     // sequencer on the datapath reset, as in the top
     dfu_sequencer u_sequencer (
-        .clk(clk), .rst_n(core_rst_n && !bist_mode), .enable(enable), .load_request(load_request),
+        .clk(clk), .scan_en(1'b0), .rst_n(core_rst_n && !bist_mode), .enable(enable), .load_request(load_request),
         .load_window_open(load_window_open), .image_width(image_width), .image_height(image_height),
         .frame_active(), .frame_done(), .framing_error(),
         .pixel_valid(pixel_valid), .pixel_last(pixel_last), .pixel_user(pixel_user),
@@ -66,7 +66,7 @@ module harness (
     endgenerate
 
     dfu_operand_select #(.COLUMNS(4)) u_operand_select (
-        .clk(clk), .issue_valid(issue_valid), .issue_step(issue_step),
+        .clk(clk), .scan_en(1'b0), .issue_valid(issue_valid), .issue_step(issue_step),
         .window_input(window_input), .window_d1(window_64), .window_i1(window_64),
         .window_f0(window_128), .window_f1(window_64), .window_f2(window_64),
         .tap_valid_1(tap_valid_1), .tap_valid_2(tap_valid_2), .tap_valid_3(tap_valid_3),

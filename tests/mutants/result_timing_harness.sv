@@ -27,9 +27,9 @@ module harness (
     wire        result_valid;
     wire [5:0]  result_channel;
 
-    // sequencer, MAC array and requantizer as the top joins them, all on the datapath reset
+    // sequencer, MAC array and requantizer as the top joins them, all on the datapath reset, scan_en low
     dfu_sequencer u_sequencer (
-        .clk(clk), .rst_n(rst_n), .enable(enable), .load_request(load_request),
+        .clk(clk), .scan_en(1'b0), .rst_n(rst_n), .enable(enable), .load_request(load_request),
         .load_window_open(load_window_open), .image_width(image_width), .image_height(image_height),
         .frame_active(), .frame_done(), .framing_error(),
         .pixel_valid(pixel_valid), .pixel_last(pixel_last), .pixel_user(pixel_user),
@@ -46,7 +46,6 @@ module harness (
         .pass_done(pass_done), .pass_index(pass_index), .pass_sum(pass_sum)
     );
 
-    // scan_en is low outside scan mode
     dfu_requant #(.COLUMNS(4)) u_requant (
         .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
         .pass_done(pass_done), .pass_index(pass_index), .pass_sum(pass_sum),

@@ -27,7 +27,7 @@ module harness (
 
     // sequencer on the datapath reset, as in the top
     dfu_sequencer u_sequencer (
-        .clk(clk), .rst_n(core_rst_n && !bist_mode), .enable(enable), .load_request(load_request),
+        .clk(clk), .scan_en(1'b0), .rst_n(core_rst_n && !bist_mode), .enable(enable), .load_request(load_request),
         .load_window_open(load_window_open), .image_width(image_width), .image_height(image_height),
         .frame_active(), .frame_done(), .framing_error(),
         .pixel_valid(pixel_valid), .pixel_last(pixel_last), .pixel_user(pixel_user),
