@@ -264,6 +264,8 @@ Mutants 1 and 91 were built again by hand, in copies of the RTL, and a copy of t
 
 ``make mutant_proofs`` passed on commit ec796ed, whose ``dfu_mbist`` has the checkerboard pass, on four cores in under ten minutes. It passed on commit 9f0269e in 429 s on two cores of a loaded machine, and in 260 s on commit 11bf732 before the requantizer check, which takes 15 s. Most of the time goes to the two SymbiYosys proofs of mutant 102. Each proof was seen to refuse a change that is not equivalent (``make mutant_proofs_bad``). The refusal by the timing proof of mutant 102 needs a counterexample about 120 cycles deep. It took 7 minutes on an idle machine, and under a load of five or more it ran past the 20-minute limit twice, so ``make mutant_proofs_bad`` can then fail on it. With mutant 1's access proof and the two copies that its proofs use (commit bd23ab5), ``make mutant_proofs`` passed in 369 s on two cores beside another proof, and every new proof was seen to refuse its change (``make mutant_equivalence_bad``, ``python3 tests/mutants/prove.py --bad --only 1`` and ``--open --bad``). The whole ``make mutant_proofs_bad`` was not run on that commit. The proofs are not part of the landing checks, which are close to their time limit.
 
+With the clock gates of release 1.4 in the RTL, the SymbiYosys proofs read each gate with the kit cell's function and run in the multiclock mode where a gated register lies in the cone of the proof's checks (Mutant proofs). On commit 4bc35c3, ``make mutant_proofs`` passed in 547 s and ``make mutant_proofs_bad`` refused every change in 822 s, the two side by side on three cores. The head operand proof took 426 s and its refusal 228 s. The timing proof keeps its single-clock model, because the sequencer's gated registers leave its cone once its frame and flow inputs are cut, and took 93 s, its refusal 538 s. In the multiclock mode that refusal had run past the 20-minute limit. The open proofs were only seen to start in the multiclock mode, and their broken copies were not run.
+
 Planted faults
 --------------
 
@@ -395,7 +397,7 @@ Two rules of the bits cannot be seen at the ports alone. A clear is kept when it
      - ``output_stall`` and ``input_late`` are 0 while ``frame_active`` is low
      - the set terms without ``frame_active``
 
-The first three rows fix the next value of each bit in every case, so together they prove the next-state rule of the plan (Stall status) on ``dfu_regs``. ``make status_proofs`` runs them on ``rtl/`` (``make eco_proofs`` on the patched copy at release 1.2's commit) proved all eight in 10 s on one core of a loaded machine (commit 5d87a90). ``make status_proofs_bad`` (``make eco_proofs_bad`` at release 1.2) runs each proof on a copy of the module with the change in the last column, and every one failed there with a counterexample of one or two cycles, in 11 s. Either target fails on an error or on a proof stopped at its limit of 120 s, and the broken-copy target also fails when a broken copy passes.
+The first three rows fix the next value of each bit in every case, so together they prove the next-state rule of the plan (Stall status) on ``dfu_regs``. ``make status_proofs`` runs them on ``rtl/`` (``make eco_proofs`` on the patched copy at release 1.2's commit) proved all eight in 10 s on one core of a loaded machine (commit 5d87a90). ``make status_proofs_bad`` (``make eco_proofs_bad`` at release 1.2) runs each proof on a copy of the module with the change in the last column, and every one failed there with a counterexample of one or two cycles, in 11 s. Either target fails on an error or on a proof stopped at its limit of 120 s, and the broken-copy target also fails when a broken copy passes. Since the weight staging words of release 1.4 sit on clock gates of their own, the proofs read arrays as registers, because such a memory is not mapped and the replay of a counterexample stops on its word's name. On commit d4d907d all eight proofs passed in 7 s and every broken copy failed with a counterexample in 9 s.
 
 The proofs do not cover the following, which rest on the testbench runs above and on sign-off:
 
