@@ -25,11 +25,11 @@ $(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sd
 
 # the identity of the released layout, as the base of a later metal ECO: the routed DEF and netlist, the tools
 # that built them and the thread count; make identity writes it, and identity_check compares a rebuild with it
-LAYOUT_IDENTITY = tools/layout_1_3.txt
+LAYOUT_IDENTITY = tools/layout_1_4.txt
 tool_versions = --version "gatesyn=$$($(GATESYN) --version)" --version "laypnr=$$($(LAYPNR) --version)"
 
 identity: $(BUILD)/final.def $(BUILD)/6_1_final.v
-	{ echo "# release 1.3: the routed layout and netlist that make builds from the release commit, the tools that"; \
+	{ echo "# release 1.4: the routed layout and netlist that make builds from the release commit, the tools that"; \
 	  echo "# built them, and the thread count that they were built with; written by make identity"; \
 	  echo "threads $(THREADS)"; \
 	  echo "version $$($(GATESYN) --version)"; \
