@@ -773,3 +773,75 @@ Layout
 ~~~~~~
 
 The grade is built from synthesis with the floorplan, pin, power and scan scripts of release 1.2, so the outline, the pins, the pin order, the bump feed points and the macros stay where they were. ``make check_dropin`` compares the new abstract and feed points with release 1.2's (``views/release_1_2``). Spare flops take their nearest flop's leaf (Spare cells), once after the tree is built and again in the routed repair stage, after the clock repair and the routing have moved cells. The released layout's identity (routed DEF and netlist digests, tool versions and thread count) is committed in ``tools/``, as the base of a later metal ECO, and ``make identity_check`` compares a rebuild with it.
+
+Power recovery
+--------------
+
+Release 1.4 is a new layout of release 1.3's function that gives back the power that the 1.2 GHz grade cost. The goals are sign-off's power on the sustained window at SS: at most 31.7 mW at 1.0 GHz, release 1.2's figure, and at most 37.7 mW at 1.2 GHz. The SRAMs count fixed figures at each grade (20.24 and 24.03 mW), so the whole cut comes out of the logic, which drew 12.62 and 15.05 mW in release 1.3. Saved dynamic power counts 1.2 times at 1.2 GHz and saved leakage once, so once more than about 0.1 mW of leakage comes back the 1.2 GHz goal binds: the cut was sized against both goals (design review, P4). Timing keeps its margin at 1.2 GHz, +20 ps of setup at SS in func, capture and bist and +9 ps of hold at FF, and the layout drops into release 1.2's place as release 1.3 did.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power_breakdown`` reads a sign-off run's per-instance power, its activity annotation and the routed DEF, and splits the power by kind (clock tree buffers and gates, flop clock pins, flop internal and data power, lockup latches, combinational logic, hold buffers and the repair's other cells, leakage by threshold flavour, the SRAMs), by unit, and by register group on the ungated root clock. The clock network is traced in the DEF from the clock ports, and the kinds must add up to the run's figure and agree with sign-off's own clock, sequential and combinational split. A flop's clock-pin share is estimated from the run itself: the median internal power of the root-clock flops of its type whose outputs never change in the window. The load duty of each root-clock group, the share of the window's cycles in which it takes a new value, comes from the locked testbench on the RTL with a generated probe bound in, at the run's test, seed, period and window.
+
+In release 1.3 the flop clock pins were the largest item, 4.65 of the logic's 12.62 mW at 1.0 GHz. A root-clock ``SDFHx1`` in RVT draws 0.955 uW at 1.0 GHz from its clock pin alone, whether or not it loads. 4,839 flops sat on the root clock, and 2,125 of them, in 243 groups, loaded in fewer than 1% of the cycles (runs/, record 30).
+
+Clock gating
+~~~~~~~~~~~~
+
+Each low-duty group stands behind a ``dfu_clock_gate`` of its own, whose enable is the condition that already selected the group's load. Every gate is opened by ``scan_en``. A gate opens in reset only on the reset of its own registers, so the two frame-count and geometry gates of the register file open on the core reset, and the other 83 open on no reset, because their registers have none. Registers that hold through a reset (the register port's response, the weight staging words) must not load in reset, or ``reg_rdata`` would change under a raised ``reg_ack`` (design review, P1). No new gate in a datapath unit gates a register with a reset, so none needs the datapath reset term, and the output stream's ``tlast`` and ``tuser`` markers, which the datapath reset clears on BIST entry, stay on the root clock (P2).
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - group
+     - flops
+     - gates
+     - enable
+   * - memory collars' write data (``pin_write_data``)
+     - 1,184
+     - 10
+     - the write loaded into ``pin_write`` in the same cycle
+   * - feature buffers' result assembly bytes
+     - 384
+     - 48
+     - a result for the byte's channel
+   * - weight staging words (``u_regs``)
+     - 256
+     - 8
+     - a write of the word
+   * - sequencer positions, stripe geometry, slot flags
+     - 192
+     - 3
+     - frame begin or slot start
+   * - operand select F2 result bytes and head operand
+     - 128
+     - 9
+     - a result for the byte's channel, and the head load
+   * - output stream beat fields
+     - 52
+     - 2
+     - a depth or confidence result into the entry
+   * - unpacker beat and pixel lanes
+     - 57
+     - 2
+     - ready, and the pixel take
+   * - register port response
+     - 33
+     - 1
+     - the core's answer
+   * - frame count and geometry
+     - 36
+     - 2
+     - a finished frame or a geometry write, or the core reset
+   * - all
+     - 2,322
+     - 85
+     -
+
+The collars' write data registers loaded in every cycle before. The macro reads its data pins only in a write (``sim/`` and the kit's own models take ``wd_in`` only with ``ce_in`` and ``we_in``), so the register now loads only in a cycle whose write request is loaded into ``pin_write``, and holds otherwise. It is the one register whose contents differ from release 1.3's, and only in cycles without a write. The unpacker's beat gate opens on ``ready`` rather than on the accept, because ``s_axis_tvalid`` arrives 400 ps into the cycle, too late for a gate's enable. An array written by per-entry gates is made of per-entry registers, since an array written under several clocks reads as a multi-clock memory. Every enable is a registered condition through a few gates, timed at 833 ps against the gate's own clock, which leaves the tree earlier than its flops' clock.
+
+Threshold-voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage on the routed database, ``5_4_power_recovery`` (``flow/power_recovery.tcl``), swaps cells to a slower flavour of the same footprint, SLVT to LVT and then LVT to RVT, the cells with the most leakage to gain first. Every cell of the clock network is left out: the tree's buffers and inverters and the root buffer, traced from the clock ports, the clock gates, the test clock mux and the lockup latches. A whole tree level swapped would move launch and capture alike, so slack would accept it while insertion passed 350 ps and hold at FF lost about 4 ps a leaf (design review, P3). Each swap is judged on timing updated after the swaps before it: the worst setup and hold slack over the cell's pins and the drivers of its input nets, in every mode at both corners, must stay at or above the stage's floors of +22 ps setup and +12 ps hold, which keep guards of 2 and 3 ps above sign-off's bars for the spread between the flow's extraction and sign-off's (runs/, record 31). The L, R and SL masters have equal footprints and pin shapes, which the stage checks, so no net is routed again, and the repair would run again only on a failed check. Sizing down and data gating were not taken (runs/, record 30).
