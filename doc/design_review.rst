@@ -247,3 +247,38 @@ The plan's speed-grade section (Kobellite-DFU plan, Speed grades) was reviewed o
      - medium
      - Synthesized cells, scan flops counted, at most 7,040 um2, and every lever judged on area. Threshold voltage changes no footprint, the count's select adds a few gates, and the carry-save product register was not needed.
      - the floorplan check's starting utilization and cell area on the grade's netlist, 0.533 and 6,833 um2 (records 26 and 28)
+
+Power recovery (release 1.4)
+----------------------------
+
+The plan's power-recovery section (Kobellite-DFU plan, Power recovery) was reviewed once, by one reviewer who had the requirements and the plan, by reading only. Each finding was checked against the RTL and the flow, and the plan carries its fix. Records 30 to 33 are in runs/, and the port comparison runs are the project's own (Kobellite-DFU verification, Port comparison with release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate opened by the core reset breaks registers that hold through a reset. The register port's response data and error (33 flops, no reset) would be gated, and with the gate opened in reset a read answered with FRAME_COUNT = 17 and ``rst_n`` asserted before ``reg_ack`` rises turns ``reg_rdata`` to 0 under a raised ``reg_ack``. Opened in reset, the staging and table gates would overwrite their contents.
+     - high
+     - A gate opens in reset only on its own registers' reset. The response gate and the staging word gates have no reset term, and only the frame count and geometry gates, whose registers the core reset clears, open on it.
+     - port comparison ``register_reset`` against release 1.3's RTL, which fails on a copy whose response gate the core reset also opens; the register port's unit proof against release 1.3 (``make equiv_release``)
+   * - P2
+     - New datapath gates stay closed on BIST entry, which asserts ``datapath_rst_n`` but not the core reset, so a gated ``beat_last`` would keep ``m_axis_tlast`` at 1 after BIST mode is left.
+     - medium
+     - No new gate in a datapath unit holds a register with a reset, so none needs a reset term. The output stream's ``tlast`` and ``tuser`` markers, which the datapath reset clears, stay on the root clock.
+     - port comparison ``bist_entry``, BIST mode entered mid-frame and then a whole 640 x 16 frame, which fails on a copy that puts the markers behind a gate opened by the core reset
+   * - P3
+     - Threshold recovery would swap the LVT clock tree past 350 ps. Swapping a whole level moves launch and capture alike, so slack accepts it, while RVT buffers are 25 to 33% slower at SS and one leaf buffer swapped costs about 4 ps of hold at FF.
+     - high
+     - The threshold stage leaves every clock-network cell out (traced from the clock ports, plus the gates, the test clock mux and the lockup latches), and judges each swap on timing updated after the swaps before it.
+     - the stage's own clock report before and after (records 31 and 32), the project's clock check at SS and FF and sign-off's clocks and hold on the released layout (run 39, record 33)
+   * - P4
+     - The 1.2 GHz power goal binds, not the 1.0 GHz one: with 0.30 mW of leakage back and 1.0 GHz on 31.7 mW, 1.2 GHz draws 37.75 mW.
+     - medium
+     - The cut is sized against both goals, and the breakdown counts the new gates' clock pins and the added lockup latches.
+     - the breakdown of release 1.3 at both grades (record 30) and after the gating (record 32), and sign-off's power at both grades (run 39)

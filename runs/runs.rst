@@ -318,3 +318,19 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 4 tracks after global routing
      - not run
      - 17,332
+   * - 37 clock gating without the threshold stage, slack, clocks and power of sign-off at both grades (record 32)
+     - sign-off, partial
+     - +31.2 (1.2 GHz), +198.2 (1.0 GHz)
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 17,269
+   * - 38 clock gating with the threshold stage, slack, clocks and power of sign-off at 1.2 GHz (record 32)
+     - sign-off, partial
+     - +26.3
+     - 0
+     - +10.8
+     - 0
+     - not run
+     - 17,269
