@@ -408,6 +408,21 @@ The proofs do not cover the following, which rest on the testbench runs above an
 
 At release 1.2 the planted fault ``eco1_clear_dropped`` dropped the write-1-to-clear of output_stall, and ``backpressure +seed=1`` failed on it ("output_stall cleared alone: read of 02 expected 00000012, got 0000001a"). Release 1.3's configurations do not plant it again.
 
+Clock gates of release 1.4
+--------------------------
+
+Release 1.4 puts 2,322 flops of low load duty behind 85 new clock gates (Kobellite-DFU plan, Power recovery). The function at the ports must stay release 1.3's in every cycle, so the gated RTL is checked four ways beside the testbench.
+
+The testbench's twelve runs pass on the gated RTL at 1.0 ns and at 0.833 ns, and the whole 640 x 480 frame passes at 0.833 ns (``make full_frame``). Line and branch coverage stay at 100%. Sign-off's mutant check draws anew on the changed RTL. On commit eb5f038 it caught 26 of 30 over all modules (one more set aside by its rule and redrawn) and 18 of 20 in control logic, and the survivors are release 1.3's six under new numbers: 1, 5 (the draining mutant), 12, 21, 91 and 101 (the head operand load). The first run on the gated RTL caught only 25 of 30 and proved nothing, because arrays written by per-entry gates were read as multi-clock memories that its prover cannot model (runs/, record 32). Each entry is now a register of its own.
+
+The port comparison bench (``tests/ports``, ``make port_compare``) runs the RTL under test and release 1.3's RTL, taken from commit cb8acdb with its modules renamed, from one stimulus, and compares all ten output ports at every edge of ``clk``, ``reg_clk`` and ``tap_tck``. Its two runs are the design review's cases P1 and P2. ``register_reset`` asserts ``rst_n`` after the core has answered a read and before ``reg_ack`` rises, and ``bist_entry`` enters BIST mode through the TAP mid-frame with the output held, runs the BIST and then a whole 640 x 16 frame. Both pass on the RTL, and ``make port_compare_bad`` requires each to fail on a copy with a gate opened by the wrong reset: the response gate opened by the core reset fails ``register_reset`` when ``reg_rdata`` turns from 1 to 0 before ``reg_ack`` rises, and the output markers behind a gate that the core reset opens fail ``bist_entry`` with ``m_axis_tlast`` stuck at 1. The landing checks run both targets.
+
+The equivalence checker compares each changed unit with release 1.3's (``make equiv_release``, tools/README.rst), with ``scan_en`` held at 0. Seven units (the line buffer, register file, register port, output stream, sequencer, unpacker and operand select) are proved equal register by register, each clock gate read as its flops' load enable. The collar and the whole design are undecided: the collar's write data register differs from release 1.3's in every cycle without a write, so it cannot be paired, and with free registers and the macro's data pins masked outside a write the checker found no relation in 86 s, and on the whole design ran out of its 600 s. A planted difference, the response gate opened by the core reset, was refused. The undecided parts rest on the testbench and the port comparison.
+
+The mutant and stall-status proofs read each gate with the kit cell's function (Mutants, Stall status runs). ``make mutant_proofs`` and ``make status_proofs`` pass on the gated RTL, and their broken copies are refused.
+
+What these do not cover: ``scan_en`` is held at 0 in every comparison and proof, and the gates' test enable is checked only by the scan shift simulations and sign-off. The port comparison places each reset and BIST entry at one chosen point, and its whole frame after BIST has 16 rows, not 480, to keep the run under a minute. The unit proofs hold at the units' default parameters, so the 32-bit and 256-bit collars and the other feature line buffers are covered by the testbench alone.
+
 Limits
 ------
 
