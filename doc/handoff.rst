@@ -1,16 +1,66 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.3 it writes them into ``build/handoff/`` from the layout of sign-off runs 32 to 35 (runs/, records 28 and 29). The section Release 1.3 gives the grades and the figures of the new layout that an integrator balances and tests with. The later sections describe the views and procedures, and their figures were measured on release 1.1 (records 21 and 22) unless another run is named. Those figures were not measured again on release 1.3 and hold only for its views as far as the Release 1.3 section repeats them.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.4 it writes them into ``build/handoff/`` from the layout of sign-off run 39, whose routed DEF and netlist are those that ``tools/layout_1_4.txt`` identifies. Every figure in this document was measured on that layout by ``make handoff``, or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a new layout of release 1.2's function that closes at 1.2 GHz and drops into 1.2's place (Kobellite-DFU plan, Speed grades). The outline, every pin's layer, shape and place, the pin order and the bump feed points are those of release 1.2, which ``make check_dropin`` compares with the copies in ``views/release_1_2/``. Every mask is new.
+Release 1.4 is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). It drops into the place of releases 1.2 and 1.3. The outline, every pin's layer, shape and place, the pin order and the bump feed points are those of release 1.2 (commit 5bf091a), which ``make check_dropin`` compares with the copies in ``views/release_1_2/``, and the ten macros stand where they stood. Every mask is new.
 
-One die is sorted into two grades. They differ in the core clock and its constraints, and in nothing else:
+Two changes make the new layout:
+
+* 85 new clock gates, each a ``dfu_clock_gate``, stop the clock of 2,322 flops that sat on the root clock and load in few cycles of the sustained workload. The block now holds 245 clock gates. The function at the ports is release 1.3's cycle for cycle.
+* A stage on the routed database (``flow/power_recovery.tcl``) swaps SLVT cells to LVT and LVT cells to RVT, outside the clock network, wherever setup and hold keep the stage's floors in every mode at both corners.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power at the sustained workload, SS, 1.0 GHz grade (mW)
+     - 32.86
+     - RUN_14
+   * - power at the sustained workload, SS, 1.2 GHz grade (mW)
+     - 39.07
+     - RUN_14
+   * - cell leakage at SS (uW)
+     - 526.9
+     - 347.4
+   * - SLVT cells
+     - 3,779 (8.4%)
+     - 1,274 (2.9%)
+   * - standard cells, fill and tap cells aside
+     - 45,167
+     - 44,269
+   * - clock gates
+     - 160
+     - 245
+   * - scan flops on the ungated root clock
+     - 4,728
+     - 2,406
+   * - lockup latches
+     - 1,478
+     - 1,711
+   * - core clock insertion, latest sink, SS and FF (ps)
+     - 288.2, 177.6
+     - 278.2, 174.9
+   * - core clock skew, SS and FF (ps)
+     - 32.0, 23.4
+     - 35.7, 27.2
+   * - chip's insertion to the ``clk`` pin at SS, target and range (ps)
+     - 97.8, 62.8 to 172.2
+     - 108.7, 67.2 to 157.8
+   * - ``scan_en_setup_before_clk`` and ``scan_en_hold_after_clk`` (ps)
+     - 1,090 and 280
+     - 960 and 290
+
+Release 1.3's power is that of its sign-off runs 34 and 35, and release 1.4's that of run 39. The cell counts and the leakage come from ``make cell_flavours`` on each layout, and release 1.3's other figures from its hand-off at commit cb8acdb. Every new gate splits a clock branch, so the chains were ordered again, with 233 more lockup latches and the same lengths (Scan test).
+
+One die is still sorted into two grades. They differ in the core clock, its constraints and the capture cycle of the STIL protocol, and in nothing else:
 
 .. list-table::
    :header-rows: 1
@@ -31,37 +81,11 @@ One die is sorted into two grades. They differ in the core clock and its constra
      - ``kobellite_dfu_1000mhz.stil``
      - ``signoff/kobellite_dfu.toml``
 
-``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The two STIL protocols differ only in the capture cycle. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a 1.3 part from a 1.2 part. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
+``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a 1.4 part from a 1.3 or a 1.2 part. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
 
-The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints; their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_3.txt`` (``make identity_check``).
+The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints, and their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_4.txt`` (``make identity_check``).
 
-The figures that differ from release 1.1, from ``make handoff`` on the release layout (runs 33 to 35):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - SS
-     - FF
-   * - core clock insertion, earliest, mean and latest sink (ps), every mode
-     - 256.2, 272.7, 288.2
-     - 154.2, 166.2, 177.6
-   * - skew (ps)
-     - 32.0
-     - 23.4
-   * - reference pin latency, early and late, func (ps)
-     - 231.1, 273.3
-     - 141.2, 165.3
-   * - neighbours' ``clk`` edge that the functional port slacks allow, after the block's pin, at 1.2 GHz (ps)
-     - 177.8 to 287.2
-     - 124.6 to 208.8
-   * - ``scan_en`` arrival at its 11,773 sinks (ps)
-     - 123.5 to 1,090.1
-     - 60.3 to 555.6
-
-``timing/scan_enable.txt`` asks for ``scan_en_setup_before_clk`` 1,090 ps and ``scan_en_hold_after_clk`` 280 ps, which both STIL protocols keep (10,416 ps and 417 ps at 1.2 GHz, 10,500 ps and 500 ps at 1.0 GHz). The balancing window is the one of ``sdc/clock_insertion.txt``: the chip's insertion to the ``clk`` pin should lie between 62.8 and 172.2 ps at SS (97.8 ps puts the neighbours' edge at the reference latency when they see ``clk`` 350 ps after the chip's root).
-
-Release 1.2 (commit 5bf091a) was release 1.1 with ECO 1 in the metal layers alone. Its views and its hand-off description stand at that commit, and ``make handoff`` there builds them.
+Release 1.3 (commit cb8acdb) and release 1.2 (commit 5bf091a) keep their views and their hand-off description at their commits, and ``make handoff`` there builds them.
 
 Views
 -----
@@ -115,12 +139,12 @@ Views
      - spare cells, with group, master, instance and place
      - ``flow/spare_list.tcl``
    * - ``MANIFEST``
-     - size and SHA-256 of each view, the commit, the sign-off report and the checks' results
+     - size and SHA-256 of each view, the commit, the sign-off reports of both grades and the checks' results
      - ``scripts/handoff_manifest.py``
 
-The abstract, the two timing models, the chain definitions, the STIL protocol and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. The build is deterministic: two builds from the same database gave byte-equal files. ``make signoff`` writes these five before its sign-off run. The manifest needs that run's report (``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
+The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. ``make views`` on the release 1.4 layout left every committed file unchanged. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
 
-The GDS carries cell fill only: 25,111 filler cells, 49,046 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. A clean ``make handoff`` took 2 min 17 s on two cores for release 1.0 when ``make signoff`` had left the clock check logs. The clock check now runs in the four modes at SS and at FF, eight sessions of about 80 s each on one core (10 min 53 s in all), and the two ``scan_en`` sessions add about 1 min 35 s each.
+The GDS carries cell fill only: 23,189 filler cells, 47,980 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. On two cores, with the layout's stages done, the views and checks before the manifest took 8 min 7 s in all, one target after another. The eight clock check sessions took 41 to 51 s for each pair of corners, run side by side, the two ``scan_en`` sessions 51 and 53 s, and the two constraint checks 56 and 59 s. The other targets took 1 to 11 s each.
 
 Outline and pins
 ----------------
@@ -134,22 +158,25 @@ The abstract obstructs M1 to M7 over the whole block, since signals route on M1 
 Supplies and bumps
 ------------------
 
-The bumps have 16 um pads and stand in seven columns 25 um apart, at x = 13.965, 38.965, 63.965, 88.965, 113.965, 138.965 and 163.965 um, and four rows at y = 13.965, 63.965, 113.965 and 163.965 um. VDD takes the four even columns, the two outer ones included, and VSS the three between them, so each net stands on a lattice of 50 um pitch: 16 bumps for VDD and 12 for VSS. The outer columns go to VDD because the weight banks on the east edge draw the most current. Under each pad the abstract gives the two M9 straps of its net (1.6 um wide, 16 um long) as supply pins. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid.
+The bumps are those of release 1.2. They have 16 um pads and stand in seven columns 25 um apart, at x = 13.965, 38.965, 63.965, 88.965, 113.965, 138.965 and 163.965 um, and four rows at y = 13.965, 63.965, 113.965 and 163.965 um. VDD takes the four even columns, the two outer ones included, and VSS the three between them, so each net stands on a lattice of 50 um pitch: 16 bumps for VDD and 12 for VSS. The outer columns go to VDD because the weight banks on the east edge draw the most current. Under each pad the abstract gives the two M9 straps of its net (1.6 um wide, 16 um long) as supply pins. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - source
-   * - power at the sustained workload, SS, one block
-     - 31.7 mW on the workload's sustained window, 20.2 mW of it in the SRAMs
-     - sign-off run 21
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - power at the sustained workload, SS, one block (mW)
+     - RUN_14
+     - RUN_14
+   * - of which the SRAMs (mW)
+     - RUN_14
+     - RUN_14
    * - static drop at that power
-     - 0.79% of the supply (4.98 mV), against the specification's 2.4% at 1.0 times the power (3% at 1.25 times)
-     - sign-off run 21
+     - RUN_14% (RUN_14 mV)
+     - RUN_14% (RUN_14 mV)
 
-Both figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
+The figures are those of sign-off run 39 on the sustained window of the workload. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
 Port timing
 -----------
@@ -179,14 +206,14 @@ The block's constraints assume that inputs come from, and outputs go to, registe
      - 8,000
    * - ``rst_n``
      - asynchronous
-     - bounded to 1,000 inside the block
+     - bounded to one ``clk`` period inside the block (833 or 1,000)
 
 The minimum is 0 for every port. In the shift mode ``scan_en`` is timed as an input like ``scan_in`` and has no case analysis, because a timer that reads the kit's clock gates passes no clock edge through a gate whose test enable is held at 1. The other modes hold it at 0. ``reg_rdata`` and ``reg_err`` leave from ``clk`` registers that are loaded two ``reg_clk`` cycles or more before ``reg_ack`` rises, and are bounded to 10 ns from ``clk``. The timing models leave out that bound, because the timer writes no exception with ``-to`` into a model, so the chip's constraints must carry it.
 
 Clock insertion and skew
 ------------------------
 
-The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/clock_tree_check.tcl`` measures it on the routed layout with the hand-off constraints of each mode, at SS and at FF in sessions of their own, with the 5% derates. The sink figures take the late derate, against which the specification's 350 ps insertion and 80 ps skew are judged. The reference pin is the register from which the mode's port budgets count in ``sdc/MODE.sdc``, and its latency is given early and late. The figures below were measured by ``make handoff`` on the layout of sign-off runs 21 and 22.
+The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/clock_tree_check.tcl`` measures it on the routed layout with the hand-off constraints of each mode, at SS and at FF in sessions of their own, with the 5% derates. The sink figures take the late derate, against which the specification's 350 ps insertion and 80 ps skew are judged. The reference pin is the register from which the mode's port budgets count in ``sdc/MODE.sdc``, and its latency is given early and late. The latencies are the same in both grades, since the period does not enter them.
 
 .. list-table:: Latency of ``clk`` from its pin (ps)
    :header-rows: 1
@@ -202,47 +229,49 @@ The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/c
      - reference, late
    * - func, bist
      - SS
-     - 13,201
-     - 241.1
-     - 259.7
-     - 271.0
-     - 29.8
-     - 218.4
-     - 260.3
+     - 13,387
+     - 242.5
+     - 261.4
+     - 278.2
+     - 35.7
+     - 222.2
+     - 260.4
    * - shift, capture
      - SS
-     - 13,253
-     - 241.1
-     - 259.6
-     - 271.0
-     - 29.8
-     - 218.1
-     - 260.5
+     - 13,447
+     - 242.5
+     - 261.4
+     - 278.2
+     - 35.7
+     - 220.2
+     - 262.5
    * - func, bist
      - FF
-     - 13,201
-     - 143.8
-     - 156.2
-     - 164.6
-     - 20.8
-     - 132.9
-     - 157.0
+     - 13,387
+     - 147.8
+     - 160.7
+     - 174.9
+     - 27.2
+     - 135.9
+     - 157.7
    * - shift, capture
      - FF
-     - 13,253
-     - 141.4
-     - 156.1
-     - 164.6
-     - 23.2
-     - 132.0
-     - 155.9
+     - 13,447
+     - 147.8
+     - 160.7
+     - 174.9
+     - 27.2
+     - 139.1
+     - 164.2
 
-In func and bist the reference register is ``u_window_f2.top_row[1][57]``, and in shift and capture ``u_concat.u_window.bottom_row[2][30]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[27]`` in every mode, 114.1 to 134.8 ps from the ``tap_tck`` pin at SS and 68.8 to 80.2 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_address[4]``, 124.2 to 147.7 ps from its pin at SS and 70.1 to 81.4 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
+In func and bist the reference register is ``u_weight_store.weight_word[25]``, and in shift and capture ``u_requant.partial_low[0]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.instruction_shift[0]`` in every mode, 109.0 to 128.9 ps from the ``tap_tck`` pin at SS and 67.3 to 78.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[19]``, 136.9 to 162.9 ps from its pin at SS and 81.1 to 94.4 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
+
+Sign-off measures the core clock skew in its own way, and run 39 reported RUN_14 ps at the 1.2 GHz grade and RUN_14 ps at the 1.0 GHz grade.
 
 Balancing with the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 239.5 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 239.5 = 110.5 ps after its root.
+Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 241.3 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 241.3 = 108.7 ps after its root.
 
 The window comes from the functional port slacks with the port delays counted from the clock edge at the block's pin (``timing/block_SS.txt`` and ``block_FF.txt``). As the neighbours' edge comes later, an input loses setup slack and gains hold slack by the same amount, and an output does the reverse. The earliest and latest edge below are the bounds that every ``clk`` port of the input and output streams and of the scan ports keeps. They include the block's derates and the constraints' uncertainty, and the chip's own variation on its tree must fit inside the window.
 
@@ -256,19 +285,19 @@ The window comes from the functional port slacks with the port delays counted fr
      - window about the reference
      - chip's insertion at the pin
    * - SS
-     - 239.4
-     - 146.2 (``m_axis_tready`` hold)
-     - 363.2 (``m_axis_tready`` setup)
-     - -93.1 to +123.9
-     - 110.6, within 0 to 203.8
+     - 241.3
+     - 192.2 (``s_axis_tready`` setup)
+     - 282.8 (``m_axis_tready`` setup)
+     - -49.1 to +41.5
+     - 108.7, within 67.2 to 157.8
    * - FF
-     - 144.9
-     - 101.1 (``m_axis_tready`` hold)
-     - 226.2 (``s_axis_tready`` hold)
-     - -43.8 to +81.2
+     - 146.8
+     - 110.0 (``m_axis_tready`` hold)
+     - 228.3 (``s_axis_tready`` hold)
+     - -36.8 to +81.5
      - no neighbours' figure at FF
 
-At SS the chip's insertion to the pin may therefore lie anywhere from 0 to 203.8 ps, with 110.6 ps as its target. At FF the neighbours' edge must come 101.1 to 226.2 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.62), the target gives an edge near 145 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
+At SS the chip's insertion to the pin may therefore lie anywhere from 67.2 to 157.8 ps, with 108.7 ps as its target. The window is 90.6 ps wide, since the port slacks are those of the 833 ps period. At FF the neighbours' edge must come 110.0 to 228.3 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.61), the target gives an edge near 148 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
 
 Timing models
 -------------
@@ -285,12 +314,12 @@ Each model is written in a session of its own corner, from the functional constr
      - worst difference
    * - SS
      - 298
-     - 0.54 ps (``scan_out[2]``)
+     - 0.50 ps (``scan_out[6]``)
    * - FF
      - 298
-     - 0.34 ps (``scan_out[8]``)
+     - 0.31 ps (``scan_out[3]``)
 
-The check failed, as it should, when one block slack was moved by 3 ps. The models are of the functional mode only.
+The check failed, as it should, when one block slack was moved by 3 ps. That case was run on an earlier release and not again, since the check has not changed since release 1.1. The models are of the functional mode only.
 
 Parasitics
 ----------
@@ -300,9 +329,9 @@ The SPEF files come from the router's extraction with the kit's rules (``rcx_pat
 Constraints
 -----------
 
-``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since free spares have their inputs tied, and the number of pins left out is printed. A spare that a change has taken into use is named in the used list (see Spare cells) and counted like every other cell. All four modes were read with no message, no unclocked register and no unconstrained endpoint.
+``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since free spares have their inputs tied, and the number of pins left out is printed. A spare that a change has taken into use is named in the used list (see Spare cells) and counted like every other cell. All four modes of both grades were read with no message, no unclocked register and no unconstrained endpoint, and no spare pin had to be left out.
 
-The check failed, as it should, in each of these cases:
+On release 1.4 a copy of the 1.2 GHz functional constraints with ``m_axis_tready`` renamed failed the check with two messages. The check failed, as it should, in each of the cases below as well, which were run on earlier releases and not again, since the check has not changed since release 1.2:
 
 * a copy with one port renamed, and one with one pin renamed
 * the 1.0 shift constraints, which held ``scan_en`` at 1, written out in the same way. The timer then passes only the falling edge through a kit clock gate whose test enable is held, so the data and scan inputs of 5,455 flops and 1,997 lockup latches behind the gates gave 10,104 unconstrained endpoints.
@@ -323,7 +352,7 @@ The block's TAP follows IEEE 1149.1 and is meant to stand in the chip's daisy ch
 Scan test
 ---------
 
-Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops, with 1,519 lockup latches where a chain passes from one clock branch to another. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
+Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops (11,613 in all, three chains of 725), with 1,711 lockup latches where a chain passes from one clock branch to another. 2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
 
 Scan entry and shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +365,7 @@ Scan entry and shift
 Capture
 ~~~~~~~
 
-For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses at up to the grade's frequency (1.2 or 1.0 GHz). ``scan_en`` reaches 11,771 pins (the scan enable of every scan flop and clock gate) through a tree that is slow at its far end, so its edges need the times below at the block's pins. Each edge of ``scan_en`` must come at least ``scan_en_setup_before_clk`` before the next rising edge of ``clk`` (before the first capture pulse, and before the first shift pulse after the capture), and at least ``scan_en_hold_after_clk`` after the last rising edge of ``clk`` (the last shift pulse, and the last capture pulse). ``scripts/scan_enable.tcl`` measures them on the routed layout with the hand-off parasitics, at SS and FF in sessions of their own. The required times are the timer's setup and hold checks at every one of those pins, with the shift constraints' 5% derates and 30 ps setup and 8 ps hold uncertainty and with ``scan_en`` driven by the constraints' ``BUFx2_ASAP7_75t_R``. ``scan_enable.py`` adds 100 ps to the worse corner's figure for the tester's edge placement and rounds up to 10 ps. The figures below were measured by ``make handoff`` on the layout of sign-off runs 21 and 22, and ``timing/scan_enable.txt`` holds them as lines of name and value in ps.
+For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses at up to the grade's frequency (1.2 or 1.0 GHz). ``scan_en`` reaches 11,858 pins (the scan enable of the 11,613 scan flops and the 245 clock gates) through a tree that is slow at its far end, so its edges need the times below at the block's pins. Each edge of ``scan_en`` must come at least ``scan_en_setup_before_clk`` before the next rising edge of ``clk`` (before the first capture pulse, and before the first shift pulse after the capture), and at least ``scan_en_hold_after_clk`` after the last rising edge of ``clk`` (the last shift pulse, and the last capture pulse). ``scripts/scan_enable.tcl`` measures them on the routed layout with the hand-off parasitics, at SS and FF in sessions of their own. The required times are the timer's setup and hold checks at every one of those pins, with the shift constraints' 5% derates and 30 ps setup and 8 ps hold uncertainty and with ``scan_en`` driven by the constraints' ``BUFx2_ASAP7_75t_R``. ``scan_enable.py`` adds 100 ps to the worse corner's figure for the tester's edge placement and rounds up to 10 ps. ``timing/scan_enable.txt`` holds the figures below as lines of name and value in ps. The scan enable pins of the 109 free spare flops are left out, since the spares' inputs are tied.
 
 .. list-table:: ``scan_en`` timing (ps)
    :header-rows: 1
@@ -345,25 +374,25 @@ For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses
      - SS
      - FF
    * - ``scan_en`` arrival at its pins after its port edge
-     - 121.8 to 1,378.2
-     - 60.0 to 652.6
+     - 93.5 to 974.6
+     - 46.8 to 507.0
    * - ``clk`` latency at the clock pins of those flops and gates
-     - 115.4 to 271.0
-     - 69.9 to 164.6
+     - 127.8 to 278.2
+     - 79.9 to 174.9
    * - required from a ``scan_en`` edge to the next ``clk`` edge
-     - 1,245.7
-     - 581.4
+     - 853.9
+     - 434.7
    * - required from a ``clk`` edge to the next ``scan_en`` edge
-     - 154.3
-     - 111.8
+     - 184.1
+     - 127.0
    * - ``scan_en_setup_before_clk``
-     - 1,350
+     - 960
      -
    * - ``scan_en_hold_after_clk``
-     - 260
+     - 290
      -
 
-The setup figure is set at ``u_requant.partial_low[9]`` at SS and at ``u_regport.response_data[10]`` at FF, and the hold figure at ``u_mac_array.g_column[0].u_column.product[59]`` at both corners. The spread of more than 1.2 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
+The setup figure is set at ``u_feature_buffer_4.g_assembly.g_channel[4].assembly[1]`` at SS and at ``u_weight_store.g_bank[2].u_collar.pin_write_data[162]`` at FF, and the hold figure at ``u_mac_array.g_column[0].u_column.operand_column[6]`` at both corners. The spread of nearly 0.9 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
 
 The block's at-speed capture timing (``constraints/capture.sdc``) takes the register port inputs as constants, so the chip's patterns must hold ``reg_rst_n`` high and ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` low through every capture. A pattern that moves them is not covered by the block's timing. ``rst_n`` reaches the registers through the synchronizers' scan bypass and may be a pattern input, but it must be held still around each capture. The TAP must not leave Run-Test/Idle, or the test mode may change.
 
@@ -407,7 +436,7 @@ The ``SDFH`` flops have only a QN output, so the polarity alternates along a cha
 STIL protocol
 ~~~~~~~~~~~~~
 
-``kobellite_dfu.stil`` describes the chains and the scan test setup in IEEE 1450-1999 STIL for the chip's pattern tool. It holds no pattern. ``scripts/write_stil.py`` writes it from the chain definitions, the pins of the abstract, the ``clk`` and ``tap_tck`` periods of ``constraints/capture.sdc`` and ``shift.sdc``, and the scan enable timing of the shift mode (``timing/scan_enable.txt``), and stops if that timing is missing.
+``kobellite_dfu.stil`` describes the chains and the scan test setup in IEEE 1450-1999 STIL for the chip's pattern tool. It holds no pattern. ``scripts/write_stil.py`` writes it from the chain definitions, the pins of the abstract, the ``clk`` and ``tap_tck`` periods of the grade's ``sdc/GRADE/capture.sdc`` and ``shift.sdc``, and the scan enable timing of the shift mode (``timing/scan_enable.txt``), and stops if that timing is missing.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +471,12 @@ A ``!`` before a cell in ``ScanCells`` marks a cell that holds the complement of
      - 6,000 (``clk``)
      - 0
      - 4,000
-   * - ``capture``
+   * - ``capture``, 1.2 GHz
+     - 833
+     - 416 (``clk``)
+     - 0
+     - 333
+   * - ``capture``, 1.0 GHz
      - 1,000
      - 500 (``clk``)
      - 0
@@ -459,16 +493,16 @@ Each clock pulse returns low at the end of its cycle, so the inputs change on th
 
 Every procedure fixes the TAP in Run-Test/Idle (``tap_trst_n`` high, ``tap_tms``, ``tap_tdi`` and ``tap_tck`` low), ``rst_n`` and ``reg_rst_n`` high, ``reg_clk`` low, and the register port inputs low. It also sets every output to X at its start and before the capture pulses, because a tester compares an output in every vector until its waveform character changes. ``rst_n`` could be a pattern input, because it reaches the registers through the synchronizers' bypass, but it is held to keep its asynchronous edges away from the capture pulses.
 
-``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Copies with one cell renamed, one inversion mark, lockup annotation or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check, as did a hold figure of 900 ps.
+``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.4 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and a copy of the 1.2 GHz protocol with one lockup annotation of chain 3 dropped failed it. Copies with one cell renamed, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
 
-The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of the 1.0 layout (sign-off runs 16 and 17) all 23,237 compares passed in 7 s. A copy with the ``ScanInversion`` of chain 3 flipped failed on chain 3 alone (1,453 compares), one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
+The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.4 all 23,235 compares of ``kobellite_dfu.stil`` passed in 4 s on two cores. The broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again. A copy with the ``ScanInversion`` of chain 3 flipped failed on chain 3 alone (1,453 compares), one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
 
 BIST
 ~~~~
 
 1. Load TEST_MODE = 2'b10 (BIST mode) through the TAP. The datapath is then held in reset and both streams stop.
 2. Load BIST_CONTROL (0x3) with 1 through Shift-DR. Update-DR starts the run.
-3. Keep ``clk`` at the grade's frequency for at least 6 us (a run takes 5,127 cycles), then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
+3. Keep ``clk`` at the grade's frequency for at least 6 us (a run takes 5,127 cycles, as measured on release 1.1 and not again, because the controller's RTL fixes the count and has not changed since), then load BIST_STATUS (0x4) and read its 24 bits, or poll its done bit.
 4. Load TEST_MODE = 2'b00 to return to the functional mode, and load the weights again.
 
 A good block reads BIST_STATUS = 0x000003 (done and pass, no fail bit). A failing macro sets its fail bit, and bits [15:12] and [23:16] give the first failing macro and address. The register map, the macro order and the March C- sequence are in the interface document. The routed netlist's BIST runs are the BIST TAP simulation, which drives the TAP pins alone with good memories and with one fault of each class planted in the SRAM models, and sign-off's netlist runs of the testbench (Kobellite-DFU verification, Memory faults).
@@ -505,9 +539,10 @@ What was not done or measured
    * - no antenna figures in the abstract
      - the abstract writer gives none, so nets that the chip routes to the block's pins are not checked for antennas against the block's gates
    * - no metal fill
-     - sign-off's DRC with the kit's deck passed without it
+     - the kit's deck asks for none, and sign-off's DRC passed without it on releases 1.1 to 1.3
    * - the balancing window at FF gives no insertion for the chip's tree
      - the neighbours' 350 ps is given at SS only
    * - the ``scan_en`` times count from the block's pins
      - the chip's path from the tester to those pins is not known to the block and comes on top, beyond the 100 ps margin
-
+   * - the broken copies of the arcs check, the STIL check's other cases and the STIL replay were not run on release 1.4
+     - these checks have not changed since release 1.1, and their broken copies were run on releases 1.0 and 1.1. On release 1.4 every check passed, and the constraint and STIL checks each failed on one broken copy
