@@ -767,7 +767,7 @@ The output buffer keeps two entries and its asynchronous reset mask, so its stop
 Cell area and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is that of release 1.2, so the synthesized cells, scan flops counted, may take at most 7,040 um2 for a starting utilization of 0.52 to 0.54 of the 173.61 um core. Release 1.3 synthesizes to 6,833 um2 (0.533), since an SLVT cell has the footprint of its RVT twin and no lever added logic. Synthesis and every repair may use all three flavours. ``make cell_flavours`` counts each flavour in the routed layout with its leakage at SS, and the layout check fails over 35% SLVT. The figures of the released layout are in the hand-off document (Release 1.3).
+The outline is that of release 1.2, so the synthesized cells, scan flops counted, may take at most 7,040 um2 for a starting utilization of 0.52 to 0.54 of the 173.61 um core. Release 1.3 synthesizes to 6,833 um2 (0.533), since an SLVT cell has the footprint of its RVT twin and no lever added logic. Synthesis and every repair may use all three flavours. ``make cell_flavours`` counts each flavour in the routed layout with its leakage at SS, and the layout check fails over 35% SLVT. The figures of the release 1.3 layout are in the hand-off document at commit cb8acdb (Release 1.3).
 
 Layout
 ~~~~~~
