@@ -228,7 +228,7 @@ The tap masks come from one row and column counter for each level, kept by the s
 Memories and collars
 ~~~~~~~~~~~~~~~~~~~~
 
-Every macro sits in a BIST collar (``dfu_mbist_collar``) that holds the BIST multiplexer and the registers at the macro's input pins, and compares read data over a two-stage pipeline. The collar contains the SRAM wrapper, which gates the macro's clock on the cycles that access it through an ``ICGx1`` in the clock gate wrapper. Macro outputs go straight into registers. The kit ships no simulation model for ``fakeram7_64x256``, so the project has its own model of each macro.
+Every macro sits in a BIST collar (``dfu_mbist_collar``) that holds the BIST multiplexer and the registers at the macro's input pins, and compares read data over a two-stage pipeline. The collar contains the SRAM wrapper, which gates the macro's clock on the cycles that access it through an ``ICGx1`` in the clock gate wrapper. Macro outputs go straight into registers. From release 1.4 the write data register loads only in a cycle whose write request is loaded into the write enable register, behind a clock gate of its own, because the macro reads its data pins only in a write (Power recovery). The kit ships no simulation model for ``fakeram7_64x256``, so the project has its own model of each macro.
 
 Memory test
 ~~~~~~~~~~~
@@ -317,7 +317,7 @@ Clocks, resets and modes
      - 20 ns
      - TAP and test mode register, in every mode
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. All other registers use the synchronous domain reset, because ASAP7's scan flops have no asynchronous reset, and the asynchronously asserted reset masks the handshake outputs and forces every clock gate open. The register port crossing is a four-phase request and acknowledge handshake, each level through a two-flop synchronizer, with data registers that have no reset and load only on the handshake. The TAP starts the BIST through a toggle synchronizer and reads its status once the synchronized done bit is set. The test mode register is static during a test and reaches the core directly, and the datapath is held in reset through a synchronized copy of the BIST mode bit.
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. All other registers use the synchronous domain reset, because ASAP7's scan flops have no asynchronous reset, and the asynchronously asserted reset masks the handshake outputs and forces open every clock gate whose registers take that reset. A gate whose registers hold through a reset (the register port's response, the weight staging words, the BIAS and SCALE table) or have no reset stays closed in reset (Power recovery). The register port crossing is a four-phase request and acknowledge handshake, each level through a two-flop synchronizer, with data registers that have no reset and load only on the handshake. The TAP starts the BIST through a toggle synchronizer and reads its status once the synchronized done bit is set. The test mode register is static during a test and reaches the core directly, and the datapath is held in reset through a synchronized copy of the BIST mode bit.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -577,7 +577,7 @@ The worst drop lies at the weight banks, whose current crosses the M7 to M9 mesh
 Clock tree
 ----------
 
-The core clock tree is built from the ``clk`` pin at the middle of the south edge. A root buffer (``BUFx24_ASAP7_75t_L``) stands at the pin and drives a trunk on M5 to M7 to the first branch, which must stand within 30 um of the die centre (18.5 um in the layout of sign-off run 16, 25.7 um in release 1.3, where the tree builder's clustering moved it; the insertion check bounds what the longer trunk costs). The tree builder balances all sinks from there: the flops, the lockup latches, the ten SRAM clock pins behind their wrappers' clock gates, the 150 other gated branches and the register port domain's branch behind the test clock mux. It uses ``BUFx4`` to ``BUFx16f`` buffers, and ``BUFx24`` at the roots, and routes clock nets on M5 to M7.
+The core clock tree is built from the ``clk`` pin at the middle of the south edge. A root buffer (``BUFx24_ASAP7_75t_L``) stands at the pin and drives a trunk on M5 to M7 to the first branch, which must stand within 30 um of the die centre (18.5 um in the layout of sign-off run 16, 25.7 um in release 1.3, where the tree builder's clustering moved it; the insertion check bounds what the longer trunk costs). The tree builder balances all sinks from there: the flops, the lockup latches, the ten SRAM clock pins behind their wrappers' clock gates, the other gated branches (150 up to release 1.3, 235 from release 1.4) and the register port domain's branch behind the test clock mux. It uses ``BUFx4`` to ``BUFx16f`` buffers, and ``BUFx24`` at the roots, and routes clock nets on M5 to M7.
 
 The tree is built in the capture mode, where the test clock mux passes ``clk``, so that the register port branch is balanced with the core. The mux is fed from the tree's third level, so that the mux's delay takes the place of a buffer level on that branch. In the functional and BIST modes it passes ``reg_clk`` to the branch instead. Synthesis maps each clock gate to an ``ICGx1``, and the layout sizes 159 of the 160 up to ``ICGx2`` to ``ICGx8DC`` (the routed netlist of run 16). ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk``, and their small trees are not balanced with it.
 
@@ -660,7 +660,9 @@ The specification's limit is 80 ps of skew over all sinks of the core clock at S
      - 241.1
      - 29.8
 
-These are the project's clock check on the layout of sign-off runs 21 and 22, at SS. At FF the latest sink is at 164.6 ps and the skew is 20.8 ps (func, bist) and 23.2 ps (shift, capture). The scan modes count 52 more sinks, those of the register port domain, which reaches ``clk`` through the mux only there. Release 1.0 (sign-off runs 16 and 17) had 13,709 and 13,772 sinks, 2,147 lockup latches among them, and a skew of 29.6 and 32.6 ps.
+These are the project's clock check on the layout of sign-off runs 21 and 22 (release 1.1), at SS. At FF the latest sink is at 164.6 ps and the skew is 20.8 ps (func, bist) and 23.2 ps (shift, capture). The scan modes count 52 more sinks, those of the register port domain, which reaches ``clk`` through the mux only there. Release 1.0 (sign-off runs 16 and 17) had 13,709 and 13,772 sinks, 2,147 lockup latches among them, and a skew of 29.6 and 32.6 ps.
+
+The 85 clock gates of release 1.4 add branches without adding a level, since each gate stands near its flops in place of a distribution buffer. On its layout (the project's clock check in ``make handoff`` on the layout of sign-off run 39) the core clock reaches 13,387 sinks in func and bist and 13,447 in shift and capture, the latest at 278.2 ps and the earliest at 242.5 ps at SS, a skew of 35.7 ps, and 174.9 ps with 27.2 ps of skew at FF. The threshold-voltage stage leaves every clock-network cell alone, so these are the tree as built and repaired.
 
 Scan plan
 ---------
@@ -674,7 +676,9 @@ Every register outside the TAP and the reset synchronizers is a scan flop on one
      - target
      - release 1.0 (sign-off runs 16 and 17)
      - release 1.1 (sign-off runs 21 and 22)
+     - release 1.4 (sign-off run 39)
    * - chains
+     - 16
      - 16
      - 16
      - 16
@@ -682,28 +686,33 @@ Every register outside the TAP and the reset synchronizers is a scan flop on one
      -
      - 11,611, on 152 clock nets
      - 11,611, on 152 clock nets
+     - 11,613, 2,406 of them on the ungated root clock
    * - chain lengths
      - within 1% of the longest, which is 7 flops of 726
+     - 725 and 726, spread 0.14%
      - 725 and 726, spread 0.14%
      - 725 and 726, spread 0.14%
    * - lockup latches (``DLLx1``)
      - one at each change of clock net or domain along a chain
      - 2,147
      - 1,519
+     - 1,711
    * - chain wire
      - under 4% of routed signal wire
      - 13,025 um of 384,901 um, 3.38%
      - 13,328 um of 382,685 um, 3.48%
+     - 15,149 um of 398,148 um, 3.80%
    * - scan enable tree, not held to the target
      -
      - 12,082 um, 3.14%
      - 11,869 um, 3.10%
+     - 16,933 um, 4.25%
 
 Chains are balanced first. The 11,611 flops give lengths of 725 and 726, and no rule below may move a chain outside the 1% band.
 
 Each chain is ordered by clock branch first and by placement second. The flops behind one clock gate output form one group, the register port domain behind the test clock mux forms one more, and the flops on the root clock are grouped by placement. A gate's flops are spread over the die and interleaved with those of up to a dozen other gates, so a chain that kept every gate group whole would need 18,090 um of chain wire, 4.83% of routed signal wire, for 178 lockup latches (runs/, record 19). Each group is therefore cut into tiles of 8.64 um (``scan_gate_tile``), and a chain takes whole tiles. A tile is split only where a chain's length ends. Tiles follow each other along the chain by placement, so that the chain still starts and ends near the scan pins, and the flops inside a tile are ordered by placement. A chain then changes clock net only where one tile ends and the next begins, and a lockup latch stands at each such change and at each change of domain, and nowhere else. The latch is open while ``clk`` is low, and the flop after it takes the bit of the cycle before. A synchronizer's first stage is followed on its chain by its own second stage, so that it neither feeds a lockup latch nor ends a chain.
 
-The scan wire target counts the wire that serves scan loads alone, measured on the routed layout by ``scripts/scan_check.py``: a whole net whose driver feeds only scan inputs, lockup latches or a scan output, and otherwise the wire that a net would lose without its scan loads. The scan enable's buffer tree is reported beside it and is not held to the target. Its wire follows from the 11,771 pins that it must reach, one for each scan flop and clock gate, and not from the chain order. Counted with the tree, scan takes 6.58% of routed signal wire in release 1.1.
+The scan wire target counts the wire that serves scan loads alone, measured on the routed layout by ``scripts/scan_check.py``: a whole net whose driver feeds only scan inputs, lockup latches or a scan output, and otherwise the wire that a net would lose without its scan loads. The scan enable's buffer tree is reported beside it and is not held to the target. Its wire follows from the 11,771 pins that it must reach, one for each scan flop and clock gate, and not from the chain order. Counted with the tree, scan takes 6.58% of routed signal wire in release 1.1. In release 1.4 the 85 new gates split the root clock's flops into more branches, so a chain changes branch 233 times more than in release 1.3 (1,478 lockup latches), and chain wire is 3.80%, with the enable tree 8.06% in all.
 
 Release 1.0 ordered each of 16 vertical strips of the die row by row, shortened by 2-opt with a change of clock net counted as 5 um of wire (runs/, record 04). The gated flops were interleaved with root flops there, and its chains changed clock net 2,147 times. A lockup latch marks a change of clock net as the nets stand before the tree is built, so two flops on one net that the tree later puts on different leaf buffers get none. Their hold is met by the hold repair, and hold in all modes at FF is at least +10.4 ps in sign-off runs 21 and 22.
 
