@@ -23,10 +23,10 @@ Two changes make the new layout:
      - release 1.4
    * - power at the sustained workload, SS, 1.0 GHz grade (mW)
      - 32.86
-     - RUN_14
+     - 29.62
    * - power at the sustained workload, SS, 1.2 GHz grade (mW)
      - 39.07
-     - RUN_14
+     - 35.22
    * - cell leakage at SS (uW)
      - 526.9
      - 347.4
@@ -167,14 +167,14 @@ The bumps are those of release 1.2. They have 16 um pads and stand in seven colu
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - power at the sustained workload, SS, one block (mW)
-     - RUN_14
-     - RUN_14
+     - 29.62
+     - 35.22
    * - of which the SRAMs (mW)
-     - RUN_14
-     - RUN_14
+     - 20.24
+     - 24.03
    * - static drop at that power
-     - RUN_14% (RUN_14 mV)
-     - RUN_14% (RUN_14 mV)
+     - 0.79% (4.98 mV, VSS)
+     - 0.94% (5.94 mV, VSS)
 
 The figures are those of sign-off run 39 on the sustained window of the workload. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
@@ -266,7 +266,7 @@ The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/c
 
 In func and bist the reference register is ``u_weight_store.weight_word[25]``, and in shift and capture ``u_requant.partial_low[0]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.instruction_shift[0]`` in every mode, 109.0 to 128.9 ps from the ``tap_tck`` pin at SS and 67.3 to 78.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[19]``, 136.9 to 162.9 ps from its pin at SS and 81.1 to 94.4 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
 
-Sign-off measures the core clock skew in its own way, and run 39 reported RUN_14 ps at the 1.2 GHz grade and RUN_14 ps at the 1.0 GHz grade.
+Sign-off measures the core clock skew in its own way, and run 39 reported 39.1 ps at both grades, and a port-register skew of 19.1 ps against its bar of 41.7 ps (5% of 0.833 ns).
 
 Balancing with the chip
 ~~~~~~~~~~~~~~~~~~~~~~~

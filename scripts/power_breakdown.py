@@ -483,17 +483,22 @@ def main():
                               "note": "clock stands still in the window, so no clock-pin power"})
             continue
         if not references.get(cell):
-            # nearest type: the same cell in another flavour, else the same family at the nearest drive strength
+            # nearest type: the same cell in another flavour, else the same family at the nearest drive strength,
+            # in the same flavour if it has a reference and in any flavour otherwise
             base, family = cell.split("_ASAP7")[0], re.sub(r"x\d+$", "", cell.split("_ASAP7")[0])
             drive = int(re.search(r"x(\d+)$", base).group(1)) if re.search(r"x(\d+)$", base) else 0
             candidates = [other for other in references if references[other]]
             same_base = [other for other in candidates if other.split("_ASAP7")[0] == base]
             same_family = [other for other in candidates if re.sub(r"x\d+$", "", other.split("_ASAP7")[0]) == family
                            and other.endswith(cell[cell.index("_ASAP7"):])]
+            any_family = [other for other in candidates if re.sub(r"x\d+$", "", other.split("_ASAP7")[0]) == family]
             if same_base:
                 source = max(same_base, key=lambda other: len(references[other]))
             elif same_family:
                 source = min(same_family, key=lambda other: abs(int(re.search(r"x(\d+)_", other).group(1)) - drive))
+            elif any_family:
+                source = min(any_family, key=lambda other: (abs(int(re.search(r"x(\d+)_", other).group(1)) - drive),
+                                                            -len(references[other])))
             else:
                 raise InputError("flop type %s has no root-clock flop with quiet outputs, and no near type has one" % cell)
             note = "no reference flop of its own; taken from %s" % source
