@@ -854,3 +854,8 @@ Threshold-voltage recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stage on the routed database, ``5_4_power_recovery`` (``flow/power_recovery.tcl``), swaps cells to a slower flavour of the same footprint, SLVT to LVT and then LVT to RVT, the cells with the most leakage to gain first. Every cell of the clock network is left out: the tree's buffers and inverters and the root buffer, traced from the clock ports, the clock gates, the test clock mux and the lockup latches. A whole tree level swapped would move launch and capture alike, so slack would accept it while insertion passed 350 ps and hold at FF lost about 4 ps a leaf (design review, P3). Each swap is judged on timing updated after the swaps before it: the worst setup and hold slack over the cell's pins and the drivers of its input nets, in every mode at both corners, must stay at or above the stage's floors of +22 ps setup and +12 ps hold, which keep guards of 2 and 3 ps above sign-off's bars for the spread between the flow's extraction and sign-off's (runs/, record 31). The L, R and SL masters have equal footprints and pin shapes, which the stage checks, so no net is routed again, and the repair would run again only on a failed check. Sizing down and data gating were not taken (runs/, record 30).
+
+Results
+~~~~~~~
+
+Sign-off run 39 gives 29.62 mW at 1.0 GHz and 35.22 mW at 1.2 GHz, against 32.86 and 39.07 mW in release 1.3 and the goals of 31.7 and 37.7 mW. The logic fell from 12.62 to 9.38 mW at 1.0 GHz. The flop clock pins and the clock tree gave most of it (from 4.65 and 3.31 mW to 2.49 and 2.65 mW), the slower cells of the threshold stage the rest, and cell leakage in sign-off's count fell from 0.40 to 0.29 mW (runs/, records 32 and 33). Setup at SS at 1.2 GHz is +24.8 ps and hold at FF +10.3 ps, insertion 278.2 ps and skew 35.7 ps at SS, and SLVT cells 2.9% of the cells.

@@ -334,3 +334,35 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - not run
      - 17,269
+   * - 39 full sign-off of release 1.4 at the release commit 8a657f6, passed (record 33)
+     - sign-off
+     - +24.8 (1.2 GHz), +191.8 (1.0 GHz)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,247
+   * - 40 release 1.4, 1.2 GHz configuration with --release (record 33)
+     - sign-off
+     - +24.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,247
+   * - 41 release 1.4, 1.0 GHz configuration with --release (record 33)
+     - sign-off
+     - +191.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,247
+   * - 42 release 1.2's layout at 5bf091a, power of sign-off only, for comparison (record 30)
+     - sign-off, partial
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
