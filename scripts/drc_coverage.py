@@ -53,6 +53,7 @@ def window_of(path, columns, rows, die):
     top = layout.top_cell()
     pitch = (die.width() / columns, die.height() / rows)
     centres = ([], [])
+    narrow = ([], [])
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
         if region.count() < 200:
@@ -63,6 +64,13 @@ def window_of(path, columns, rows, die):
         for axis, (low, high) in enumerate(((box.left, box.right), (box.bottom, box.top))):
             if 0.8 * pitch[axis] < high - low < 1.5 * pitch[axis]:
                 centres[axis].append((low + high) / 2)
+            elif high - low <= 0.8 * pitch[axis]:
+                narrow[axis].append((low + high) / 2)
+    # a window at the die's edge or beside a macro holds cells over only part of its width, so there the
+    # dense layers that stay inside one pitch place it
+    for axis in (0, 1):
+        if not centres[axis]:
+            centres[axis].extend(narrow[axis])
     place = []
     for axis, origin in enumerate((die.left, die.bottom)):
         votes = {}
