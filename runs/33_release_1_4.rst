@@ -86,6 +86,8 @@ The logic draws 11.19 mW at 1.2 GHz against 15.05 mW in release 1.3, and 9.38 mW
 
 The project's checks on the layout: insertion 278.2 ps and skew 35.7 ps at SS, 174.9 ps and 27.2 ps at FF, in every mode; 16 chains of 725 and 726 flops with 1,711 lockup latches and 3.80% chain wire; 1,274 SLVT cells (2.9%) and 347.4 uW of cell leakage at SS; starting utilization 0.530 with 6,754 um2 of synthesized cells; the drop-in check against release 1.2's abstract and feed points; the scan shift of every chain and the STIL replay (23,235 compares) on the routed netlist; the four-state and BIST TAP simulations of the routed netlist at 0.833 and 1.0 ns; and the whole 640 x 480 frame on the RTL at 0.833 ns (308,403 checks, no error).
 
+The clock gates' enables are timed against each gate's own clock. Read in the open timer on the hand-off's SS parasitics and 1.2 GHz constraints of this layout, the worst enable has +45.2 ps in func, capture and bist, at the output stream's entry gates, and the collars' write data gates have +94.4 ps or more.
+
 Sign-off's mutant check caught 26 of 30 and 18 of 20 at both grades, with release 1.3's six survivors under this draw's numbers (1, 5, 12, 21, 91 and 101), and its faults check saw all 16 and 15 planted faults fail their checks.
 
 Release runs
@@ -97,3 +99,41 @@ DRC coverage
 ------------
 
 The sign-off help on the DRC check says only that a die of over 36 windows of 10 um is checked on 36 of them or a fifth, whichever is more, and that ``--seed`` draws others. It does not say how the windows are chosen or whether a window over a macro can be drawn. Sign-off's own draw and further draws by seed on this layout (``make drc_coverage``) gave:
+
+::
+
+    # run            status  markers  drawn  kept      new  covered
+    sign-off           pass        0    65    65       65      20.1%
+    seed_1             pass        0    65    65       42      33.0%
+    seed_2             pass        0    65    65       20      39.2%
+    seed_3             pass        0    65    65       24      46.6%
+    seed_4             pass        0    65    65       10      49.7%
+    seed_5             pass        0    65    65        9      52.5%
+    seed_6             pass        0    65    65        8      54.9%
+    seed_7             pass        0    65    65        2      55.6%
+    seed_8             pass        0    65    65        6      57.4%
+    seed_11            pass        0    65    65        3      58.3%
+    seed_12            pass        0    65    65        6      60.2%
+    # map, north row first: x checked, . not checked
+    ...x.x.xx..x......
+    ..x.x..xx....xxx..
+    .xx..x.xxxxxxx.x.x
+    ....x...xxxxxx.x..
+    ...xx..xxxxxxxx...
+    .xxxxxxxxxxxxxx...
+    .xxxxxxxxxxxxxx...
+    .xxxxxxxxxxxxx.x..
+    .xxxxxxxxxxxxx....
+    .xxxxxxxxxxxxx....
+    .xxxxxxxxxxxxxx...
+    .xxxxxx.xxxxxxxx..
+    .xxxxxxxxxxxxxxx..
+    x.xxx..xxxxxxx....
+    x.xx...x.xxxxx..x.
+    ..x....x.xxxxxx...
+    ..x.x....xxxxxx...
+    ....xxx..x....x...
+    covered 195 of 324 windows, 129 not checked
+
+Every draw found no marker. Seed 7's draw added two windows, which met the stopping rule, and the draws run beside it (seeds 8, 11 and 12) still added three to six each, so coverage had not settled. The draws favour the logic in the middle of the die. They did reach windows over and beside the macros, the easternmost column among them (one window in its third row from the north) and the westernmost (two windows in its south half), so windows over macros can be drawn, but rarely. The 129 windows never drawn lie mostly in the two macro columns at each side and along the north and south edges, and they are the limit of this check. A window at the die's edge holds cells over part of its width only, and ``scripts/drc_coverage.py`` places such a clip by its dense layers that stay inside one pitch (seed 4 drew the first).
+
