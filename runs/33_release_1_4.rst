@@ -93,7 +93,12 @@ Sign-off's mutant check caught 26 of 30 and 18 of 20 at both grades, with releas
 Release runs
 ------------
 
-``make handoff`` on the same checkout and build, then ``signoff run ... --release`` for each configuration, are runs 40 (1.2 GHz) and 41 (1.0 GHz).
+``make handoff`` on the same checkout and build, then ``signoff run ... --release`` for each configuration, are runs 40 (1.2 GHz) and 41 (1.0 GHz). Both passed with nothing pending, the record check comparing each figure with the one that run 39 wrote:
+
+::
+
+    SIGNOFF PASS kobellite_dfu_1200mhz: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS kobellite_dfu: 31 passed; not applicable: frozen, antenna, levels
 
 DRC coverage
 ------------
