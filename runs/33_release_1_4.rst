@@ -117,28 +117,30 @@ The sign-off help on the DRC check says only that a die of over 36 windows of 10
     seed_6             pass        0    65    65        8      54.9%
     seed_7             pass        0    65    65        2      55.6%
     seed_8             pass        0    65    65        6      57.4%
-    seed_11            pass        0    65    65        3      58.3%
-    seed_12            pass        0    65    65        6      60.2%
+    seed_9             pass        0    65    65        4      58.6%
+    seed_11            pass        0    65    65        3      59.6%
+    seed_12            pass        0    65    65        6      61.4%
+    seed_13            pass        0    65    65        3      62.3%
     # map, north row first: x checked, . not checked
     ...x.x.xx..x......
     ..x.x..xx....xxx..
     .xx..x.xxxxxxx.x.x
     ....x...xxxxxx.x..
-    ...xx..xxxxxxxx...
-    .xxxxxxxxxxxxxx...
+    ...xx.xxxxxxxxx...
+    .xxxxxxxxxxxxxx..x
     .xxxxxxxxxxxxxx...
     .xxxxxxxxxxxxx.x..
-    .xxxxxxxxxxxxx....
+    .xxxxxxxxxxxxxx...
     .xxxxxxxxxxxxx....
     .xxxxxxxxxxxxxx...
-    .xxxxxx.xxxxxxxx..
+    .xxxxxx.xxxxxxxxx.
     .xxxxxxxxxxxxxxx..
-    x.xxx..xxxxxxx....
-    x.xx...x.xxxxx..x.
+    x.xxx.xxxxxxxxx...
+    x.xx...x.xxxxxx.x.
     ..x....x.xxxxxx...
     ..x.x....xxxxxx...
     ....xxx..x....x...
-    covered 195 of 324 windows, 129 not checked
+    covered 202 of 324 windows, 122 not checked
 
-Every draw found no marker. Seed 7's draw added two windows, which met the stopping rule, and the draws run beside it (seeds 8, 11 and 12) still added three to six each, so coverage had not settled. The draws favour the logic in the middle of the die. They did reach windows over and beside the macros, the easternmost column among them (one window in its third row from the north) and the westernmost (two windows in its south half), so windows over macros can be drawn, but rarely. The 129 windows never drawn lie mostly in the two macro columns at each side and along the north and south edges, and they are the limit of this check. A window at the die's edge holds cells over part of its width only, and ``scripts/drc_coverage.py`` places such a clip by its dense layers that stay inside one pitch (seed 4 drew the first).
+Every draw found no marker. Seed 7's draw added two windows, which met the stopping rule, and the draws run beside it (seeds 8, 9, 11, 12 and 13) still added three to six each, so coverage had not settled. Seeds 10 and 14 were stopped unfinished and are not counted. The draws favour the logic in the middle of the die. They did reach windows over and beside the macros, the easternmost column among them (two windows, in its third and sixth rows from the north) and the westernmost (two windows in its south half), so windows over macros can be drawn, but rarely. The 122 windows never drawn lie mostly in the two macro columns at each side and along the north and south edges, and they are the limit of this check. A window at the die's edge holds cells over part of its width only, and ``scripts/drc_coverage.py`` places such a clip by its dense layers that stay inside one pitch (seed 4 drew the first).
 
