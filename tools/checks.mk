@@ -1,5 +1,6 @@
 # scan shift and four-state simulations, on netlists of the build and on the RTL
-CHECKS = build/checks
+CHECKS_DIR ?= build/checks
+CHECKS = $(CHECKS_DIR)
 NETLIST_STAGE ?= 3_3_place_detail
 CHAINS ?= $(CHECKS)/$(NETLIST_STAGE)_chains.txt
 NETLIST ?= $(CHECKS)/$(NETLIST_STAGE).v

@@ -14,14 +14,16 @@ DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.arg
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 RUN_STAGE = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PIN_CPUS) $(LAYPNR) -exit
 
-# synthesis
-$(BUILD)/synth.v: $(call sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl) | $(BUILD)/logs $(BUILD)/reports
-	rm -rf $(BUILD)/synth_stages
+# synthesis, once for both dies, in the standard die's folder
+SYNTH_BUILD ?= $(BUILD)
+synth_sources = $(patsubst %,$(SYNTH_BUILD)/stamps/%.sha,$(1))
+$(SYNTH_BUILD)/synth.v: $(call synth_sources,$(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl) | $(SYNTH_BUILD)/logs $(SYNTH_BUILD)/reports
+	rm -rf $(SYNTH_BUILD)/synth_stages
 	DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
-	NETLIST=$@ REPORT_DIR=$(BUILD)/reports STAGE_DIR=$(BUILD)/synth_stages \
-	$(PIN_CPUS) $(GATESYN) --run-record $(BUILD)/logs/synth.run.json tools/synth.tcl \
-	  > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(BUILD)/logs/synth.log
+	NETLIST=$@ REPORT_DIR=$(SYNTH_BUILD)/reports STAGE_DIR=$(SYNTH_BUILD)/synth_stages \
+	$(PIN_CPUS) $(GATESYN) --run-record $(SYNTH_BUILD)/logs/synth.run.json tools/synth.tcl \
+	  > $(SYNTH_BUILD)/logs/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/logs/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_BUILD)/logs/synth.log
 
 # the identity of the released layout, as the base of a later metal ECO: the routed DEF and netlist, the tools
 # that built them and the thread count; make identity writes it, and identity_check compares a rebuild with it
