@@ -1,7 +1,46 @@
 # design and build folders
 DESIGN = kobellite_dfu
 DESIGN_JSON ?= design.json
+
+# the die: standard, release 1.4's drop-in for release 1.2's place, built for the 1.2 GHz grade and signed off at
+# both grades; or compact, release 1.5's derivative at 65% starting utilization, built and signed off at 1.0 GHz.
+# Both take the standard die's synthesized netlist.
+DIE ?= standard
+SYNTH_BUILD = build/$(DESIGN)
+ifeq ($(DIE),compact)
+BUILD ?= build/$(DESIGN)_compact
+HANDOFF = build/handoff_compact
+VIEWS_DIR ?= views/compact
+DIE_SETTINGS = flow/die_compact.tcl
+LAYOUT_PERIOD_PS = 1000
+LAYOUT_GRADE = 1000mhz
+GRADES = 1000mhz
+# one scan protocol, at the die's only grade
+STIL_GRADES = 1000mhz:$(DESIGN).stil
+LAYOUT_IDENTITY = tools/layout_1_5_compact.txt
+CHECKS_DIR = build/checks_compact
+SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_compact.toml
+SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_compact/report.json
+PICTURE = doc/layout_compact.png
+else ifeq ($(DIE),standard)
 BUILD ?= build/$(DESIGN)
+HANDOFF = build/handoff
+VIEWS_DIR ?= views
+DIE_SETTINGS =
+LAYOUT_PERIOD_PS = 833
+LAYOUT_GRADE = 1200mhz
+GRADES = 1200mhz 1000mhz
+# the 1.2 GHz grade's protocol is the one without a suffix
+STIL_GRADES = 1200mhz:$(DESIGN).stil 1000mhz:$(DESIGN)_1000mhz.stil
+LAYOUT_IDENTITY = tools/layout_1_4.txt
+CHECKS_DIR = build/checks
+# the 1.2 GHz grade first, then the 1.0 GHz grade on the same layout, one sign-off run at a time
+SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml
+SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_1200mhz/report.json build/signoff/$(DESIGN)/report.json
+PICTURE = doc/layout.png
+else
+$(error DIE is standard or compact, not $(DIE))
+endif
 CPUS ?= 0-5
 THREADS ?= 6
 
@@ -26,11 +65,9 @@ CELL_GDS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 # no scan twin for DFFHQx4 and DFFLQx4, and scan flops come in by the layout's own swap
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
-# the layout is built for the 1.2 GHz grade, and the 1.0 GHz grade signs the same layout off with its own
+# the standard layout is built for the 1.2 GHz grade, and the 1.0 GHz grade signs the same layout off with its own
 # constraints; the period of the checks and hand-off steps that read the constraints follows CLK_PERIOD_PS
-LAYOUT_PERIOD_PS = 833
 CLK_PERIOD_PS ?= $(LAYOUT_PERIOD_PS)
-GRADES = 1200mhz 1000mhz
 grade_period = $(if $(filter 1000mhz,$(1)),1000,833)
 
 export CLK_PERIOD_PS PLATFORM_DIR CELL_LIBS FAST_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE THREADS
@@ -42,6 +79,11 @@ sources = $(patsubst %,$(STAMPS)/%.sha,$(1))
 $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+ifneq ($(BUILD),$(SYNTH_BUILD))
+$(SYNTH_BUILD)/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
 
 include tools/tools.mk
 
@@ -51,15 +93,21 @@ all: placed
 include tools/checks.mk
 include tools/mutants.mk
 
-$(BUILD)/logs $(BUILD)/reports:
+$(sort $(BUILD)/logs $(BUILD)/reports $(SYNTH_BUILD)/logs $(SYNTH_BUILD)/reports):
 	mkdir -p $@
+
+# the compact die takes the standard die's netlist as synthesis wrote it
+ifneq ($(BUILD),$(SYNTH_BUILD))
+$(BUILD)/synth.v: $(SYNTH_BUILD)/synth.v | $(BUILD)/logs $(BUILD)/reports
+	cp $< $@
+endif
 
 # synthesis
 synth: $(BUILD)/synth.v
 
 # layout stages, each saving a database and a DEF
-STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS)
-FLOW_COMMON = flow/settings.tcl flow/common.tcl constraints/func.sdc $(LAYOUT_HOOKS)
+STAGE_ENV = BUILD=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) CLK_PERIOD_PS=$(LAYOUT_PERIOD_PS) DIE_SETTINGS=$(DIE_SETTINGS)
+FLOW_COMMON = flow/settings.tcl $(DIE_SETTINGS) flow/common.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 MODE_SDC = $(foreach mode,func shift capture bist,constraints/$(mode).sdc)
 stage = $(STAGE_ENV) $(RUN_STAGE) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
 
@@ -115,22 +163,21 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(call sources,scripts/gds_merge.py)
 	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	tail -1 $(BUILD)/logs/gds.log
 
-# hand-off views of the routed block, into build/handoff: GDS and DEF, netlists, parasitics, the constraints
+# hand-off views of the routed block, into build/handoff (build/handoff_compact for the compact die): GDS and DEF, netlists, parasitics, the constraints
 # of every mode with the clock insertion, abstract, timing models, chain definitions, scan protocol, spare cells and the manifest
-HANDOFF = build/handoff
 CORNERS = SS FF
 HANDOFF_ENV = $(STAGE_ENV) HANDOFF=$(HANDOFF)
 handoff_stage = $(HANDOFF_ENV) $(3) $(RUN_STAGE) $(2) > $(HANDOFF)/logs/$(1).log 2>&1 || { tail -30 $(HANDOFF)/logs/$(1).log; exit 1; }
 MODES = func shift capture bist
-HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF)/sdc/1200mhz/$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF)/sdc/$(LAYOUT_GRADE)/$(mode).sdc)
+STIL_FILES = $(foreach item,$(STIL_GRADES),$(HANDOFF)/$(word 2,$(subst :, ,$(item))))
 HANDOFF_GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(HANDOFF)/sdc/$(grade)/$(mode).sdc))
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef $(HANDOFF)/$(DESIGN)_$(corner).lib) \
   $(HANDOFF_GRADE_SDC) $(HANDOFF)/sdc/clock_insertion.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/power_sources.toml \
-  $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/timing/scan_enable.txt $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_1000mhz.stil \
+  $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/timing/scan_enable.txt $(STIL_FILES) \
   $(HANDOFF)/$(DESIGN)_spares.txt
 HANDOFF_CHECKS = $(foreach grade,$(GRADES),$(HANDOFF)/sdc/$(grade)/check.log) $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt $(HANDOFF)/timing/arcs_$(corner).txt)
-SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_1200mhz/report.json build/signoff/$(DESIGN)/report.json
 
 $(HANDOFF)/logs $(HANDOFF)/sdc $(HANDOFF)/timing:
 	mkdir -p $@
@@ -170,20 +217,20 @@ $(foreach grade,$(GRADES),$(eval $(call grade_constraints,$(grade))))
 
 # insertion, skew and reference latency of the core clock in every mode at both corners, as the layout
 # check measures them with the hand-off constraints
-clock_tree_check = DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/1200mhz/$(1).sdc MODE=$(1) CORNER=$(2) \
+clock_tree_check = DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/$(LAYOUT_GRADE)/$(1).sdc MODE=$(1) CORNER=$(2) \
   $(PIN_CPUS) openroad -no_init -exit scripts/clock_tree_check.tcl > $(3).tmp 2>&1; result=$$?; mv $(3).tmp $(3); test $$result -eq 0
 CLOCK_TREE_LOGS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/logs/clock_tree_check_$(mode)_$(corner).log))
 
-$(BUILD)/logs/clock_tree_check_%_SS.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/1200mhz/%.sdc scripts/clock_tree_check.tcl
+$(BUILD)/logs/clock_tree_check_%_SS.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/$(LAYOUT_GRADE)/%.sdc scripts/clock_tree_check.tcl
 	$(call clock_tree_check,$*,SS,$@)
 
-$(BUILD)/logs/clock_tree_check_%_FF.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/1200mhz/%.sdc scripts/clock_tree_check.tcl
+$(BUILD)/logs/clock_tree_check_%_FF.log: $(BUILD)/final.def $(BUILD)/6_1_final.spef $(HANDOFF)/sdc/$(LAYOUT_GRADE)/%.sdc scripts/clock_tree_check.tcl
 	$(call clock_tree_check,$*,FF,$@)
 
 # with the balancing window of clk against the neighbours, from the functional port slacks at the clk pin at
 # the 1.2 GHz grade, which holds at 1.0 GHz too, since no port slack shrinks with a longer period
 $(HANDOFF)/sdc/clock_insertion.txt: $(CLOCK_TREE_LOGS) $(foreach corner,$(CORNERS),$(HANDOFF)/timing/block_$(corner).txt) scripts/clock_insertion.py | $(HANDOFF)/sdc
-	python3 scripts/clock_insertion.py --func-sdc $(HANDOFF)/sdc/1200mhz/func.sdc \
+	python3 scripts/clock_insertion.py --func-sdc $(HANDOFF)/sdc/$(LAYOUT_GRADE)/func.sdc \
 	  --slacks $(foreach corner,$(CORNERS),$(corner)=$(HANDOFF)/timing/block_$(corner).txt) --logs $(CLOCK_TREE_LOGS) > $@.tmp
 	mv $@.tmp $@
 
@@ -217,7 +264,7 @@ $(HANDOFF)/$(DESIGN)_chains.txt: $(BUILD)/6_1_final.odb $(BUILD)/scan_chains.txt
 
 # scan protocol in STIL, kept only when it matches the chain definitions and meets the scan enable timing
 STIL_INPUTS = --chains $(HANDOFF)/$(DESIGN)_chains.txt --lef $(HANDOFF)/$(DESIGN).lef --scan-enable $(HANDOFF)/timing/scan_enable.txt
-# one protocol for each grade, which differ in the capture cycle; the 1.2 GHz grade's is the one without a suffix
+# one protocol for each grade, which differ in the capture cycle
 define grade_stil
 $(2): $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/timing/scan_enable.txt \
   scripts/write_stil.py scripts/check_stil.py $(HANDOFF)/sdc/$(1)/shift.sdc $(HANDOFF)/sdc/$(1)/capture.sdc | $(HANDOFF)/logs
@@ -227,8 +274,7 @@ $(2): $(HANDOFF)/$(DESIGN)_chains.txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/timing
 	cat $(HANDOFF)/logs/stil_check_$(1).log
 	mv $$@.tmp $$@
 endef
-$(eval $(call grade_stil,1200mhz,$(HANDOFF)/$(DESIGN).stil))
-$(eval $(call grade_stil,1000mhz,$(HANDOFF)/$(DESIGN)_1000mhz.stil))
+$(foreach item,$(STIL_GRADES),$(eval $(call grade_stil,$(word 1,$(subst :, ,$(item))),$(HANDOFF)/$(word 2,$(subst :, ,$(item))))))
 
 # spare cells as they stand in the routed layout, against those that placement made
 $(BUILD)/spare_cells.txt: $(BUILD)/3_3_place_detail.odb ;
@@ -253,8 +299,7 @@ handoff: handoff_layout
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
 REBUILT_VIEWS = $(HANDOFF)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) $(HANDOFF)/$(DESIGN)_chains.txt \
-  $(HANDOFF)/$(DESIGN).stil $(HANDOFF)/$(DESIGN)_1000mhz.stil $(HANDOFF)/$(DESIGN)_spares.txt
-VIEWS_DIR ?= views
+  $(STIL_FILES) $(HANDOFF)/$(DESIGN)_spares.txt
 views: $(REBUILT_VIEWS)
 	mkdir -p $(VIEWS_DIR)
 	cp $(REBUILT_VIEWS) $(VIEWS_DIR)/
@@ -306,12 +351,12 @@ cell_flavours_placed: $(BUILD)/placed.def
 # timing margin by path class in every mode at both corners, on the routed layout with parasitics extracted
 # as sign-off extracts them; the worst slacks are compared with a sign-off report of the same layout
 # at the grade that MARGIN_GRADE names; make timing_margin runs both
-MARGIN_GRADE ?= 1200mhz
+MARGIN_GRADE ?= $(LAYOUT_GRADE)
 MARGIN_LAYOUT ?= $(BUILD)/final.def
 MARGIN_EXTRACTED = $(BUILD)/timing_margin
 MARGIN_DIR ?= $(MARGIN_EXTRACTED)/$(MARGIN_GRADE)
 MARGIN_SPEF ?= $(MARGIN_EXTRACTED)/extracted.spef
-MARGIN_SIGNOFF ?= build/signoff/$(DESIGN)$(if $(filter 1200mhz,$(MARGIN_GRADE)),_1200mhz)/report.json
+MARGIN_SIGNOFF ?= build/signoff/$(DESIGN)$(if $(filter compact,$(DIE)),_compact,$(if $(filter 1200mhz,$(MARGIN_GRADE)),_1200mhz))/report.json
 MARGIN_RUNS = $(foreach mode,func shift capture bist,$(foreach corner,SS FF,$(MARGIN_DIR)/$(mode)_$(corner).tsv))
 MARGIN_LIB_DIR = $(MARGIN_EXTRACTED)/liberty
 MARGIN_SEQ_LIBS = $(foreach lib,$(CELL_LIBS) $(FAST_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(MARGIN_LIB_DIR)/$(notdir $(lib))))
@@ -415,7 +460,7 @@ power_breakdown_tests: $(POWER_OUT)/counts.txt $(POWER_OUT)/sim.log
 
 # picture of the routed block, committed with the documents
 picture: $(BUILD)/final.def
-	DEF=$(BUILD)/final.def PNG=doc/layout.png QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
+	DEF=$(BUILD)/final.def PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
 # full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, then the sign-off
@@ -425,8 +470,6 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 CHECK_CPUS ?= 6-9
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-# the 1.2 GHz grade first, then the 1.0 GHz grade on the same layout, one sign-off run at a time
-SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml
 signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
 	status=0; \
 	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \

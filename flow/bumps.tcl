@@ -1,6 +1,7 @@
 # VDD and VSS bumps alternate along x at half the bump pitch, so each net stands on a lattice of
-# bump_pitch. The outer columns sit as close to the die's east and west edges as a pad allows,
-# and VDD takes both of them, since the weight banks on the east edge draw the most current.
+# bump_pitch. The outer columns sit as close to the die's east and west edges as a pad allows, and
+# VDD takes the east one, since the weight banks on the east edge draw the most current; on a die with
+# an odd number of columns it takes the west one too.
 # Each bump feeds its net where that net's M9 straps pass under its pad, at the pad's centre line
 # and near its two edges.
 
@@ -31,7 +32,9 @@ set origin_x [expr {($die_width - ($positions - 1) * $step) / 2.0}]
 set origin_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 
 set bumps 0
-foreach net [list $power_net $ground_net] first [list 0 1] {
+# the columns are assigned counting from the east edge, so that the east column, over the weight banks, is VDD
+set east_first [expr {($positions - 1) % 2}]
+foreach net [list $power_net $ground_net] first [list $east_first [expr {1 - $east_first}]] {
     set points($net) {}
     set bump_pads($net) {}
     for {set position $first} {$position < $positions} {incr position 2} {

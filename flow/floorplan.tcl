@@ -72,16 +72,47 @@ proc snap {value grid} {
 # weight banks: one column on the east edge, top and bottom flush with the core, pins facing west
 set weights [macros_of $weight_master]
 lassign [master_size $weight_master] weight_width weight_height
-set weight_gap [expr {($core_height - [llength $weights] * $weight_height) / ([llength $weights] - 1)}]
-if {[llength $weights] != 3 || $weight_gap < $weight_channel} {
-    error "weight banks: [llength $weights] found, channel $weight_gap um"
+if {[llength $weights] != 3} {
+    error "weight banks: [llength $weights] found"
 }
 set weight_x [expr {$x1 - $weight_width}]
-set index 0
-foreach name $weights {
-    set y [snap [expr {$y0 + $index * ($weight_height + $weight_gap)}] $row_height]
+# bottom of each bank, and the channels between them with the kind of blockage that each gets
+if {$weight_output_channel eq ""} {
+    set weight_gap [expr {($core_height - [llength $weights] * $weight_height) / ([llength $weights] - 1)}]
+    set weight_bottoms {}
+    set weight_gaps {}
+    for {set index 0} {$index < [llength $weights]} {incr index} {
+        lappend weight_bottoms [snap [expr {$y0 + $index * ($weight_height + $weight_gap)}] $row_height]
+        if {$index > 0} {
+            lappend weight_gaps [list [expr {$y0 + ($index - 1) * ($weight_height + $weight_gap) + $weight_height}] $weight_gap soft]
+        }
+    }
+} else {
+    # the output channel above the lowest bank, on whole rows; the highest bank flush with the north edge
+    set middle [expr {$y0 + ceil(($weight_height + $weight_output_channel) / $row_height - 1e-6) * $row_height}]
+    set top [snap [expr {$y1 - $weight_height}] $row_height]
+    set weight_bottoms [list $y0 $middle $top]
+}
+foreach name $weights y $weight_bottoms {
     place_macro -macro_name $name -location [list $weight_x $y] -orientation R0
-    incr index
+}
+if {$weight_output_channel ne ""} {
+    # the gaps as the banks stand once placed on the macro grid
+    set edges {}
+    foreach name $weights {
+        set box [[$block findInst $name] getBBox]
+        lappend edges [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    set edges [lsort -real -index 0 $edges]
+    set weight_gap [expr {[lindex $edges 1 0] - [lindex $edges 0 1]}]
+    set weight_gaps [list [list [lindex $edges 0 1] $weight_gap soft] \
+        [list [lindex $edges 1 1] [expr {[lindex $edges 2 0] - [lindex $edges 1 1]}] hard]]
+    if {[lindex $edges 2 1] > $y1 + 1e-6} {
+        error "weight banks: the highest bank ends at [lindex $edges 2 1] um, above the core"
+    }
+}
+if {$weight_gap < $weight_channel} {
+    error "weight banks: output channel $weight_gap um, under $weight_channel um"
 }
 
 # feature rows: three macros along the south edge and three along the north edge of the west half,
@@ -89,7 +120,9 @@ foreach name $weights {
 set features [macros_of $feature_master]
 lassign [master_size $feature_master] feature_width feature_height
 set west_half [expr {$core_width / 2.0}]
-set feature_pitch [expr {$west_half / 3.0}]
+if {$feature_pitch eq ""} {
+    set feature_pitch [expr {$west_half / 3.0}]
+}
 if {[llength $features] != 6 || $feature_pitch - $feature_width < $macro_channel} {
     error "feature macros: [llength $features] found, channel [expr {$feature_pitch - $feature_width}] um"
 }
@@ -135,12 +168,40 @@ foreach inst [$block getInsts] {
         create_blockage -region [list $right $bottom [expr {$right + $macro_pin_keepout}] $top] -soft
     }
 }
-for {set index 0} {$index < [llength $weights] - 1} {incr index} {
-    set bottom [expr {$y0 + $index * ($weight_height + $weight_gap) + $weight_height}]
-    create_blockage -region [list $weight_x $bottom $x1 [expr {$bottom + $weight_gap}]] -soft
+# soft over the output channel, which the port buffers may use; hard over a gap too narrow for a channel
+foreach gap $weight_gaps {
+    lassign $gap bottom height kind
+    if {$kind eq "soft"} {
+        create_blockage -region [list $weight_x $bottom $x1 [expr {$bottom + $height}]] -soft
+    } else {
+        create_blockage -region [list $weight_x $bottom $x1 [expr {$bottom + $height}]]
+    }
 }
 
 source $flow_dir/pins.tcl
+
+# rows crossing a blocked gap end short of the weight column, so that no tap or end cap stands in the gap
+foreach gap $weight_gaps {
+    lassign $gap bottom height kind
+    if {$kind ne "hard"} continue
+    set gap_bottom [microns $bottom]
+    set gap_top [microns [expr {$bottom + $height}]]
+    set limit [microns [expr {$weight_x - $macro_row_halo}]]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $gap_bottom || [$box yMin] >= $gap_top || [$box xMax] <= $limit} continue
+        set site [$row getSite]
+        set name [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set sites [expr {($limit - $origin_x) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
+        }
+    }
+}
 
 # taps
 # rows are cut around the macros here too

@@ -106,17 +106,10 @@ lassign [lindex $weights 1] - middle_bottom
 set first [nearest_track $pin_layer_horizontal [expr {($lowest_top + $middle_bottom - [span $output_stream]) / 2.0}]]
 place_interface $output_stream east $first
 
-# south edge: clk on the track nearest the middle, where the clock trunk starts, with rst_n beside it.
-# The register port runs east towards the weight column that it loads, and the TAP and scan run west.
-set clk_x [nearest_track $pin_layer_vertical [expr {$die_width / 2.0}]]
-set last [place_interface $core_clock south $clk_x]
-set register_last [place_interface $register_port south [expr {$last + $pin_group_gap}]]
-set tap_first [expr {$clk_x - $pin_group_gap - [span $tap]}]
-place_interface $tap south $tap_first
-set scan_first [expr {$tap_first - $pin_group_gap - [span $scan]}]
-place_interface $scan south $scan_first
-
-# no south pin in front of a macro
+# south edge: the scan, TAP, core clock and register port groups in that order eastwards, the register port
+# towards the weight column that it loads. On a die wide enough, clk stands on the track nearest the middle,
+# where the clock trunk starts, with rst_n beside it; on a narrower one the groups start a fixed distance east
+# of the east feature macro's pin channel, and clk follows them.
 set feature_right 0.0
 foreach box [macro_boxes $feature_master] {
     lassign $box - bottom right
@@ -124,6 +117,21 @@ foreach box [macro_boxes $feature_master] {
         set feature_right [expr {max($feature_right, $right)}]
     }
 }
+if {$south_pin_offset eq ""} {
+    set clk_x [nearest_track $pin_layer_vertical [expr {$die_width / 2.0}]]
+    set tap_first [expr {$clk_x - $pin_group_gap - [span $tap]}]
+    set scan_first [expr {$tap_first - $pin_group_gap - [span $scan]}]
+} else {
+    set scan_first [nearest_track $pin_layer_vertical [expr {$feature_right + $macro_channel + $south_pin_offset}]]
+    set tap_first [expr {$scan_first + [span $scan] + $pin_group_gap}]
+    set clk_x [expr {$tap_first + [span $tap] + $pin_group_gap}]
+}
+set last [place_interface $core_clock south $clk_x]
+set register_last [place_interface $register_port south [expr {$last + $pin_group_gap}]]
+place_interface $tap south $tap_first
+place_interface $scan south $scan_first
+
+# no south pin in front of a macro
 if {$scan_first < $feature_right || $register_last > $weight_left} {
     error "pins: south pins run from $scan_first to $register_last um, macros end at $feature_right and start at $weight_left um"
 }

@@ -17,6 +17,11 @@ set macro_pin_keepout 5.0
 # channel between neighbouring macros, and between the weight banks for the output stream
 set macro_channel 10.0
 set weight_channel 12.0
+# the weight banks' gaps: an empty list spaces the banks evenly; otherwise the output channel's width above the
+# lowest bank, with the highest bank flush with the north core edge and the gap below it blocked
+set weight_output_channel {}
+# pitch of the feature macros along their rows: empty for a third of the west half
+set feature_pitch {}
 
 # pins
 set pin_layer_horizontal M4
@@ -26,6 +31,9 @@ set pin_pitch 0.144
 set pin_width 0.024
 set pin_length 0.096
 set pin_group_gap 1.44
+# the south groups: centred on clk at the die's middle, or from this far east of the east feature macro's pin
+# channel when the die is too narrow for the middle to clear it (empty for the middle)
+set south_pin_offset {}
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -101,4 +109,9 @@ foreach flavour {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
+}
+
+# a die other than the standard one changes the settings above in a file of its own
+if {[info exists ::env(DIE_SETTINGS)] && $::env(DIE_SETTINGS) ne ""} {
+    source $::env(DIE_SETTINGS)
 }

@@ -1,0 +1,20 @@
+# the compact die: release 1.4's netlist at 65% starting utilization, signed off at 1.0 GHz alone; read after
+# flow/settings.tcl, whose values it changes, and derived in the plan's section on the compact die
+# core of 2905 sites by 581 rows: (6754 + 9233) um2 of cells and macros at 65%, flops at their scan twins' size
+set core_utilization 0.65
+set core_width 156.870
+set core_height 156.870
+
+# the weight column: the output channel between banks 0 and 1 keeps the 12 um minimum, bank 2 stands flush
+# with the north core edge, and the gap of about 4.5 um below it is blocked
+set weight_output_channel 12.0
+# feature macros at 495 sites, for pin channels of 10.01 um
+set feature_pitch 26.730
+# south groups one group gap east of the east feature macro's pin channel
+set south_pin_offset 1.44
+
+# M9 straps aligned so that each bump's pad covers two straps of its net, 5 um either side of its centre
+set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 0.935}
+
+# placement
+set place_density 0.66
