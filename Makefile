@@ -22,6 +22,9 @@ CHECKS_DIR = build/checks_compact
 SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_compact.toml
 SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_compact/report.json
 PICTURE = doc/layout_compact.png
+PIN_TABLE = doc/pins_compact.rst
+POWER_SOURCES = flow/power_sources_compact.toml
+IDENTITY_LABEL = release 1.5, compact die
 else ifeq ($(DIE),standard)
 BUILD ?= build/$(DESIGN)
 HANDOFF = build/handoff
@@ -38,6 +41,9 @@ CHECKS_DIR = build/checks
 SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml
 SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_1200mhz/report.json build/signoff/$(DESIGN)/report.json
 PICTURE = doc/layout.png
+PIN_TABLE = doc/pins.rst
+POWER_SOURCES = flow/power_sources.toml
+IDENTITY_LABEL = release 1.4
 else
 $(error DIE is standard or compact, not $(DIE))
 endif
@@ -87,7 +93,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: spares_used handoff_layout signoff_layout drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco power_recovery final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_grade timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table check_dropin cell_flavours cell_flavours_placed
+.PHONY: spares_used handoff_layout signoff_layout layout_ready drc_coverage all check synth floorplan place_global place_detail placed clock_tree route_global route_detail eco power_recovery final gds handoff views check_layout picture signoff ci ci_detail equiv check_floorplan power_sources clean_flow routed_simulations project_checks timing_margin timing_margin_grade timing_margin_placed mutant_proofs mutant_proofs_bad status_proofs status_proofs_bad pin_table check_pin_table check_dropin cell_flavours cell_flavours_placed
 all: placed
 
 include tools/checks.mk
@@ -287,14 +293,17 @@ spares_used: $(BUILD)/spare_cells.txt
 	python3 scripts/spares_used.py --used $(USED_SPARES) --planned $(BUILD)/spare_cells.txt
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) $(addprefix --report ,$(SIGNOFF_REPORTS)) \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --grades $(GRADES) $(addprefix --report ,$(SIGNOFF_REPORTS)) \
 	  --layout $(BUILD)/final.def $(BUILD)/final.gds $(HANDOFF_FILES) > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
 handoff_layout: $(HANDOFF)/MANIFEST
 
-handoff: handoff_layout
+# both dies' views, each into its own folder
+handoff:
+	$(MAKE) --no-print-directory DIE=standard handoff_layout
+	$(MAKE) --no-print-directory DIE=compact handoff_layout
 
 # the small views are committed, and sign-off compares them with the ones just built, so make signoff
 # writes them ahead of its run; the manifest waits for that run's report
@@ -307,11 +316,11 @@ views: $(REBUILT_VIEWS)
 
 # the hand-off document's pin table, written from the committed abstract
 pin_table:
-	python3 scripts/pin_table.py views/$(DESIGN).lef > doc/pins.rst.tmp
-	mv doc/pins.rst.tmp doc/pins.rst
+	python3 scripts/pin_table.py $(VIEWS_DIR)/$(DESIGN).lef > $(PIN_TABLE).tmp
+	mv $(PIN_TABLE).tmp $(PIN_TABLE)
 
 check_pin_table:
-	python3 scripts/pin_table.py views/$(DESIGN).lef --check doc/pins.rst
+	python3 scripts/pin_table.py $(VIEWS_DIR)/$(DESIGN).lef --check $(PIN_TABLE)
 
 # release 1.3 takes the place of release 1.2 on the chip, so it keeps 1.2's outline, pins, pin order and bump
 # feed points; the check reads the files as they stand and builds neither, so a missing one fails it
@@ -463,36 +472,71 @@ picture: $(BUILD)/final.def
 	DEF=$(BUILD)/final.def PNG=$(PICTURE) QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
 
-# full sign-off from a clean checkout: the layout to GDS with the committed views' fresh copies, then the sign-off
-# command and, beside it on other cores, the project's own checks; the hand-off constraints come first,
-# because the clock check and its planted fault read their reference pins
+# one die's sign-off: the layout to GDS with the committed views' fresh copies, then the sign-off command for each
+# of its configurations and, beside it on other cores, the project's own checks; the hand-off constraints come
+# first, because the clock check and its planted fault read their reference pins
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 CHECK_CPUS ?= 6-9
 ROUTED_NETLIST = $(BUILD)/6_1_final.v
-signoff_layout: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
+layout_ready: $(BUILD)/final.gds $(REBUILT_VIEWS) $(BUILD)/placed.def $(CHECKS)/cells.v $(HANDOFF_SDC)
+
+signoff_runs = for config in $(1); do \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CLK_PERIOD_PS -u DIE $(PIN_CPUS) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	done
+
+signoff_layout: layout_ready
 	status=0; \
 	$(MAKE) project_checks CPUS=$(CHECK_CPUS) > $(BUILD)/logs/project_checks.log 2>&1 & checks=$$!; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CLK_PERIOD_PS $(PIN_CPUS) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	done; \
+	$(call signoff_runs,$(SIGNOFF_CONFIGS)); \
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/project_checks.log; \
 	exit $$status
 
-signoff: signoff_layout
+# the release's sign-off: the netlist, then both layouts side by side, each on its own cores at its pinned thread
+# count, then the three configurations one after another, with both dies' project checks beside them; the time
+# of each part goes to build/signoff/times.txt
+STANDARD_CPUS ?= 0-5
+COMPACT_CPUS ?= 6-11
+ALL_SIGNOFF_CONFIGS = signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml signoff/kobellite_dfu_compact.toml
+SIGNOFF_TIMES = build/signoff/times.txt
+part_time = echo "$(1) $$(( $$(date +%s) - $$started )) s" >> $(SIGNOFF_TIMES); started=$$(date +%s)
+
+signoff:
+	mkdir -p build/signoff; : > $(SIGNOFF_TIMES); started=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory DIE=standard $(SYNTH_BUILD)/synth.v CPUS=$(STANDARD_CPUS) || exit 1; \
+	$(call part_time,synthesis); \
+	$(MAKE) --no-print-directory DIE=standard layout_ready CPUS=$(STANDARD_CPUS) THREADS=6 > build/signoff/layout_standard.log 2>&1 & standard=$$!; \
+	$(MAKE) --no-print-directory DIE=compact layout_ready CPUS=$(COMPACT_CPUS) THREADS=6 > build/signoff/layout_compact.log 2>&1 & compact=$$!; \
+	wait $$standard || { tail -30 build/signoff/layout_standard.log; status=1; }; \
+	wait $$compact || { tail -30 build/signoff/layout_compact.log; status=1; }; \
+	$(call part_time,both layouts and their views); \
+	test $$status -eq 0 || exit 1; \
+	{ $(MAKE) --no-print-directory DIE=standard project_checks CPUS=$(CHECK_CPUS) > build/signoff/project_checks_standard.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory DIE=compact project_checks CPUS=$(CHECK_CPUS) > build/signoff/project_checks_compact.log 2>&1 || status=1; \
+	  exit $$status; } & checks=$$!; \
+	for config in $(ALL_SIGNOFF_CONFIGS); do \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CLK_PERIOD_PS -u DIE $(PIN_CPUS) signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	  $(call part_time,sign-off $$(basename $$config .toml)); \
+	done; \
+	wait $$checks || status=1; \
+	$(call part_time,project checks after the last sign-off run); \
+	tail -3 build/signoff/project_checks_standard.log build/signoff/project_checks_compact.log; \
+	cat $(SIGNOFF_TIMES); \
+	exit $$status
 
 # the floorplan, drop-in and scan targets of the placed design, the clock and scan checks of the layout, the
 # routed netlist's simulations, and one whole frame at the reset geometry on the RTL at the 1.2 GHz grade's clock
+# the compact die is no drop-in, and the whole frame on the RTL runs once, with the standard die
 project_checks:
 	status=0; \
 	$(MAKE) check_layout || status=1; \
 	$(MAKE) check_floorplan || status=1; \
-	$(MAKE) check_dropin || status=1; \
+	$(if $(filter standard,$(DIE)),$(MAKE) check_dropin || status=1;) \
 	$(MAKE) cell_flavours || status=1; \
 	$(MAKE) identity_check || status=1; \
 	$(MAKE) routed_simulations || status=1; \
-	$(MAKE) full_frame FULL_FRAME_PERIOD_NS=0.833 || status=1; \
+	$(if $(filter standard,$(DIE)),$(MAKE) full_frame FULL_FRAME_PERIOD_NS=0.833 || status=1;) \
 	echo "project checks: $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
@@ -528,7 +572,7 @@ gds: $(BUILD)/final.gds
 
 # bump feed points for sign-off's drop analysis, committed beside their generator
 power_sources: $(BUILD)/2_2_power.odb
-	cp $(BUILD)/power_sources.toml flow/power_sources.toml
+	cp $(BUILD)/power_sources.toml $(POWER_SOURCES)
 
 # checks of the placed design
 check_floorplan: $(BUILD)/placed.def

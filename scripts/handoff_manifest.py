@@ -17,6 +17,7 @@ def sha256(path):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--folder", required=True)
+parser.add_argument("--grades", nargs="+", default=["1200mhz", "1000mhz"], help="grades whose constraints and protocol the folder holds")
 parser.add_argument("--report", action="append", required=True, help="a sign-off report of this layout, once for each configuration")
 parser.add_argument("--layout", nargs=2, required=True, metavar=("DEF", "GDS"))
 parser.add_argument("views", nargs="+")
@@ -74,7 +75,7 @@ checks = [os.path.join(arguments.folder, "timing", name) for name in ("arcs_SS.t
 for path in checks:
     lines = open(path).read().strip().splitlines()
     print("check %s: %s" % (os.path.basename(path), lines[-1]))
-for grade in ("1200mhz", "1000mhz"):
+for grade in arguments.grades:
     sdc_lines = open(os.path.join(arguments.folder, "sdc", grade, "check.log")).read().strip().splitlines()
     if not sdc_lines:
         sys.exit("manifest: the constraint check of the %s grade wrote nothing" % grade)

@@ -31,7 +31,7 @@ LAYOUT_IDENTITY = tools/layout_1_4.txt
 tool_versions = --version "gatesyn=$$($(GATESYN) --version)" --version "laypnr=$$($(LAYPNR) --version)"
 
 identity: $(BUILD)/final.def $(BUILD)/6_1_final.v
-	{ echo "# release 1.4: the routed layout and netlist that make builds from the release commit, the tools that"; \
+	{ echo "# $(IDENTITY_LABEL): the routed layout and netlist that make builds from the release commit, the tools that"; \
 	  echo "# built them, and the thread count that they were built with; written by make identity"; \
 	  echo "threads $(THREADS)"; \
 	  echo "version $$($(GATESYN) --version)"; \

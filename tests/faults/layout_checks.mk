@@ -6,7 +6,7 @@ CLOCK_TREE_CHECKS = $(foreach mode,func shift capture bist,clock_tree_check_$(mo
 .PHONY: $(CLOCK_TREE_CHECKS) scan_check layout_database
 
 $(CLOCK_TREE_CHECKS): clock_tree_check_%:
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/1200mhz/$*.sdc MODE=$* CORNER=SS $(PIN_CPUS) openroad -no_init -exit \
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/6_1_final.spef SDC=$(HANDOFF)/sdc/$(LAYOUT_GRADE)/$*.sdc MODE=$* CORNER=SS $(PIN_CPUS) openroad -no_init -exit \
 	  scripts/clock_tree_check.tcl
 
 scan_check:
