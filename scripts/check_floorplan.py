@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import glob
+import os
 import re
 import sys
 
+UTILIZATION_TOLERANCE = 0.01
+
 
 def read_settings(path):
+    if not os.path.isfile(path):
+        sys.exit("%s: no settings file" % path)
     settings = {}
     for line in open(path):
         match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
@@ -149,6 +155,13 @@ def check_pin_plan(check, design, sides, pitch):
                          % (len(ordered), side, len(off_track), closest, pitch))
 
 
+# cells that a die's starting utilization accepts beside the macros
+def cell_area_window(settings, macro_area):
+    core_area = float(settings["core_width"]) * float(settings["core_height"])
+    target = float(settings["core_utilization"])
+    return (core_area * (target - UTILIZATION_TOLERANCE) - macro_area, core_area * (target + UTILIZATION_TOLERANCE) - macro_area)
+
+
 class Checker:
     def __init__(self):
         self.failures = 0
@@ -176,6 +189,7 @@ def read_used_spares(path, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--die-settings", default="", help="a die's own settings, read after --settings; empty for the standard die")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--used-spares", required=True, help="spare cells in use, one a line")
@@ -183,6 +197,8 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    if arguments.die_settings:
+        settings.update(read_settings(arguments.die_settings))
     sizes = read_lef_sizes(arguments.lef)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
@@ -215,8 +231,25 @@ def main():
             macro_area += width * height
     target = float(settings["core_utilization"])
     utilization = used / core_area
-    check.expect(abs(utilization - target) <= 0.01, "starting utilization %.3f, target %.2f" % (utilization, target))
-    print("        synthesized cells %.1f um2 with scan flops, macros %.1f um2, core %.1f um2" % (used - macro_area, macro_area, core_area))
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE, "starting utilization %.3f, target %.2f" % (utilization, target))
+    cell_area = used - macro_area
+    print("        synthesized cells %.1f um2 with scan flops, macros %.1f um2, core %.1f um2" % (cell_area, macro_area, core_area))
+
+    # every die takes the one netlist, so its cells must suit the starting utilization of each
+    base = read_settings(arguments.settings)
+    die_files = sorted(glob.glob(os.path.join(os.path.dirname(arguments.settings), "die_*.tcl")))
+    if arguments.die_settings and not any(os.path.samefile(arguments.die_settings, path) for path in die_files):
+        die_files.append(arguments.die_settings)
+    windows = [("standard", cell_area_window(base, macro_area))]
+    for path in die_files:
+        name = re.sub(r"^die_|\.tcl$", "", os.path.basename(path))
+        windows.append((name, cell_area_window(dict(base, **read_settings(path)), macro_area)))
+    low = max(window[0] for _, window in windows)
+    high = min(window[1] for _, window in windows)
+    for name, window in windows:
+        print("        %s die accepts %.1f to %.1f um2 of cells" % (name, *window))
+    check.expect(low <= cell_area <= high,
+                 "synthesized cells %.1f um2, window of the %d dies %.1f to %.1f um2" % (cell_area, len(windows), low, high))
     placed_used = sum(sizes[master][0] * sizes[master][1] for master, _ in placed["components"].values() if master != tap)
     print("        placed utilization %.3f" % (placed_used / core_area))
 
