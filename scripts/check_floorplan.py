@@ -2,10 +2,12 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
 
+ROW_HEIGHT = 0.27
 UTILIZATION_TOLERANCE = 0.01
 
 
@@ -52,10 +54,13 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     rows = []
+    site_widths = set()
     for match in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         width = int(count_x) * int(step_x) if int(step_x) else 0
-        rows.append((int(x) / units, int(y) / units, (int(x) + width) / units, int(y) / units + 0.27))
+        rows.append((int(x) / units, int(y) / units, (int(x) + width) / units, int(y) / units + ROW_HEIGHT))
+        if int(step_x):
+            site_widths.add(int(step_x) / units)
     components = {}
     for item in statements(text, "COMPONENTS"):
         words = item.split()
@@ -86,8 +91,10 @@ def read_def(path):
     for item in statements(text, "NETS"):
         name = unescape(item.split()[0])
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
+    if len(site_widths) != 1:
+        sys.exit("%s: rows of %d site widths" % (path, len(site_widths)))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "unplaced": unplaced, "tracks": tracks, "units": units,
-            "blockages": blockages, "nets": nets}
+            "blockages": blockages, "nets": nets, "site_width": site_widths.pop()}
 
 
 # the pin plan's interfaces, each one group on its side with every bus in ascending bit order along the edge
@@ -153,6 +160,24 @@ def check_pin_plan(check, design, sides, pitch):
             check.expect(not off_track and closest >= pitch - 0.0005,
                          "%d pins of the %s edge on their layer's tracks, %d off them, closest %.3f um apart (at least %.3f)"
                          % (len(ordered), side, len(off_track), closest, pitch))
+
+
+def matching(names, patterns):
+    return [name for name in names if any(fnmatch.fnmatch(name, pattern) for pattern in patterns.split())]
+
+
+def track_step(design, layer, axis):
+    steps = [step for start, count, step in design["tracks"].get((layer, axis), [])]
+    if not steps:
+        sys.exit("no %s tracks of %s in the placed DEF" % (axis, layer))
+    return min(steps) / design["units"]
+
+
+# placement blockages of one kind over a box, each end within a row
+def covering(design, soft, box):
+    return [rect for kind, is_soft, rect in design["blockages"]
+            if kind == "PLACEMENT" and is_soft == soft and rect[0] <= box[0] + 0.001 and rect[2] >= box[2] - 0.001
+            and rect[1] <= box[1] + ROW_HEIGHT and rect[3] >= box[3] - ROW_HEIGHT]
 
 
 # cells that a die's starting utilization accepts beside the macros
@@ -269,6 +294,56 @@ def main():
                      "%s %s %s at the %s edge" % (name, orient, status, edge))
         if master == settings["feature_master"]:
             check.expect(x + width <= (core[0] + core[2]) / 2 + 0.01, "%s in the west half" % name)
+    boxes = [(name, master, (x, y, x + sizes[master][0], y + sizes[master][1])) for name, master, (x, y, orient, status) in macros]
+
+    # weight column: the lowest bank on the south core edge and the highest on the north one, within a row
+    banks = sorted((box for name, master, box in boxes if master == settings["weight_master"]), key=lambda box: box[1])
+    check.expect(len(banks) == 3, "%d weight banks" % len(banks))
+    if banks:
+        check.expect(abs(banks[0][1] - core[1]) < ROW_HEIGHT and abs(core[3] - banks[-1][3]) < ROW_HEIGHT,
+                     "weight column %.3f to %.3f um, core %.3f to %.3f um" % (banks[0][1], banks[-1][3], core[1], core[3]))
+    column_left = min((box[0] for box in banks), default=core[2])
+    gaps = [(column_left, lower[3], core[2], upper[1]) for lower, upper in zip(banks, banks[1:])]
+    weight_channel = float(settings["weight_channel"])
+    if settings["weight_output_channel"] == "":
+        heights = [gap[3] - gap[1] for gap in gaps]
+        check.expect(heights and max(heights) - min(heights) < ROW_HEIGHT,
+                     "weight banks evenly spaced, gaps %s um" % ", ".join("%.3f" % height for height in heights))
+        for index, gap in enumerate(gaps):
+            soft = covering(placed, True, gap)
+            check.expect(gap[3] - gap[1] >= weight_channel and soft, "channel above weight bank %d: %.3f um (at least %.3f), soft blockage %s"
+                         % (index, gap[3] - gap[1], weight_channel, "present" if soft else "missing"))
+    elif len(gaps) == 2:
+        output, upper = gaps
+        soft = covering(placed, True, output)
+        check.expect(output[3] - output[1] >= weight_channel and soft,
+                     "output channel between the two lowest weight banks: %.3f um (at least %.3f), soft blockage %s"
+                     % (output[3] - output[1], weight_channel, "present" if soft else "missing"))
+        # rows that cross the blocked gap end a row halo short of the column, as around a macro
+        hard = covering(placed, False, upper)
+        limit = column_left - float(settings["macro_row_halo"])
+        across = [row for row in placed["rows"] if row[1] < upper[3] - 0.001 and row[3] > upper[1] + 0.001]
+        into = [row for row in across if row[2] > limit + 0.001]
+        check.expect(hard and not into, "gap above the middle weight bank: %.3f um, hard blockage %s, %d rows across it, %d of them past %.3f um"
+                     % (upper[3] - upper[1], "present" if hard else "missing", len(across), len(into), limit))
+
+    # feature rows: macros at the feature pitch, each with its pin channel on the east side
+    site_width = placed["site_width"]
+    feature_pitch = float(settings["feature_pitch"]) if settings["feature_pitch"] else float(settings["core_width"]) / 6.0
+    features = [box for name, master, box in boxes if master == settings["feature_master"]]
+    macro_channel = float(settings["macro_channel"])
+    for row, on_row in (("south", lambda box: abs(box[1] - core[1]) < ROW_HEIGHT), ("north", lambda box: abs(core[3] - box[3]) < ROW_HEIGHT)):
+        members = sorted((box for box in features if on_row(box)), key=lambda box: box[0])
+        expected = [core[0] + math.floor(index * feature_pitch / site_width + 1e-6) * site_width for index in range(len(members))]
+        pitched = len(members) == 3 and all(abs(box[0] - x) <= site_width + 0.001 for box, x in zip(members, expected))
+        channels = []
+        for box in members:
+            east = [other[0] for name, master, other in boxes if other[0] >= box[2] - 0.001 and other[1] < box[3] and box[1] < other[3]]
+            channels.append(min(east, default=core[2]) - box[2])
+        check.expect(pitched and channels and min(channels) >= macro_channel - 0.001,
+                     "%s feature row: %d macros at %s um, pitch %.3f um, pin channels %s um (at least %.3f)" % (
+                         row, len(members), ", ".join("%.3f" % box[0] for box in members), feature_pitch,
+                         ", ".join("%.3f" % width for width in channels), macro_channel))
 
     # keep-outs: no row under a macro or its halo, a soft blockage on each pin edge
     halo = float(settings["macro_row_halo"]) - 0.01
@@ -303,8 +378,63 @@ def main():
     moved = [name for name, pin in placed["pins"].items() if floorplan["pins"].get(name) != pin]
     check.expect(not moved, "%d pins where the floorplan placed them, %d moved or added since%s" % (
         len(placed["pins"]) - len(moved), len(moved), (": " + " ".join(sorted(moved)[:8]) + (" ..." if len(moved) > 8 else "")) if moved else ""))
+
+    # west and east groups centred on the input macro and on the output channel, to the nearest track
+    inputs = [box for name, master, box in boxes if master == settings["input_master"]]
+    centres = []
+    if inputs:
+        centres.append(("input stream", "west", "s_axis_*", "the input macro", (inputs[0][1] + inputs[0][3]) / 2))
+    if gaps:
+        centres.append(("output stream", "east", "m_axis_*", "the output channel", (gaps[0][1] + gaps[0][3]) / 2))
+    if len(centres) != 2:
+        check.expect(False, "no input macro or no output channel to centre the west and east groups on")
+    for label, side, patterns, reference, target in centres:
+        group = [placed["pins"][name] for name in matching(sides[side], patterns)]
+        if not group:
+            continue
+        centre = (min(pin[2] for pin in group) + max(pin[2] for pin in group)) / 2
+        step = track_step(placed, group[0][0], "Y")
+        check.expect(abs(centre - target) <= step / 2 + 0.0005,
+                     "%s centred at %.3f um on %s at %.3f um" % (label, centre, reference, target))
+
+    # south groups eastwards, one group gap apart
+    group_gap = float(settings["pin_group_gap"])
+    groups = []
+    for label, patterns in (("scan", "scan_*"), ("TAP", "tap_*"), ("core clock and reset", "clk rst_n"), ("register port", "reg_*")):
+        along_edge = [placed["pins"][name][1] for name in matching(sides["south"], patterns)]
+        if along_edge:
+            groups.append((label, min(along_edge), max(along_edge)))
+    spaced = len(groups) == 4 and all(abs(following[1] - previous[2] - group_gap) < 0.001
+                                      for previous, following in zip(groups, groups[1:]))
+    check.expect(spaced, "south groups eastwards, %.3f um apart: %s"
+                 % (group_gap, ", ".join("%s %.3f to %.3f um" % group for group in groups)))
+
+    # no south pin in front of a macro on the south core edge
+    south_x = sorted((placed["pins"][name][1], name) for name in sides["south"])
+    south_macros = [box for name, master, box in boxes if abs(box[1] - core[1]) < ROW_HEIGHT]
+    in_front = [name for x, name in south_x if any(box[0] - 0.001 < x < box[2] + 0.001 for box in south_macros)]
+    check.expect(not in_front, "%d south pins, %d in front of the %d macros on the south core edge%s" % (
+        len(south_x), len(in_front), len(south_macros), (": " + " ".join(in_front[:8])) if in_front else ""))
+
     clk_x = placed["pins"]["clk"][1]
-    check.expect(abs(clk_x - (left + right) / 2) < 1.0, "clk at %.2f um, the middle of the south edge" % clk_x)
+    if settings["south_pin_offset"] == "":
+        check.expect(abs(clk_x - (left + right) / 2) < 1.0, "clk at %.2f um, the middle of the south edge" % clk_x)
+    else:
+        # clear of the south feature macros' pin channels, and from the offset east of the east one's, to the
+        # nearest track of the pin layer
+        offset = float(settings["south_pin_offset"])
+        channels = [(box[2], box[2] + macro_channel) for box in features if abs(box[1] - core[1]) < ROW_HEIGHT]
+        in_channel = [name for x, name in south_x if any(start - 0.001 < x < end + 0.001 for start, end in channels)]
+        channel_end = max((end for start, end in channels), default=right)
+        first, first_pin = south_x[0] if south_x else (left, None)
+        step = track_step(placed, placed["pins"][first_pin][0], "X") if first_pin else 0.0
+        check.expect(channels and not in_channel and first >= channel_end + offset - step / 2 - 0.0005,
+                     "south pins from %.3f um, the east feature macro's pin channel to %.3f um and %.3f um beyond it, %d pins in a pin channel"
+                     % (first, channel_end, offset, len(in_channel)))
+        reach = float(settings["clock_branch_reach"])
+        check.expect(abs(clk_x - (left + right) / 2) <= reach,
+                     "clk at %.2f um after the scan and TAP groups, %.2f um from the middle of the south edge (at most %.1f)"
+                     % (clk_x, abs(clk_x - (left + right) / 2), reach))
     check.expect(settings["signal_layers"].endswith("M7") and settings["clock_layers"].endswith("M7"),
                  "routing layers %s, clock %s" % (settings["signal_layers"], settings["clock_layers"]))
 
