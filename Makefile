@@ -421,9 +421,10 @@ timing_margin_grade: $(MARGIN_RUNS)
 # seed of DRC_SEEDS, each run in a folder of its own, and draws on earlier layouts (DRC_EARLIER, folders of
 # sign-off runs), which count only where their layout equals this one
 PYTHON_EXE ?= python3
-DRC_CONFIG ?= signoff/$(DESIGN).toml
-DRC_FIRST ?= build/signoff/$(DESIGN)
-DRC_SEED_DIR ?= build/signoff/drc_seeds
+DRC_NAME = $(DESIGN)$(if $(filter compact,$(DIE)),_compact)
+DRC_CONFIG ?= signoff/$(DRC_NAME).toml
+DRC_FIRST ?= build/signoff/$(DRC_NAME)
+DRC_SEED_DIR ?= build/signoff/drc_seeds$(if $(filter compact,$(DIE)),_compact)
 DRC_SEEDS ?=
 DRC_EARLIER ?=
 DRC_JOBS ?= 4
@@ -577,7 +578,7 @@ power_sources: $(BUILD)/2_2_power.odb
 # checks of the placed design
 check_floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/placed.def \
-	  --used-spares $(PLACED_USED_SPARES) --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --die-settings "$(DIE_SETTINGS)" --used-spares $(PLACED_USED_SPARES) --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 equiv: $(BUILD)/equiv/passed
 

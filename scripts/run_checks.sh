@@ -34,14 +34,22 @@ step function_1200mhz signoff run signoff/kobellite_dfu_1200mhz.toml --only lock
 # scan protocol against the committed chain definitions and abstract
 step stil python3 scripts/check_stil.py --chains views/kobellite_dfu_chains.txt --lef views/kobellite_dfu.lef views/kobellite_dfu.stil
 
-# the hand-off pin table against the committed abstract
+# the hand-off pin tables against the committed abstracts, and the compact die's scan protocol
 step pin_table make check_pin_table
+step pin_table_compact make DIE=compact check_pin_table
+step stil_compact python3 scripts/check_stil.py --chains views/compact/kobellite_dfu_chains.txt --lef views/compact/kobellite_dfu.lef views/compact/kobellite_dfu.stil
 
 # synthesis through placement, equivalence, floorplan and scan targets
 step flow make ci_detail
 
 # constraints and taps of the placed design
 step early signoff run $CONFIG --early build/kobellite_dfu/placed.def --out build/signoff/early -j $JOBS
+
+# the compact die: the same netlist through placement with its own floorplan check, its early run, and its
+# configuration's lock and design description
+step flow_compact make DIE=compact placed check_floorplan
+step early_compact signoff run signoff/kobellite_dfu_compact.toml --early build/kobellite_dfu_compact/placed.def --out build/signoff/early_compact -j $JOBS
+step function_compact signoff run signoff/kobellite_dfu_compact.toml --only lock,design --out build/signoff/function_compact -j $JOBS
 
 # project simulations: reset to known outputs, scan shift through every chain, memory BIST through the TAP
 step four_state make four_state

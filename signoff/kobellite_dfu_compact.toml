@@ -207,3 +207,17 @@ build = "python3 tests/faults/move_cell.py build/kobellite_dfu_compact/final.def
 command = "make DIE=compact -o build/kobellite_dfu_compact/final.def -o build/kobellite_dfu_compact/6_1_final.v identity_check"
 says = "differs from the released layout"
 needs = ["build/kobellite_dfu_compact/final.def", "build/kobellite_dfu_compact/6_1_final.v"]
+
+[[fault]]
+name = "south_pins_in_feature_channel"
+build = "python3 tests/faults/south_pins_west.py build/kobellite_dfu_compact/placed.def 5.04"
+command = "make DIE=compact -o build/kobellite_dfu_compact/placed.def check_floorplan"
+says = "pins in a pin channel"
+needs = ["build/kobellite_dfu_compact/placed.def", "build/kobellite_dfu_compact/2_1_floorplan.def"]
+
+[[fault]]
+name = "netlist_over_both_windows"
+build = "python3 tests/faults/grown_netlist.py build/kobellite_dfu_compact/2_1_floorplan.def DFFHQNx1_ASAP7_75t_R 730"
+command = "make DIE=compact -o build/kobellite_dfu_compact/placed.def check_floorplan"
+says = "FAILED  synthesized cells 7020.4"
+needs = ["build/kobellite_dfu_compact/placed.def", "build/kobellite_dfu_compact/2_1_floorplan.def"]
