@@ -1,7 +1,7 @@
 Kobellite-DFU plan
 ==================
 
-Kobellite-DFU fuses the sparse SPAD depth of one sensor pair with its co-registered intensity image into dense depth and per-pixel confidence. It is one flat hardened block, ``kobellite_dfu``, in ASAP7, signed off at SS, 0.63 V, 100 C, with hold also checked at FF. One layout is signed off twice and sorted into two grades, at 1.2 GHz and at the specification's 1.0 GHz (Speed grades). A small two-branch INT8 convolution network runs on an array of ``COLUMNS`` = 4 multiply-accumulate columns of eight lanes each. The ports, registers and test access are specified in the Kobellite-DFU interface document.
+Kobellite-DFU fuses the sparse SPAD depth of one sensor pair with its co-registered intensity image into dense depth and per-pixel confidence. It is one flat hardened block, ``kobellite_dfu``, in ASAP7, signed off at SS, 0.63 V, 100 C, with hold also checked at FF. One layout is signed off twice and sorted into two grades, at 1.2 GHz and at the specification's 1.0 GHz (Speed grades). Release 1.5 adds a second, smaller layout of the same netlist, the compact die, signed off at 1.0 GHz alone (Compact die). A small two-branch INT8 convolution network runs on an array of ``COLUMNS`` = 4 multiply-accumulate columns of eight lanes each. The ports, registers and test access are specified in the Kobellite-DFU interface document.
 
 Network
 -------
@@ -859,3 +859,253 @@ Results
 ~~~~~~~
 
 Sign-off run 39 gives 29.62 mW at 1.0 GHz and 35.22 mW at 1.2 GHz, against 32.86 and 39.07 mW in release 1.3 and the goals of 31.7 and 37.7 mW. The logic fell from 12.62 to 9.38 mW at 1.0 GHz. The flop clock pins and the clock tree gave most of it (from 4.65 and 3.31 mW to 2.49 and 2.65 mW), the slower cells of the threshold stage the rest, and cell leakage in sign-off's count fell from 0.40 to 0.29 mW (runs/, records 32 and 33). Setup at SS at 1.2 GHz is +24.8 ps and hold at FF +10.3 ps, insertion 278.2 ps and skew 35.7 ps at SS, and SLVT cells 2.9% of the cells.
+
+Compact die
+-----------
+
+Release 1.5 adds a second layout of release 1.4's netlist, the compact die (``kobellite_dfu_compact``), for a cost-reduced chip with one sensor pair. It keeps the module, the ports, the ten memories, the units, the clock gates, the chains, the BIST, the TAP and the synthesized netlist of release 1.4, and changes only the floorplan, the pin positions, the bump map and the build. The core is sized for 65% starting utilization in place of 53%. The die is built and signed off at 1.0 GHz alone, with its layout's constraints at 1,000 ps. It is not a drop-in for release 1.2's place, since it has its own abstract, pin positions and bump map. The standard die keeps its floorplan, pins, grid and flow results and rebuilds to its committed identity (``tools/layout_1_4.txt``).
+
+``make DIE=compact`` builds the compact die in ``build/kobellite_dfu_compact`` from the netlist that synthesis writes for the standard die. The layout stages read ``flow/die_compact.tcl`` after ``flow/settings.tcl``. That file sets the core, the output channel of the weight column, the feature pitch, the offset of the south pins, the offset of the M9 straps and the placement density, and every other setting is the standard die's. The data flow is unchanged, so the topology of the Floorplan section holds, and the numbers below are derived again for the smaller core.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area, flops as scan flops (release 1.4's netlist, as the floorplan stage prints it)
+     - 6,754.4 um2
+   * - macro area
+     - 9,232.9 um2
+   * - core area at 65%
+     - (6,754.4 + 9,232.9) / 0.65 = 24,596 um2, a square of 156.83 um
+   * - core, rounded up to 2,905 sites of 0.054 um and 581 rows of 0.27 um
+     - 156.870 um square, 24,608.2 um2
+   * - starting utilization on that core
+     - 15,987.3 / 24,608.2 = 65.0%
+   * - die, with the core 2.16 um (eight rows) in from each edge
+     - 161.19 um square, 25,982.2 um2, aspect 1.0
+   * - area saved against the standard die's 31,659.1 um2
+     - 5,676.9 um2, 18%
+
+The compact configuration's outline goals are a die area of 25,400 to 26,300 um2 and an aspect of at most 1.25, and the floorplan check holds the starting utilization to 65% within 1%. Both dies take one netlist, which must therefore fit both windows. The standard core accepts 6,440 to 7,043 um2 of cells at 0.52 to 0.54, and the compact core 6,516 to 7,008 um2 at 0.64 to 0.66, so the shared window is 6,516 to 7,008 um2 (flops as scan flops).
+
+Compact macros and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - master
+     - orientation
+     - lower-left corner
+   * - weight banks 0, 1 and 2
+     - ``fakeram7_64x256``
+     - R0, pins facing west
+     - x = 125.78, y = 2.16, 61.056 and 112.08
+   * - feature buffers 0, 1 and 2
+     - ``fakeram_256x64``
+     - MY, pins facing east
+     - x = 2.16, 28.89 and 55.62, y = 2.16
+   * - feature buffers 3, 4 and 5
+     - ``fakeram_256x64``
+     - MY, pins facing east
+     - x = 2.16, 28.89 and 55.62, y = 116.928
+   * - input rows
+     - ``fakeram7_256x32``
+     - MY, pins facing east
+     - x = 2.16, y = 59.424
+
+The weight column needs 3 x 46.80 = 140.40 um of the 156.87 um core height, which leaves 16.47 um for its two gaps. Two channels at the 12 um minimum would need 164.40 um, and evenly spaced banks would have gaps of 8.24 um, so the floorplan stage would stop (design review, C1). Only the gap between banks 0 and 1 carries the output stream's 37 pins and their port buffers, and only that gap keeps the minimum:
+
+* Bank 0 stands flush with the south core edge.
+* Bank 1 stands 12 um above bank 0, rounded up to whole rows (218 rows, y = 61.02). The macro placement grid (0.048 um in y) puts it at 61.056, so the output channel is 12.096 um wide and carries a soft blockage, as on the standard die.
+* Bank 2 stands flush with the north core edge. Its place, 159.03 - 46.80 = 112.23, is rounded down to the row grid (112.05), and the macro placement grid puts it at 112.08, so its top edge is 0.15 um below the core edge.
+* The 4.224 um gap between banks 1 and 2 carries no pins and is covered by a hard placement blockage. The rows that cross it end at the weight column's row halo (x = 124.686), as the rows beside the banks do, so that no tap or end cap stands in the gap.
+
+The floorplan stage takes the output channel (``weight_output_channel``) and the feature pitch (``feature_pitch``) as settings of each die. Both are empty for the standard die, which keeps its evenly spaced banks with 16.6 um gaps and a third of the west half as its feature pitch. The stage stops when the output channel is under 12 um or the highest bank ends above the core.
+
+A third of the compact west half (78.435 / 3 = 26.145 um) would leave pin channels of 9.43 um, under the 10 um minimum. The feature pitch is therefore the macro's 16.72 um plus the 10 um channel, rounded up to whole sites: 495 sites, 26.73 um, for channels of 10.01 um. The feature rows take 3 x 16.72 + 2 x 10.01 = 70.18 um, so feature buffer 2 ends at x = 72.34, inside the west half (80.60), and its pin channel at 82.35. The north row stands on the row and macro grids at y = 116.928. The input macro stands centred between the feature rows on the same grids.
+
+.. list-table:: Keep-outs, channels and bands
+   :header-rows: 1
+
+   * - item
+     - compact die (um)
+     - standard die (um)
+   * - row halo around every macro
+     - 1.08
+     - 1.08
+   * - soft keep-out along each macro's pin edge
+     - 5.0
+     - 5.0
+   * - pin channel between two feature macros (at least 10.0)
+     - 10.01
+     - 12.2
+   * - output channel between weight banks 0 and 1 (at least 12.0), soft blockage
+     - 12.096
+     - 16.6
+   * - gap between weight banks 1 and 2
+     - 4.224, hard blockage
+     - 16.6, soft blockage
+   * - MAC band from the feature rows to the weight column
+     - 53.44
+     - 65.81
+   * - the same band clear of feature buffer 2's pin channel and the weight column's keep-out
+     - 38.43
+     - 48.6
+   * - band between the feature rows (y = 44.16 to 116.928)
+     - 72.77
+     - 89.52
+
+The logic takes a larger share of the smaller bands. Outside the macros' halos, keep-outs and blockages, the floorplan leaves 12,306 um2 of rows on the compact die and 17,284 um2 on the standard die, so the 6,754.4 um2 of cells fill 55% of their free area against 39%. Global placement spreads the cells to a density of 66% (62% on the standard die) to fit the logic in its bands.
+
+Routing is the known risk of the smaller core. The 256-bit weight word fans out across all four columns in the narrower MAC band, and release 1.3's global routes on the standard die had an overflow of 4,527 after their first pass, which their iterations cleared to 3 and 4 (runs/, record 27). The compact floorplan is therefore judged by its global route congestion map at placement, before any detailed route. A change of macro places, channel widths, pin positions or placement density follows a reason read from that map and is written in this section with its reason. The congestion map and its figures are measured in the run records.
+
+Compact pin plan
+~~~~~~~~~~~~~~~~
+
+The pin sides, groups, order, layers, pitch and bit order are those of the Pin plan. The positions are derived from the compact die's macro places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - side and layer
+     - position
+   * - input stream
+     - 37
+     - west, M4
+     - centred on the input macro (y = 59.424 to 101.424), 77.820 to 83.004
+   * - output stream
+     - 37
+     - east, M4
+     - centred in the output channel (y = 48.96 to 61.056), 52.428 to 57.612
+   * - scan
+     - 33
+     - south, M5
+     - one group gap east of feature buffer 2's pin channel, 83.772 to 88.380
+   * - TAP
+     - 5
+     - south, M5
+     - 89.820 to 90.396
+   * - core clock and reset
+     - 2
+     - south, M5
+     - ``clk`` at 91.836, ``rst_n`` at 91.980
+   * - register port
+     - 78
+     - south, M5
+     - 93.420 to 104.508
+
+On the standard die the south groups are placed around ``clk`` at the die centre. On the compact die, centred that way, the scan group would start at 72.54 um, within feature buffer 2's pin channel, and any feature channel over about 10.1 um would put it in front of the macro and stop the pin stage (design review, C2). The compact die's south groups therefore start one group gap (1.44 um) east of feature buffer 2's pin channel at its 10 um minimum (82.34 um), on the nearest M5 track, and run east in the order scan, TAP, ``clk`` and ``rst_n``, register port. They take x = 83.772 to 104.508, clear of the feature channel and of the weight column's keep-out (from 120.78). The offset is a setting of each die (``south_pin_offset``) and is empty for the standard die. The pin stage stops when a south pin stands in front of a macro.
+
+``clk`` stands 11.24 um east of the die centre (80.595). The tree is built from the ``clk`` pin as on the standard die, and its first branch must stand within 30 um of the die centre, which the clock tree stage checks. The first branch's distance, the insertion and the skew of the compact layout are measured in the run records.
+
+Compact bumps and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of the Power grid section, and the bumps keep the 16 um pads and the 50 um lattice of each net. Six columns 25 um apart fit across 161.19 um with a whole pad inside the die, and three rows 50 um apart, all centred on the die, so each net has 9 bumps. The columns are assigned to the nets counting from the east edge, so that the east column, over the weight banks, is VDD. On the standard die's seven columns the same rule gives VDD the four even columns, both outer ones included, as before, so its feed points (``flow/power_sources.toml``) do not change (design review, C3).
+
+.. list-table:: Compact bump columns
+   :header-rows: 1
+
+   * - x (um)
+     - 18.095
+     - 43.095
+     - 68.095
+     - 93.095
+     - 118.095
+     - 143.095
+   * - net
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The rows stand at y = 30.595, 80.595 and 130.595. The M9 straps of one net are 10 um apart, and the two nets alternate every 5 um. The compact die offsets the M9 mesh by 0.935 um in place of 2.0 um, which puts a strap of the other net under each pad's centre and the two straps of the pad's own net 5 um either side of it, 2.2 um inside the pad's edges. Each pad therefore feeds sign-off's drop analysis at three points on each of two straps, 54 points a net, as the bump stage writes them. The standard die has 96 points on VDD and 72 on VSS.
+
+The drop was estimated on this bump map before the grid was built. With the same mesh, the static drop scales with the current that each feed point carries. The standard die's worst drop lies on VSS, the rail with more current a point, and both rails of the compact die have the same map, so that figure is scaled by the ratio of currents a point and stands for each rail.
+
+.. list-table:: Drop estimate at SS, 0.63 V
+   :header-rows: 1
+
+   * - figure
+     - standard die, sign-off run 39
+     - compact die, estimate
+   * - power on the sustained window
+     - 29.62 mW
+     - 29.6 mW (the goal)
+   * - current a rail
+     - 47.0 mA
+     - 47.0 mA
+   * - bumps, VDD and VSS
+     - 16 and 12
+     - 9 and 9
+   * - current a bump, VDD and VSS
+     - 2.94 and 3.92 mA
+     - 5.22 mA
+   * - feed points, VDD and VSS
+     - 96 and 72
+     - 54 and 54
+   * - current a feed point, VDD and VSS
+     - 0.490 and 0.653 mA
+     - 0.870 mA
+   * - worst drop
+     - 4.98 mV, 0.79% (VSS)
+     - 4.98 x 0.870 / 0.653 = 6.64 mV, 1.05%
+   * - limit at the workload's power
+     - 15.1 mV, 2.4%
+     - 15.1 mV, 2.4%
+
+The estimate leaves 8.5 mV to the limit. It does not count the geometry, and the VSS column nearest the weight banks stands 7.7 um west of their pin edge on the compact die, against 3.6 um on the standard die. The drop of the compact layout is measured by sign-off's analysis in the run records.
+
+Compact clock tree and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree takes the settings of the Clock tree section: the root buffer at the ``clk`` pin, a trunk on M5 to M7, the buffers and the tree builder's 50 ps aim, with the tree built in the capture mode. The limits are 350 ps of insertion and 80 ps of skew at SS in every mode. A trunk from the pin to a first branch at the die centre runs 80.6 um north and 11.2 um east, against 89.0 um north on the standard die, so the pin's offset takes back most of what the smaller die saves on the trunk.
+
+The 11,613 scan flops of release 1.4's netlist form 16 chains of 725 and 726 flops, ordered on the compact die's own placement by the rules of the Scan plan, with a lockup latch at every change of clock branch or domain. Chain wire must stay under 4% of routed signal wire. The chain definitions, the one STIL protocol (at 1.0 GHz) and the spare list are the compact die's own, in ``views/compact``. The chain figures are measured in the run records.
+
+Compact flow and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every layout stage of the compact die, from placement to the threshold-voltage stage, times the constraints at 1,000 ps (``CLK_PERIOD_PS`` = 1000). The threshold-voltage stage keeps its floors of +22 ps setup and +12 ps hold, judged at 1.0 ns, and leaves the clock network out as on the standard die. The hand-off views are written to ``build/handoff_compact``, and the committed ones to ``views/compact``. The released layout's identity goes to ``tools/layout_1_5_compact.txt``, beside release 1.4's.
+
+The sign-off configuration ``kobellite_dfu_compact`` applies the limits of the 1.0 GHz grade with two goals changed: a die area of 25,400 to 26,300 um2, and at most 29.6 mW on the sustained window at SS, which is release 1.4's 29.62 mW (sign-off run 39) rounded down (design review, C4). Every other limit stands, and the release floors are +20 ps of setup at SS in func, capture and bist and +9 ps of hold at FF. Wire length should fall by about the square root of the area ratio, (25,982 / 31,659)^0.5 = 0.91, so logic dynamic power should fall by a few percent. The release run builds both layouts side by side, each at six threads, and runs the three sign-off configurations one after another.
+
+The landing checks also take the compact die through placement with its floorplan check and sign-off's early run on its placed design, and run ``signoff run --only lock,design`` on its configuration, so that a change to a shared script or the netlist that breaks only the compact die fails when it lands (design review, C5).
+
+.. list-table:: Compact die results
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - compact layout
+   * - global route congestion at placement
+     -
+     - measured in the run records
+   * - worst setup at SS, func, capture and bist
+     - +20 ps
+     - measured in the run records
+   * - worst hold at FF
+     - +9 ps
+     - measured in the run records
+   * - power on the sustained window at SS
+     - 29.6 mW
+     - measured in the run records
+   * - static drop at the workload's power
+     - 2.4%
+     - measured in the run records
+   * - clock insertion and skew at SS
+     - 350 ps and 80 ps
+     - measured in the run records
+   * - chain wire
+     - under 4%
+     - measured in the run records
