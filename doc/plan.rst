@@ -928,7 +928,7 @@ The weight column needs 3 x 46.80 = 140.40 um of the 156.87 um core height, whic
 
 The floorplan stage takes the output channel (``weight_output_channel``) and the feature pitch (``feature_pitch``) as settings of each die. Both are empty for the standard die, which keeps its evenly spaced banks with 16.6 um gaps and a third of the west half as its feature pitch. The stage stops when the output channel is under 12 um or the highest bank ends above the core.
 
-A third of the compact west half (78.435 / 3 = 26.145 um) would leave pin channels of 9.43 um, under the 10 um minimum. The feature pitch is therefore the macro's 16.72 um plus the 10 um channel, rounded up to whole sites: 495 sites, 26.73 um, for channels of 10.01 um. The feature rows take 3 x 16.72 + 2 x 10.01 = 70.18 um, so feature buffer 2 ends at x = 72.34, inside the west half (80.60), and its pin channel at 82.35. The north row stands on the row and macro grids at y = 116.928. The input macro stands centred between the feature rows on the same grids.
+A third of the compact west half (78.435 / 3 = 26.145 um) would leave pin channels of 9.43 um, under the 10 um minimum. The feature pitch is therefore the macro's 16.72 um plus the 10 um channel, rounded up to whole sites: 495 sites, 26.73 um, for channels of 10.01 um. The feature rows take 3 x 16.72 + 2 x 10.01 = 70.18 um, so feature buffer 2 ends at x = 72.34, inside the west half, which ends at 80.595, and its pin channel ends at 82.35. The north row stands on the row and macro grids at y = 116.928. The input macro stands centred between the feature rows on the same grids.
 
 .. list-table:: Keep-outs, channels and bands
    :header-rows: 1
@@ -1069,7 +1069,7 @@ The estimate leaves 8.5 mV to the limit. It does not count the geometry, and the
 Compact clock tree and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree takes the settings of the Clock tree section: the root buffer at the ``clk`` pin, a trunk on M5 to M7, the buffers and the tree builder's 50 ps aim, with the tree built in the capture mode. The limits are 350 ps of insertion and 80 ps of skew at SS in every mode. A trunk from the pin to a first branch at the die centre runs 80.6 um north and 11.2 um east, against 89.0 um north on the standard die, so the pin's offset takes back most of what the smaller die saves on the trunk.
+The clock tree takes the settings of the Clock tree section: the root buffer at the ``clk`` pin, a trunk on M5 to M7, the buffers and the tree builder's 50 ps aim, with the tree built in the capture mode. The limits are 350 ps of insertion and 80 ps of skew at SS in every mode. A trunk from the pin to a first branch at the die centre runs 80.6 um north and 11.2 um east, 91.8 um in all against 89.0 um on the standard die, so the trunk is shorter only where the tree builder puts the first branch south or east of the centre.
 
 The 11,613 scan flops of release 1.4's netlist form 16 chains of 725 and 726 flops, ordered on the compact die's own placement by the rules of the Scan plan, with a lockup latch at every change of clock branch or domain. Chain wire must stay under 4% of routed signal wire. The chain definitions, the one STIL protocol (at 1.0 GHz) and the spare list are the compact die's own, in ``views/compact``. The chain figures are measured in the run records.
 
