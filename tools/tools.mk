@@ -27,7 +27,7 @@ $(SYNTH_BUILD)/synth.v: $(call synth_sources,$(RTL_FILES) $(DESIGN_JSON) constra
 
 # the identity of the released layout, as the base of a later metal ECO: the routed DEF and netlist, the tools
 # that built them and the thread count; make identity writes it, and identity_check compares a rebuild with it
-LAYOUT_IDENTITY = tools/layout_1_4.txt
+LAYOUT_IDENTITY ?= tools/layout_1_4.txt
 tool_versions = --version "gatesyn=$$($(GATESYN) --version)" --version "laypnr=$$($(LAYPNR) --version)"
 
 identity: $(BUILD)/final.def $(BUILD)/6_1_final.v
