@@ -6,9 +6,9 @@ DESIGN_JSON ?= design.json
 # both grades; or compact, release 1.5's derivative at 65% starting utilization, built and signed off at 1.0 GHz.
 # Both take the standard die's synthesized netlist.
 DIE ?= standard
-SYNTH_BUILD = build/$(DESIGN)
 ifeq ($(DIE),compact)
 BUILD ?= build/$(DESIGN)_compact
+SYNTH_BUILD = build/$(DESIGN)
 HANDOFF = build/handoff_compact
 VIEWS_DIR ?= views/compact
 DIE_SETTINGS = flow/die_compact.tcl
@@ -27,6 +27,7 @@ POWER_SOURCES = flow/power_sources_compact.toml
 IDENTITY_LABEL = release 1.5, compact die
 else ifeq ($(DIE),standard)
 BUILD ?= build/$(DESIGN)
+SYNTH_BUILD = $(BUILD)
 HANDOFF = build/handoff
 VIEWS_DIR ?= views
 DIE_SETTINGS =
@@ -508,7 +509,7 @@ signoff:
 	$(MAKE) --no-print-directory DIE=standard $(SYNTH_BUILD)/synth.v CPUS=$(STANDARD_CPUS) || exit 1; \
 	$(call part_time,synthesis); \
 	$(MAKE) --no-print-directory DIE=standard layout_ready CPUS=$(STANDARD_CPUS) THREADS=6 > build/signoff/layout_standard.log 2>&1 & standard=$$!; \
-	$(MAKE) --no-print-directory DIE=compact layout_ready CPUS=$(COMPACT_CPUS) THREADS=6 > build/signoff/layout_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory DIE=compact -o $(SYNTH_BUILD)/synth.v layout_ready CPUS=$(COMPACT_CPUS) THREADS=6 > build/signoff/layout_compact.log 2>&1 & compact=$$!; \
 	wait $$standard || { tail -30 build/signoff/layout_standard.log; status=1; }; \
 	wait $$compact || { tail -30 build/signoff/layout_compact.log; status=1; }; \
 	$(call part_time,both layouts and their views); \

@@ -286,6 +286,55 @@ foreach first_name $first_stages {
     }
 }
 
+# scan_out is timed against the core clock, so a chain that would end on a register of another clock (the
+# register port's request fields) ends instead on the nearest core clock register before it, moved to the end
+# the clock ports that reach a flop, traced back through clock gates, inverters, buffers and the test clock
+# muxes in the netlist alone, since a timing query here would change the timing-driven placement below
+proc flop_clocks {name} {
+    set ports {}
+    set pending [list [[[$::block findInst $name] findITerm CLK] getNet]]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net in $seen} continue
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set inputs [lmap input [$driver getITerms] { expr {[$input isInputSignal] && [$input getNet] ne "NULL" ? $input : [continue]} }]
+            set master [[$driver getMaster] getName]
+            if {[string match ICG* $master]} {
+                set inputs [list [$driver findITerm CLK]]
+            } elseif {[llength $inputs] > 1 && ![string match AO22* $master]} {
+                set inputs {}
+            }
+            foreach input $inputs {
+                lappend pending [$input getNet]
+            }
+        }
+    }
+    lsort -unique $ports
+}
+set index 0
+foreach chain $chains {
+    if {$scan_out_clock ne "" && [flop_clocks [lindex $chain end 0]] ne $scan_out_clock} {
+        for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
+            set flop [lindex $chain $position]
+            if {[flop_clocks [lindex $flop 0]] eq $scan_out_clock && ![string match {*_sync.stage_*} [lindex $flop 0]]} break
+        }
+        if {$position < 0} {
+            check_fail "chain $index has no core clock register to end on"
+        } else {
+            puts "chain $index ends on [lindex $flop 0] in place of [lindex $chain end 0]"
+            lset chains $index [concat [lreplace $chain $position $position] [list $flop]]
+        }
+    }
+    incr index
+}
+
 # stitching
 set lockup_cell [$db findMaster ${lockup_master}_ASAP7_75t_R]
 set lockups 0

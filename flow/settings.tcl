@@ -72,6 +72,10 @@ set scan_root_tile 10.8
 set scan_gate_tile 8.64
 set scan_reach 60
 set sync_first_stage {*_sync.stage_1*}
+# the clock that the scan outputs are timed against, which every chain's last register must have; empty leaves
+# each chain's end where its order puts it. The standard die's chains end on core clock registers as ordered,
+# and the extra netlist queries shift its timing-driven placement, so it keeps the rule off and its identity.
+set scan_out_clock {}
 # registers left off the chains: the TAP, which holds the test mode, and the reset synchronizers
 set scan_exclude {u_tap.* u_reset_sync_*}
 
