@@ -1,7 +1,7 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, which the chip places twice, once for each sensor pair. ``make handoff`` writes every view from the signed-off routed database, checks the constraints and the timing models against the routed block, and ends with a manifest. For release 1.4 it writes them into ``build/handoff/`` from the layout of sign-off run 39, whose routed DEF and netlist are those that ``tools/layout_1_4.txt`` identifies. Every figure in this document was measured on that layout by ``make handoff``, or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist. The standard die (release 1.4) is placed twice by the chip with two sensor pairs, once for each pair, and the compact die (release 1.5) once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 39, whose routed DEF and netlist are those that ``tools/layout_1_4.txt`` identifies. The compact die's views go into ``build/handoff_compact/``. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on the standard layout by ``make handoff``, or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die (release 1.5), each measured on its own layout.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
@@ -516,6 +516,295 @@ A change uses a spare by cutting its inputs from the tie net and wiring its pins
 
 The spares that a change has used are named in a text file, one instance a line, with lines starting with ``#`` as comments. The make variable ``USED_SPARES`` gives its path, and the default, ``flow/no_spares_used.txt``, names none. The spare list generator, the chain definitions, the scan enable figures, the constraint check, the scan and floorplan checks and the scan shift table all read it. A listed spare is checked as ordinary logic, and a listed flop as a scan flop that must be on a chain. Every other spare keeps the rules above. The spare list then holds only the free spares, and its generator stops on a listed name that is no planned spare or appears twice, and on a listed cell that has every input still on its tie or drives nothing in use. ``make spares_used`` prints the count of used spares by kind, with their groups, and the spares left (``scripts/spares_used.py``).
 
+Compact die (release 1.5)
+-------------------------
+
+The compact die is a second layout of release 1.4's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of release 1.4, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_5_compact.txt``.
+
+Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run RUN_C of the compact configuration.
+
+Integrating the compact die
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact die is not a drop-in for the place of releases 1.2 to 1.4. Its abstract, pin positions and bump map are its own, so the chip integrates it as a new macro, and ``make check_dropin`` does not apply to it. The chip team must take these differences into account:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard die (release 1.4)
+     - compact die (release 1.5)
+   * - die
+     - 177.93 um square, 31,659 um2
+     - 161.19 um square, 25,982 um2
+   * - abstract
+     - ``views/kobellite_dfu.lef``
+     - ``views/compact/kobellite_dfu.lef``
+   * - south pin groups
+     - placed around ``clk`` at the die's middle
+     - from 83.772 um, east of feature buffer 2's pin channel
+   * - ``clk``
+     - 88.956 um, the die's middle
+     - 91.836 um, 11.24 um east of the die's middle
+   * - bumps a net, VDD and VSS
+     - 16 and 12, in seven columns
+     - 9 and 9, in six columns
+   * - grades
+     - 1.2 GHz and 1.0 GHz
+     - 1.0 GHz
+   * - constraints
+     - ``sdc/1200mhz/`` and ``sdc/1000mhz/``
+     - ``sdc/1000mhz/``
+   * - STIL protocols
+     - ``kobellite_dfu.stil`` (833 ps capture), ``kobellite_dfu_1000mhz.stil`` (1,000 ps)
+     - ``kobellite_dfu.stil`` (1,000 ps)
+   * - timing models and balancing window
+     - from the 1.2 GHz constraints
+     - from the 1.0 GHz constraints
+
+The compact die has no 1.2 GHz grade, because it was neither built nor signed off at 1.2 GHz, so its parts must not be sorted or tested at that clock. Both dies' views have the same cell and library names, so a chip's library set must take every view of one die from that die's folder. Note that ``kobellite_dfu.stil`` captures at 833 ps on the standard die and at 1 ns on the compact die. Software cannot tell the two dies apart, since the ID register and the IDCODE are the same. Each bump carries more current than on the standard die (Compact supplies and bumps), which the chip's package and bump rules must allow.
+
+Compact outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract that ``make DIE=compact handoff_layout`` wrote from the layout equals the committed one byte for byte.
+
+.. include:: pins_compact.rst
+
+The input stream is centred on the input macro, and the output stream on the 12 um output channel between weight banks 0 and 1. Centred on the die, the south groups would stand in front of feature buffer 2's pin channel (Kobellite-DFU plan, Compact pin plan). They therefore start one group gap east of that channel and run east in the standard die's order, which puts ``clk`` at 91.836 um, 11.24 um east of the die's middle (80.595 um). The abstract draws the obstructions and the power mesh in the same way as the standard die's.
+
+Compact supplies and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bumps keep the 16 um pads and the 50 um lattice of each net, fitted to the smaller die. They stand in six columns 25 um apart and three rows at y = 30.595, 80.595 and 130.595 um, so each net has 9 bumps. The columns are assigned to the nets counting from the east edge, so that the east column, over the weight banks, is VDD.
+
+.. list-table:: Compact bump columns
+   :header-rows: 1
+
+   * - x (um)
+     - 18.095
+     - 43.095
+     - 68.095
+     - 93.095
+     - 118.095
+     - 143.095
+   * - net
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The M9 straps are placed so that every pad covers two straps of its own net, 5 um either side of the pad's centre. The abstract gives those two straps under each pad as supply pins, 18 a net. ``power_sources.toml`` lists three feed points on each of them, 54 a net against 96 (VDD) and 72 (VSS) on the standard die. The file that ``make DIE=compact handoff_layout`` wrote equals the committed ``flow/power_sources_compact.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard die, sign-off run 39
+     - compact die, sign-off run RUN_C
+   * - power at the sustained workload, SS, 1.0 GHz (mW)
+     - 29.62
+     - 29.08 (goal 29.6)
+   * - current a rail at 0.63 V (mA)
+     - 47.0
+     - 46.2
+   * - current a bump, VDD and VSS (mA)
+     - 2.94 and 3.92
+     - 5.13 on each
+   * - static drop at that power, worst rail
+     - 0.79% (4.98 mV, VSS)
+     - 1.15% (7.24 mV, VSS)
+   * - static drop, other rail
+     -
+     - 0.67% (4.2 mV, VDD)
+
+The compact die's worst drop, on VSS, lies at the lowest weight bank, where the VSS column nearest the banks stands farther from their pin edge than on the standard die. It is above the plan's estimate of 1.05%, which did not count the geometry, and below the specification's 2.4% at 1.0 times the power. The currents are the power divided by the supply voltage and the bump count. The SRAMs are counted as for the standard die (Supplies and bumps), so the power and the drop are estimates for that part, and the drop comes on top of the chip's.
+
+Compact clock and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those of ``build/handoff_compact/sdc/clock_insertion.txt`` (``make DIE=compact handoff_layout``), and ``make DIE=compact check_layout`` measured the same in every mode.
+
+.. list-table:: Latency of ``clk`` from its pin on the compact die (ps)
+   :header-rows: 1
+
+   * - modes
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+     - reference, early
+     - reference, late
+   * - func, bist
+     - SS
+     - 13,436
+     - 229.3
+     - 259.2
+     - 274.5
+     - 45.1
+     - 219.2
+     - 260.1
+   * - shift, capture
+     - SS
+     - 13,491
+     - 229.3
+     - 259.1
+     - 274.5
+     - 45.1
+     - 218.7
+     - 260.6
+   * - func, bist
+     - FF
+     - 13,436
+     - 140.6
+     - 157.7
+     - 168.8
+     - 28.2
+     - 133.7
+     - 157.1
+   * - shift, capture
+     - FF
+     - 13,491
+     - 140.6
+     - 157.6
+     - 168.8
+     - 28.2
+     - 134.2
+     - 158.2
+
+Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_feature_buffer_5.u_collar.pin_write_data[11]``, and in shift and capture ``u_requant.g_channel[30].bias[16]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[17]`` in every mode, 112.0 to 132.1 ps from the ``tap_tck`` pin at SS and 69.0 to 80.4 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[13]``, 114.3 to 135.7 ps from its pin at SS and 65.8 to 76.7 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
+
+.. list-table:: Sign-off run RUN_C, compact die
+   :header-rows: 1
+
+   * - figure
+     - compact die
+     - floor or bar
+   * - worst setup slack at SS (a MAC column, ``operand_column`` to ``product``)
+     - +27.9 ps
+     - +20 ps
+   * - worst hold slack at FF (an output-stream shift path)
+     - +9.9 ps
+     - +9 ps
+   * - port-register skew of ``clk`` at SS
+     - 16.3 ps
+     - 50 ps (5% of 1.0 ns)
+   * - clock slew at TT
+     - 37.9 ps
+     -
+
+The balancing window is derived as for the standard die (Balancing with the chip), from the functional port slacks of the 1.0 GHz constraints.
+
+.. list-table:: Neighbours' ``clk`` edge after the compact die's pin (ps)
+   :header-rows: 1
+
+   * - corner
+     - reference latency
+     - earliest edge
+     - latest edge
+     - window about the reference
+     - chip's insertion at the pin
+   * - SS
+     - 239.7
+     - 184.4 (``s_axis_tready`` setup)
+     - 361.0 (``m_axis_tready`` setup)
+     - -55.3 to +121.3
+     - 110.3, within 0 to 165.6
+   * - FF
+     - 145.4
+     - 92.1 (``m_axis_tready`` hold)
+     - 225.5 (``s_axis_tready`` hold)
+     - -53.3 to +80.1
+     - no neighbours' figure at FF
+
+With the neighbours at 350 ps, the chip's insertion to the compact die's pin should be 110.3 ps, and anything up to 165.6 ps keeps every port within its budget, since the window reaches below zero insertion. The window is 176.6 ps wide against the standard die's 90.6 ps, because its port slacks are those of the 1 ns period. A chip tree that delivers the standard die's target of 108.7 ps therefore also fits the compact die. Scaled from SS to FF as the block's own tree scales (by about 0.61), the target gives an edge near 146 ps at FF, inside the window.
+
+Compact timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models (``views/compact/kobellite_dfu_SS.lib`` and ``kobellite_dfu_FF.lib``) hold the block's 192 signal pins with the same names, buses and directions as the standard die's models. They are written as for the standard die (Timing models), from the compact layout and the 1.0 GHz functional constraints. The arcs check held them to the block's own port slacks (``build/handoff_compact/timing/arcs_SS.txt`` and ``arcs_FF.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - slacks compared
+     - worst difference
+   * - SS
+     - 298
+     - 0.52 ps (``scan_out[15]``)
+   * - FF
+     - 298
+     - 0.34 ps (``m_axis_tuser[1]``)
+
+The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out. The SPEF files are one extraction, as on the standard die.
+
+Compact scan test
+~~~~~~~~~~~~~~~~~
+
+The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact die
+     - limit
+   * - chain lengths
+     - 725 (chains 0, 5 and 10) and 726, spread 0.14%
+     - 1%
+   * - lockup latches
+     - 1,762, at every change of clock branch
+     -
+   * - scan chain wire
+     - 14,167 um of 372,645 um of routed signal wire, 3.80%
+     - 4%
+   * - SLVT cells
+     - 255 of 43,963, 0.6%
+     - 35%
+
+2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux, as on the standard die. The compact die has 51 more lockup latches than the standard die's 1,711, so its chain definitions and STIL protocol are its own and cannot be exchanged with the standard die's.
+
+.. list-table:: ``scan_en`` timing on the compact die (ps)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``scan_en`` arrival at its pins after its port edge
+     - 128.6 to 1,113.7
+     - 65.1 to 568.9
+   * - ``clk`` latency at the clock pins of those flops and gates
+     - 123.6 to 273.8
+     - 77.7 to 168.8
+   * - required from a ``scan_en`` edge to the next ``clk`` edge
+     - 1,002.4
+     - 505.2
+   * - required from a ``clk`` edge to the next ``scan_en`` edge
+     - 141.8
+     - 107.7
+   * - ``scan_en_setup_before_clk``
+     - 1,110
+     -
+   * - ``scan_en_hold_after_clk``
+     - 250
+     -
+
+The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 102 free spare flops left out. The setup figure is set at ``u_feature_buffer_0.u_collar.pin_write_data[18]`` and the hold figure at ``u_mac_array.g_column[1].u_column.operand_column[13]``, at both corners. The tester must place a ``scan_en`` edge 1,110 ps before the next ``clk`` edge, against 960 ps on the standard die.
+
+The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 1,762 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. A copy with the first lockup annotation of chain 3 dropped failed it. On the compact die's routed netlist, the STIL replay passed all 23,235 compares and a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
+
+Compact spare cells
+~~~~~~~~~~~~~~~~~~~
+
+The compact die carries 102 spare groups of the standard die's six cells, 612 cells in all, on a grid of 11.2 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 28.78 um from it. The GDS carries 22,190 filler cells, 29,767 decap cells and 3,334 tap cells, and no metal fill.
+
+On three cores, with the layout's stages done, the compact die's views and checks before the manifest took 8 min 12 s, one target after another, and ``make DIE=compact check_layout`` took 5 min 3 s.
+
 What was not done or measured
 -----------------------------
 
@@ -546,3 +835,9 @@ What was not done or measured
      - the chip's path from the tester to those pins is not known to the block and comes on top, beyond the 100 ps margin
    * - the broken copies of the arcs check, the STIL check's other cases and the STIL replay were not run on release 1.4
      - these checks have not changed since release 1.1, and their broken copies were run on releases 1.0 and 1.1. On release 1.4 every check passed, and the constraint and STIL checks each failed on one broken copy
+   * - no 1.2 GHz figures for the compact die
+     - the compact die was built and signed off at 1.0 GHz only
+   * - the broken copies of the arcs and constraint checks were not run on the compact die
+     - these checks are the standard die's, unchanged. On the compact die every check passed, and the STIL check and the STIL replay each failed on one broken copy of its protocol
+   * - the four-state and BIST TAP simulations of the compact die's routed netlist are not given in its section
+     - they were not run for it, and they run in the compact die's project checks of each release run (``make DIE=compact routed_simulations``)
