@@ -311,12 +311,12 @@ The plan's compact-die section (Kobellite-DFU plan, Compact die) was reviewed on
      - The bump map puts VSS over the weight banks and halves the feed points. Six columns fit on the 161.19 um die, and VDD on the even columns counted from the west puts VSS on the east column, over the banks. M9 straps aligned as on the standard die leave each pad over one strap of its net (27 feed points a net, not 54). Nine bumps a net carry about 5.2 mA each, against 2.9 mA (VDD) and 3.9 mA (VSS) on the standard die.
      - medium
      - The bump stage assigns the columns counting from the east edge, so the east column is VDD on both dies and the standard die's assignment is unchanged. The compact die's M9 mesh is offset 0.935 um, which puts the two straps of a pad's net 5 um either side of its centre, so each net has 54 feed points. The drop was estimated on that map before the grid was built, 6.64 mV (1.05%) against 15.1 mV (2.4%).
-     - sign-off's static drop on the compact configuration (run N); the standard die's identity check and its committed feed points (``flow/power_sources.toml``, 96 and 72) unchanged
+     - sign-off's static drop on the compact configuration (run 45, 1.15%); the standard die's identity check and its committed feed points (``flow/power_sources.toml``, 96 and 72) unchanged
    * - C4
      - The compact goals read against the specification. The die-area goal (25,400 to 26,300 um2) fails a die at the specification's 53%. The power goal of 29.6 mW and its comment, 29.62 mW, disagree, so a compact die that draws as much as the standard one fails by 0.02 mW.
      - medium (power), none (area)
      - The power goal stays 29.6 mW and is written as release 1.4's 29.62 mW rounded down, so the smaller die must give back at least that much. The area goal is not changed, because the derivative is a second product with its own outline. The standard die keeps the specification's 53% in its own limits, which do not change, and the README gives the compact die's targets in a table of their own.
-     - sign-off's goals on the compact configuration (run N)
+     - sign-off's power on the compact configuration (run 45, 29.12 mW); the area goal is judged only by a whole run, not yet made
    * - C5
      - One netlist has two utilization windows, and the landing checks hold it to one. The standard core accepts 6,440 to 7,043 um2 of cells and the compact core 6,516 to 7,008 um2, so a 7,020 um2 netlist lands green on the standard die and fails the compact floorplan check only at the next release run. A change to a shared script that breaks only the compact die lands green the same way.
      - medium

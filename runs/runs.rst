@@ -366,3 +366,27 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - not run
      - not run
      - not run
+   * - 43 compact die, first layout, 20 checks (record 34)
+     - sign-off, partial
+     - +27.9 (1.0 GHz)
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 25,982
+   * - 44 compact die, first layout, crossings, LVS and rebuilt views; stopped (record 34)
+     - sign-off, partial
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 25,982
+   * - 45 compact die, second layout, 8 checks (record 34)
+     - sign-off, partial
+     - +27.3 (1.0 GHz)
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 25,982
