@@ -212,7 +212,7 @@ needs = ["build/kobellite_dfu_compact/final.def", "build/kobellite_dfu_compact/6
 name = "south_pins_in_feature_channel"
 build = "python3 tests/faults/south_pins_west.py build/kobellite_dfu_compact/placed.def 5.04"
 command = "make DIE=compact -o build/kobellite_dfu_compact/placed.def check_floorplan"
-says = "pins in a pin channel"
+says = "FAILED  south pins from"
 needs = ["build/kobellite_dfu_compact/placed.def", "build/kobellite_dfu_compact/2_1_floorplan.def"]
 
 [[fault]]
