@@ -523,7 +523,7 @@ signoff:
 	done; \
 	wait $$checks || status=1; \
 	$(call part_time,project checks after the last sign-off run); \
-	tail -3 build/signoff/project_checks_standard.log build/signoff/project_checks_compact.log; \
+	tail -n 3 build/signoff/project_checks_standard.log build/signoff/project_checks_compact.log; \
 	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
