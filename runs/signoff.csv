@@ -35,3 +35,21 @@ kobellite_dfu_1200mhz,setup_slack_ns,0.024805
 kobellite_dfu_1200mhz,synth_cells,35606
 kobellite_dfu_1200mhz,timed_endpoints,118260
 kobellite_dfu_1200mhz,wire_length_um,397663
+kobellite_dfu_compact,bench_frame_rate_fps,22.37
+kobellite_dfu_compact,bench_slot_cycles,120
+kobellite_dfu_compact,bench_sustained_from_ns,188804
+kobellite_dfu_compact,bench_sustained_to_ns,279644
+kobellite_dfu_compact,cell_area_um2,7882.34
+kobellite_dfu_compact,core_area_um2,24608.2
+kobellite_dfu_compact,die_area_um2,25982.2
+kobellite_dfu_compact,die_aspect,1
+kobellite_dfu_compact,excepted_endpoints,14096
+kobellite_dfu_compact,exceptions,48
+kobellite_dfu_compact,hold_slack_ns,0.010441
+kobellite_dfu_compact,max_delays_ns,11
+kobellite_dfu_compact,period_ns,1
+kobellite_dfu_compact,power_mw,29.1223
+kobellite_dfu_compact,setup_slack_ns,0.027332
+kobellite_dfu_compact,synth_cells,35606
+kobellite_dfu_compact,timed_endpoints,118464
+kobellite_dfu_compact,wire_length_um,372165
