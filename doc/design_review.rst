@@ -301,24 +301,24 @@ The plan's compact-die section (Kobellite-DFU plan, Compact die) was reviewed on
      - The weight column does not fit under one channel minimum. The core is 156.87 um high (581 rows) and the banks take 3 x 46.80 = 140.40 um, so two channels of 12 um need 164.40 um. The floorplan stage spaces the banks evenly (8.24 um gaps) and stops under its 12 um minimum, and a lowered minimum puts the 37 output pins 1.5 um from each bank.
      - high
      - Only the output channel between banks 0 and 1 keeps the minimum, 12.096 um on whole rows and the macro grid. Bank 2 stands flush with the north core edge (0.15 um below it on the row and macro grids), and the 4.224 um gap under it is a hard placement blockage whose rows end at the weight column's row halo. The output channel and the feature pitch are settings of each die, empty for the standard die, which keeps its even 16.6 um gaps. The stage stops on an output channel under 12 um or a bank above the core.
-     - the floorplan check on the compact die (output channel, macro edges and keep-outs, pins clear of the macros), and ``make identity_check`` on the rebuilt standard die against release 1.4's identity
+     - the floorplan check on the compact die (output channel, macro edges and keep-outs, pins clear of the macros), and ``make identity_check`` on the rebuilt standard die against release 1.4's identity (both in the project checks of run 47)
    * - C2
      - South pins centred on the die stand in front of feature buffer 2. A third of the half core gives 9.43 um feature channels, under 10 um, and the stage stops. At 10 um on whole sites the buffer ends at 72.34 um, and the scan group, west of ``clk`` at the die centre (80.6 um), starts at 72.54 um, so any feature channel over about 10.1 um makes the pin stage stop.
      - medium
      - The feature pitch is 495 sites (26.73 um, channels of 10.01 um). The south groups start one group gap (1.44 um) east of feature buffer 2's 10 um pin channel, at 83.772 um, and ``clk`` follows the scan and TAP groups at 91.836 um, 11.2 um from the die centre, within the 30 um reach of the tree's first branch. The offset is a setting of each die, empty for the standard die, whose groups stay centred on ``clk``.
-     - the pin stage's stop on a south pin in front of a macro; the floorplan check's pin sides, groups and bit order on the compact die; the clock tree stage's stop on a first branch over 30 um from the die centre, and the project's clock check (insertion and skew) on the compact layout
+     - the pin stage's stop on a south pin in front of a macro; the floorplan check's pin sides, groups and bit order on the compact die; the clock tree stage's stop on a first branch over 30 um from the die centre, and the project's clock check (insertion and skew) on the compact layout (run 47's project checks: 274.5 ps and 45.1 ps at SS)
    * - C3
      - The bump map puts VSS over the weight banks and halves the feed points. Six columns fit on the 161.19 um die, and VDD on the even columns counted from the west puts VSS on the east column, over the banks. M9 straps aligned as on the standard die leave each pad over one strap of its net (27 feed points a net, not 54). Nine bumps a net carry about 5.2 mA each, against 2.9 mA (VDD) and 3.9 mA (VSS) on the standard die.
      - medium
      - The bump stage assigns the columns counting from the east edge, so the east column is VDD on both dies and the standard die's assignment is unchanged. The compact die's M9 mesh is offset 0.935 um, which puts the two straps of a pad's net 5 um either side of its centre, so each net has 54 feed points. The drop was estimated on that map before the grid was built, 6.64 mV (1.05%) against 15.1 mV (2.4%).
-     - sign-off's static drop on the compact configuration (run 45, 1.15%); the standard die's identity check and its committed feed points (``flow/power_sources.toml``, 96 and 72) unchanged
+     - sign-off's static drop on the compact configuration (runs 45 and 47, 1.15%); the standard die's identity check and its committed feed points (``flow/power_sources.toml``, 96 and 72) unchanged
    * - C4
      - The compact goals read against the specification. The die-area goal (25,400 to 26,300 um2) fails a die at the specification's 53%. The power goal of 29.6 mW and its comment, 29.62 mW, disagree, so a compact die that draws as much as the standard one fails by 0.02 mW.
      - medium (power), none (area)
      - The power goal stays 29.6 mW and is written as release 1.4's 29.62 mW rounded down, so the smaller die must give back at least that much. The area goal is not changed, because the derivative is a second product with its own outline. The standard die keeps the specification's 53% in its own limits, which do not change, and the README gives the compact die's targets in a table of their own.
-     - sign-off's power on the compact configuration (run 45, 29.12 mW); the area goal is judged only by a whole run, not yet made
+     - sign-off's power and goals checks on the compact configuration (run 47: 29.12 mW, and the die's 25,982 um2 and aspect 1.0 within the area goal)
    * - C5
      - One netlist has two utilization windows, and the landing checks hold it to one. The standard core accepts 6,440 to 7,043 um2 of cells and the compact core 6,516 to 7,008 um2, so a 7,020 um2 netlist lands green on the standard die and fails the compact floorplan check only at the next release run. A change to a shared script that breaks only the compact die lands green the same way.
      - medium
      - Synthesis runs once, in the standard die's build folder, and the compact build takes that netlist, so the shared window is 6,516 to 7,008 um2 (flops as scan flops). The landing checks also take the compact die through placement with its floorplan check and sign-off's early run on its placed design, and run ``signoff run --only lock,design`` on its configuration.
-     - the landing checks, with a bad copy of the compact floorplan seen to fail once
+     - the landing checks, with a bad copy of the compact floorplan seen to fail once; sign-off's faults check on both compact floorplan faults (run 47)

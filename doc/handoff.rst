@@ -521,7 +521,7 @@ Compact die (release 1.5)
 
 The compact die is a second layout of release 1.4's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of release 1.4, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_5_compact.txt``.
 
-Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 45 of the compact configuration, a run of the checks named in the runs record on the committed compact layout, not a whole sign-off (What was not done or measured).
+Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 47, the release's whole sign-off run, in which the compact configuration passed (runs/, record 35). Run 45, a run of eight checks on the same layout, gave the same figures.
 
 Integrating the compact die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,7 +603,7 @@ The M9 straps are placed so that every pad covers two straps of its own net, 5 u
 
    * - figure
      - standard die, sign-off run 39
-     - compact die, sign-off run 45
+     - compact die, sign-off run 47
    * - power at the sustained workload, SS, 1.0 GHz (mW)
      - 29.62
      - 29.12 (goal 29.6)
@@ -678,7 +678,7 @@ The tree is built from the ``clk`` pin on the south edge and measured as on the 
 
 Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_feature_buffer_5.u_collar.pin_write_data[11]``, and in shift and capture ``u_requant.g_channel[30].bias[16]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[17]`` in every mode, 112.0 to 132.1 ps from the ``tap_tck`` pin at SS and 69.0 to 80.4 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[13]``, 114.3 to 135.7 ps from its pin at SS and 65.8 to 76.7 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
 
-.. list-table:: Sign-off run 45, compact die
+.. list-table:: Sign-off run 47, compact die
    :header-rows: 1
 
    * - figure
@@ -798,6 +798,8 @@ The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over 
 
 The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 1,762 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. A copy with the first lockup annotation of chain 3 dropped failed it. On the compact die's routed netlist, the STIL replay passed all 23,235 compares and a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
 
+The compact die's project checks in sign-off run 47 repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
+
 Compact spare cells
 ~~~~~~~~~~~~~~~~~~~
 
@@ -835,11 +837,7 @@ What was not done or measured
      - the chip's path from the tester to those pins is not known to the block and comes on top, beyond the 100 ps margin
    * - the broken copies of the arcs check, the STIL check's other cases and the STIL replay were not run on release 1.4
      - these checks have not changed since release 1.1, and their broken copies were run on releases 1.0 and 1.1. On release 1.4 every check passed, and the constraint and STIL checks each failed on one broken copy
-   * - the compact die is not signed off
-     - no whole sign-off run of its configuration has been made yet. Run 45 ran 8 of its checks on the committed layout (crossings, slack, clocks, structure, power, drop, routing, electrical), and run 43 ran 20 on the first layout; DRC, LVS on the second layout, the mutants, faults, rebuilt views and goals as a whole wait for the release run, and no manifest has been written for it
    * - no 1.2 GHz figures for the compact die
      - the compact die is built and judged at 1.0 GHz only
    * - the broken copies of the arcs and constraint checks were not run on the compact die
      - these checks are the standard die's, unchanged. On the compact die every check passed, and the STIL check and the STIL replay each failed on one broken copy of its protocol
-   * - the four-state and BIST TAP simulations of the compact die's routed netlist are not given in its section
-     - they were not run for it. They run in the compact die's project checks of each release run (``make DIE=compact routed_simulations``), which has not been made

@@ -390,3 +390,43 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - not run
      - 25,982
+   * - 46 full sign-off of release 1.5 at 843a773: both standard configurations passed, the compact one failed on a planted fault's expected message (record 35)
+     - sign-off
+     - +24.8 (1.2 GHz), +191.8 (1.0 GHz), +27.3 (compact)
+     - 0
+     - +10.3, +10.4 (compact)
+     - 0
+     - 0
+     - 17,247; 25,982 (compact)
+   * - 47 full sign-off of release 1.5 at the release commit c9d4b53, passed (record 35)
+     - sign-off
+     - +24.8 (1.2 GHz), +191.8 (1.0 GHz), +27.3 (compact)
+     - 0
+     - +10.3, +10.4 (compact)
+     - 0
+     - 0
+     - 17,247; 25,982 (compact)
+   * - 48 release 1.5, compact configuration with --release (record 35)
+     - sign-off
+     - +27.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 25,982
+   * - 49 release 1.5, 1.2 GHz configuration with --release (record 35)
+     - sign-off
+     - +24.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,247
+   * - 50 release 1.5, 1.0 GHz configuration with --release (record 35)
+     - sign-off
+     - +191.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,247
