@@ -29,9 +29,9 @@ module harness (
     dfu_sequencer u_sequencer (
         .clk(clk), .scan_en(1'b0), .rst_n(core_rst_n && !bist_mode), .enable(enable), .load_request(load_request),
         .load_window_open(load_window_open), .image_width(image_width), .image_height(image_height),
-        .frame_active(), .frame_done(), .framing_error(),
+        .frame_active(), .frame_starting(), .frame_done(), .framing_error(),
         .pixel_valid(pixel_valid), .pixel_last(pixel_last), .pixel_user(pixel_user),
-        .input_open(), .frame_start_allowed(), .pixel_drop(), .pixel_take(),
+        .input_open(), .frame_start_allowed(), .pixel_take(),
         .output_space(output_space), .issue_valid(), .issue_step(),
         .slot_start(), .tap_valid_1(), .tap_valid_2(), .tap_valid_3(), .tap_valid_4(), .tap_valid_5(),
         .buffer_enable(buffer_enable), .buffer_write(buffer_write), .buffer_address(buffer_address),
