@@ -13,8 +13,8 @@ set feature_pitch 26.730
 # south groups one group gap east of the east feature macro's pin channel
 set south_pin_offset 1.44
 
-# M9 straps aligned so that each bump's pad covers two straps of its net, 5 um either side of its centre
-set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 0.935}
+# M9 strap pairs aligned with the compact die's bump array
+set mesh_m9 {width 1.6 spacing 1.4 pitch 10.0 offset 1.935}
 
 # chain 11 of the first layout ended on a register port request register, whose output then crossed into
 # the core clock at scan_out[11]

@@ -47,7 +47,9 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
 set strap_m6 {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
 set mesh_m7 {width 0.544 spacing 0.48 pitch 10.8 offset 2.0}
 set mesh_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
-set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+# M9 straps in pairs 3 um apart, so that every bump's pad covers two straps of each net, 3.5 and 6.5 um
+# either side of its centre
+set mesh_m9 {width 1.6 spacing 1.4 pitch 10.0 offset 5.305}
 set bump_pitch 50.0
 set bump_pad 16.0
 
