@@ -323,14 +323,16 @@ pin_table:
 check_pin_table:
 	python3 scripts/pin_table.py $(VIEWS_DIR)/$(DESIGN).lef --check $(PIN_TABLE)
 
-# release 1.3 takes the place of release 1.2 on the chip, so it keeps 1.2's outline, pins, pin order and bump
-# feed points; the check reads the files as they stand and builds neither, so a missing one fails it
+# the standard die takes the place of release 1.2 on the chip, so it keeps 1.2's outline, signal pins and pin
+# order; its bumps stand on the 50 um array, so the supply pins and bump feed points are held to the committed
+# abstract and to the feed points that sign-off reads. The check reads the files as they stand and builds
+# neither, so a missing one fails it
 DROPIN_LEF ?= $(HANDOFF)/$(DESIGN).lef
 DROPIN_SOURCES ?= $(HANDOFF)/power_sources.toml
 DROPIN_REFERENCE = views/release_1_2
 check_dropin:
 	python3 scripts/check_dropin.py --lef $(DROPIN_LEF) --sources $(DROPIN_SOURCES) \
-	  --reference-lef $(DROPIN_REFERENCE)/$(DESIGN).lef --reference-sources $(DROPIN_REFERENCE)/power_sources.toml
+	  --reference-lef $(DROPIN_REFERENCE)/$(DESIGN).lef --reference-sources $(POWER_SOURCES) --supply-lef $(VIEWS_DIR)/$(DESIGN).lef
 
 # the project's own checks of the routed layout: clock insertion and skew in every mode at SS and FF, scan
 # chains and their wire, and the SLVT share

@@ -303,7 +303,7 @@ def place_name(edge):
     return "the %s edge" % edge if edge in EDGES else edge
 
 
-def compare_lef(reference, new, differences):
+def compare_lef(reference, new, differences, supply_lef=None):
     for key in ("BUSBITCHARS", "DIVIDERCHAR"):
         if reference[key] != new[key]:
             differences.append("%s %s, reference %s" % (key, new[key], reference[key]))
@@ -331,6 +331,13 @@ def compare_lef(reference, new, differences):
             differences.append("pin %s added" % name)
     common = [name for name in old_pins if name in new_pins]
     for name in common:
+        if supply_lef is not None and old_pins[name]["USE"] in SUPPLY_USES:
+            supply_pins = supply_lef["macro"]["pins"]
+            if name not in supply_pins:
+                differences.append("pin %s missing from the supply reference" % name)
+            else:
+                compare_pin(name, supply_pins[name], new_pins[name], differences)
+            continue
         compare_pin(name, old_pins[name], new_pins[name], differences)
     return compare_order(old_macro, new_macro, common, differences)
 
@@ -356,12 +363,16 @@ def main():
     parser.add_argument("--sources", required=True)
     parser.add_argument("--reference-lef", required=True)
     parser.add_argument("--reference-sources", required=True)
+    parser.add_argument("--supply-lef", help="abstract whose supply pins stand for the reference's, when the bump map has moved")
     arguments = parser.parse_args()
     print("new        %s, %s" % (arguments.lef, arguments.sources))
     print("reference  %s, %s" % (arguments.reference_lef, arguments.reference_sources))
+    if arguments.supply_lef:
+        print("supply     pins from %s" % arguments.supply_lef)
 
     try:
         reference_lef, new_lef = read_lef(arguments.reference_lef), read_lef(arguments.lef)
+        supply_lef = read_lef(arguments.supply_lef) if arguments.supply_lef else None
         reference_sources, new_sources = read_sources(arguments.reference_sources), read_sources(arguments.sources)
     except OSError as error:
         print("drop-in check FAILED: cannot read %s: %s" % (error.filename, error.strerror))
@@ -371,7 +382,7 @@ def main():
         return 2
 
     differences = []
-    edges = compare_lef(reference_lef, new_lef, differences)
+    edges = compare_lef(reference_lef, new_lef, differences, supply_lef)
     nets = compare_sources(reference_sources, new_sources, differences)
     for difference in differences:
         print("differs    " + difference)
