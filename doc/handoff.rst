@@ -340,14 +340,14 @@ On release 1.4 a copy of the 1.2 GHz functional constraints with ``m_axis_tready
 Resets, register port and load window
 -------------------------------------
 
-The block's three resets are independent. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-flop synchronizers, so the chip may release them at any time relative to ``clk`` and ``reg_clk``. ``reg_rst_n`` must be applied once at power-up, because the acknowledge level of the register port is cleared only by it. ``tap_trst_n`` clears the TAP without ``tap_tck`` edges and leaves the block in the functional mode.
+The block's three resets are independent. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through two-flop synchronizers, so the chip may release them at any time relative to ``clk`` and ``reg_clk``. ``reg_rst_n`` must be applied once at power-up, because the acknowledge level of the register port is cleared only by it. ``tap_trst_n`` clears the TAP without ``tap_tck`` edges and leaves the block in the functional mode. It must be asserted at power-up, or Test-Logic-Reset reached with ``tap_tms``, before functional use, because the test mode register has no other reset.
 
-After ``rst_n`` the block is disabled. The host loads the weights and the BIAS and SCALE tables inside a load window (CONTROL.load_request), writes GEOMETRY and DEPTH_SHIFT there, closes the window and sets CONTROL.enable. A full load is 1,844 register accesses, about 150 us at 100 MHz, which fits between frames at 20 frames a second. The register port is a four-phase handshake on ``reg_clk``, about eight ``reg_clk`` cycles an access. A memory BIST run leaves the weight macros holding zeros, so the weights must be loaded again after it. The interface document gives the register map and every outcome.
+After ``rst_n`` the block is disabled. The host loads the weights and the BIAS and SCALE tables inside a load window (CONTROL.load_request), writes GEOMETRY and DEPTH_SHIFT there, closes the window and sets CONTROL.enable. A full load is 1,844 register accesses, about 150 us at 100 MHz, which fits between frames at 20 frames a second. The register port is a four-phase handshake on ``reg_clk``, about eight ``reg_clk`` cycles an access. A memory BIST run leaves every weight word holding 0xAAAA_AAAA in each 32 bits, so the weights must be loaded again after it. The interface document gives the register map and every outcome.
 
 TAP in the chip's chain
 -----------------------
 
-The block's TAP follows IEEE 1149.1 and is meant to stand in the chip's daisy chain, with ``tap_tdi`` fed from the TDO of the TAP before it and ``tap_tdo`` to the TDI of the next. Its instruction register is 4 bits long and captures 0b0001, and BYPASS (0xF and every unused code) is 1 bit. IDCODE (0x1, the instruction after reset) reads 0x1DF05001, whose manufacturer field is left to the chip. ``tap_tdo`` changes on the falling edge of ``tap_tck`` and is 0 outside Shift-IR and Shift-DR, so the chip sees no tri-state. ``tap_tck`` runs at up to 50 MHz. The two blocks of the chip each have their own TAP in the chain, and each block's test mode is set through its own.
+The block's TAP follows the controller, instruction register, BYPASS and IDCODE rules of IEEE 1149.1, and it has no boundary-scan register and none of the EXTEST, SAMPLE and PRELOAD instructions. It is meant to stand in the chip's daisy chain, with ``tap_tdi`` fed from the TDO of the TAP before it and ``tap_tdo`` to the TDI of the next. Its instruction register is 4 bits long and captures 0b0001, and BYPASS (0xF and every unused code) is 1 bit. IDCODE (0x1, the instruction after reset) reads 0x1DF05001, whose manufacturer field is left to the chip. ``tap_tdo`` changes on the falling edge of ``tap_tck`` and is 0 outside Shift-IR and Shift-DR, so the chip sees no tri-state. ``tap_tck`` runs at up to 50 MHz. The two blocks of the chip each have their own TAP in the chain, and each block's test mode is set through its own.
 
 Scan test
 ---------

@@ -210,7 +210,7 @@ For every stripe, and for each row y = 0 to ``height`` - 1 of it, the block send
      - [31:26]
      - zero
 
-``m_axis_tlast`` is set on the last beat of each output row (118 beats in a full stripe, 50 in stripe 5 of a 640-wide frame). ``m_axis_tuser[0]`` is set on the first beat of each stripe and ``m_axis_tuser[1]`` on the first beat of the frame. The output content does not depend on ``m_axis_tready`` or on gaps in the input: backpressure only delays beats, and no beat is lost or repeated. While ``m_axis_tready`` is low the block stops at the next pixel slot once its output buffer is full, and then holds ``s_axis_tready`` low.
+``m_axis_tlast`` is set on the last beat of each output row (118 beats in a full stripe, 50 in stripe 5 of a 640-wide frame). ``m_axis_tuser[0]`` is set on the first beat of each stripe and ``m_axis_tuser[1]`` on the first beat of the frame. The output content does not depend on ``m_axis_tready`` or on gaps in the input: backpressure only delays beats, and no beat is lost or repeated. While ``m_axis_tready`` is low the block stops at the next pixel slot once its output buffer is full, and then holds ``s_axis_tready`` low once its input buffer holds the waiting slot's beat, so output backpressure alone never sets input_late.
 
 Throughput
 ----------
@@ -229,23 +229,23 @@ Operating states
    * - in reset
      - 0
      - none accepted
-   * - disabled (CONTROL.enable = 0), no frame in progress
+   * - disabled (CONTROL.enable = 0), no frame in progress, no load requested
      - 1
      - accepted and discarded
-   * - enabled, waiting for a frame
+   * - enabled, no load requested, waiting for a frame
      - 1
      - accepted and discarded, except a beat with ``s_axis_tuser`` = 2'b11, which starts a frame as its first pixel
    * - frame in progress
      - 1 while a slot can take the beat
      - taken as pixels, one a slot
-   * - load window open
+   * - load requested or window open, no frame in progress
      - 0
      - none accepted
    * - BIST mode
      - 0
      - none accepted
 
-After a core reset the block is disabled. The host loads weights and parameters in a load window, writes the geometry, sets CONTROL.enable, and the next beat marked as the first pixel of a frame starts processing. A frame store that holds ``s_axis_tvalid`` high from power-up therefore never stalls, and no frame is computed with weights that were not loaded. Clearing CONTROL.enable during a frame takes effect when that frame has ended.
+After a core reset the block is disabled. The host loads weights and parameters in a load window, writes the geometry, sets CONTROL.enable, and the next beat marked as the first pixel of a frame starts processing. A frame store that holds ``s_axis_tvalid`` high from power-up therefore never stalls, and no frame is computed with weights that were not loaded. Clearing CONTROL.enable during a frame takes effect when that frame has ended. A frame start accepted at the edge at which a write that clears enable acts still starts its frame.
 
 Inside a frame the block counts pixels itself. A beat whose ``s_axis_tlast`` or ``s_axis_tuser`` does not match its position by that count sets STATUS.framing_error and is used as the pixel of its position. The frame ends after the flush slots of stripe S - 1, and FRAME_COUNT then increments.
 
@@ -315,12 +315,12 @@ An access that is refused completes with ``reg_err`` high, read data 0 and no ef
      - none
      - [15:0] unsigned multiplier, [20:16] shift of output channel c
 
-Unused bits read as 0 and are ignored on write. STATUS bits [3] and [4] were added by ECO 1 in release 1.2 (see Stall status). On release 1.1 they read 0 and a write to them has no effect. A GEOMETRY write with a zero width or height and a WEIGHT_INDEX write of 192 or more are refused. The output channel numbers c and the weight word layout are given in the Kobellite-DFU plan. Weight words cannot be read back through the register port.
+Unused bits read as 0 and are ignored on write. STATUS bits [3] and [4] were added by ECO 1 in release 1.2 (see Stall status). On release 1.1 they read 0 and a write to them has no effect. A GEOMETRY write with a zero width or height is refused, and so is a WEIGHT_INDEX write whose bits [7:0] are 192 or more. The output channel numbers c and the weight word layout are given in the Kobellite-DFU plan. Weight words cannot be read back through the register port.
 
 Load window
 -----------
 
-Weights, parameters, geometry and depth shift change only inside a load window, so that a frame is never computed with a mix of two settings. The host sets CONTROL.load_request. The window opens at the next frame boundary, which is at once when no frame is in progress and otherwise after the last pixel slot of the current frame. STATUS.load_window_open then reads 1 and ``s_axis_tready`` stays low. Output beats of the frame before may still leave while the window is open. The host clears CONTROL.load_request to close the window, and the block then waits for a frame start as described above. A full load is 192 x 9 + 2 x 58 = 1,844 accesses, about 150 us, which fits in the 5 ms between frames at 20 frames a second.
+Weights, parameters, geometry and depth shift change only inside a load window, so that a frame is never computed with a mix of two settings. The host sets CONTROL.load_request, and the window opens at the next frame boundary. For a request made during a frame, STATUS.load_window_open rises at the ``clk`` edge after the one at which frame_active falls. With no frame in progress, it rises at the ``clk`` edge after the one at which the CONTROL write acts (Clear and read timing), unless a frame start is accepted at that edge (Requests that meet). A window-register write that acts at or before the edge at which the window opens is refused. ``s_axis_tready`` is low from the frame's end while load_request is set, so a frame start offered then waits through the window. Output beats of the frame before may still leave while the window is open. The host clears CONTROL.load_request to close the window, and the block then waits for a frame start as described above. A request cleared before the window opens is withdrawn, and no window opens. A full load is 192 x 9 + 2 x 58 = 1,844 accesses, about 150 us, which fits in the 5 ms between frames at 20 frames a second.
 
 Requests that meet
 ------------------
@@ -337,11 +337,11 @@ Requests that meet
    * - CONTROL.enable cleared during a frame
      - the frame completes, and the block is disabled after it
    * - load_request and enable both set while no frame is in progress
-     - the window opens, and no frame starts until it closes
+     - the window opens, and no frame starts until it closes. If the block was already enabled, a frame start accepted up to the edge at which the CONTROL write acts starts its frame, and the window opens after that frame. One offered later waits through the window.
    * - read of any register during a frame
      - allowed, returns the current value
    * - WEIGHT_INDEX write in BIST mode
-     - completes without ``reg_err`` but does not reach the weight macro, which BIST owns
+     - with the window open, it completes without ``reg_err`` and loads WEIGHT_INDEX, but does not reach the weight macro, which BIST owns. With the window closed it is refused.
    * - output backpressure
      - the block stops at the next slot boundary with its output buffer full, and resumes without loss
    * - input gap inside a stripe
@@ -367,7 +367,7 @@ STATUS.output_stall and STATUS.input_late give the cause of a frame that took lo
      - input_late
      - the slot takes an input beat and none is held for it, because its beat was not accepted at an earlier rising edge of ``clk``. A flush slot takes no beat and never sets the bit.
 
-A frame is in progress while STATUS.frame_active reads 1. It starts at the rising edge of ``clk`` after the one that accepts its first beat (``s_axis_tuser`` = 2'b11, taken while the block is enabled and waiting for a frame). It ends after step 119 of its last slot, the last of the 651 flush slots of stripe S - 1, and FRAME_COUNT increments as it ends. The frame is ending from the start of that last slot until it ends. Every earlier slot of the frame, the flush slots of the last stripe included, can therefore set the bits, and no slot is due while the last one runs.
+A frame is in progress while STATUS.frame_active reads 1. It starts at the rising edge of ``clk`` after the one that accepts its first beat (``s_axis_tuser`` = 2'b11, taken while the block is enabled and waiting for a frame). It ends at the edge that ends step 119 of its last slot, the last of the 651 flush slots of stripe S - 1. A slot issues step t in the cycle t + 1 after the one in which it starts, so frame_active falls 121 cycles after the last slot started, and FRAME_COUNT increments at the next edge. In a frame of N = S (128 ``height`` + 651) slots that never waits, with its first beat accepted at edge A, slot n starts in the cycle that begins at edge A + 1 + 120 n, frame_active falls at edge A + 2 + 120 N and FRAME_COUNT increments at edge A + 3 + 120 N. The frame is ending from the start of its last slot until it ends. Every earlier slot of the frame, the flush slots of the last stripe included, can therefore set the bits, and no slot is due while the last one runs.
 
 A slot is due in a ``clk`` cycle in which a frame is in progress and not ending, the datapath reset (see Resets) is released, and the slot before has finished its 120 cycles. In a frame that never waits, each slot is due for exactly one cycle, the cycle in which it starts, and neither bit is set. A beat that is accepted at the edge that ends the slot's first due cycle is one cycle late and sets input_late.
 
@@ -376,7 +376,7 @@ Neither bit is set while no frame is in progress: in reset, while disabled or wa
 Clear and read timing
 ~~~~~~~~~~~~~~~~~~~~~
 
-A STATUS access acts in the ``clk`` domain once its request has crossed the register port's two-flop synchronizer. Count the rising edges of ``clk`` at the block's pin from the rising edge of ``reg_clk`` at which the block takes the request, which for a host that follows the handshake above is the first one at which ``reg_req`` is high. A write clears the bits, and a read samples them, at the third, the fourth or the fifth of these edges. Which one it is depends on the phase of the two clocks, on how the synchronizer's first stage settles and on the two clock trees inside the block. A set is counted at the edge that ends the cycle in which its condition holds.
+Every register access acts in the ``clk`` domain once its request has crossed the register port's two-flop synchronizer. Count the rising edges of ``clk`` at the block's pin from the rising edge of ``reg_clk`` at which the block takes the request, which for a host that follows the handshake above is the first one at which ``reg_req`` is high. A write takes effect, and a read samples its register, at the third, the fourth or the fifth of these edges. Which one it is depends on the phase of the two clocks, on how the synchronizer's first stage settles and on the two clock trees inside the block. A set is counted at the edge that ends the cycle in which its condition holds.
 
 .. list-table:: A set of one bit against a STATUS access
    :header-rows: 1
@@ -427,7 +427,7 @@ In scan mode the bits are on the scan chains like every other register, and they
 Resets
 ------
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer. No port accepts a transfer while the logic behind it is in reset: the asynchronously asserted reset holds ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low at once.
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer. ``rst_n`` and ``reg_rst_n`` need no width beyond the flops' own, because each synchronizer holds its domain in reset until the second edge of its clock after the release. No port accepts a transfer while the logic behind it is in reset: the asynchronously asserted reset holds ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` low at once.
 
 The datapath reset holds the input unpacker, the sequencer, the MAC array, the requantizer and the output stream. It is asserted while the core reset is asserted (``rst_n`` after its synchronizer) and while BIST mode is set, as seen through its two-flop synchronizer in ``clk``. The register file and the rest of the ``clk`` domain are on the core reset alone, so BIST mode leaves the register file, STATUS included, as it is.
 
@@ -437,18 +437,18 @@ The datapath reset holds the input unpacker, the sequencer, the MAC array, the r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access that the core has not yet answered stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values. One that the core answered before the reset completes with the read data and error it was given, because the crossing data registers and the acknowledge level have no core reset, and it is not carried out again after the reset, even while ``reg_req`` is still high. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
+     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access that the core has not yet answered stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values, so a window-register write is then refused. One that the core answered before the reset completes with the read data and error it was given, because the crossing data registers and the acknowledge level have no core reset, and it is not carried out again after the reset, even while ``reg_req`` is still high. A WEIGHT_INDEX, BIAS or SCALE write that the core answered without ``reg_err`` has stored its word, also when ``rst_n`` is asserted in the next ``clk`` cycle. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
    * - ``reg_rst_n`` alone
      - The register port front end is cleared and ``reg_ack`` is held low. An access under way is abandoned: a write may or may not have taken effect, and is never partly done, because the crossing data registers have no reset and change only on the handshake. The host may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and that access completes normally once the core side has seen the abandoned request fall. The datapath and the register file are not affected.
    * - ``tap_trst_n``
-     - The TAP controller goes to Test-Logic-Reset, the instruction becomes IDCODE and the test mode register is cleared, all without ``tap_tck`` edges. The block is then in the functional mode. A BIST run in progress is abandoned.
+     - The TAP controller goes to Test-Logic-Reset, the instruction becomes IDCODE and the test mode register is cleared, all without ``tap_tck`` edges. The block is then in the functional mode. A BIST run in progress is abandoned. ``tap_trst_n`` must be asserted at power-up, or Test-Logic-Reset reached with ``tap_tms``, before functional use, because the test mode register has no other reset.
    * - Test-Logic-Reset state
      - Clears the test mode register as ``tap_trst_n`` does.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 and is meant to be daisy-chained with the chip's own TAP. Its controller has all sixteen states of the standard. It enters Test-Logic-Reset when ``tap_trst_n`` is asserted, without ``tap_tck`` edges, or after five ``tap_tck`` cycles with ``tap_tms`` high. ``tap_tdo`` changes on the falling edge of ``tap_tck``. It carries bit 0 of the instruction or data shift register in Shift-IR and Shift-DR and is 0 in every other state, because the block drives it at all times. Pause-IR and Pause-DR hold the shift register, so a scan can be paused for any number of ``tap_tck`` cycles and resumed through Exit2. The lengths given here are those of this TAP alone, and in a chain the registers of the other devices add to them.
+The TAP follows the controller, instruction register, BYPASS and IDCODE rules of IEEE 1149.1 and is meant to be daisy-chained with the chip's own TAP. It has no boundary-scan register and none of the EXTEST, SAMPLE and PRELOAD instructions. Its controller has all sixteen states of the standard. It enters Test-Logic-Reset when ``tap_trst_n`` is asserted, without ``tap_tck`` edges, or after five ``tap_tck`` cycles with ``tap_tms`` high. ``tap_tdo`` changes on the falling edge of ``tap_tck``. It carries bit 0 of the instruction or data shift register in Shift-IR and Shift-DR and is 0 in every other state, because the block drives it at all times. Pause-IR and Pause-DR hold the shift register, so a scan can be paused for any number of ``tap_tck`` cycles and resumed through Exit2. The lengths given here are those of this TAP alone, and in a chain the registers of the other devices add to them.
 
 Instructions
 ~~~~~~~~~~~~
@@ -583,7 +583,7 @@ The TEST_MODE reset is ``tap_trst_n`` or Test-Logic-Reset. A TEST_MODE update wi
      - the mode after reset
    * - 2'b01
      - scan
-     - the register port domain is clocked from ``clk`` through the test clock mux, and ``rst_n`` and ``reg_rst_n`` bypass their reset synchronizers
+     - the register port domain is clocked from ``clk`` through the test clock mux, and ``rst_n`` and ``reg_rst_n`` bypass their reset synchronizers. A register access is timed to ``clk`` at up to 100 MHz instead of ``reg_clk``, and otherwise completes as in the functional mode.
    * - 2'b10
      - BIST
      - the datapath is held as in reset and BIST_CONTROL can start a run

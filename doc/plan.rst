@@ -135,11 +135,11 @@ Taps are numbered t = 3 i + j for window row i (0 = top) and column j (0 = left)
 Schedule
 --------
 
-Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4 and F2 level 5. The head reads F2's result one slot later and computes position n - 651. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot is 120 cycles: steps 0 to 118 issue the weight words in order and step 119 is idle.
+Each input beat of a stripe opens a pixel slot. Slots are numbered n = 0, 1, ... from the first beat of the stripe, and position p of a stripe is the raster index 128 y + c. In slot n, layer level k computes the output at position n - 130 k, where D0 and I0 are level 1, D1 and I1 level 2, F0 level 3, F1 level 4 and F2 level 5. The head reads F2's result one slot later and computes position n - 651. The lag of 130 between levels is one full slot behind the newest input that a 3x3 window needs (one row and one column, 129 positions), so every layer reads only results that were written in an earlier slot. A slot issues step t in the cycle t + 1 after the one in which it starts. Steps 0 to 118 issue the weight words in order and step 119 is idle. The next slot can start in that idle cycle, so slots start 120 cycles apart.
 
 After the last beat of a stripe (n = 128 ``height`` - 1) the block runs 651 flush slots with no input, so that the head's last position, 128 ``height`` - 1, is computed in slot 128 ``height`` + 650. Only then does the next stripe begin, or the frame end. A 640 x 480 frame is therefore 6 x 62,091 slots and 44.7 M cycles, 22.4 frames a second at 1.0 GHz and 26.8 at 1.2 GHz. At ``COLUMNS`` = 3 the eight output channels of a layer need three passes, 178 words and 179-cycle slots, which is 15.0 frames a second, so four columns are required.
 
-The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream). A slot whose head result will be sent starts only when the two-entry output buffer has room for it, counting a beat still on its way. Slots that send nothing never wait for output space. ``s_axis_tready`` rises for the first beat of the next stripe once the last flush slot has started, and the frame ends after step 119 of its last slot.
+The head result for slot n is sent when position n - 651 lies in rows 0 to ``height`` - 1 and in an emitted column (interface document, output stream). A slot whose head result will be sent starts only when the two-entry output buffer has room for it, counting a beat still on its way. Slots that send nothing never wait for output space. ``s_axis_tready`` rises for the first beat of the next stripe once the last flush slot has started. The frame ends at the ``clk`` edge that ends step 119 of its last slot, so frame_active falls 121 cycles after that slot started, and FRAME_COUNT increments at the next edge (interface document, stall status).
 
 Result queues
 ~~~~~~~~~~~~~
