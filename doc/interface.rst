@@ -583,7 +583,7 @@ The TEST_MODE reset is ``tap_trst_n`` or Test-Logic-Reset. A TEST_MODE update wi
      - the mode after reset
    * - 2'b01
      - scan
-     - the register port domain is clocked from ``clk`` through the test clock mux, and ``rst_n`` and ``reg_rst_n`` bypass their reset synchronizers. A register access is timed to ``clk`` at up to 100 MHz instead of ``reg_clk``, and otherwise completes as in the functional mode.
+     - the register port domain is clocked from ``clk`` through the test clock mux, and ``rst_n`` and ``reg_rst_n`` bypass their reset synchronizers. No register access may be made in scan mode.
    * - 2'b10
      - BIST
      - the datapath is held as in reset and BIST_CONTROL can start a run
