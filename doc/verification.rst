@@ -58,7 +58,7 @@ Runs
      - interface: Output stream, Requests that meet
      -
    * - ``+test=reset_core``
-     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, a CONTROL write and a GEOMETRY write under way across ``rst_n``, and a CONTROL write that the core has answered before a 4.6 ns ``rst_n`` pulse that ends while the request is still crossing back, which must not be carried out again. A frame after the reset must match the model with the weights and parameters loaded before it.
+     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, a CONTROL write and a GEOMETRY write under way across ``rst_n``, and a CONTROL write that the core has answered before a 4.6 ns ``rst_n`` pulse that ends while the request is still crossing back, which must not be carried out again. A frame after the reset must match the model with the weights and parameters loaded before it. Then WEIGHT_INDEX writes of word 118, with word 118 cleared before each, and ``rst_n`` asserted 2 to 6 ``clk`` edges after the request is taken. A write refused after the reset must return no read data, and each write answered without ``reg_err`` is checked by a frame against the model. Both outcomes must occur.
      - interface: Operating states, Resets
      - 11, 12, 14
    * - ``+test=reset_regport``
@@ -66,7 +66,7 @@ Runs
      - interface: Resets
      - 11, 12
    * - ``+test=load_window``
-     - The register map from reset: reset values, unmapped addresses, read-only registers, unused bits, zero width or height and weight indexes of 192 or more. Writes of every kind of window register with the window closed are refused and have no effect, and every BIAS and SCALE entry reads back as loaded. A load requested during a frame leaves that frame with the old settings, holds the next frame while the window is open, and applies the new geometry, depth shift, weights and parameters to it. CONTROL.enable cleared during a frame, and load request with enable.
+     - The register map from reset: reset values, unmapped addresses, read-only registers, unused bits, zero width or height and weight indexes of 192 or more. Writes of every kind of window register with the window closed are refused and have no effect, and every BIAS and SCALE entry reads back as loaded. A load requested during a frame leaves that frame with the old settings, holds the next frame while the window is open, and applies the new geometry, depth shift, weights and parameters to it. CONTROL.enable cleared during a frame, and load request with enable. A load requested during a frame with the next frame's first beat already offered, which must not be taken at the frame's end or in the window and must start its frame once the window closes. Then a load request against a frame start offered 0 to 5 ``clk`` edges after the request is taken: a start that is taken must leave STATUS with a frame in progress and the window closed, and one that waits must leave the window open and start its frame once the window closes.
      - interface: Register port, Load window, Requests that meet
      - 10, 17
    * - ``+test=tap``
