@@ -12,10 +12,14 @@ work=$folder/$unit
 [ "$expect" = bad ] && work=$folder/${unit}_bad
 rm -rf "$work" && mkdir -p "$work/golden/rtl" "$work/candidate/rtl" "$work/in"
 
-# sources
+# sources, the candidate from its commit when one is given
 for file in $RTL_FILES; do
     git show "$GOLDEN_COMMIT:$file" > "$work/golden/$file" || exit 5
-    cp "$file" "$work/candidate/$file" || exit 5
+    if [ -n "${CANDIDATE_COMMIT:-}" ]; then
+        git show "$CANDIDATE_COMMIT:$file" > "$work/candidate/$file" || exit 5
+    else
+        cp "$file" "$work/candidate/$file" || exit 5
+    fi
 done
 
 # edit a copy, and stop unless the pattern was found exactly as often as expected
