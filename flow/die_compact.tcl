@@ -16,6 +16,9 @@ set south_pin_offset 1.44
 # M9 strap pairs aligned with the compact die's bump array
 set mesh_m9 {width 1.6 spacing 1.4 pitch 10.0 offset 1.935}
 
+# at 1.0 GHz the global routes' repair at the ordinary margin leaves the die +25 ps of setup at sign-off
+set route_setup_margin 10
+
 # chain 11 of the first layout ended on a register port request register, whose output then crossed into
 # the core clock at scan_out[11]
 set scan_out_clock clk

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # timing on the global routes, repaired where the routes cost more than the estimate
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

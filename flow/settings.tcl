@@ -105,6 +105,9 @@ set clock_skew_limit 80
 # timing repair, in ps beyond the constraints' own uncertainty
 set setup_margin 10
 set hold_margin 10
+# The repair on the global routes aims further for setup, because the 1.2 GHz grade's release bar is +20 ps at
+# sign-off and a layout repaired to 10 ps there came out at +17.8 ps after detailed routing.
+set route_setup_margin 26
 # a repair on the routed layout aims only a little past zero, since its wires are extracted
 set eco_margin 3
 
