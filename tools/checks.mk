@@ -109,12 +109,14 @@ FULL_FRAME_PERIOD_NS ?= 1.0
 full_frame: $(CHECKS)/cells.v $(FULL_FRAME_DIR)/full_frame.out
 	$(call simulate,kobellite_dfu_tb,-G BEATS_MAX=$(FULL_FRAME_BEATS) $(CHECKS)/cells.v $(SRAM_MODELS) $(RTL_FILES) $(FULL_FRAME_BENCH) +test=full_frame +case_dir=$(FULL_FRAME_DIR) +period_ns=$(FULL_FRAME_PERIOD_NS),$(FULL_FRAME_DIR)/sim.log,BENCH PASS)
 
-# the RTL in PORT_RTL beside release 1.3's RTL from its commit, every output port compared at every clock
-# edge, in the two directed runs of the power recovery review; the bad copies patch PORT_RTL with a gate
-# opened by the wrong reset, and each must fail its run on a port difference
-PORT_RTL ?= rtl
-PORT_RTL_FILES ?= $(addprefix $(PORT_RTL)/,$(notdir $(RTL_FILES)))
+# release 1.4's RTL beside release 1.3's, both from their commits, every output port compared at every clock
+# edge, in the two directed runs of the power recovery review; the bad copies patch release 1.4's RTL with a
+# gate opened by the wrong reset, and each must fail its run on a port difference. Later releases change
+# s_axis_tready at a load request on purpose, so the comparison stays with the release that it was made for.
 PORT_DIR ?= $(CHECKS)/ports
+PORT_CANDIDATE = 8a657f6
+PORT_RTL ?= $(PORT_DIR)/release_1_4/rtl
+PORT_RTL_FILES ?= $(addprefix $(PORT_RTL)/,$(notdir $(RTL_FILES)))
 PORT_RELEASE = cb8acdb
 PORT_RUNS = register_reset bist_entry
 PORT_BAD = register_reset:response_gate bist_entry:marker_gate
@@ -124,12 +126,17 @@ PORT_REFERENCE = $(PORT_DIR)/release_1_3/files.f
 $(PORT_REFERENCE): tests/ports/release_copy.py
 	python3 tests/ports/release_copy.py --commit $(PORT_RELEASE) --suffix _r13 --out $(@D)
 
+$(PORT_DIR)/release_1_4/rtl:
+	rm -rf $@.tmp && mkdir -p $@.tmp
+	git archive $(PORT_CANDIDATE) rtl | tar -x -C $@.tmp
+	mv $@.tmp/rtl $@ && rmdir $@.tmp
+
 port_run = $(SIMULATE) --top port_compare_tb $(CHECKS)/cells.v $(SRAM_MODELS) $(2) -f $(PORT_REFERENCE) $(PORT_BENCH) \
   +run=$(1) > $(3) 2>&1
 
 .PHONY: port_compare port_compare_bad
 
-port_compare: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH)
+port_compare: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH) $(PORT_RTL)
 	@status=0; \
 	for run in $(PORT_RUNS); do \
 	  $(call port_run,$$run,$(PORT_RTL_FILES),$(PORT_DIR)/$$run.log); result=$$?; \
@@ -138,7 +145,7 @@ port_compare: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH)
 	done; \
 	exit $$status
 
-port_compare_bad: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH)
+port_compare_bad: $(CHECKS)/cells.v $(PORT_REFERENCE) $(PORT_BENCH) $(PORT_RTL)
 	@status=0; \
 	for pair in $(PORT_BAD); do \
 	  run=$${pair%%:*}; fault=tests/ports/$${run}_$${pair#*:}.patch; copy=$(PORT_DIR)/bad_$$run; \
