@@ -56,7 +56,7 @@ step four_state make four_state
 step scan_shift make scan_shift
 step bist_tap make bist_tap
 
-# the RTL against release 1.3's at the ports, and each run failing on its gate opened by the wrong reset
+# release 1.4's RTL against release 1.3's at the ports, and each run failing on its gate opened by the wrong reset
 step port_compare make port_compare
 step port_compare_bad make port_compare_bad
 
