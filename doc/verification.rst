@@ -50,7 +50,7 @@ Runs
      - plan: Network, Arithmetic, Schedule; interface: Output stream, Throughput
      - 1, 2, 4
    * - ``+test=frame``
-     - A 640 x 11 frame in all six stripes (the last one 50 columns wide) with depth shift 3, so that row 5 is clear of the padding at every level. One channel reaches the 24-bit clamp on about 60% of its sums, one has the lowest bias, and two use shifts 0 and 31. Three beats carry wrong markers, which must set STATUS.framing_error and still be used as pixels. The flag is then cleared by writing 1. The stripe period, flush slots included, must give a slot of at most 120.5 cycles, and no stripe's input may start before the outputs of the stripes before it have left.
+     - A 640 x 11 frame in all six stripes (the last one 50 columns wide) with depth shift 3, so that row 5 is clear of the padding at every level. One channel reaches the 24-bit clamp on about 60% of its sums, one has the lowest bias, and two use shifts 0 and 31. Eight returns carry photon counts above 127, so the photon lane saturates. Three beats carry wrong markers, which must set STATUS.framing_error and still be used as pixels. The flag is then cleared by writing 1. The stripe period, flush slots included, must give a slot of at most 120.5 cycles, and no stripe's input may start before the outputs of the stripes before it have left.
      - plan: Padding, Arithmetic; interface: Frames and stripes, Operating states
      - 4, 5, 15, 16
    * - ``+test=backpressure +seed=1`` and ``+seed=2``

@@ -19,8 +19,12 @@ EXPECT_ERR = 0x1
 CHECK_DATA = 0x2
 
 
-def make_frame(rng, width, height, returns):
-    """Intensity image with a gradient, a few bright objects and noise, and sparse lidar returns."""
+def make_frame(rng, width, height, returns, reflectors=0):
+    """Intensity image with a gradient, a few bright objects and noise, and sparse lidar returns.
+
+    The given number of reflectors are the returns with the most photons, whose counts are
+    doubled as a retroreflector's would be, so that they pass 127 and saturate the photon lane.
+    """
     yy, xx = np.mgrid[0:height, 0:width].astype(float)
     intensity = 50 + 120 * xx / max(width - 1, 1) + 25 * np.sin(xx / 9.0 + yy / 3.0)
     for _ in range(max(width // 40, 2)):
@@ -41,6 +45,9 @@ def make_frame(rng, width, height, returns):
 
     photon = rng.poisson(1.5, (height, width))
     photon = np.where(hit, photon + 8 + rng.poisson(intensity / 3.0 + 20), photon)
+    if reflectors:
+        brightest = np.argsort(np.where(hit, photon, -1), axis=None, kind="stable")[-reflectors:]
+        photon.flat[brightest] *= 2
     photon = np.clip(photon, 0, 255).astype(np.int64)
     return depth, intensity, photon
 
@@ -307,8 +314,9 @@ def main():
     settings = make_settings(rng, 118, 12, 7, frame)
     frame_case("workload", settings, frame, rng, args.out)
 
-    # all six stripes at full width, top and bottom rows, odd parameters, three bad markers
-    frame = make_frame(rng, 640, 11, 0.05)
+    # all six stripes at full width, top and bottom rows, odd parameters, three bad markers,
+    # eight reflectors
+    frame = make_frame(rng, 640, 11, 0.05, reflectors=8)
     settings = make_settings(rng, 640, 11, 3, frame)
     extremes = frame_extremes(settings, frame)
     model.calibrate(settings, frame, rng, keep=extremes)
