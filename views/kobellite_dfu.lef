@@ -1551,38 +1551,22 @@ MACRO kobellite_dfu
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  8.360 5.965 9.960 21.965 ;
-        RECT  8.360 55.965 9.960 71.965 ;
-        RECT  8.360 105.965 9.960 121.965 ;
-        RECT  8.360 155.965 9.960 171.965 ;
-        RECT  18.360 5.965 19.960 21.965 ;
-        RECT  18.360 55.965 19.960 71.965 ;
-        RECT  18.360 105.965 19.960 121.965 ;
-        RECT  18.360 155.965 19.960 171.965 ;
-        RECT  58.360 5.965 59.960 21.965 ;
-        RECT  58.360 55.965 59.960 71.965 ;
-        RECT  58.360 105.965 59.960 121.965 ;
-        RECT  58.360 155.965 59.960 171.965 ;
-        RECT  68.360 5.965 69.960 21.965 ;
-        RECT  68.360 55.965 69.960 71.965 ;
-        RECT  68.360 105.965 69.960 121.965 ;
-        RECT  68.360 155.965 69.960 171.965 ;
-        RECT  108.360 5.965 109.960 21.965 ;
-        RECT  108.360 55.965 109.960 71.965 ;
-        RECT  108.360 105.965 109.960 121.965 ;
-        RECT  108.360 155.965 109.960 171.965 ;
-        RECT  118.360 5.965 119.960 21.965 ;
-        RECT  118.360 55.965 119.960 71.965 ;
-        RECT  118.360 105.965 119.960 121.965 ;
-        RECT  118.360 155.965 119.960 171.965 ;
-        RECT  158.360 5.965 159.960 21.965 ;
-        RECT  158.360 55.965 159.960 71.965 ;
-        RECT  158.360 105.965 159.960 121.965 ;
-        RECT  158.360 155.965 159.960 171.965 ;
-        RECT  168.360 5.965 169.960 21.965 ;
-        RECT  168.360 55.965 169.960 71.965 ;
-        RECT  168.360 105.965 169.960 121.965 ;
-        RECT  168.360 155.965 169.960 171.965 ;
+        RECT  9.665 5.965 11.265 21.965 ;
+        RECT  9.665 105.965 11.265 121.965 ;
+        RECT  19.665 5.965 21.265 21.965 ;
+        RECT  19.665 105.965 21.265 121.965 ;
+        RECT  59.665 55.965 61.265 71.965 ;
+        RECT  59.665 155.965 61.265 171.965 ;
+        RECT  69.665 55.965 71.265 71.965 ;
+        RECT  69.665 155.965 71.265 171.965 ;
+        RECT  109.665 5.965 111.265 21.965 ;
+        RECT  109.665 105.965 111.265 121.965 ;
+        RECT  119.665 5.965 121.265 21.965 ;
+        RECT  119.665 105.965 121.265 121.965 ;
+        RECT  159.665 55.965 161.265 71.965 ;
+        RECT  159.665 155.965 161.265 171.965 ;
+        RECT  169.665 55.965 171.265 71.965 ;
+        RECT  169.665 155.965 171.265 171.965 ;
     END
   END VDD
   PIN VSS
@@ -1590,30 +1574,22 @@ MACRO kobellite_dfu
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  33.360 5.965 34.960 21.965 ;
-        RECT  33.360 55.965 34.960 71.965 ;
-        RECT  33.360 105.965 34.960 121.965 ;
-        RECT  33.360 155.965 34.960 171.965 ;
-        RECT  43.360 5.965 44.960 21.965 ;
-        RECT  43.360 55.965 44.960 71.965 ;
-        RECT  43.360 105.965 44.960 121.965 ;
-        RECT  43.360 155.965 44.960 171.965 ;
-        RECT  83.360 5.965 84.960 21.965 ;
-        RECT  83.360 55.965 84.960 71.965 ;
-        RECT  83.360 105.965 84.960 121.965 ;
-        RECT  83.360 155.965 84.960 171.965 ;
-        RECT  93.360 5.965 94.960 21.965 ;
-        RECT  93.360 55.965 94.960 71.965 ;
-        RECT  93.360 105.965 94.960 121.965 ;
-        RECT  93.360 155.965 94.960 171.965 ;
-        RECT  133.360 5.965 134.960 21.965 ;
-        RECT  133.360 55.965 134.960 71.965 ;
-        RECT  133.360 105.965 134.960 121.965 ;
-        RECT  133.360 155.965 134.960 171.965 ;
-        RECT  143.360 5.965 144.960 21.965 ;
-        RECT  143.360 55.965 144.960 71.965 ;
-        RECT  143.360 105.965 144.960 121.965 ;
-        RECT  143.360 155.965 144.960 171.965 ;
+        RECT  6.665 55.965 8.265 71.965 ;
+        RECT  6.665 155.965 8.265 171.965 ;
+        RECT  16.665 55.965 18.265 71.965 ;
+        RECT  16.665 155.965 18.265 171.965 ;
+        RECT  56.665 5.965 58.265 21.965 ;
+        RECT  56.665 105.965 58.265 121.965 ;
+        RECT  66.665 5.965 68.265 21.965 ;
+        RECT  66.665 105.965 68.265 121.965 ;
+        RECT  106.665 55.965 108.265 71.965 ;
+        RECT  106.665 155.965 108.265 171.965 ;
+        RECT  116.665 55.965 118.265 71.965 ;
+        RECT  116.665 155.965 118.265 171.965 ;
+        RECT  156.665 5.965 158.265 21.965 ;
+        RECT  156.665 105.965 158.265 121.965 ;
+        RECT  166.665 5.965 168.265 21.965 ;
+        RECT  166.665 105.965 168.265 121.965 ;
     END
   END VSS
   OBS
@@ -1644,133 +1620,108 @@ MACRO kobellite_dfu
     LAYER M7 ;
      RECT  0 0 177.93 177.93 ;
     LAYER M8 ;
-     RECT  3.360 3.360 174.960 4.960 ;
-     RECT  4.912 8.360 169.960 9.960 ;
-     RECT  3.360 13.360 174.960 14.960 ;
-     RECT  4.912 18.360 169.960 19.960 ;
-     RECT  3.360 23.360 174.960 24.960 ;
-     RECT  4.912 28.360 169.960 29.960 ;
-     RECT  3.360 33.360 174.960 34.960 ;
-     RECT  4.912 38.360 169.960 39.960 ;
-     RECT  3.360 43.360 174.960 44.960 ;
-     RECT  4.912 48.360 169.960 49.960 ;
-     RECT  3.360 53.360 174.960 54.960 ;
-     RECT  4.912 58.360 169.960 59.960 ;
-     RECT  3.360 63.360 174.960 64.960 ;
-     RECT  4.912 68.360 169.960 69.960 ;
-     RECT  3.360 73.360 174.960 74.960 ;
-     RECT  4.912 78.360 169.960 79.960 ;
-     RECT  3.360 83.360 174.960 84.960 ;
-     RECT  4.912 88.360 169.960 89.960 ;
-     RECT  3.360 93.360 174.960 94.960 ;
-     RECT  4.912 98.360 169.960 99.960 ;
-     RECT  3.360 103.360 174.960 104.960 ;
-     RECT  4.912 108.360 169.960 109.960 ;
-     RECT  3.360 113.360 174.960 114.960 ;
-     RECT  4.912 118.360 169.960 119.960 ;
-     RECT  3.360 123.360 174.960 124.960 ;
-     RECT  4.912 128.360 169.960 129.960 ;
-     RECT  3.360 133.360 174.960 134.960 ;
-     RECT  4.912 138.360 169.960 139.960 ;
-     RECT  3.360 143.360 174.960 144.960 ;
-     RECT  4.912 148.360 169.960 149.960 ;
-     RECT  3.360 153.360 174.960 154.960 ;
-     RECT  4.912 158.360 169.960 159.960 ;
-     RECT  3.360 163.360 174.960 164.960 ;
-     RECT  4.912 168.360 169.960 169.960 ;
-     RECT  3.360 173.360 174.960 174.960 ;
+     RECT  3.888 3.360 168.265 4.960 ;
+     RECT  4.912 8.360 171.265 9.960 ;
+     RECT  3.888 13.360 168.265 14.960 ;
+     RECT  4.912 18.360 171.265 19.960 ;
+     RECT  3.888 23.360 168.265 24.960 ;
+     RECT  4.912 28.360 171.265 29.960 ;
+     RECT  3.888 33.360 168.265 34.960 ;
+     RECT  4.912 38.360 171.265 39.960 ;
+     RECT  3.888 43.360 168.265 44.960 ;
+     RECT  4.912 48.360 171.265 49.960 ;
+     RECT  3.888 53.360 168.265 54.960 ;
+     RECT  4.912 58.360 171.265 59.960 ;
+     RECT  3.888 63.360 168.265 64.960 ;
+     RECT  4.912 68.360 171.265 69.960 ;
+     RECT  3.888 73.360 168.265 74.960 ;
+     RECT  4.912 78.360 171.265 79.960 ;
+     RECT  3.888 83.360 168.265 84.960 ;
+     RECT  4.912 88.360 171.265 89.960 ;
+     RECT  3.888 93.360 168.265 94.960 ;
+     RECT  4.912 98.360 171.265 99.960 ;
+     RECT  3.888 103.360 168.265 104.960 ;
+     RECT  4.912 108.360 171.265 109.960 ;
+     RECT  3.888 113.360 168.265 114.960 ;
+     RECT  4.912 118.360 171.265 119.960 ;
+     RECT  3.888 123.360 168.265 124.960 ;
+     RECT  4.912 128.360 171.265 129.960 ;
+     RECT  3.888 133.360 168.265 134.960 ;
+     RECT  4.912 138.360 171.265 139.960 ;
+     RECT  3.888 143.360 168.265 144.960 ;
+     RECT  4.912 148.360 171.265 149.960 ;
+     RECT  3.888 153.360 168.265 154.960 ;
+     RECT  4.912 158.360 171.265 159.960 ;
+     RECT  3.888 163.360 168.265 164.960 ;
+     RECT  4.912 168.360 171.265 169.960 ;
+     RECT  3.888 173.360 168.265 174.960 ;
     LAYER M9 ;
-     RECT  3.360 2.151 4.960 175.779 ;
-     RECT  8.360 2.151 9.960 5.965 ;
-     RECT  13.360 2.151 14.960 175.779 ;
-     RECT  18.360 2.151 19.960 5.965 ;
-     RECT  23.360 2.151 24.960 175.779 ;
-     RECT  28.360 2.151 29.960 175.779 ;
-     RECT  33.360 2.151 34.960 5.965 ;
-     RECT  38.360 2.151 39.960 175.779 ;
-     RECT  43.360 2.151 44.960 5.965 ;
-     RECT  48.360 2.151 49.960 175.779 ;
-     RECT  53.360 2.151 54.960 175.779 ;
-     RECT  58.360 2.151 59.960 5.965 ;
-     RECT  63.360 2.151 64.960 175.779 ;
-     RECT  68.360 2.151 69.960 5.965 ;
-     RECT  73.360 2.151 74.960 175.779 ;
-     RECT  78.360 2.151 79.960 175.779 ;
-     RECT  83.360 2.151 84.960 5.965 ;
-     RECT  88.360 2.151 89.960 175.779 ;
-     RECT  93.360 2.151 94.960 5.965 ;
-     RECT  98.360 2.151 99.960 175.779 ;
-     RECT  103.360 2.151 104.960 175.779 ;
-     RECT  108.360 2.151 109.960 5.965 ;
-     RECT  113.360 2.151 114.960 175.779 ;
-     RECT  118.360 2.151 119.960 5.965 ;
-     RECT  123.360 2.151 124.960 175.779 ;
-     RECT  128.360 2.151 129.960 175.779 ;
-     RECT  133.360 2.151 134.960 5.965 ;
-     RECT  138.360 2.151 139.960 175.779 ;
-     RECT  143.360 2.151 144.960 5.965 ;
-     RECT  148.360 2.151 149.960 175.779 ;
-     RECT  153.360 2.151 154.960 175.779 ;
-     RECT  158.360 2.151 159.960 5.965 ;
-     RECT  163.360 2.151 164.960 175.779 ;
-     RECT  168.360 2.151 169.960 5.965 ;
-     RECT  173.360 2.151 174.960 175.779 ;
-     RECT  8.360 21.965 9.960 55.965 ;
-     RECT  18.360 21.965 19.960 55.965 ;
-     RECT  33.360 21.965 34.960 55.965 ;
-     RECT  43.360 21.965 44.960 55.965 ;
-     RECT  58.360 21.965 59.960 55.965 ;
-     RECT  68.360 21.965 69.960 55.965 ;
-     RECT  83.360 21.965 84.960 55.965 ;
-     RECT  93.360 21.965 94.960 55.965 ;
-     RECT  108.360 21.965 109.960 55.965 ;
-     RECT  118.360 21.965 119.960 55.965 ;
-     RECT  133.360 21.965 134.960 55.965 ;
-     RECT  143.360 21.965 144.960 55.965 ;
-     RECT  158.360 21.965 159.960 55.965 ;
-     RECT  168.360 21.965 169.960 55.965 ;
-     RECT  8.360 71.965 9.960 105.965 ;
-     RECT  18.360 71.965 19.960 105.965 ;
-     RECT  33.360 71.965 34.960 105.965 ;
-     RECT  43.360 71.965 44.960 105.965 ;
-     RECT  58.360 71.965 59.960 105.965 ;
-     RECT  68.360 71.965 69.960 105.965 ;
-     RECT  83.360 71.965 84.960 105.965 ;
-     RECT  93.360 71.965 94.960 105.965 ;
-     RECT  108.360 71.965 109.960 105.965 ;
-     RECT  118.360 71.965 119.960 105.965 ;
-     RECT  133.360 71.965 134.960 105.965 ;
-     RECT  143.360 71.965 144.960 105.965 ;
-     RECT  158.360 71.965 159.960 105.965 ;
-     RECT  168.360 71.965 169.960 105.965 ;
-     RECT  8.360 121.965 9.960 155.965 ;
-     RECT  18.360 121.965 19.960 155.965 ;
-     RECT  33.360 121.965 34.960 155.965 ;
-     RECT  43.360 121.965 44.960 155.965 ;
-     RECT  58.360 121.965 59.960 155.965 ;
-     RECT  68.360 121.965 69.960 155.965 ;
-     RECT  83.360 121.965 84.960 155.965 ;
-     RECT  93.360 121.965 94.960 155.965 ;
-     RECT  108.360 121.965 109.960 155.965 ;
-     RECT  118.360 121.965 119.960 155.965 ;
-     RECT  133.360 121.965 134.960 155.965 ;
-     RECT  143.360 121.965 144.960 155.965 ;
-     RECT  158.360 121.965 159.960 155.965 ;
-     RECT  168.360 121.965 169.960 155.965 ;
-     RECT  8.360 171.965 9.960 175.779 ;
-     RECT  18.360 171.965 19.960 175.779 ;
-     RECT  33.360 171.965 34.960 175.779 ;
-     RECT  43.360 171.965 44.960 175.779 ;
-     RECT  58.360 171.965 59.960 175.779 ;
-     RECT  68.360 171.965 69.960 175.779 ;
-     RECT  83.360 171.965 84.960 175.779 ;
-     RECT  93.360 171.965 94.960 175.779 ;
-     RECT  108.360 171.965 109.960 175.779 ;
-     RECT  118.360 171.965 119.960 175.779 ;
-     RECT  133.360 171.965 134.960 175.779 ;
-     RECT  143.360 171.965 144.960 175.779 ;
-     RECT  158.360 171.965 159.960 175.779 ;
-     RECT  168.360 171.965 169.960 175.779 ;
+     RECT  6.665 2.151 8.265 55.965 ;
+     RECT  9.665 2.151 11.265 5.965 ;
+     RECT  16.665 2.151 18.265 55.965 ;
+     RECT  19.665 2.151 21.265 5.965 ;
+     RECT  26.665 2.151 28.265 175.779 ;
+     RECT  29.665 2.151 31.265 175.779 ;
+     RECT  36.665 2.151 38.265 175.779 ;
+     RECT  39.665 2.151 41.265 175.779 ;
+     RECT  46.665 2.151 48.265 175.779 ;
+     RECT  49.665 2.151 51.265 175.779 ;
+     RECT  56.665 2.151 58.265 5.965 ;
+     RECT  59.665 2.151 61.265 55.965 ;
+     RECT  66.665 2.151 68.265 5.965 ;
+     RECT  69.665 2.151 71.265 55.965 ;
+     RECT  76.665 2.151 78.265 175.779 ;
+     RECT  79.665 2.151 81.265 175.779 ;
+     RECT  86.665 2.151 88.265 175.779 ;
+     RECT  89.665 2.151 91.265 175.779 ;
+     RECT  96.665 2.151 98.265 175.779 ;
+     RECT  99.665 2.151 101.265 175.779 ;
+     RECT  106.665 2.151 108.265 55.965 ;
+     RECT  109.665 2.151 111.265 5.965 ;
+     RECT  116.665 2.151 118.265 55.965 ;
+     RECT  119.665 2.151 121.265 5.965 ;
+     RECT  126.665 2.151 128.265 175.779 ;
+     RECT  129.665 2.151 131.265 175.779 ;
+     RECT  136.665 2.151 138.265 175.779 ;
+     RECT  139.665 2.151 141.265 175.779 ;
+     RECT  146.665 2.151 148.265 175.779 ;
+     RECT  149.665 2.151 151.265 175.779 ;
+     RECT  156.665 2.151 158.265 5.965 ;
+     RECT  159.665 2.151 161.265 55.965 ;
+     RECT  166.665 2.151 168.265 5.965 ;
+     RECT  169.665 2.151 171.265 55.965 ;
+     RECT  9.665 21.965 11.265 105.965 ;
+     RECT  19.665 21.965 21.265 105.965 ;
+     RECT  56.665 21.965 58.265 105.965 ;
+     RECT  66.665 21.965 68.265 105.965 ;
+     RECT  109.665 21.965 111.265 105.965 ;
+     RECT  119.665 21.965 121.265 105.965 ;
+     RECT  156.665 21.965 158.265 105.965 ;
+     RECT  166.665 21.965 168.265 105.965 ;
+     RECT  6.665 71.965 8.265 155.965 ;
+     RECT  16.665 71.965 18.265 155.965 ;
+     RECT  59.665 71.965 61.265 155.965 ;
+     RECT  69.665 71.965 71.265 155.965 ;
+     RECT  106.665 71.965 108.265 155.965 ;
+     RECT  116.665 71.965 118.265 155.965 ;
+     RECT  159.665 71.965 161.265 155.965 ;
+     RECT  169.665 71.965 171.265 155.965 ;
+     RECT  9.665 121.965 11.265 175.779 ;
+     RECT  19.665 121.965 21.265 175.779 ;
+     RECT  56.665 121.965 58.265 175.779 ;
+     RECT  66.665 121.965 68.265 175.779 ;
+     RECT  109.665 121.965 111.265 175.779 ;
+     RECT  119.665 121.965 121.265 175.779 ;
+     RECT  156.665 121.965 158.265 175.779 ;
+     RECT  166.665 121.965 168.265 175.779 ;
+     RECT  6.665 171.965 8.265 175.779 ;
+     RECT  16.665 171.965 18.265 175.779 ;
+     RECT  59.665 171.965 61.265 175.779 ;
+     RECT  69.665 171.965 71.265 175.779 ;
+     RECT  106.665 171.965 108.265 175.779 ;
+     RECT  116.665 171.965 118.265 175.779 ;
+     RECT  159.665 171.965 161.265 175.779 ;
+     RECT  169.665 171.965 171.265 175.779 ;
   END
 END kobellite_dfu
 END LIBRARY

@@ -1551,24 +1551,16 @@ MACRO kobellite_dfu
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  37.295 22.595 38.895 38.595 ;
-        RECT  37.295 72.595 38.895 88.595 ;
-        RECT  37.295 122.595 38.895 138.595 ;
-        RECT  47.295 22.595 48.895 38.595 ;
-        RECT  47.295 72.595 48.895 88.595 ;
-        RECT  47.295 122.595 48.895 138.595 ;
-        RECT  87.295 22.595 88.895 38.595 ;
-        RECT  87.295 72.595 88.895 88.595 ;
-        RECT  87.295 122.595 88.895 138.595 ;
-        RECT  97.295 22.595 98.895 38.595 ;
-        RECT  97.295 72.595 98.895 88.595 ;
-        RECT  97.295 122.595 98.895 138.595 ;
-        RECT  137.295 22.595 138.895 38.595 ;
-        RECT  137.295 72.595 138.895 88.595 ;
-        RECT  137.295 122.595 138.895 138.595 ;
-        RECT  147.295 22.595 148.895 38.595 ;
-        RECT  147.295 72.595 148.895 88.595 ;
-        RECT  147.295 122.595 148.895 138.595 ;
+        RECT  26.295 22.595 27.895 38.595 ;
+        RECT  26.295 122.595 27.895 138.595 ;
+        RECT  36.295 22.595 37.895 38.595 ;
+        RECT  36.295 122.595 37.895 138.595 ;
+        RECT  76.295 72.595 77.895 88.595 ;
+        RECT  86.295 72.595 87.895 88.595 ;
+        RECT  126.295 22.595 127.895 38.595 ;
+        RECT  126.295 122.595 127.895 138.595 ;
+        RECT  136.295 22.595 137.895 38.595 ;
+        RECT  136.295 122.595 137.895 138.595 ;
     END
   END VDD
   PIN VSS
@@ -1576,24 +1568,14 @@ MACRO kobellite_dfu
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  12.295 22.595 13.895 38.595 ;
-        RECT  12.295 72.595 13.895 88.595 ;
-        RECT  12.295 122.595 13.895 138.595 ;
-        RECT  22.295 22.595 23.895 38.595 ;
-        RECT  22.295 72.595 23.895 88.595 ;
-        RECT  22.295 122.595 23.895 138.595 ;
-        RECT  62.295 22.595 63.895 38.595 ;
-        RECT  62.295 72.595 63.895 88.595 ;
-        RECT  62.295 122.595 63.895 138.595 ;
-        RECT  72.295 22.595 73.895 38.595 ;
-        RECT  72.295 72.595 73.895 88.595 ;
-        RECT  72.295 122.595 73.895 138.595 ;
-        RECT  112.295 22.595 113.895 38.595 ;
-        RECT  112.295 72.595 113.895 88.595 ;
-        RECT  112.295 122.595 113.895 138.595 ;
-        RECT  122.295 22.595 123.895 38.595 ;
-        RECT  122.295 72.595 123.895 88.595 ;
-        RECT  122.295 122.595 123.895 138.595 ;
+        RECT  23.295 72.595 24.895 88.595 ;
+        RECT  33.295 72.595 34.895 88.595 ;
+        RECT  73.295 22.595 74.895 38.595 ;
+        RECT  73.295 122.595 74.895 138.595 ;
+        RECT  83.295 22.595 84.895 38.595 ;
+        RECT  83.295 122.595 84.895 138.595 ;
+        RECT  123.295 72.595 124.895 88.595 ;
+        RECT  133.295 72.595 134.895 88.595 ;
     END
   END VSS
   OBS
@@ -1624,106 +1606,88 @@ MACRO kobellite_dfu
     LAYER M7 ;
      RECT  0 0 161.19 161.19 ;
     LAYER M8 ;
-     RECT  2.295 3.360 155.632 4.960 ;
-     RECT  4.912 8.360 158.895 9.960 ;
-     RECT  2.295 13.360 155.632 14.960 ;
-     RECT  4.912 18.360 158.895 19.960 ;
-     RECT  2.295 23.360 155.632 24.960 ;
-     RECT  4.912 28.360 158.895 29.960 ;
-     RECT  2.295 33.360 155.632 34.960 ;
-     RECT  4.912 38.360 158.895 39.960 ;
-     RECT  2.295 43.360 155.632 44.960 ;
-     RECT  4.912 48.360 158.895 49.960 ;
-     RECT  2.295 53.360 155.632 54.960 ;
-     RECT  4.912 58.360 158.895 59.960 ;
-     RECT  2.295 63.360 155.632 64.960 ;
-     RECT  4.912 68.360 158.895 69.960 ;
-     RECT  2.295 73.360 155.632 74.960 ;
-     RECT  4.912 78.360 158.895 79.960 ;
-     RECT  2.295 83.360 155.632 84.960 ;
-     RECT  4.912 88.360 158.895 89.960 ;
-     RECT  2.295 93.360 155.632 94.960 ;
-     RECT  4.912 98.360 158.895 99.960 ;
-     RECT  2.295 103.360 155.632 104.960 ;
-     RECT  4.912 108.360 158.895 109.960 ;
-     RECT  2.295 113.360 155.632 114.960 ;
-     RECT  4.912 118.360 158.895 119.960 ;
-     RECT  2.295 123.360 155.632 124.960 ;
-     RECT  4.912 128.360 158.895 129.960 ;
-     RECT  2.295 133.360 155.632 134.960 ;
-     RECT  4.912 138.360 158.895 139.960 ;
-     RECT  2.295 143.360 155.632 144.960 ;
-     RECT  4.912 148.360 158.895 149.960 ;
-     RECT  2.295 153.360 155.632 154.960 ;
+     RECT  3.295 3.360 155.632 4.960 ;
+     RECT  4.912 8.360 157.895 9.960 ;
+     RECT  3.295 13.360 155.632 14.960 ;
+     RECT  4.912 18.360 157.895 19.960 ;
+     RECT  3.295 23.360 155.632 24.960 ;
+     RECT  4.912 28.360 157.895 29.960 ;
+     RECT  3.295 33.360 155.632 34.960 ;
+     RECT  4.912 38.360 157.895 39.960 ;
+     RECT  3.295 43.360 155.632 44.960 ;
+     RECT  4.912 48.360 157.895 49.960 ;
+     RECT  3.295 53.360 155.632 54.960 ;
+     RECT  4.912 58.360 157.895 59.960 ;
+     RECT  3.295 63.360 155.632 64.960 ;
+     RECT  4.912 68.360 157.895 69.960 ;
+     RECT  3.295 73.360 155.632 74.960 ;
+     RECT  4.912 78.360 157.895 79.960 ;
+     RECT  3.295 83.360 155.632 84.960 ;
+     RECT  4.912 88.360 157.895 89.960 ;
+     RECT  3.295 93.360 155.632 94.960 ;
+     RECT  4.912 98.360 157.895 99.960 ;
+     RECT  3.295 103.360 155.632 104.960 ;
+     RECT  4.912 108.360 157.895 109.960 ;
+     RECT  3.295 113.360 155.632 114.960 ;
+     RECT  4.912 118.360 157.895 119.960 ;
+     RECT  3.295 123.360 155.632 124.960 ;
+     RECT  4.912 128.360 157.895 129.960 ;
+     RECT  3.295 133.360 155.632 134.960 ;
+     RECT  4.912 138.360 157.895 139.960 ;
+     RECT  3.295 143.360 155.632 144.960 ;
+     RECT  4.912 148.360 157.895 149.960 ;
+     RECT  3.295 153.360 155.632 154.960 ;
     LAYER M9 ;
-     RECT  2.295 2.151 3.895 159.039 ;
-     RECT  7.295 2.151 8.895 159.039 ;
-     RECT  12.295 2.151 13.895 22.595 ;
-     RECT  17.295 2.151 18.895 159.039 ;
-     RECT  22.295 2.151 23.895 22.595 ;
-     RECT  27.295 2.151 28.895 159.039 ;
-     RECT  32.295 2.151 33.895 159.039 ;
-     RECT  37.295 2.151 38.895 22.595 ;
-     RECT  42.295 2.151 43.895 159.039 ;
-     RECT  47.295 2.151 48.895 22.595 ;
-     RECT  52.295 2.151 53.895 159.039 ;
-     RECT  57.295 2.151 58.895 159.039 ;
-     RECT  62.295 2.151 63.895 22.595 ;
-     RECT  67.295 2.151 68.895 159.039 ;
-     RECT  72.295 2.151 73.895 22.595 ;
-     RECT  77.295 2.151 78.895 159.039 ;
-     RECT  82.295 2.151 83.895 159.039 ;
-     RECT  87.295 2.151 88.895 22.595 ;
-     RECT  92.295 2.151 93.895 159.039 ;
-     RECT  97.295 2.151 98.895 22.595 ;
-     RECT  102.295 2.151 103.895 159.039 ;
-     RECT  107.295 2.151 108.895 159.039 ;
-     RECT  112.295 2.151 113.895 22.595 ;
-     RECT  117.295 2.151 118.895 159.039 ;
-     RECT  122.295 2.151 123.895 22.595 ;
-     RECT  127.295 2.151 128.895 159.039 ;
-     RECT  132.295 2.151 133.895 159.039 ;
-     RECT  137.295 2.151 138.895 22.595 ;
-     RECT  142.295 2.151 143.895 159.039 ;
-     RECT  147.295 2.151 148.895 22.595 ;
-     RECT  152.295 2.151 153.895 159.039 ;
-     RECT  157.295 2.151 158.895 159.039 ;
-     RECT  12.295 38.595 13.895 72.595 ;
-     RECT  22.295 38.595 23.895 72.595 ;
-     RECT  37.295 38.595 38.895 72.595 ;
-     RECT  47.295 38.595 48.895 72.595 ;
-     RECT  62.295 38.595 63.895 72.595 ;
-     RECT  72.295 38.595 73.895 72.595 ;
-     RECT  87.295 38.595 88.895 72.595 ;
-     RECT  97.295 38.595 98.895 72.595 ;
-     RECT  112.295 38.595 113.895 72.595 ;
-     RECT  122.295 38.595 123.895 72.595 ;
-     RECT  137.295 38.595 138.895 72.595 ;
-     RECT  147.295 38.595 148.895 72.595 ;
-     RECT  12.295 88.595 13.895 122.595 ;
-     RECT  22.295 88.595 23.895 122.595 ;
-     RECT  37.295 88.595 38.895 122.595 ;
-     RECT  47.295 88.595 48.895 122.595 ;
-     RECT  62.295 88.595 63.895 122.595 ;
-     RECT  72.295 88.595 73.895 122.595 ;
-     RECT  87.295 88.595 88.895 122.595 ;
-     RECT  97.295 88.595 98.895 122.595 ;
-     RECT  112.295 88.595 113.895 122.595 ;
-     RECT  122.295 88.595 123.895 122.595 ;
-     RECT  137.295 88.595 138.895 122.595 ;
-     RECT  147.295 88.595 148.895 122.595 ;
-     RECT  12.295 138.595 13.895 159.039 ;
-     RECT  22.295 138.595 23.895 159.039 ;
-     RECT  37.295 138.595 38.895 159.039 ;
-     RECT  47.295 138.595 48.895 159.039 ;
-     RECT  62.295 138.595 63.895 159.039 ;
-     RECT  72.295 138.595 73.895 159.039 ;
-     RECT  87.295 138.595 88.895 159.039 ;
-     RECT  97.295 138.595 98.895 159.039 ;
-     RECT  112.295 138.595 113.895 159.039 ;
-     RECT  122.295 138.595 123.895 159.039 ;
-     RECT  137.295 138.595 138.895 159.039 ;
-     RECT  147.295 138.595 148.895 159.039 ;
+     RECT  3.295 2.151 4.895 159.039 ;
+     RECT  6.295 2.151 7.895 159.039 ;
+     RECT  13.295 2.151 14.895 159.039 ;
+     RECT  16.295 2.151 17.895 159.039 ;
+     RECT  23.295 2.151 24.895 72.595 ;
+     RECT  26.295 2.151 27.895 22.595 ;
+     RECT  33.295 2.151 34.895 72.595 ;
+     RECT  36.295 2.151 37.895 22.595 ;
+     RECT  43.295 2.151 44.895 159.039 ;
+     RECT  46.295 2.151 47.895 159.039 ;
+     RECT  53.295 2.151 54.895 159.039 ;
+     RECT  56.295 2.151 57.895 159.039 ;
+     RECT  63.295 2.151 64.895 159.039 ;
+     RECT  66.295 2.151 67.895 159.039 ;
+     RECT  73.295 2.151 74.895 22.595 ;
+     RECT  76.295 2.151 77.895 72.595 ;
+     RECT  83.295 2.151 84.895 22.595 ;
+     RECT  86.295 2.151 87.895 72.595 ;
+     RECT  93.295 2.151 94.895 159.039 ;
+     RECT  96.295 2.151 97.895 159.039 ;
+     RECT  103.295 2.151 104.895 159.039 ;
+     RECT  106.295 2.151 107.895 159.039 ;
+     RECT  113.295 2.151 114.895 159.039 ;
+     RECT  116.295 2.151 117.895 159.039 ;
+     RECT  123.295 2.151 124.895 72.595 ;
+     RECT  126.295 2.151 127.895 22.595 ;
+     RECT  133.295 2.151 134.895 72.595 ;
+     RECT  136.295 2.151 137.895 22.595 ;
+     RECT  143.295 2.151 144.895 159.039 ;
+     RECT  146.295 2.151 147.895 159.039 ;
+     RECT  153.295 2.151 154.895 159.039 ;
+     RECT  156.295 2.151 157.895 159.039 ;
+     RECT  26.295 38.595 27.895 122.595 ;
+     RECT  36.295 38.595 37.895 122.595 ;
+     RECT  73.295 38.595 74.895 122.595 ;
+     RECT  83.295 38.595 84.895 122.595 ;
+     RECT  126.295 38.595 127.895 122.595 ;
+     RECT  136.295 38.595 137.895 122.595 ;
+     RECT  23.295 88.595 24.895 159.039 ;
+     RECT  33.295 88.595 34.895 159.039 ;
+     RECT  76.295 88.595 77.895 159.039 ;
+     RECT  86.295 88.595 87.895 159.039 ;
+     RECT  123.295 88.595 124.895 159.039 ;
+     RECT  133.295 88.595 134.895 159.039 ;
+     RECT  26.295 138.595 27.895 159.039 ;
+     RECT  36.295 138.595 37.895 159.039 ;
+     RECT  73.295 138.595 74.895 159.039 ;
+     RECT  83.295 138.595 84.895 159.039 ;
+     RECT  126.295 138.595 127.895 159.039 ;
+     RECT  136.295 138.595 137.895 159.039 ;
   END
 END kobellite_dfu
 END LIBRARY
