@@ -8,7 +8,7 @@ The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU in
 Release 1.4
 -----------
 
-Release 1.4 is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). It drops into the place of releases 1.2 and 1.3. The outline, every pin's layer, shape and place, the pin order and the bump feed points are those of release 1.2 (commit 5bf091a), which ``make check_dropin`` compares with the copies in ``views/release_1_2/``, and the ten macros stand where they stood. Every mask is new.
+Release 1.4 is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). It drops into the place of releases 1.2 and 1.3. The outline, every signal pin's layer, shape and place and the pin order are those of release 1.2 (commit 5bf091a), which ``make check_dropin`` compares with release 1.2's abstract in ``views/release_1_2/``, and the ten macros stand where they stood. The bumps do not: they stand on the 50 um array of the section Supplies and bumps, so the supply pins and the chip's bump map for the standard die differ from release 1.2's. Every mask is new.
 
 Two changes make the new layout:
 
@@ -158,7 +158,38 @@ The abstract obstructs M1 to M7 over the whole block, since signals route on M1 
 Supplies and bumps
 ------------------
 
-The bumps are those of release 1.2. They have 16 um pads and stand in seven columns 25 um apart, at x = 13.965, 38.965, 63.965, 88.965, 113.965, 138.965 and 163.965 um, and four rows at y = 13.965, 63.965, 113.965 and 163.965 um. VDD takes the four even columns, the two outer ones included, and VSS the three between them, so each net stands on a lattice of 50 um pitch: 16 bumps for VDD and 12 for VSS. The outer columns go to VDD because the weight banks on the east edge draw the most current. Under each pad the abstract gives the two M9 straps of its net (1.6 um wide, 16 um long) as supply pins. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid.
+The bumps have 16 um pads and stand on a square array of 50 um pitch, four columns by four rows centred on the die, at x and y = 13.965, 63.965, 113.965 and 163.965 um. VDD and VSS alternate along every row and column, 8 bumps each, and the north-east bump, over the weight column, is VDD. This bump map differs from release 1.2's, whose bumps stood in seven columns 25 um apart, so the chip's bump map must be changed wherever the block is placed, although the outline and signal pins are release 1.2's.
+
+.. list-table:: Bump nets
+   :header-rows: 1
+
+   * - y (um)
+     - x = 13.965
+     - x = 63.965
+     - x = 113.965
+     - x = 163.965
+   * - 163.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 113.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The M9 straps are 1.6 um wide and stand in VSS and VDD pairs 3 um apart, one pair every 10 um, so that every pad covers two straps of each net: VDD 3.5 um west and 6.5 um east of the pad's centre, and VSS 6.5 um west and 3.5 um east. Under each pad the abstract gives the two straps of the bump's own net, 16 um long, as supply pins, 16 for each net. ``power_sources.toml`` lists the points on those straps from which sign-off's drop analysis feeds the grid, on the pad's centre line and 1 um inside either pad edge, 48 on VDD and 48 on VSS. ``make check_dropin`` holds the supply pins to the committed abstract and the feed points to ``flow/power_sources.toml``, which sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +198,22 @@ The bumps are those of release 1.2. They have 16 um pads and stand in seven colu
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - power at the sustained workload, SS, one block (mW)
-     - 29.62
-     - 35.22
+     - @@STD1000_POWER_MW@@
+     - @@STD1200_POWER_MW@@
    * - of which the SRAMs (mW)
      - 20.24
      - 24.03
-   * - static drop at that power
-     - 0.79% (4.98 mV, VSS)
-     - 0.94% (5.94 mV, VSS)
+   * - current a rail at 0.63 V, and a bump (mA)
+     - @@STD1000_RAIL_MA@@ and @@STD1000_BUMP_MA@@
+     - @@STD1200_RAIL_MA@@ and @@STD1200_BUMP_MA@@
+   * - static drop on VDD at that power
+     - @@STD1000_VDD_PCT@@% (@@STD1000_VDD_MV@@ mV)
+     - @@STD1200_VDD_PCT@@% (@@STD1200_VDD_MV@@ mV)
+   * - static drop on VSS at that power
+     - @@STD1000_VSS_PCT@@% (@@STD1000_VSS_MV@@ mV)
+     - @@STD1200_VSS_PCT@@% (@@STD1200_VSS_MV@@ mV)
 
-The figures are those of sign-off run 39 on the sustained window of the workload. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
+The figures are those of sign-off run @@RUN@@ on the sustained window of the workload. The worst drop of each rail lies at the weight banks on the east edge. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
 Port timing
 -----------
@@ -532,8 +569,8 @@ The compact die is not a drop-in for the place of releases 1.2 to 1.4. Its abstr
    :header-rows: 1
 
    * - item
-     - standard die (release 1.4)
-     - compact die (release 1.5)
+     - standard die
+     - compact die
    * - die
      - 177.93 um square, 31,659 um2
      - 161.19 um square, 25,982 um2
@@ -547,8 +584,8 @@ The compact die is not a drop-in for the place of releases 1.2 to 1.4. Its abstr
      - 88.956 um, the die's middle
      - 91.836 um, 11.24 um east of the die's middle
    * - bumps a net, VDD and VSS
-     - 16 and 12, in seven columns
-     - 9 and 9, in six columns
+     - 8 and 8, on a 4 x 4 array
+     - 5 and 4, on a 3 x 3 array
    * - grades
      - 1.2 GHz and 1.0 GHz
      - 1.0 GHz
@@ -576,51 +613,53 @@ The input stream is centred on the input macro, and the output stream on the 12 
 Compact supplies and bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bumps keep the 16 um pads and the 50 um lattice of each net, fitted to the smaller die. They stand in six columns 25 um apart and three rows at y = 30.595, 80.595 and 130.595 um, so each net has 9 bumps. The columns are assigned to the nets counting from the east edge, so that the east column, over the weight banks, is VDD.
+The bumps keep the 16 um pads, the 50 um array centred on the die and the standard die's rule for the nets. Three columns by three rows fit on the smaller die, at x and y = 30.595, 80.595 and 130.595 um. The four corners and the centre are VDD and the middles of the four edges VSS, so VDD has 5 bumps and VSS 4, and the north-east bump, over the weight column, is VDD.
 
-.. list-table:: Compact bump columns
+.. list-table:: Compact bump nets
    :header-rows: 1
 
-   * - x (um)
-     - 18.095
-     - 43.095
-     - 68.095
-     - 93.095
-     - 118.095
-     - 143.095
-   * - net
+   * - y (um)
+     - x = 30.595
+     - x = 80.595
+     - x = 130.595
+   * - 130.595
+     - VDD
+     - VSS
+     - VDD
+   * - 80.595
      - VSS
      - VDD
      - VSS
+   * - 30.595
      - VDD
      - VSS
      - VDD
 
-The M9 straps are placed so that every pad covers two straps of its own net, 5 um either side of the pad's centre. The abstract gives those two straps under each pad as supply pins, 18 a net. ``power_sources.toml`` lists three feed points on each of them, 54 a net against 96 (VDD) and 72 (VSS) on the standard die. The file that ``make DIE=compact handoff_layout`` wrote equals the committed ``flow/power_sources_compact.toml``.
+The M9 strap pairs are offset so that every pad covers two straps of each net, 3.5 and 6.5 um either side of its centre, as on the standard die. The abstract gives the two straps of the bump's own net under each pad as supply pins, 10 for VDD and 8 for VSS. ``power_sources.toml`` lists three feed points on each of them, 30 on VDD and 24 on VSS against 48 on each net on the standard die. Sign-off reads the same points from the committed ``flow/power_sources_compact.toml``.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - standard die, sign-off run 39
-     - compact die, sign-off run 47
+     - standard die, sign-off run @@RUN@@
+     - compact die, sign-off run @@RUN@@
    * - power at the sustained workload, SS, 1.0 GHz (mW)
-     - 29.62
-     - 29.12 (goal 29.6)
+     - @@STD1000_POWER_MW@@
+     - @@COMPACT_POWER_MW@@ (goal 29.6)
    * - current a rail at 0.63 V (mA)
-     - 47.0
-     - 46.2
+     - @@STD1000_RAIL_MA@@
+     - @@COMPACT_RAIL_MA@@
    * - current a bump, VDD and VSS (mA)
-     - 2.94 and 3.92
-     - 5.13 on each
-   * - static drop at that power, worst rail
-     - 0.79% (4.98 mV, VSS)
-     - 1.15% (7.23 mV, VSS)
-   * - static drop, other rail
-     -
-     - 0.67% (4.19 mV, VDD)
+     - @@STD1000_BUMP_MA@@ on each
+     - @@COMPACT_VDD_BUMP_MA@@ and @@COMPACT_VSS_BUMP_MA@@
+   * - static drop on VDD at that power
+     - @@STD1000_VDD_PCT@@% (@@STD1000_VDD_MV@@ mV)
+     - @@COMPACT_VDD_PCT@@% (@@COMPACT_VDD_MV@@ mV)
+   * - static drop on VSS at that power
+     - @@STD1000_VSS_PCT@@% (@@STD1000_VSS_MV@@ mV)
+     - @@COMPACT_VSS_PCT@@% (@@COMPACT_VSS_MV@@ mV)
 
-The compact die's worst drop, on VSS, lies at the lowest weight bank, where the VSS column nearest the banks stands farther from their pin edge than on the standard die. It is above the plan's estimate of 1.05%, which did not count the geometry, and below the specification's 2.4% at 1.0 times the power. The currents are the power divided by the supply voltage and the bump count. The SRAMs are counted as for the standard die (Supplies and bumps), so the power and the drop are estimates for that part, and the drop comes on top of the chip's.
+The worst drop of each rail lies at the weight banks on the east edge, and is judged against the specification's 2.4% at 1.0 times the power. The currents are the power divided by the supply voltage and by the bump count of the rail. The SRAMs are counted as for the standard die (Supplies and bumps), so the power and the drop are estimates for that part, and the drop comes on top of the chip's.
 
 Compact clock and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -535,44 +535,83 @@ The grid is one mesh of VDD and VSS from the cell rails up to bumps on M9. M8 an
      - 10.0
      - 32%
    * - M9
-     - mesh and bump landing
+     - mesh and bump landing, in VSS and VDD pairs
      - 1.6
-     - 3.4
+     - 1.4
      - 10.0
      - 32%
+
+The M9 straps stand in pairs, a VSS strap and a VDD strap 3 um apart from centre to centre, one pair every 10 um. The power stage's offset of 5.305 um (1.935 um on the compact die) puts the straps at x = 7.465 + 10 k (VSS) and 10.465 + 10 k (VDD) on the standard die. The bump pitch is five strap pitches, so every pad of the bump array covers two straps of each net: VDD 3.5 um west and 6.5 um east of the pad's centre, and VSS 6.5 um west and 3.5 um east. Straps that alternated every 5 um would leave each pad over two straps of one net and one of the other.
 
 The M5 straps are stacked down to the M2 rails at a pitch of 2.16 um (40 sites) for each net, which keeps the current path along a rail of 18 nm width under 1.08 um. Each layer from M6 to M9 joins the one below wherever they cross. The V6 and V8 arrays use cut pitches of 0.078 um and 0.114 um, wider than the default, to keep within the kit's spacing rules. Over each macro the M5 and M6 straps reach its M4 supply pins, with 0.5 um of halo. The power stage fails on any supply pin left off its net.
 
 Bumps and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The bumps have 16 um pads and stand in seven columns 25 um apart and four rows 50 um apart, centred on the die: x = 13.965 to 163.965 and y = 13.965 to 163.965. Seven columns are as many as fit across 177.93 um with a whole pad inside the die. VDD takes the four even columns, both outer ones included, and VSS the three between them, so each net stands on a lattice of 50 um pitch, with 16 VDD and 12 VSS bumps. The outer columns go to VDD, because the weight banks at the east edge draw the most current. A pad covers two M9 straps of its net, and sign-off's drop analysis feeds each strap at the pad's centre line and 1 um inside either pad edge (96 points on VDD and 72 on VSS), as ``flow/bumps.tcl`` writes them.
+The specification feeds the block from VDD and VSS bumps at 50 um pitch, the spacing of neighbouring bumps. The bumps have 16 um pads and stand on a square array of 50 um pitch in x and y, centred on the die, with as many columns and rows as fit with a whole pad inside the die. On 177.93 um that is four by four, at x and y = 13.965, 63.965, 113.965 and 163.965 um. VDD and VSS alternate along every row and column, so each net has 8 bumps and every rail is fed across the whole die. Counted in steps along the rows and columns from the north-east corner, the bumps an even number of steps away are VDD, so the corner bump above the weight column, which draws the most current, is VDD.
+
+.. list-table:: Bump nets, standard die
+   :header-rows: 1
+
+   * - y (um)
+     - x = 13.965
+     - x = 63.965
+     - x = 113.965
+     - x = 163.965
+   * - 163.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 113.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.965
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.965
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each bump feeds the two M9 straps of its own net under its pad (Power grid). Sign-off's drop analysis feeds each of them at three points, on the pad's centre line and 1 um inside either pad edge, so each net has 48 feed points. ``flow/bumps.tcl`` writes them in the power stage, which stops on a bump with no strap of its net under its pad, and ``make power_sources`` copies them to ``flow/power_sources.toml``, which sign-off reads.
 
 The specification allows 3% per rail at 1.25 times the power of the sustained workload. Static drop is proportional to the current, and sign-off therefore judges 2.4% at the workload's power, at SS. The SRAMs count 3 mW for each 64x256, 1 mW for each 256x64 and 0.5 mW for the 256x32, added to the clock power that their views state, which keeps the count at or above the specification's. The limit is the block's own share, and the chip's drop comes on top of it.
 
-.. list-table:: Static drop at SS
+.. list-table:: Static drop at SS, sign-off run @@RUN@@
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
+   * - bumps and feed points
+     - 8 and 48
+     - 8 and 48
    * - limit at 1.25 times the workload's power
      - 3%, 18.9 mV
      - 3%, 18.9 mV
    * - limit at the workload's power
      - 2.4%, 15.1 mV
      - 2.4%, 15.1 mV
-   * - current at 32.0 mW, 0.63 V (sign-off runs 16 and 17)
-     - 50.8 mA, 3.2 mA a bump
-     - 50.8 mA, 4.2 mA a bump
-   * - worst drop, at the supply pins of weight bank 0 (sign-off run 17, as run 16)
-     - 3.37 mV, 0.53%
-     - 4.97 mV, 0.79%
-   * - margin to the limit at the workload's power
-     - 11.8 mV
-     - 10.1 mV
+   * - current at 1.0 GHz, @@STD1000_POWER_MW@@ mW at 0.63 V
+     - @@STD1000_RAIL_MA@@ mA, @@STD1000_BUMP_MA@@ mA a bump
+     - @@STD1000_RAIL_MA@@ mA, @@STD1000_BUMP_MA@@ mA a bump
+   * - worst drop at 1.0 GHz
+     - @@STD1000_VDD_MV@@ mV, @@STD1000_VDD_PCT@@%
+     - @@STD1000_VSS_MV@@ mV, @@STD1000_VSS_PCT@@%
+   * - current at 1.2 GHz, @@STD1200_POWER_MW@@ mW at 0.63 V
+     - @@STD1200_RAIL_MA@@ mA, @@STD1200_BUMP_MA@@ mA a bump
+     - @@STD1200_RAIL_MA@@ mA, @@STD1200_BUMP_MA@@ mA a bump
+   * - worst drop at 1.2 GHz
+     - @@STD1200_VDD_MV@@ mV, @@STD1200_VDD_PCT@@%
+     - @@STD1200_VSS_MV@@ mV, @@STD1200_VSS_PCT@@%
 
-The worst drop lies at the weight banks, whose current crosses the M7 to M9 mesh to the nearest bump column. The bump columns 25 um apart took it from 11.08 mV on VDD to 3.40 mV on the layout of run 13 (runs/, record 15). Power and drop rest on the SRAMs' stated figures and are estimates for that part.
+The worst drop of each rail lies at the weight banks on the east edge, whose current crosses the M7 to M9 mesh to the nearest bumps of its net. Power and drop rest on the SRAMs' stated figures and are estimates for that part.
 
 Clock tree
 ----------
@@ -781,12 +820,12 @@ The outline is that of release 1.2, so the synthesized cells, scan flops counted
 Layout
 ~~~~~~
 
-The grade is built from synthesis with the floorplan, pin, power and scan scripts of release 1.2, so the outline, the pins, the pin order, the bump feed points and the macros stay where they were. ``make check_dropin`` compares the new abstract and feed points with release 1.2's (``views/release_1_2``). Spare flops take their nearest flop's leaf (Spare cells), once after the tree is built and again in the routed repair stage, after the clock repair and the routing have moved cells. The released layout's identity (routed DEF and netlist digests, tool versions and thread count) is committed in ``tools/``, as the base of a later metal ECO, and ``make identity_check`` compares a rebuild with it.
+The grade is built from synthesis with the floorplan, pin and scan scripts of release 1.2, so the outline, the signal pins, the pin order and the macros are release 1.2's, while the bumps follow the 50 um array (Bumps and static drop). ``make check_dropin`` holds the new abstract's outline, signal pins and pin order to release 1.2's (``views/release_1_2``), and its supply pins and feed points to the committed abstract and ``flow/power_sources.toml``. Spare flops take their nearest flop's leaf (Spare cells), once after the tree is built and again in the routed repair stage, after the clock repair and the routing have moved cells. The released layout's identity (routed DEF and netlist digests, tool versions and thread count) is committed in ``tools/``, as the base of a later metal ECO, and ``make identity_check`` compares a rebuild with it.
 
 Power recovery
 --------------
 
-Release 1.4 is a new layout of release 1.3's function that gives back the power that the 1.2 GHz grade cost. The goals are sign-off's power on the sustained window at SS: at most 31.7 mW at 1.0 GHz, release 1.2's figure, and at most 37.7 mW at 1.2 GHz. The SRAMs count fixed figures at each grade (20.24 and 24.03 mW), so the whole cut comes out of the logic, which drew 12.62 and 15.05 mW in release 1.3. Saved dynamic power counts 1.2 times at 1.2 GHz and saved leakage once, so once more than about 0.1 mW of leakage comes back the 1.2 GHz goal binds: the cut was sized against both goals (design review, P4). Timing keeps its margin at 1.2 GHz, +20 ps of setup at SS in func, capture and bist and +9 ps of hold at FF, and the layout drops into release 1.2's place as release 1.3 did.
+Release 1.4 is a new layout of release 1.3's function that gives back the power that the 1.2 GHz grade cost. The goals are sign-off's power on the sustained window at SS: at most 31.7 mW at 1.0 GHz, release 1.2's figure, and at most 37.7 mW at 1.2 GHz. The SRAMs count fixed figures at each grade (20.24 and 24.03 mW), so the whole cut comes out of the logic, which drew 12.62 and 15.05 mW in release 1.3. Saved dynamic power counts 1.2 times at 1.2 GHz and saved leakage once, so once more than about 0.1 mW of leakage comes back the 1.2 GHz goal binds: the cut was sized against both goals (design review, P4). Timing keeps its margin at 1.2 GHz, +20 ps of setup at SS in func, capture and bist and +9 ps of hold at FF, and the layout takes release 1.2's place with release 1.2's outline, signal pins and pin order, its bumps on the 50 um array (Bumps and static drop).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -863,7 +902,7 @@ Sign-off run 39 gives 29.62 mW at 1.0 GHz and 35.22 mW at 1.2 GHz, against 32.86
 Compact die
 -----------
 
-Release 1.5 adds a second layout of release 1.4's netlist, the compact die (``kobellite_dfu_compact``), for a cost-reduced chip with one sensor pair. It keeps the module, the ports, the ten memories, the units, the clock gates, the chains, the BIST, the TAP and the synthesized netlist of release 1.4, and changes only the floorplan, the pin positions, the bump map and the build. The core is sized for 65% starting utilization in place of 53%. The die is built and signed off at 1.0 GHz alone, with its layout's constraints at 1,000 ps. It is not a drop-in for release 1.2's place, since it has its own abstract, pin positions and bump map. The standard die keeps its floorplan, pins, grid and flow results and rebuilds to its committed identity (``tools/layout_1_4.txt``).
+Release 1.5 adds a second layout of release 1.4's netlist, the compact die (``kobellite_dfu_compact``), for a cost-reduced chip with one sensor pair. It keeps the module, the ports, the ten memories, the units, the clock gates, the chains, the BIST, the TAP and the synthesized netlist of release 1.4, and changes only the floorplan, the pin positions, the bump map and the build. The core is sized for 65% starting utilization in place of 53%. The die is built and signed off at 1.0 GHz alone, with its layout's constraints at 1,000 ps. It is not a drop-in for release 1.2's place, since it has its own abstract, pin positions and bump map. The standard die keeps its floorplan and pins.
 
 ``make DIE=compact`` builds the compact die in ``build/kobellite_dfu_compact`` from the netlist that synthesis writes for the standard die. The layout stages read ``flow/die_compact.tcl`` after ``flow/settings.tcl``. That file sets the core, the output channel of the weight column, the feature pitch, the offset of the south pins, the offset of the M9 straps and the placement density, and every other setting is the standard die's. The data flow is unchanged, so the topology of the Floorplan section holds, and the numbers below are derived again for the smaller core.
 
@@ -1009,62 +1048,64 @@ On the standard die the south groups are placed around ``clk`` at the die centre
 Compact bumps and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid keeps the layers, widths and pitches of the Power grid section, and the bumps keep the 16 um pads and the 50 um lattice of each net. Six columns 25 um apart fit across 161.19 um with a whole pad inside the die, and three rows 50 um apart, all centred on the die, so each net has 9 bumps. The columns are assigned to the nets counting from the east edge, so that the east column, over the weight banks, is VDD. On the standard die's seven columns the same rule gives VDD the four even columns, both outer ones included, as before, so its feed points (``flow/power_sources.toml``) do not change (design review, C3).
+The grid keeps the layers, widths, pitches and strap pairs of the Power grid section, and the bumps keep the 16 um pads, the 50 um array centred on the die and its rule for the nets (Bumps and static drop). Three columns and three rows fit on 161.19 um with a whole pad inside the die, at x and y = 30.595, 80.595 and 130.595 um. The four corners and the centre are VDD, five bumps, and the middles of the four edges are VSS, four bumps. The north-east corner, over the weight column, is VDD as on the standard die.
 
-.. list-table:: Compact bump columns
+.. list-table:: Bump nets, compact die
    :header-rows: 1
 
-   * - x (um)
-     - 18.095
-     - 43.095
-     - 68.095
-     - 93.095
-     - 118.095
-     - 143.095
-   * - net
+   * - y (um)
+     - x = 30.595
+     - x = 80.595
+     - x = 130.595
+   * - 130.595
+     - VDD
+     - VSS
+     - VDD
+   * - 80.595
      - VSS
      - VDD
      - VSS
+   * - 30.595
      - VDD
      - VSS
      - VDD
 
-The rows stand at y = 30.595, 80.595 and 130.595. The M9 straps of one net are 10 um apart, and the two nets alternate every 5 um. The compact die offsets the M9 mesh by 0.935 um in place of 2.0 um, which puts a strap of the other net under each pad's centre and the two straps of the pad's own net 5 um either side of it, 2.2 um inside the pad's edges. Each pad therefore feeds sign-off's drop analysis at three points on each of two straps, 54 points a net, as the bump stage writes them. The standard die has 96 points on VDD and 72 on VSS.
+The compact die offsets the M9 pairs by 1.935 um in place of 5.305 um, which puts the straps at x = 4.095 + 10 k (VSS) and 7.095 + 10 k (VDD), so that every pad covers two straps of each net, 3.5 and 6.5 um either side of its centre as on the standard die. Each bump feeds the two straps of its own net at three points, 30 feed points on VDD and 24 on VSS (``flow/power_sources_compact.toml``).
 
-The drop was estimated on this bump map before the grid was built. With the same mesh, the static drop scales with the current that each feed point carries. The standard die's worst drop lies on VSS, the rail with more current a point, and both rails of the compact die have the same map, so that figure is scaled by the ratio of currents a point and stands for each rail.
+A rail's current is shared by five VDD or four VSS bumps, against eight on the standard die. At equal power a VDD bump of the compact die therefore carries 1.6 times the current of a standard die's bump, and a VSS bump twice as much.
 
-.. list-table:: Drop estimate at SS, 0.63 V
+.. list-table:: Static drop at SS, 0.63 V
    :header-rows: 1
 
    * - figure
-     - standard die, sign-off run 39
-     - compact die, estimate
+     - standard die at 1.0 GHz, sign-off run @@RUN@@
+     - compact die, sign-off run @@RUN@@
    * - power on the sustained window
-     - 29.62 mW
-     - 29.6 mW (the goal)
+     - @@STD1000_POWER_MW@@ mW
+     - @@COMPACT_POWER_MW@@ mW (goal 29.6 mW)
    * - current a rail
-     - 47.0 mA
-     - 47.0 mA
+     - @@STD1000_RAIL_MA@@ mA
+     - @@COMPACT_RAIL_MA@@ mA
    * - bumps, VDD and VSS
-     - 16 and 12
-     - 9 and 9
-   * - current a bump, VDD and VSS
-     - 2.94 and 3.92 mA
-     - 5.22 mA
+     - 8 and 8
+     - 5 and 4
    * - feed points, VDD and VSS
-     - 96 and 72
-     - 54 and 54
-   * - current a feed point, VDD and VSS
-     - 0.490 and 0.653 mA
-     - 0.870 mA
-   * - worst drop
-     - 4.98 mV, 0.79% (VSS)
-     - 4.98 x 0.870 / 0.653 = 6.64 mV, 1.05%
+     - 48 and 48
+     - 30 and 24
+   * - current a bump, VDD and VSS
+     - @@STD1000_BUMP_MA@@ mA on each
+     - @@COMPACT_VDD_BUMP_MA@@ and @@COMPACT_VSS_BUMP_MA@@ mA
+   * - worst drop on VDD
+     - @@STD1000_VDD_MV@@ mV, @@STD1000_VDD_PCT@@%
+     - @@COMPACT_VDD_MV@@ mV, @@COMPACT_VDD_PCT@@%
+   * - worst drop on VSS
+     - @@STD1000_VSS_MV@@ mV, @@STD1000_VSS_PCT@@%
+     - @@COMPACT_VSS_MV@@ mV, @@COMPACT_VSS_PCT@@%
    * - limit at the workload's power
      - 15.1 mV, 2.4%
      - 15.1 mV, 2.4%
 
-The estimate leaves 8.5 mV to the limit. It does not count the geometry, and the VSS column nearest the weight banks stands 7.7 um west of their pin edge on the compact die, against 3.6 um on the standard die. The drop of the compact layout is measured by sign-off's analysis in the run records.
+As on the standard die, the worst drop of each rail lies at the weight banks on the east edge.
 
 Compact clock tree and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
