@@ -19,6 +19,10 @@ set mesh_m9 {width 1.6 spacing 1.4 pitch 10.0 offset 1.935}
 # at 1.0 GHz the global routes' repair at the ordinary margin leaves the die +25 ps of setup at sign-off
 set route_setup_margin 10
 
+# Gate groups go in smaller tiles than on the standard die, because the denser die's chains took 4.03% of
+# routed signal wire at 8.64 um, over the 4% limit; the smaller tiles cost lockup latches instead.
+set scan_gate_tile 6.48
+
 # chain 11 of the first layout ended on a register port request register, whose output then crossed into
 # the core clock at scan_out[11]
 set scan_out_clock clk
