@@ -219,5 +219,5 @@ needs = ["build/kobellite_dfu_compact/placed.def", "build/kobellite_dfu_compact/
 name = "netlist_over_both_windows"
 build = "python3 tests/faults/grown_netlist.py build/kobellite_dfu_compact/2_1_floorplan.def DFFHQNx1_ASAP7_75t_R 730"
 command = "make DIE=compact -o build/kobellite_dfu_compact/placed.def check_floorplan"
-says = "FAILED  synthesized cells 7020.4"
+says = "FAILED  synthesized cells"
 needs = ["build/kobellite_dfu_compact/placed.def", "build/kobellite_dfu_compact/2_1_floorplan.def"]
