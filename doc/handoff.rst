@@ -1,18 +1,89 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist. The standard die (release 1.4) is placed twice by the chip with two sensor pairs, once for each pair, and the compact die (release 1.5) once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 39, whose routed DEF and netlist are those that ``tools/layout_1_4.txt`` identifies. The compact die's views go into ``build/handoff_compact/``. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on the standard layout by ``make handoff``, or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die (release 1.5), each measured on its own layout.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist, both of release 1.6. The standard die is placed twice by the chip with two sensor pairs, once for each pair, and the compact die once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 56, whose routed DEF and netlist are those that ``tools/layout_1_6.txt`` identifies. The compact die's views go into ``build/handoff_compact/``, from the layout of sign-off run 58 @@CHECK@@, which ``tools/layout_1_6_compact.txt`` identifies. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on these two layouts, on the standard one by ``make handoff`` or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die, each measured on its own layout.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
+
+Release 1.6
+-----------
+
+Release 1.6 is the design at commit c777a0b @@CHECK@@, release 1.5 with these changes:
+
+* Outside a frame, the input stream stays closed while a load is requested or the load window is open, so a frame start offered then waits through the window. A frame start accepted up to the edge at which the CONTROL write acts still starts its frame, and the window opens after that frame (Kobellite-DFU interface, Load window and Requests that meet).
+* A WEIGHT_INDEX write that the core has answered without ``reg_err`` stores its word, also when ``rst_n`` is asserted in the next ``clk`` cycle (Kobellite-DFU interface, Resets).
+* The bumps stand on a square array of 50 um pitch (Supplies and bumps). The supply pins of the abstract therefore move, and the chip's bump map for the standard die differs from that of releases 1.2 and 1.4.
+* Both dies were laid out again from synthesis, so every mask is new. The outline, every signal pin's layer, shape and place, the pin order and the places of the ten macros are unchanged on both dies. On the standard die they are those of release 1.2, which ``make check_dropin`` compares with release 1.2's abstract in ``views/release_1_2/``.
+
+The register map, the ID register and the IDCODE are unchanged.
+
+.. list-table:: Release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - figure
+     - standard die, release 1.5
+     - standard die, release 1.6
+     - compact die, release 1.5
+     - compact die, release 1.6
+   * - power at the sustained workload, SS, 1.2 GHz grade (mW)
+     - 35.22
+     - 35.29
+     -
+     -
+   * - power at the sustained workload, SS, 1.0 GHz (mW)
+     - 29.62
+     - 29.69
+     - 29.12
+     - 29.30
+   * - worst setup slack at SS, 1.2 GHz grade (ps)
+     - +24.8
+     - +20.4
+     -
+     -
+   * - worst setup slack at SS, 1.0 GHz (ps)
+     - +191.8
+     - +187.4
+     - +27.3
+     - +27.9
+   * - worst hold slack at FF (ps)
+     - +10.3
+     - +10.3
+     - +10.4
+     - +11.1
+   * - static drop on the worse rail, 1.2 GHz grade
+     - 0.94% (VSS)
+     - 1.55% (VDD)
+     -
+     -
+   * - static drop on the worse rail, 1.0 GHz
+     - 0.79% (VSS)
+     - 1.30% (VDD)
+     - 1.15% (VSS)
+     - 1.84% (VSS)
+   * - standard cells, fill and tap cells aside
+     - 44,269
+     - 45,002
+     - 43,963
+     - 44,353
+   * - leakage at SS, SRAMs included (mW)
+     - 1.578
+     - 1.583
+     - 1.498
+     - 1.505
+   * - SLVT cells
+     - 1,274 (2.9%)
+     - 1,366 (3.0%)
+     - 255 (0.6%)
+     - 316 (0.7%)
+
+Release 1.5's figures are those of sign-off run 39 for the standard die, whose layout release 1.5 kept from release 1.4, and of run 47 for the compact die. Release 1.6's are those of runs 56 and 58 @@CHECK@@. The cell counts and the SLVT shares come from ``make cell_flavours`` on each layout, and the leakage is sign-off's. The drop is higher than in release 1.5 because each net has fewer bumps on the 50 um array.
 
 Release 1.4
 -----------
 
-Release 1.4 is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). It drops into the place of releases 1.2 and 1.3. The outline, every signal pin's layer, shape and place and the pin order are those of release 1.2 (commit 5bf091a), which ``make check_dropin`` compares with release 1.2's abstract in ``views/release_1_2/``, and the ten macros stand where they stood. The bumps do not: they stand on the 50 um array of the section Supplies and bumps, so the supply pins and the chip's bump map for the standard die differ from release 1.2's. Every mask is new.
+Release 1.4 (commit 8a657f6) is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). Release 1.6 keeps both of its changes:
 
-Two changes make the new layout:
-
-* 85 new clock gates, each a ``dfu_clock_gate``, stop the clock of 2,322 flops that sat on the root clock and load in few cycles of the sustained workload. The block now holds 245 clock gates. The function at the ports is release 1.3's cycle for cycle.
+* 85 new clock gates, each a ``dfu_clock_gate``, stop the clock of 2,322 flops that sat on the root clock and load in few cycles of the sustained workload. The block now holds 245 clock gates.
 * A stage on the routed database (``flow/power_recovery.tcl``) swaps SLVT cells to LVT and LVT cells to RVT, outside the clock network, wherever setup and hold keep the stage's floors in every mode at both corners.
 
 .. list-table:: Release 1.4 against release 1.3
@@ -60,7 +131,10 @@ Two changes make the new layout:
 
 Release 1.3's power is that of its sign-off runs 34 and 35, and release 1.4's that of run 39. The cell counts and the leakage come from ``make cell_flavours`` on each layout, and release 1.3's other figures from its hand-off at commit cb8acdb. Every new gate splits a clock branch, so the chains were ordered again, with 233 more lockup latches and the same lengths (Scan test).
 
-One die is still sorted into two grades. They differ in the core clock, its constraints and the capture cycle of the STIL protocol, and in nothing else:
+Grades
+------
+
+The standard die is sorted into two grades. They differ in the core clock, its constraints and the capture cycle of the STIL protocol, and in nothing else:
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +155,11 @@ One die is still sorted into two grades. They differ in the core clock, its cons
      - ``kobellite_dfu_1000mhz.stil``
      - ``signoff/kobellite_dfu.toml``
 
-``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a 1.4 part from a 1.3 or a 1.2 part. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
+``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a part of release 1.6 from one of releases 1.2 to 1.5. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
 
-The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints, and their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_4.txt`` (``make identity_check``).
+The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints, and their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_6.txt`` (``make identity_check``).
 
-Release 1.3 (commit cb8acdb) and release 1.2 (commit 5bf091a) keep their views and their hand-off description at their commits, and ``make handoff`` there builds them.
+Release 1.5 (commit c9d4b53), release 1.4 (commit 8a657f6), release 1.3 (commit cb8acdb) and release 1.2 (commit 5bf091a) keep their views and their hand-off description at their commits, and ``make handoff`` there builds them.
 
 Views
 -----
@@ -142,9 +216,9 @@ Views
      - size and SHA-256 of each view, the commit, the sign-off reports of both grades and the checks' results
      - ``scripts/handoff_manifest.py``
 
-The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. ``make views`` on the release 1.4 layout left every committed file unchanged. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
+The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. In sign-off run 56 both configurations' ``rebuilt`` checks found no committed file that differed from the one just built. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
 
-The GDS carries cell fill only: 23,189 filler cells, 47,980 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. On two cores, with the layout's stages done, the views and checks before the manifest took 8 min 7 s in all, one target after another. The eight clock check sessions took 41 to 51 s for each pair of corners, run side by side, the two ``scan_en`` sessions 51 and 53 s, and the two constraint checks 56 and 59 s. The other targets took 1 to 11 s each.
+The GDS carries cell fill only: 23,563 filler cells, 47,848 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. On two cores, with the layout's stages done, the views and checks before the manifest took 8 min 7 s @@CHECK@@ in all, one target after another. The eight clock check sessions took 41 to 51 s @@CHECK@@ for each pair of corners, run side by side, the two ``scan_en`` sessions 51 and 53 s @@CHECK@@, and the two constraint checks 56 and 59 s @@CHECK@@. The other targets took 1 to 11 s @@CHECK@@ each.
 
 Outline and pins
 ----------------
@@ -158,7 +232,7 @@ The abstract obstructs M1 to M7 over the whole block, since signals route on M1 
 Supplies and bumps
 ------------------
 
-The bumps have 16 um pads and stand on a square array of 50 um pitch, four columns by four rows centred on the die, at x and y = 13.965, 63.965, 113.965 and 163.965 um. VDD and VSS alternate along every row and column, 8 bumps each, and the north-east bump, over the weight column, is VDD. This bump map differs from release 1.2's, whose bumps stood in seven columns 25 um apart, so the chip's bump map must be changed wherever the block is placed, although the outline and signal pins are release 1.2's.
+The bumps have 16 um pads and stand on a square array of 50 um pitch, four columns by four rows centred on the die, at x and y = 13.965, 63.965, 113.965 and 163.965 um. VDD and VSS alternate along every row and column, 8 bumps each, and the north-east bump, over the weight column, is VDD. This bump map differs from that of releases 1.2 to 1.5, whose bumps stood in seven columns 25 um apart, so the chip's bump map must be changed wherever the block is placed, although the outline and signal pins are release 1.2's.
 
 .. list-table:: Bump nets
    :header-rows: 1
@@ -198,22 +272,22 @@ The M9 straps are 1.6 um wide and stand in VSS and VDD pairs 3 um apart, one pai
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - power at the sustained workload, SS, one block (mW)
-     - @@STD1000_POWER_MW@@
-     - @@STD1200_POWER_MW@@
+     - 29.69
+     - 35.29
    * - of which the SRAMs (mW)
      - 20.24
      - 24.03
    * - current a rail at 0.63 V, and a bump (mA)
-     - @@STD1000_RAIL_MA@@ and @@STD1000_BUMP_MA@@
-     - @@STD1200_RAIL_MA@@ and @@STD1200_BUMP_MA@@
+     - 47.1 and 5.9
+     - 56.0 and 7.0
    * - static drop on VDD at that power
-     - @@STD1000_VDD_PCT@@% (@@STD1000_VDD_MV@@ mV)
-     - @@STD1200_VDD_PCT@@% (@@STD1200_VDD_MV@@ mV)
+     - 1.30% (8.17 mV)
+     - 1.55% (9.75 mV)
    * - static drop on VSS at that power
-     - @@STD1000_VSS_PCT@@% (@@STD1000_VSS_MV@@ mV)
-     - @@STD1200_VSS_PCT@@% (@@STD1200_VSS_MV@@ mV)
+     - 0.88% (5.51 mV)
+     - 1.04% (6.58 mV)
 
-The figures are those of sign-off run @@RUN@@ on the sustained window of the workload. The worst drop of each rail lies at the weight banks on the east edge. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
+The figures are those of sign-off run 56 on the sustained window of the workload. The worst drop of each rail lies at the weight banks on the east edge. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
 Port timing
 -----------
@@ -266,49 +340,49 @@ The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/c
      - reference, late
    * - func, bist
      - SS
-     - 13,387
-     - 242.5
-     - 261.4
-     - 278.2
-     - 35.7
-     - 222.2
-     - 260.4
+     - 13,431
+     - 228.5
+     - 248.7
+     - 269.4
+     - 40.9
+     - 208.3
+     - 249.4
    * - shift, capture
      - SS
-     - 13,447
-     - 242.5
-     - 261.4
-     - 278.2
-     - 35.7
-     - 220.2
-     - 262.5
+     - 13,487
+     - 228.5
+     - 248.7
+     - 269.4
+     - 40.9
+     - 208.3
+     - 249.4
    * - func, bist
      - FF
-     - 13,387
-     - 147.8
-     - 160.7
-     - 174.9
-     - 27.2
-     - 135.9
-     - 157.7
+     - 13,431
+     - 137.4
+     - 152.9
+     - 166.1
+     - 28.7
+     - 128.5
+     - 152.3
    * - shift, capture
      - FF
-     - 13,447
-     - 147.8
-     - 160.7
-     - 174.9
-     - 27.2
-     - 139.1
-     - 164.2
+     - 13,487
+     - 137.4
+     - 152.8
+     - 166.1
+     - 28.7
+     - 128.7
+     - 152.4
 
-In func and bist the reference register is ``u_weight_store.weight_word[25]``, and in shift and capture ``u_requant.partial_low[0]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.instruction_shift[0]`` in every mode, 109.0 to 128.9 ps from the ``tap_tck`` pin at SS and 67.3 to 78.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[19]``, 136.9 to 162.9 ps from its pin at SS and 81.1 to 94.4 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
+In func and bist the reference register is ``u_weight_store.g_bank[1].u_collar.pin_write_data[39]``, and in shift and capture ``u_weight_store.g_bank[1].u_collar.pin_write_data[232]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.data_shift[23]`` in every mode, 112.1 to 132.3 ps from the ``tap_tck`` pin at SS and 69.2 to 80.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_write``, 145.1 to 170.0 ps from its pin at SS and 85.1 to 98.3 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
 
-Sign-off measures the core clock skew in its own way, and run 39 reported 39.1 ps at both grades, and a port-register skew of 19.1 ps against its bar of 41.7 ps (5% of 0.833 ns).
+Sign-off measures the core clock skew in its own way, and run 56 reported 35.9 ps at both grades. Its port-register skew at SS was 15.1 ps in func, capture and bist against the 1.2 GHz grade's bar of 41.7 ps (5% of 0.833 ns), and 17.5 ps in shift.
 
 Balancing with the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 241.3 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 241.3 = 108.7 ps after its root.
+Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 228.9 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 228.9 = 121.1 ps after its root.
 
 The window comes from the functional port slacks with the port delays counted from the clock edge at the block's pin (``timing/block_SS.txt`` and ``block_FF.txt``). As the neighbours' edge comes later, an input loses setup slack and gains hold slack by the same amount, and an output does the reverse. The earliest and latest edge below are the bounds that every ``clk`` port of the input and output streams and of the scan ports keeps. They include the block's derates and the constraints' uncertainty, and the chip's own variation on its tree must fit inside the window.
 
@@ -322,19 +396,19 @@ The window comes from the functional port slacks with the port delays counted fr
      - window about the reference
      - chip's insertion at the pin
    * - SS
-     - 241.3
-     - 192.2 (``s_axis_tready`` setup)
-     - 282.8 (``m_axis_tready`` setup)
-     - -49.1 to +41.5
-     - 108.7, within 67.2 to 157.8
+     - 228.9
+     - 182.0 (``s_axis_tready`` setup)
+     - 266.9 (``m_axis_tready`` setup)
+     - -46.9 to +38.1
+     - 121.1, within 83.1 to 168.0
    * - FF
-     - 146.8
-     - 110.0 (``m_axis_tready`` hold)
-     - 228.3 (``s_axis_tready`` hold)
-     - -36.8 to +81.5
+     - 140.4
+     - 102.7 (``m_axis_tready`` hold)
+     - 230.7 (``s_axis_tready`` hold)
+     - -37.7 to +90.3
      - no neighbours' figure at FF
 
-At SS the chip's insertion to the pin may therefore lie anywhere from 67.2 to 157.8 ps, with 108.7 ps as its target. The window is 90.6 ps wide, since the port slacks are those of the 833 ps period. At FF the neighbours' edge must come 110.0 to 228.3 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.61), the target gives an edge near 148 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
+At SS the chip's insertion to the pin may therefore lie anywhere from 83.1 to 168.0 ps, with 121.1 ps as its target. The window is 85.0 ps wide, since the port slacks are those of the 833 ps period. At FF the neighbours' edge must come 102.7 to 230.7 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.61), the target gives an edge near 141 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
 
 Timing models
 -------------
@@ -351,10 +425,10 @@ Each model is written in a session of its own corner, from the functional constr
      - worst difference
    * - SS
      - 298
-     - 0.50 ps (``scan_out[6]``)
+     - 0.51 ps (``scan_out[4]``)
    * - FF
      - 298
-     - 0.31 ps (``scan_out[3]``)
+     - 0.31 ps (``scan_out[1]``)
 
 The check failed, as it should, when one block slack was moved by 3 ps. That case was run on an earlier release and not again, since the check has not changed since release 1.1. The models are of the functional mode only.
 
@@ -368,8 +442,9 @@ Constraints
 
 ``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since free spares have their inputs tied, and the number of pins left out is printed. A spare that a change has taken into use is named in the used list (see Spare cells) and counted like every other cell. All four modes of both grades were read with no message, no unclocked register and no unconstrained endpoint, and no spare pin had to be left out.
 
-On release 1.4 a copy of the 1.2 GHz functional constraints with ``m_axis_tready`` renamed failed the check with two messages. The check failed, as it should, in each of the cases below as well, which were run on earlier releases and not again, since the check has not changed since release 1.2:
+The check failed, as it should, in each of the cases below, which were run on earlier releases and not on release 1.6, since the check has not changed since release 1.2:
 
+* a copy of the 1.2 GHz functional constraints with ``m_axis_tready`` renamed, which gave two messages on release 1.4
 * a copy with one port renamed, and one with one pin renamed
 * the 1.0 shift constraints, which held ``scan_en`` at 1, written out in the same way. The timer then passes only the falling edge through a kit clock gate whose test enable is held, so the data and scan inputs of 5,455 flops and 1,997 lockup latches behind the gates gave 10,104 unconstrained endpoints.
 * the routed netlist with one flop added whose clock is tied, named ``extra_flop_0``, which gave one unclocked register pin. Named ``spare_flop_0``, the same flop was left out and the check passed.
@@ -389,7 +464,7 @@ The block's TAP follows the controller, instruction register, BYPASS and IDCODE 
 Scan test
 ---------
 
-Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops (11,613 in all, three chains of 725), with 1,711 lockup latches where a chain passes from one clock branch to another. 2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
+Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops (11,613 in all, three chains of 725), with 1,751 lockup latches where a chain passes from one clock branch to another. 2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
 
 Scan entry and shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -411,25 +486,25 @@ For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses
      - SS
      - FF
    * - ``scan_en`` arrival at its pins after its port edge
-     - 93.5 to 974.6
-     - 46.8 to 507.0
+     - 128.6 to 1,708.4
+     - 64.3 to 818.0
    * - ``clk`` latency at the clock pins of those flops and gates
-     - 127.8 to 278.2
-     - 79.9 to 174.9
+     - 114.5 to 267.4
+     - 74.5 to 166.1
    * - required from a ``scan_en`` edge to the next ``clk`` edge
-     - 853.9
-     - 434.7
+     - 1,589.3
+     - 751.2
    * - required from a ``clk`` edge to the next ``scan_en`` edge
-     - 184.1
-     - 127.0
+     - 119.4
+     - 93.7
    * - ``scan_en_setup_before_clk``
-     - 960
+     - 1,690
      -
    * - ``scan_en_hold_after_clk``
-     - 290
+     - 220
      -
 
-The setup figure is set at ``u_feature_buffer_4.g_assembly.g_channel[4].assembly[1]`` at SS and at ``u_weight_store.g_bank[2].u_collar.pin_write_data[162]`` at FF, and the hold figure at ``u_mac_array.g_column[0].u_column.operand_column[6]`` at both corners. The spread of nearly 0.9 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
+The setup figure is set at ``u_weight_store.g_bank[1].u_collar.pin_write_data[95]`` and the hold figure at ``u_mac_array.g_column[2].u_column.operand_column[12]``, at both corners. The spread of nearly 1.6 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
 
 The block's at-speed capture timing (``constraints/capture.sdc``) takes the register port inputs as constants, so the chip's patterns must hold ``reg_rst_n`` high and ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` low through every capture. A pattern that moves them is not covered by the block's timing. ``rst_n`` reaches the registers through the synchronizers' scan bypass and may be a pattern input, but it must be held still around each capture. The TAP must not leave Run-Test/Idle, or the test mode may change.
 
@@ -530,9 +605,9 @@ Each clock pulse returns low at the end of its cycle, so the inputs change on th
 
 Every procedure fixes the TAP in Run-Test/Idle (``tap_trst_n`` high, ``tap_tms``, ``tap_tdi`` and ``tap_tck`` low), ``rst_n`` and ``reg_rst_n`` high, ``reg_clk`` low, and the register port inputs low. It also sets every output to X at its start and before the capture pulses, because a tester compares an output in every vector until its waveform character changes. ``rst_n`` could be a pattern input, because it reaches the registers through the synchronizers' bypass, but it is held to keep its asynchronous edges away from the capture pulses.
 
-``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.4 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and a copy of the 1.2 GHz protocol with one lockup annotation of chain 3 dropped failed it. Copies with one cell renamed, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
+``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.6 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and in sign-off run 56 a copy of the 1.2 GHz protocol with the first cell of chain 8 renamed failed it. Copies with one lockup annotation of chain 3 dropped, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
 
-The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.4 all 23,235 compares of ``kobellite_dfu.stil`` passed in 4 s on two cores. The broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again. A copy with the ``ScanInversion`` of chain 3 flipped failed on chain 3 alone (1,453 compares), one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
+The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.6 all 23,235 compares of ``kobellite_dfu.stil`` passed in the project checks of sign-off run 56, in 4 s on two cores @@CHECK@@. In the same run a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The other broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again: one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
 
 BIST
 ~~~~
@@ -553,17 +628,17 @@ A change uses a spare by cutting its inputs from the tie net and wiring its pins
 
 The spares that a change has used are named in a text file, one instance a line, with lines starting with ``#`` as comments. The make variable ``USED_SPARES`` gives its path, and the default, ``flow/no_spares_used.txt``, names none. The spare list generator, the chain definitions, the scan enable figures, the constraint check, the scan and floorplan checks and the scan shift table all read it. A listed spare is checked as ordinary logic, and a listed flop as a scan flop that must be on a chain. Every other spare keeps the rules above. The spare list then holds only the free spares, and its generator stops on a listed name that is no planned spare or appears twice, and on a listed cell that has every input still on its tie or drives nothing in use. ``make spares_used`` prints the count of used spares by kind, with their groups, and the spares left (``scripts/spares_used.py``).
 
-Compact die (release 1.5)
--------------------------
+Compact die
+-----------
 
-The compact die is a second layout of release 1.4's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of release 1.4, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_5_compact.txt``.
+The compact die is a second layout of the standard die's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of the standard die, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_6_compact.txt``.
 
-Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 47, the release's whole sign-off run, in which the compact configuration passed (runs/, record 35). Run 45, a run of eight checks on the same layout, gave the same figures.
+Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 58 @@CHECK@@ of the compact configuration on that layout.
 
 Integrating the compact die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact die is not a drop-in for the place of releases 1.2 to 1.4. Its abstract, pin positions and bump map are its own, so the chip integrates it as a new macro, and ``make check_dropin`` does not apply to it. The chip team must take these differences into account:
+The compact die is not a drop-in for the standard die. Its abstract, pin positions and bump map are its own, so the chip integrates it as a new macro, and ``make check_dropin`` does not apply to it. The chip team must take these differences into account:
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +679,7 @@ The compact die has no 1.2 GHz grade, because it was neither built nor signed of
 Compact outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract that ``make DIE=compact handoff_layout`` wrote from the layout equals the committed one byte for byte.
+The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract written from the layout equals the committed one byte for byte (sign-off's ``rebuilt`` check in run 58 @@CHECK@@).
 
 .. include:: pins_compact.rst
 
@@ -641,30 +716,30 @@ The M9 strap pairs are offset so that every pad covers two straps of each net, 3
    :header-rows: 1
 
    * - figure
-     - standard die, sign-off run @@RUN@@
-     - compact die, sign-off run @@RUN@@
+     - standard die, sign-off run 56
+     - compact die, sign-off run 58 @@CHECK@@
    * - power at the sustained workload, SS, 1.0 GHz (mW)
-     - @@STD1000_POWER_MW@@
-     - @@COMPACT_POWER_MW@@ (goal 29.6)
+     - 29.69
+     - 29.30 (goal 29.6)
    * - current a rail at 0.63 V (mA)
-     - @@STD1000_RAIL_MA@@
-     - @@COMPACT_RAIL_MA@@
+     - 47.1
+     - 46.5
    * - current a bump, VDD and VSS (mA)
-     - @@STD1000_BUMP_MA@@ on each
-     - @@COMPACT_VDD_BUMP_MA@@ and @@COMPACT_VSS_BUMP_MA@@
+     - 5.9 on each
+     - 9.3 and 11.6
    * - static drop on VDD at that power
-     - @@STD1000_VDD_PCT@@% (@@STD1000_VDD_MV@@ mV)
-     - @@COMPACT_VDD_PCT@@% (@@COMPACT_VDD_MV@@ mV)
+     - 1.30% (8.17 mV)
+     - 1.35% (8.52 mV)
    * - static drop on VSS at that power
-     - @@STD1000_VSS_PCT@@% (@@STD1000_VSS_MV@@ mV)
-     - @@COMPACT_VSS_PCT@@% (@@COMPACT_VSS_MV@@ mV)
+     - 0.88% (5.51 mV)
+     - 1.84% (11.62 mV)
 
 The worst drop of each rail lies at the weight banks on the east edge, and is judged against the specification's 2.4% at 1.0 times the power. The currents are the power divided by the supply voltage and by the bump count of the rail. The SRAMs are counted as for the standard die (Supplies and bumps), so the power and the drop are estimates for that part, and the drop comes on top of the chip's.
 
 Compact clock and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those of ``build/handoff_compact/sdc/clock_insertion.txt`` (``make DIE=compact handoff_layout``), and ``make DIE=compact check_layout`` measured the same in every mode.
+The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those that ``make DIE=compact check_layout`` measured in the project checks of sign-off run 58 @@CHECK@@, from which ``make DIE=compact handoff_layout`` writes ``build/handoff_compact/sdc/clock_insertion.txt``.
 
 .. list-table:: Latency of ``clk`` from its pin on the compact die (ps)
    :header-rows: 1
@@ -680,60 +755,60 @@ The tree is built from the ``clk`` pin on the south edge and measured as on the 
      - reference, late
    * - func, bist
      - SS
-     - 13,436
-     - 229.3
-     - 259.2
-     - 274.5
-     - 45.1
-     - 219.2
-     - 260.1
+     - 13,897
+     - 247.8
+     - 264.5
+     - 279.3
+     - 31.6
+     - 224.7
+     - 263.5
    * - shift, capture
      - SS
-     - 13,491
-     - 229.3
-     - 259.1
-     - 274.5
-     - 45.1
-     - 218.7
-     - 260.6
+     - 13,950
+     - 247.8
+     - 264.4
+     - 279.3
+     - 31.6
+     - 224.6
+     - 263.4
    * - func, bist
      - FF
-     - 13,436
-     - 140.6
-     - 157.7
-     - 168.8
-     - 28.2
-     - 133.7
-     - 157.1
+     - 13,897
+     - 151.4
+     - 162.3
+     - 173.0
+     - 21.6
+     - 137.6
+     - 160.2
    * - shift, capture
      - FF
-     - 13,491
-     - 140.6
-     - 157.6
-     - 168.8
-     - 28.2
-     - 134.2
-     - 158.2
+     - 13,950
+     - 150.1
+     - 162.3
+     - 173.0
+     - 22.9
+     - 139.4
+     - 162.4
 
-Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_feature_buffer_5.u_collar.pin_write_data[11]``, and in shift and capture ``u_requant.g_channel[30].bias[16]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[17]`` in every mode, 112.0 to 132.1 ps from the ``tap_tck`` pin at SS and 69.0 to 80.4 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[13]``, 114.3 to 135.7 ps from its pin at SS and 65.8 to 76.7 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
+Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_requant.pop_sum[3]``, and in shift and capture ``u_mac_array.g_column[3].u_column.product[121]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[21]`` in every mode, 110.2 to 129.8 ps from the ``tap_tck`` pin at SS and 68.4 to 79.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_address[2]``, 114.7 to 135.6 ps from its pin at SS and 65.9 to 76.6 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
 
-.. list-table:: Sign-off run 47, compact die
+.. list-table:: Sign-off run 58 @@CHECK@@, compact die
    :header-rows: 1
 
    * - figure
      - compact die
      - floor or bar
    * - worst setup slack at SS (a MAC column, ``operand_column`` to ``product``)
-     - +27.3 ps
+     - +27.9 ps
      - +20 ps
-   * - worst hold slack at FF (``u_out_stream.g_beat[0].depth[0]`` to the scan input of ``depth[1]``)
-     - +10.4 ps
+   * - worst hold slack at FF (``u_weight_store.g_bank[1].u_collar.expected_1`` to the scan input of ``u_requant.result_clamped``)
+     - +11.1 ps
      - +9 ps
    * - port-register skew of ``clk`` at SS
-     - 14.6 ps
+     - 13.5 ps
      - 50 ps (5% of 1.0 ns)
    * - clock slew at TT
-     - 34.4 ps
+     - 33.4 ps
      -
 
 The balancing window is derived as for the standard die (Balancing with the chip), from the functional port slacks of the 1.0 GHz constraints.
@@ -748,19 +823,19 @@ The balancing window is derived as for the standard die (Balancing with the chip
      - window about the reference
      - chip's insertion at the pin
    * - SS
-     - 239.7
-     - 184.4 (``s_axis_tready`` setup)
-     - 361.0 (``m_axis_tready`` setup)
-     - -55.3 to +121.3
-     - 110.3, within 0 to 165.6
+     - 244.1
+     - 189.9 (``s_axis_tready`` setup)
+     - 317.4 (``m_axis_tready`` setup)
+     - -54.2 to +73.3
+     - 105.9, within 32.6 to 160.1
    * - FF
-     - 145.4
-     - 92.1 (``m_axis_tready`` hold)
-     - 225.5 (``s_axis_tready`` hold)
-     - -53.3 to +80.1
+     - 148.9
+     - 82.7 (``m_axis_tready`` hold)
+     - 279.6 (``s_axis_tready`` hold)
+     - -66.2 to +130.7
      - no neighbours' figure at FF
 
-With the neighbours at 350 ps, the chip's insertion to the compact die's pin should be 110.3 ps, and anything up to 165.6 ps keeps every port within its budget, since the window reaches below zero insertion. The window is 176.6 ps wide against the standard die's 90.6 ps, because its port slacks are those of the 1 ns period. A chip tree that delivers the standard die's target of 108.7 ps therefore also fits the compact die. Scaled from SS to FF as the block's own tree scales (by about 0.61), the target gives an edge near 146 ps at FF, inside the window.
+With the neighbours at 350 ps, the chip's insertion to the compact die's pin should be 105.9 ps, and anything from 32.6 to 160.1 ps keeps every port within its budget. The window is 127.5 ps wide against the standard die's 85.0 ps, because its port slacks are those of the 1 ns period. A chip tree that delivers the standard die's target of 121.1 ps therefore also fits the compact die. Scaled from SS to FF as the block's own tree scales (by about 0.61), the target gives an edge near 150 ps at FF, inside the window.
 
 Compact timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,18 +849,18 @@ The models (``views/compact/kobellite_dfu_SS.lib`` and ``kobellite_dfu_FF.lib``)
      - slacks compared
      - worst difference
    * - SS
-     - 298
-     - 0.52 ps (``scan_out[15]``)
+     - 298 @@CHECK@@
+     - 0.52 ps (``scan_out[15]``) @@CHECK@@
    * - FF
-     - 298
-     - 0.34 ps (``m_axis_tuser[1]``)
+     - 298 @@CHECK@@
+     - 0.34 ps (``m_axis_tuser[1]``) @@CHECK@@
 
-The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out. The SPEF files are one extraction, as on the standard die.
+The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out @@CHECK@@. The SPEF files are one extraction, as on the standard die.
 
 Compact scan test
 ~~~~~~~~~~~~~~~~~
 
-The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured them as follows.
+The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. Behind a clock gate or the test clock mux a run takes the flops of a tile 6.48 um square, against 8.64 um on the standard die, which keeps the chain wire under 4% on the denser die at the cost of more lockup latches. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured the chains as follows in the project checks of sign-off run 58 @@CHECK@@.
 
 .. list-table::
    :header-rows: 1
@@ -797,16 +872,16 @@ The compact die keeps the 16 chains of 11,613 scan flops and the standard die's 
      - 725 (chains 0, 5 and 10) and 726, spread 0.14%
      - 1%
    * - lockup latches
-     - 1,762, at every change of clock branch
+     - 2,225, at every change of clock branch
      -
    * - scan chain wire
-     - 14,167 um of 372,645 um of routed signal wire, 3.80%
+     - 14,301 um of 382,978 um of routed signal wire, 3.73%
      - 4%
    * - SLVT cells
-     - 255 of 43,963, 0.6%
+     - 316 of 44,353, 0.7%
      - 35%
 
-2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux, as on the standard die. The compact die has 51 more lockup latches than the standard die's 1,711, so its chain definitions and STIL protocol are its own and cannot be exchanged with the standard die's.
+2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux, as on the standard die. The compact die has 474 more lockup latches than the standard die's 1,751, so its chain definitions and STIL protocol are its own and cannot be exchanged with the standard die's.
 
 .. list-table:: ``scan_en`` timing on the compact die (ps)
    :header-rows: 1
@@ -815,36 +890,36 @@ The compact die keeps the 16 chains of 11,613 scan flops and the standard die's 
      - SS
      - FF
    * - ``scan_en`` arrival at its pins after its port edge
-     - 128.6 to 1,113.7
-     - 65.1 to 568.9
+     - 125.2 to 1,358.0
+     - 63.7 to 661.7
    * - ``clk`` latency at the clock pins of those flops and gates
-     - 123.6 to 273.8
-     - 77.7 to 168.8
+     - 125.7 to 279.3
+     - 79.7 to 173.0
    * - required from a ``scan_en`` edge to the next ``clk`` edge
-     - 1,002.4
-     - 505.2
+     - 1,270.2
+     - 616.3
    * - required from a ``clk`` edge to the next ``scan_en`` edge
-     - 141.8
-     - 107.7
+     - 139.9
+     - 111.3
    * - ``scan_en_setup_before_clk``
-     - 1,110
+     - 1,380
      -
    * - ``scan_en_hold_after_clk``
-     - 250
+     - 240
      -
 
-The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 102 free spare flops left out. The setup figure is set at ``u_feature_buffer_0.u_collar.pin_write_data[18]`` and the hold figure at ``u_mac_array.g_column[1].u_column.operand_column[13]``, at both corners. The tester must place a ``scan_en`` edge 1,110 ps before the next ``clk`` edge, against 960 ps on the standard die.
+The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 98 free spare flops left out. The setup figure is set at ``u_requant.g_channel[19].scale[2]`` at SS and at the clock gate ``u_requant.g_channel[3].u_bias_gate.u_icg`` at FF, and the hold figure at ``u_mac_array.g_column[2].u_column.operand_column[14]`` at both corners. The tester must place a ``scan_en`` edge 1,380 ps before the next ``clk`` edge, against 1,690 ps on the standard die.
 
-The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 1,762 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. A copy with the first lockup annotation of chain 3 dropped failed it. On the compact die's routed netlist, the STIL replay passed all 23,235 compares and a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
+The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 2,225 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. On the compact die's routed netlist, the STIL replay passed all 23,235 compares, and in sign-off run 58 @@CHECK@@ a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
 
-The compact die's project checks in sign-off run 47 repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
+The compact die's project checks in sign-off run 58 @@CHECK@@ repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
 
 Compact spare cells
 ~~~~~~~~~~~~~~~~~~~
 
-The compact die carries 102 spare groups of the standard die's six cells, 612 cells in all, on a grid of 11.2 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 28.78 um from it. The GDS carries 22,190 filler cells, 29,767 decap cells and 3,334 tap cells, and no metal fill.
+The compact die carries 98 spare groups of the standard die's six cells, 588 cells in all, on a grid of 11.6 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 25.22 um from it. The GDS carries 22,190 filler cells, 29,767 decap cells and 3,334 tap cells @@CHECK@@, and no metal fill.
 
-On three cores, with the layout's stages done, the compact die's views and checks before the manifest took 8 min 12 s, one target after another, and ``make DIE=compact check_layout`` took 5 min 3 s.
+On three cores, with the layout's stages done, the compact die's views and checks before the manifest took 8 min 12 s @@CHECK@@, one target after another, and ``make DIE=compact check_layout`` took 5 min 3 s @@CHECK@@.
 
 What was not done or measured
 -----------------------------
@@ -869,14 +944,14 @@ What was not done or measured
    * - no antenna figures in the abstract
      - the abstract writer gives none, so nets that the chip routes to the block's pins are not checked for antennas against the block's gates
    * - no metal fill
-     - the kit's deck asks for none, and sign-off's DRC passed without it on releases 1.1 to 1.3
+     - the kit's deck asks for none, and sign-off's DRC passed without it on releases 1.1 to 1.6
    * - the balancing window at FF gives no insertion for the chip's tree
      - the neighbours' 350 ps is given at SS only
    * - the ``scan_en`` times count from the block's pins
      - the chip's path from the tester to those pins is not known to the block and comes on top, beyond the 100 ps margin
-   * - the broken copies of the arcs check, the STIL check's other cases and the STIL replay were not run on release 1.4
-     - these checks have not changed since release 1.1, and their broken copies were run on releases 1.0 and 1.1. On release 1.4 every check passed, and the constraint and STIL checks each failed on one broken copy
+   * - the broken copies of the arcs and constraint checks, the STIL check's other cases and the STIL replay's other copies were not run on release 1.6
+     - these checks have not changed since release 1.4, and their broken copies were run on earlier releases. On release 1.6 every check passed, and in sign-off run 56 the STIL check and the STIL replay each failed on one broken copy of the protocol
    * - no 1.2 GHz figures for the compact die
      - the compact die is built and judged at 1.0 GHz only
-   * - the broken copies of the arcs and constraint checks were not run on the compact die
-     - these checks are the standard die's, unchanged. On the compact die every check passed, and the STIL check and the STIL replay each failed on one broken copy of its protocol
+   * - the broken copies of the arcs, constraint and STIL checks were not run on the compact die of release 1.6
+     - these checks are the standard die's, unchanged. On the compact die every check passed @@CHECK@@, and in sign-off run 58 @@CHECK@@ the STIL replay failed on one broken copy of the protocol
