@@ -39,17 +39,17 @@ kobellite_dfu_compact,bench_frame_rate_fps,22.37
 kobellite_dfu_compact,bench_slot_cycles,120
 kobellite_dfu_compact,bench_sustained_from_ns,188804
 kobellite_dfu_compact,bench_sustained_to_ns,279644
-kobellite_dfu_compact,cell_area_um2,7882.34
+kobellite_dfu_compact,cell_area_um2,8002.09
 kobellite_dfu_compact,core_area_um2,24608.2
 kobellite_dfu_compact,die_area_um2,25982.2
 kobellite_dfu_compact,die_aspect,1
-kobellite_dfu_compact,excepted_endpoints,14096
+kobellite_dfu_compact,excepted_endpoints,14080
 kobellite_dfu_compact,exceptions,48
-kobellite_dfu_compact,hold_slack_ns,0.010441
+kobellite_dfu_compact,hold_slack_ns,0.011062
 kobellite_dfu_compact,max_delays_ns,11
 kobellite_dfu_compact,period_ns,1
-kobellite_dfu_compact,power_mw,29.1223
-kobellite_dfu_compact,setup_slack_ns,0.027332
-kobellite_dfu_compact,synth_cells,35606
-kobellite_dfu_compact,timed_endpoints,118464
-kobellite_dfu_compact,wire_length_um,372165
+kobellite_dfu_compact,power_mw,29.2987
+kobellite_dfu_compact,setup_slack_ns,0.027893
+kobellite_dfu_compact,synth_cells,35551
+kobellite_dfu_compact,timed_endpoints,120316
+kobellite_dfu_compact,wire_length_um,382480
