@@ -430,3 +430,83 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,247
+   * - 51 specification's extended testbench on release 1.5's RTL: load_window and reset_core fail (record 36)
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 52 repaired RTL, function check with mutants: bench and coverage pass, 25 of 30 mutants over all modules (record 36)
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 53 first compact layout of release 1.6, bumps at 50 um, sign-off's drop and slack checks (record 36)
+     - sign-off (ir, slack)
+     - +25.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 17,241
+   * - 54 first standard layout of release 1.6 at 1.2 GHz, sign-off's drop and slack checks: setup short of the +20 ps floor (record 36)
+     - sign-off (ir, slack)
+     - +15.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 17,305
+   * - 55 function check with the frame case's saturating returns: 26 of 30 and 18 of 20 mutants (record 36)
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 56 full sign-off at 1faefbf: both standard configurations passed, the compact die's chain wire 4.03% in its project checks, stopped before the compact configuration (record 36)
+     - sign-off
+     - +20.4 (1.2 GHz), +187.4 (1.0 GHz)
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 17,303
+   * - 57 compact configuration at c777a0b, 6.48 um scan gate tiles: stopped on the rebuilt check, the committed timing models were the old layout's (record 36)
+     - sign-off (stopped)
+     -
+     -
+     -
+     -
+     -
+     - 17,332
+   * - 58 compact configuration at fc81be7: every check passed but faults, whose grown-netlist fault expected release 1.5's area in its message (record 36)
+     - sign-off
+     - +27.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 17,332
+   * - 59 compact configuration at d40ed6e, faults check alone: 11 of 11 (record 36)
+     - sign-off (faults)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 60 compact configuration at d40ed6e, the release's compact sign-off: passed, project checks passed (record 36)
+     - sign-off
+     - +27.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 17,332
