@@ -322,3 +322,33 @@ The plan's compact-die section (Kobellite-DFU plan, Compact die) was reviewed on
      - medium
      - Synthesis runs once, in the standard die's build folder, and the compact build takes that netlist, so the shared window is 6,516 to 7,008 um2 (flops as scan flops). The landing checks also take the compact die through placement with its floorplan check and sign-off's early run on its placed design, and run ``signoff run --only lock,design`` on its configuration.
      - the landing checks, with a bad copy of the compact floorplan seen to fail once; sign-off's faults check on both compact floorplan faults (run 47)
+
+Release 1.6 repairs
+-------------------
+
+Three faults were found in release 1.5 after its sign-off, two in the function and one in the bump map. The specification's testbench was extended with the two functional cases, which failed on release 1.5's RTL (run 51). Each finding below gives its case, the repair and what covers it. Run numbers are those of runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A frame start is taken and discarded at a load request. With CONTROL = 3 written during a frame and the next frame's first beat already offered, ``s_axis_tready`` is 1 in the cycle between the fall of ``frame_active`` and the rise of the registered window, and the beat is accepted and dropped, so the whole next frame is lost. A frame start accepted at the edge at which the CONTROL write acts is kept by the unpacker and then dropped by the sequencer, and STATUS reads 0x01 with no frame. Mended in ``frame_begin`` alone, such a frame would open the window at its own first edge (STATUS 0x03).
+     - high
+     - Outside a frame the input is open only while neither load_request nor the window is set. The unpacker keeps a frame start only while the block is enabled, and a start that it holds outside a frame always begins its frame. The window opens only while no frame is in progress and none begins (``frame_starting`` from the sequencer), so a frame that begins in the request's first cycle keeps it closed until its end.
+     - the ``load_window`` run: a frame queued behind the frame of the request, and a load request against a frame start offered at each of six ``clk`` edges (runs 51, 52, 56 and 58)
+   * - F2
+     - A WEIGHT_INDEX write answered without ``reg_err`` is lost when ``rst_n`` is asserted in the next ``clk`` cycle. The acknowledge level and the weight write pulse rise at the same edge, and the core reset clears the memory collar's chip enable before it takes the pulse, so the next frame runs on the old word.
+     - high
+     - The collar's chip enable keeps a write through the core reset and clears only a read. The macro's clock gate is held open in reset, so the write lands at the next edge. BIAS and SCALE load from their pulses on registers without a reset and already held.
+     - the ``reset_core`` run: WEIGHT_INDEX writes with ``rst_n`` 2 to 6 ``clk`` edges after the request, each answered write checked by a frame (runs 51, 52, 56 and 58)
+   * - F3
+     - VDD and VSS bumps stand 25 um apart. The bump stage alternated the nets by column at half the bump pitch, so each net stood on a 50 um lattice but neighbouring bumps were 25 um apart, closer than a 50 um bump technology can place them. The drop had been signed off only on that map.
+     - medium
+     - The bumps stand on a square array of 50 um with the nets alternating along rows and columns, 4 by 4 on the standard die and 3 by 3 on the compact die. The M9 straps stand in pairs 3 um apart, so that every pad covers two straps of each net. The drop-in check holds the supply pins and feed points to the committed abstract and feed points, and the outline and signal pins to release 1.2's.
+     - sign-off's static drop on all three configurations (runs 53, 54, 56 and 58); the drop-in check, seen to fail on release 1.2's supply pins and feed points

@@ -583,7 +583,7 @@ Each bump feeds the two M9 straps of its own net under its pad (Power grid). Sig
 
 The specification allows 3% per rail at 1.25 times the power of the sustained workload. Static drop is proportional to the current, and sign-off therefore judges 2.4% at the workload's power, at SS. The SRAMs count 3 mW for each 64x256, 1 mW for each 256x64 and 0.5 mW for the 256x32, added to the clock power that their views state, which keeps the count at or above the specification's. The limit is the block's own share, and the chip's drop comes on top of it.
 
-.. list-table:: Static drop at SS, sign-off run @@RUN@@
+.. list-table:: Static drop at SS, sign-off run 56
    :header-rows: 1
 
    * - figure
@@ -598,18 +598,18 @@ The specification allows 3% per rail at 1.25 times the power of the sustained wo
    * - limit at the workload's power
      - 2.4%, 15.1 mV
      - 2.4%, 15.1 mV
-   * - current at 1.0 GHz, @@STD1000_POWER_MW@@ mW at 0.63 V
-     - @@STD1000_RAIL_MA@@ mA, @@STD1000_BUMP_MA@@ mA a bump
-     - @@STD1000_RAIL_MA@@ mA, @@STD1000_BUMP_MA@@ mA a bump
+   * - current at 1.0 GHz, 29.69 mW at 0.63 V
+     - 47.1 mA, 5.89 mA a bump
+     - 47.1 mA, 5.89 mA a bump
    * - worst drop at 1.0 GHz
-     - @@STD1000_VDD_MV@@ mV, @@STD1000_VDD_PCT@@%
-     - @@STD1000_VSS_MV@@ mV, @@STD1000_VSS_PCT@@%
-   * - current at 1.2 GHz, @@STD1200_POWER_MW@@ mW at 0.63 V
-     - @@STD1200_RAIL_MA@@ mA, @@STD1200_BUMP_MA@@ mA a bump
-     - @@STD1200_RAIL_MA@@ mA, @@STD1200_BUMP_MA@@ mA a bump
+     - 8.17 mV, 1.30%
+     - 5.51 mV, 0.88%
+   * - current at 1.2 GHz, 35.29 mW at 0.63 V
+     - 56.0 mA, 7.00 mA a bump
+     - 56.0 mA, 7.00 mA a bump
    * - worst drop at 1.2 GHz
-     - @@STD1200_VDD_MV@@ mV, @@STD1200_VDD_PCT@@%
-     - @@STD1200_VSS_MV@@ mV, @@STD1200_VSS_PCT@@%
+     - 9.75 mV, 1.55%
+     - 6.58 mV, 1.04%
 
 The worst drop of each rail lies at the weight banks on the east edge, whose current crosses the M7 to M9 mesh to the nearest bumps of its net. Power and drop rest on the SRAMs' stated figures and are estimates for that part.
 
@@ -749,7 +749,7 @@ Every register outside the TAP and the reset synchronizers is a scan flop on one
 
 Chains are balanced first. The 11,611 flops give lengths of 725 and 726, and no rule below may move a chain outside the 1% band.
 
-Each chain is ordered by clock branch first and by placement second. The flops behind one clock gate output form one group, the register port domain behind the test clock mux forms one more, and the flops on the root clock are grouped by placement. A gate's flops are spread over the die and interleaved with those of up to a dozen other gates, so a chain that kept every gate group whole would need 18,090 um of chain wire, 4.83% of routed signal wire, for 178 lockup latches (runs/, record 19). Each group is therefore cut into tiles of 8.64 um (``scan_gate_tile``), and a chain takes whole tiles. A tile is split only where a chain's length ends. Tiles follow each other along the chain by placement, so that the chain still starts and ends near the scan pins, and the flops inside a tile are ordered by placement. A chain then changes clock net only where one tile ends and the next begins, and a lockup latch stands at each such change and at each change of domain, and nowhere else. The latch is open while ``clk`` is low, and the flop after it takes the bit of the cycle before. A synchronizer's first stage is followed on its chain by its own second stage, so that it neither feeds a lockup latch nor ends a chain.
+Each chain is ordered by clock branch first and by placement second. The flops behind one clock gate output form one group, the register port domain behind the test clock mux forms one more, and the flops on the root clock are grouped by placement. A gate's flops are spread over the die and interleaved with those of up to a dozen other gates, so a chain that kept every gate group whole would need 18,090 um of chain wire, 4.83% of routed signal wire, for 178 lockup latches (runs/, record 19). Each group is therefore cut into tiles of 8.64 um (``scan_gate_tile``), and a chain takes whole tiles. The compact die uses tiles of 6.48 um, because its denser placement took 4.03% of routed signal wire at 8.64 um; the smaller tiles bring it to 3.73% for 2,225 lockup latches in place of 1,754 (runs/, record 36). A tile is split only where a chain's length ends. Tiles follow each other along the chain by placement, so that the chain still starts and ends near the scan pins, and the flops inside a tile are ordered by placement. A chain then changes clock net only where one tile ends and the next begins, and a lockup latch stands at each such change and at each change of domain, and nowhere else. The latch is open while ``clk`` is low, and the flop after it takes the bit of the cycle before. A synchronizer's first stage is followed on its chain by its own second stage, so that it neither feeds a lockup latch nor ends a chain.
 
 The scan wire target counts the wire that serves scan loads alone, measured on the routed layout by ``scripts/scan_check.py``: a whole net whose driver feeds only scan inputs, lockup latches or a scan output, and otherwise the wire that a net would lose without its scan loads. The scan enable's buffer tree is reported beside it and is not held to the target. Its wire follows from the 11,771 pins that it must reach, one for each scan flop and clock gate, and not from the chain order. Counted with the tree, scan takes 6.58% of routed signal wire in release 1.1. In release 1.4 the 85 new gates split the root clock's flops into more branches, so a chain changes branch 233 times more than in release 1.3 (1,478 lockup latches), and chain wire is 3.80%, with the enable tree 8.06% in all.
 
@@ -809,6 +809,9 @@ Each lever was taken only where a path report called for it (runs/, records 26 a
    * - MAC column and port register placement, tree builder's skew bound
      - no
      - sign-off's port skew 17.8 ps against 41.7 ps (5% of 0.833 ns), tree skew 32.0 ps at SS
+   * - setup repair on the global routes aimed at +26 ps instead of +10 ps (``route_setup_margin``)
+     - yes, from release 1.6
+     - the first layout of release 1.6's netlist gave +15.1 ps at SS at sign-off, on ``s_axis_tvalid`` to ``u_unpack.beat_data``, and the flow's +17.8 ps routed on MAC column paths (record 36)
 
 The output buffer keeps two entries and its asynchronous reset mask, so its stop point, ``output_space`` and STATUS.output_stall are those of release 1.2. Only the count's next state is written differently: ``m_axis_tready`` selects between the count after a pop and the count kept, each made from the push term without it (``rtl/dfu_out_stream.v``). The read pointer's toggle on a pop and the data path are unchanged.
 
@@ -1078,14 +1081,14 @@ A rail's current is shared by five VDD or four VSS bumps, against eight on the s
    :header-rows: 1
 
    * - figure
-     - standard die at 1.0 GHz, sign-off run @@RUN@@
-     - compact die, sign-off run @@RUN@@
+     - standard die at 1.0 GHz, sign-off run 56
+     - compact die, sign-off run 60
    * - power on the sustained window
-     - @@STD1000_POWER_MW@@ mW
-     - @@COMPACT_POWER_MW@@ mW (goal 29.6 mW)
+     - 29.69 mW
+     - 29.30 mW (goal 29.6 mW)
    * - current a rail
-     - @@STD1000_RAIL_MA@@ mA
-     - @@COMPACT_RAIL_MA@@ mA
+     - 47.1 mA
+     - 46.5 mA
    * - bumps, VDD and VSS
      - 8 and 8
      - 5 and 4
@@ -1093,14 +1096,14 @@ A rail's current is shared by five VDD or four VSS bumps, against eight on the s
      - 48 and 48
      - 30 and 24
    * - current a bump, VDD and VSS
-     - @@STD1000_BUMP_MA@@ mA on each
-     - @@COMPACT_VDD_BUMP_MA@@ and @@COMPACT_VSS_BUMP_MA@@ mA
+     - 5.89 mA on each
+     - 9.30 and 11.6 mA
    * - worst drop on VDD
-     - @@STD1000_VDD_MV@@ mV, @@STD1000_VDD_PCT@@%
-     - @@COMPACT_VDD_MV@@ mV, @@COMPACT_VDD_PCT@@%
+     - 8.17 mV, 1.30%
+     - 8.52 mV, 1.35%
    * - worst drop on VSS
-     - @@STD1000_VSS_MV@@ mV, @@STD1000_VSS_PCT@@%
-     - @@COMPACT_VSS_MV@@ mV, @@COMPACT_VSS_PCT@@%
+     - 5.51 mV, 0.88%
+     - 11.6 mV, 1.84%
    * - limit at the workload's power
      - 15.1 mV, 2.4%
      - 15.1 mV, 2.4%
