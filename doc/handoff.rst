@@ -1,14 +1,14 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist, both of release 1.6. The standard die is placed twice by the chip with two sensor pairs, once for each pair, and the compact die once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 56, whose routed DEF and netlist are those that ``tools/layout_1_6.txt`` identifies. The compact die's views go into ``build/handoff_compact/``, from the layout of sign-off run 58 @@CHECK@@, which ``tools/layout_1_6_compact.txt`` identifies. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on these two layouts, on the standard one by ``make handoff`` or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die, each measured on its own layout.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist, both of release 1.6. The standard die is placed twice by the chip with two sensor pairs, once for each pair, and the compact die once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 56, whose routed DEF and netlist are those that ``tools/layout_1_6.txt`` identifies. The compact die's views go into ``build/handoff_compact/``, from the layout of sign-off run 60, which ``tools/layout_1_6_compact.txt`` identifies. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on these two layouts, on the standard one by ``make handoff`` or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die, each measured on its own layout.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
 Release 1.6
 -----------
 
-Release 1.6 is the design at commit c777a0b @@CHECK@@, release 1.5 with these changes:
+Release 1.6 is the design at commit d40ed6e, release 1.5 with these changes:
 
 * Outside a frame, the input stream stays closed while a load is requested or the load window is open, so a frame start offered then waits through the window. A frame start accepted up to the edge at which the CONTROL write acts still starts its frame, and the window opens after that frame (Kobellite-DFU interface, Load window and Requests that meet).
 * A WEIGHT_INDEX write that the core has answered without ``reg_err`` stores its word, also when ``rst_n`` is asserted in the next ``clk`` cycle (Kobellite-DFU interface, Resets).
@@ -76,7 +76,7 @@ The register map, the ID register and the IDCODE are unchanged.
      - 255 (0.6%)
      - 316 (0.7%)
 
-Release 1.5's figures are those of sign-off run 39 for the standard die, whose layout release 1.5 kept from release 1.4, and of run 47 for the compact die. Release 1.6's are those of runs 56 and 58 @@CHECK@@. The cell counts and the SLVT shares come from ``make cell_flavours`` on each layout, and the leakage is sign-off's. The drop is higher than in release 1.5 because each net has fewer bumps on the 50 um array.
+Release 1.5's figures are those of sign-off run 39 for the standard die, whose layout release 1.5 kept from release 1.4, and of run 47 for the compact die. Release 1.6's are those of runs 56 and 60. The cell counts and the SLVT shares come from ``make cell_flavours`` on each layout, and the leakage is sign-off's. The drop is higher than in release 1.5 because each net has fewer bumps on the 50 um array.
 
 Release 1.4
 -----------
@@ -218,7 +218,7 @@ Views
 
 The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. In sign-off run 56 both configurations' ``rebuilt`` checks found no committed file that differed from the one just built. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
 
-The GDS carries cell fill only: 23,563 filler cells, 47,848 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros. On two cores, with the layout's stages done, the views and checks before the manifest took 8 min 7 s @@CHECK@@ in all, one target after another. The eight clock check sessions took 41 to 51 s @@CHECK@@ for each pair of corners, run side by side, the two ``scan_en`` sessions 51 and 53 s @@CHECK@@, and the two constraint checks 56 and 59 s @@CHECK@@. The other targets took 1 to 11 s @@CHECK@@ each.
+The GDS carries cell fill only: 23,563 filler cells, 47,848 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros.
 
 Outline and pins
 ----------------
@@ -607,7 +607,7 @@ Every procedure fixes the TAP in Run-Test/Idle (``tap_trst_n`` high, ``tap_tms``
 
 ``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.6 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and in sign-off run 56 a copy of the 1.2 GHz protocol with the first cell of chain 8 renamed failed it. Copies with one lockup annotation of chain 3 dropped, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
 
-The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.6 all 23,235 compares of ``kobellite_dfu.stil`` passed in the project checks of sign-off run 56, in 4 s on two cores @@CHECK@@. In the same run a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The other broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again: one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
+The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.6 all 23,235 compares of ``kobellite_dfu.stil`` passed in the project checks of sign-off run 56. In the same run a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The other broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again: one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
 
 BIST
 ~~~~
@@ -633,7 +633,7 @@ Compact die
 
 The compact die is a second layout of the standard die's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of the standard die, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_6_compact.txt``.
 
-Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 58 @@CHECK@@ of the compact configuration on that layout.
+Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 60 of the compact configuration on that layout.
 
 Integrating the compact die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +679,7 @@ The compact die has no 1.2 GHz grade, because it was neither built nor signed of
 Compact outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract written from the layout equals the committed one byte for byte (sign-off's ``rebuilt`` check in run 58 @@CHECK@@).
+The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract written from the layout equals the committed one byte for byte (sign-off's ``rebuilt`` check in run 60).
 
 .. include:: pins_compact.rst
 
@@ -717,7 +717,7 @@ The M9 strap pairs are offset so that every pad covers two straps of each net, 3
 
    * - figure
      - standard die, sign-off run 56
-     - compact die, sign-off run 58 @@CHECK@@
+     - compact die, sign-off run 60
    * - power at the sustained workload, SS, 1.0 GHz (mW)
      - 29.69
      - 29.30 (goal 29.6)
@@ -739,7 +739,7 @@ The worst drop of each rail lies at the weight banks on the east edge, and is ju
 Compact clock and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those that ``make DIE=compact check_layout`` measured in the project checks of sign-off run 58 @@CHECK@@, from which ``make DIE=compact handoff_layout`` writes ``build/handoff_compact/sdc/clock_insertion.txt``.
+The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those that ``make DIE=compact check_layout`` measured in the project checks of sign-off run 60, from which ``make DIE=compact handoff_layout`` writes ``build/handoff_compact/sdc/clock_insertion.txt``.
 
 .. list-table:: Latency of ``clk`` from its pin on the compact die (ps)
    :header-rows: 1
@@ -792,7 +792,7 @@ The tree is built from the ``clk`` pin on the south edge and measured as on the 
 
 Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_requant.pop_sum[3]``, and in shift and capture ``u_mac_array.g_column[3].u_column.product[121]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[21]`` in every mode, 110.2 to 129.8 ps from the ``tap_tck`` pin at SS and 68.4 to 79.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_address[2]``, 114.7 to 135.6 ps from its pin at SS and 65.9 to 76.6 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
 
-.. list-table:: Sign-off run 58 @@CHECK@@, compact die
+.. list-table:: Sign-off run 60, compact die
    :header-rows: 1
 
    * - figure
@@ -849,18 +849,18 @@ The models (``views/compact/kobellite_dfu_SS.lib`` and ``kobellite_dfu_FF.lib``)
      - slacks compared
      - worst difference
    * - SS
-     - 298 @@CHECK@@
-     - 0.52 ps (``scan_out[15]``) @@CHECK@@
+     - 298
+     - 0.61 ps (``m_axis_tdata[23]``)
    * - FF
-     - 298 @@CHECK@@
-     - 0.34 ps (``m_axis_tuser[1]``) @@CHECK@@
+     - 298
+     - 0.43 ps (``m_axis_tuser[0]``)
 
-The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out @@CHECK@@. The SPEF files are one extraction, as on the standard die.
+The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out. The SPEF files are one extraction, as on the standard die.
 
 Compact scan test
 ~~~~~~~~~~~~~~~~~
 
-The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. Behind a clock gate or the test clock mux a run takes the flops of a tile 6.48 um square, against 8.64 um on the standard die, which keeps the chain wire under 4% on the denser die at the cost of more lockup latches. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured the chains as follows in the project checks of sign-off run 58 @@CHECK@@.
+The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. Behind a clock gate or the test clock mux a run takes the flops of a tile 6.48 um square, against 8.64 um on the standard die, which keeps the chain wire under 4% on the denser die at the cost of more lockup latches. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured the chains as follows in the project checks of sign-off run 60.
 
 .. list-table::
    :header-rows: 1
@@ -910,16 +910,16 @@ The compact die keeps the 16 chains of 11,613 scan flops and the standard die's 
 
 The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 98 free spare flops left out. The setup figure is set at ``u_requant.g_channel[19].scale[2]`` at SS and at the clock gate ``u_requant.g_channel[3].u_bias_gate.u_icg`` at FF, and the hold figure at ``u_mac_array.g_column[2].u_column.operand_column[14]`` at both corners. The tester must place a ``scan_en`` edge 1,380 ps before the next ``clk`` edge, against 1,690 ps on the standard die.
 
-The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 2,225 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. On the compact die's routed netlist, the STIL replay passed all 23,235 compares, and in sign-off run 58 @@CHECK@@ a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
+The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 2,225 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. On the compact die's routed netlist, the STIL replay passed all 23,235 compares, and in sign-off run 60 a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
 
-The compact die's project checks in sign-off run 58 @@CHECK@@ repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
+The compact die's project checks in sign-off run 60 repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
 
 Compact spare cells
 ~~~~~~~~~~~~~~~~~~~
 
-The compact die carries 98 spare groups of the standard die's six cells, 588 cells in all, on a grid of 11.6 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 25.22 um from it. The GDS carries 22,190 filler cells, 29,767 decap cells and 3,334 tap cells @@CHECK@@, and no metal fill.
+The compact die carries 98 spare groups of the standard die's six cells, 588 cells in all, on a grid of 11.6 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 25.22 um from it. The GDS carries 22,611 filler cells, 29,527 decap cells and 3,334 tap cells, and no metal fill.
 
-On three cores, with the layout's stages done, the compact die's views and checks before the manifest took 8 min 12 s @@CHECK@@, one target after another, and ``make DIE=compact check_layout`` took 5 min 3 s @@CHECK@@.
+
 
 What was not done or measured
 -----------------------------
@@ -954,4 +954,4 @@ What was not done or measured
    * - no 1.2 GHz figures for the compact die
      - the compact die is built and judged at 1.0 GHz only
    * - the broken copies of the arcs, constraint and STIL checks were not run on the compact die of release 1.6
-     - these checks are the standard die's, unchanged. On the compact die every check passed @@CHECK@@, and in sign-off run 58 @@CHECK@@ the STIL replay failed on one broken copy of the protocol
+     - these checks are the standard die's, unchanged. On the compact die every check passed, and in sign-off run 60 the STIL replay failed on one broken copy of the protocol
