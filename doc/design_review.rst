@@ -265,7 +265,7 @@ The plan's power-recovery section (Kobellite-DFU plan, Power recovery) was revie
    * - P1
      - A gate opened by the core reset breaks registers that hold through a reset. The register port's response data and error (33 flops, no reset) would be gated, and with the gate opened in reset a read answered with FRAME_COUNT = 17 and ``rst_n`` asserted before ``reg_ack`` rises turns ``reg_rdata`` to 0 under a raised ``reg_ack``. Opened in reset, the staging and table gates would overwrite their contents.
      - high
-     - A gate opens in reset only on its own registers' reset. The response gate and the staging word gates have no reset term, and only the frame count and geometry gates, whose registers the core reset clears, open on it.
+     - A gate opens in reset only on its own registers' reset. The response gate and the staging word gates are closed by the core reset, and only the frame count and geometry gates, whose registers the core reset clears, open on it.
      - port comparison ``register_reset`` against release 1.3's RTL, which fails on a copy whose response gate the core reset also opens; the register port's unit proof against release 1.3 (``make equiv_release``)
    * - P2
      - New datapath gates stay closed on BIST entry, which asserts ``datapath_rst_n`` but not the core reset, so a gated ``beat_last`` would keep ``m_axis_tlast`` at 1 after BIST mode is left.

@@ -437,7 +437,7 @@ The datapath reset holds the input unpacker, the sequencer, the MAC array, the r
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access that the core has not yet answered stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values, so a window-register write is then refused. One that the core answered before the reset completes with the read data and error it was given, because the crossing data registers and the acknowledge level have no core reset, and it is not carried out again after the reset, even while ``reg_req`` is still high. A WEIGHT_INDEX, BIAS or SCALE write that the core answered without ``reg_err`` has stored its word, also when ``rst_n`` is asserted in the next ``clk`` cycle. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
+     - Every ``clk`` register is cleared: the register file returns to its reset values (disabled, window closed, 640 x 480, depth shift 0), the frame in progress is abandoned and output beats that have not left are dropped. Weight words and the BIAS and SCALE tables keep their contents. A register access that the core has not yet answered stalls with ``reg_ack`` low and completes after the reset ends, acting on the reset values, so a window-register write is then refused. Such an access has had no effect before the reset either: a WEIGHT_DATA write that is then refused leaves its staging word as it was. One that the core answered before the reset completes with the read data and error it was given, because the crossing data registers and the acknowledge level have no core reset, and it is not carried out again after the reset, even while ``reg_req`` is still high. A WEIGHT_INDEX, BIAS or SCALE write that the core answered without ``reg_err`` has stored its word, also when ``rst_n`` is asserted in the next ``clk`` cycle. From the first ``clk`` cycle after the internal reset ends, input beats are accepted and discarded, as in the disabled state.
    * - ``reg_rst_n`` alone
      - The register port front end is cleared and ``reg_ack`` is held low. An access under way is abandoned: a write may or may not have taken effect, and is never partly done, because the crossing data registers have no reset and change only on the handshake. The host may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and that access completes normally once the core side has seen the abandoned request fall. The datapath and the register file are not affected.
    * - ``tap_trst_n``

@@ -860,7 +860,7 @@ Each low-duty group stands behind a ``dfu_clock_gate`` of its own, whose enable 
    * - weight staging words (``u_regs``)
      - 256
      - 8
-     - a write of the word
+     - a write of the word, with the core reset high
    * - sequencer positions, stripe geometry, slot flags
      - 192
      - 3

@@ -58,7 +58,7 @@ Runs
      - interface: Output stream, Requests that meet
      -
    * - ``+test=reset_core``
-     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, a CONTROL write and a GEOMETRY write under way across ``rst_n``, and a CONTROL write that the core has answered before a 4.6 ns ``rst_n`` pulse that ends while the request is still crossing back, which must not be carried out again. A frame after the reset must match the model with the weights and parameters loaded before it. Then WEIGHT_INDEX writes of word 118, with word 118 cleared before each, and ``rst_n`` asserted 2 to 6 ``clk`` edges after the request is taken. A write refused after the reset must return no read data, and each write answered without ``reg_err`` is checked by a frame against the model. Both outcomes must occur.
+     - Power-up with random beats already offered, frame starts included, and then enabled without a frame start: nothing may be processed. ``rst_n`` in mid-frame with a read under way, a read in the first ``reg_clk`` cycle after ``rst_n``, a CONTROL write and a GEOMETRY write under way across ``rst_n``, and a CONTROL write that the core has answered before a 4.6 ns ``rst_n`` pulse that ends while the request is still crossing back, which must not be carried out again. A frame after the reset must match the model with the weights and parameters loaded before it. Then WEIGHT_INDEX writes of word 118, with word 118 cleared before each, and ``rst_n`` asserted 2 to 6 ``clk`` edges after the request is taken. A write refused after the reset must return no read data, and each write answered without ``reg_err`` is checked by a frame against the model. Then writes to WEIGHT_DATA3 and to BIAS[5], neither of which has a reset, with ``rst_n`` asserted 2 to 6 ``clk`` edges after the request is taken, each read back after the reset: a write refused after the reset must have left the old value, and one answered without ``reg_err`` must have stored the new one. For WEIGHT_INDEX, WEIGHT_DATA3 and BIAS[5] alike, both outcomes must occur.
      - interface: Operating states, Resets
      - 11, 12, 14
    * - ``+test=reset_regport``
