@@ -103,10 +103,11 @@ include tools/mutants.mk
 $(sort $(BUILD)/logs $(BUILD)/reports $(SYNTH_BUILD)/logs $(SYNTH_BUILD)/reports):
 	mkdir -p $@
 
-# the compact die takes the standard die's netlist as synthesis wrote it
+# the compact die takes the standard die's netlist as synthesis wrote it; the copy follows the netlist's content, also
+# when the standard netlist is held old (make -o), as the release's sign-off does while both layouts run side by side
 ifneq ($(BUILD),$(SYNTH_BUILD))
-$(BUILD)/synth.v: $(SYNTH_BUILD)/synth.v | $(BUILD)/logs $(BUILD)/reports
-	cp $< $@
+$(BUILD)/synth.v: $(SYNTH_BUILD)/synth.v FORCE | $(BUILD)/logs $(BUILD)/reports
+	@cmp -s $< $@ || { cp $< $@; echo "copied $< to $@"; }
 endif
 
 # synthesis
