@@ -17,14 +17,14 @@ LAYOUT_GRADE = 1000mhz
 GRADES = 1000mhz
 # one scan protocol, at the die's only grade
 STIL_GRADES = 1000mhz:$(DESIGN).stil
-LAYOUT_IDENTITY = tools/layout_1_6_compact.txt
+LAYOUT_IDENTITY = tools/layout_1_7_compact.txt
 CHECKS_DIR = build/checks_compact
 SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_compact.toml
 SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_compact/report.json
 PICTURE = doc/layout_compact.png
 PIN_TABLE = doc/pins_compact.rst
 POWER_SOURCES = flow/power_sources_compact.toml
-IDENTITY_LABEL = release 1.6, compact die
+IDENTITY_LABEL = release 1.7, compact die
 else ifeq ($(DIE),standard)
 BUILD ?= build/$(DESIGN)
 SYNTH_BUILD = $(BUILD)
@@ -36,7 +36,7 @@ LAYOUT_GRADE = 1200mhz
 GRADES = 1200mhz 1000mhz
 # the 1.2 GHz grade's protocol is the one without a suffix
 STIL_GRADES = 1200mhz:$(DESIGN).stil 1000mhz:$(DESIGN)_1000mhz.stil
-LAYOUT_IDENTITY = tools/layout_1_6.txt
+LAYOUT_IDENTITY = tools/layout_1_7.txt
 CHECKS_DIR = build/checks
 # the 1.2 GHz grade first, then the 1.0 GHz grade on the same layout, one sign-off run at a time
 SIGNOFF_CONFIGS ?= signoff/kobellite_dfu_1200mhz.toml signoff/kobellite_dfu.toml
@@ -44,7 +44,7 @@ SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)_1200mhz/report.json build/signoff/$(D
 PICTURE = doc/layout.png
 PIN_TABLE = doc/pins.rst
 POWER_SOURCES = flow/power_sources.toml
-IDENTITY_LABEL = release 1.6
+IDENTITY_LABEL = release 1.7
 else
 $(error DIE is standard or compact, not $(DIE))
 endif
