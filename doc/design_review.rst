@@ -352,3 +352,23 @@ Three faults were found in release 1.5 after its sign-off, two in the function a
      - medium
      - The bumps stand on a square array of 50 um with the nets alternating along rows and columns, 4 by 4 on the standard die and 3 by 3 on the compact die. The M9 straps stand in pairs 3 um apart, so that every pad covers two straps of each net. The drop-in check holds the supply pins and feed points to the committed abstract and feed points, and the outline and signal pins to release 1.2's.
      - sign-off's static drop on all three configurations (runs 53, 54, 56 and 58); the drop-in check, seen to fail on release 1.2's supply pins and feed points
+
+Release 1.7 repair
+------------------
+
+One fault of the register port's rules was found in release 1.6 after its sign-off. The specification's testbench was extended with its case, which failed on release 1.6's RTL at both grades (run 61).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A WEIGHT_DATA write refused after a core reset has already changed its staging word. With the window open, a write whose access edge ends the cycle in which ``rst_n`` is asserted is not answered, because the port answers only with the core reset high, and is refused after the reset. The staging word's gate was enabled from the port's issued register and the window register, which clear only at that edge, so the word took the write data there.
+     - minor
+     - Every write enable of the register file takes the core reset high, the same condition as the port's answer, so an access acts at an edge only if it is answered there. The registers with a reset already took the reset at that edge, and the BIAS and SCALE tables load from pulses that are set only with the reset high and always complete.
+     - the ``reset_core`` run: WEIGHT_DATA3 and BIAS[5] writes with ``rst_n`` 2 to 6 ``clk`` edges after the request, each read back after the reset, with both outcomes required (runs 61, 62 and 64)
