@@ -583,7 +583,7 @@ Each bump feeds the two M9 straps of its own net under its pad (Power grid). Sig
 
 The specification allows 3% per rail at 1.25 times the power of the sustained workload. Static drop is proportional to the current, and sign-off therefore judges 2.4% at the workload's power, at SS. The SRAMs count 3 mW for each 64x256, 1 mW for each 256x64 and 0.5 mW for the 256x32, added to the clock power that their views state, which keeps the count at or above the specification's. The limit is the block's own share, and the chip's drop comes on top of it.
 
-.. list-table:: Static drop at SS, sign-off run 56
+.. list-table:: Static drop at SS, sign-off run 64
    :header-rows: 1
 
    * - figure
@@ -598,18 +598,18 @@ The specification allows 3% per rail at 1.25 times the power of the sustained wo
    * - limit at the workload's power
      - 2.4%, 15.1 mV
      - 2.4%, 15.1 mV
-   * - current at 1.0 GHz, 29.69 mW at 0.63 V
-     - 47.1 mA, 5.89 mA a bump
-     - 47.1 mA, 5.89 mA a bump
+   * - current at 1.0 GHz, 29.85 mW at 0.63 V
+     - 47.4 mA, 5.92 mA a bump
+     - 47.4 mA, 5.92 mA a bump
    * - worst drop at 1.0 GHz
-     - 8.17 mV, 1.30%
-     - 5.51 mV, 0.88%
-   * - current at 1.2 GHz, 35.29 mW at 0.63 V
-     - 56.0 mA, 7.00 mA a bump
-     - 56.0 mA, 7.00 mA a bump
+     - 8.19 mV, 1.30%
+     - 5.55 mV, 0.88%
+   * - current at 1.2 GHz, 35.49 mW at 0.63 V
+     - 56.3 mA, 7.04 mA a bump
+     - 56.3 mA, 7.04 mA a bump
    * - worst drop at 1.2 GHz
-     - 9.75 mV, 1.55%
-     - 6.58 mV, 1.04%
+     - 9.78 mV, 1.55%
+     - 6.62 mV, 1.05%
 
 The worst drop of each rail lies at the weight banks on the east edge, whose current crosses the M7 to M9 mesh to the nearest bumps of its net. Power and drop rest on the SRAMs' stated figures and are estimates for that part.
 
@@ -811,7 +811,7 @@ Each lever was taken only where a path report called for it (runs/, records 26 a
      - sign-off's port skew 17.8 ps against 41.7 ps (5% of 0.833 ns), tree skew 32.0 ps at SS
    * - setup repair on the global routes aimed at +26 ps instead of +10 ps (``route_setup_margin``)
      - yes, from release 1.6
-     - the first layout of release 1.6's netlist gave +15.1 ps at SS at sign-off, on ``s_axis_tvalid`` to ``u_unpack.beat_data``, and the flow's +17.8 ps routed on MAC column paths (record 36)
+     - the first layout of release 1.6's netlist gave +15.1 ps at SS at sign-off, on ``s_axis_tvalid`` to ``u_unpack.beat_data``, and the flow's +17.8 ps routed on MAC column paths; with the lever, sign-off gave +20.4 ps in run 56 and +26.6 ps in run 64 (records 36 and 37)
 
 The output buffer keeps two entries and its asynchronous reset mask, so its stop point, ``output_space`` and STATUS.output_stall are those of release 1.2. Only the count's next state is written differently: ``m_axis_tready`` selects between the count after a pop and the count kept, each made from the push term without it (``rtl/dfu_out_stream.v``). The read pointer's toggle on a pop and the data path are unchanged.
 
@@ -1081,14 +1081,14 @@ A rail's current is shared by five VDD or four VSS bumps, against eight on the s
    :header-rows: 1
 
    * - figure
-     - standard die at 1.0 GHz, sign-off run 56
-     - compact die, sign-off run 60
+     - standard die at 1.0 GHz, sign-off run 64
+     - compact die, sign-off run 64
    * - power on the sustained window
-     - 29.69 mW
-     - 29.30 mW (goal 29.6 mW)
+     - 29.85 mW
+     - 29.18 mW (goal 29.6 mW)
    * - current a rail
-     - 47.1 mA
-     - 46.5 mA
+     - 47.4 mA
+     - 46.3 mA
    * - bumps, VDD and VSS
      - 8 and 8
      - 5 and 4
@@ -1096,14 +1096,14 @@ A rail's current is shared by five VDD or four VSS bumps, against eight on the s
      - 48 and 48
      - 30 and 24
    * - current a bump, VDD and VSS
-     - 5.89 mA on each
-     - 9.30 and 11.6 mA
+     - 5.92 mA on each
+     - 9.26 and 11.6 mA
    * - worst drop on VDD
-     - 8.17 mV, 1.30%
-     - 8.52 mV, 1.35%
+     - 8.19 mV, 1.30%
+     - 8.50 mV, 1.35%
    * - worst drop on VSS
-     - 5.51 mV, 0.88%
-     - 11.6 mV, 1.84%
+     - 5.55 mV, 0.88%
+     - 11.65 mV, 1.85%
    * - limit at the workload's power
      - 15.1 mV, 2.4%
      - 15.1 mV, 2.4%
