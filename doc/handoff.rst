@@ -1,87 +1,82 @@
 Kobellite-DFU hand-off
 ======================
 
-Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist, both of release 1.6. The standard die is placed twice by the chip with two sensor pairs, once for each pair, and the compact die once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 56, whose routed DEF and netlist are those that ``tools/layout_1_6.txt`` identifies. The compact die's views go into ``build/handoff_compact/``, from the layout of sign-off run 60, which ``tools/layout_1_6_compact.txt`` identifies. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on these two layouts, on the standard one by ``make handoff`` or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die, each measured on its own layout.
+Kobellite-DFU is handed over as one flat hardened block, ``kobellite_dfu``, in two layouts of one netlist, both of release 1.7. The standard die is placed twice by the chip with two sensor pairs, once for each pair, and the compact die once by a cost-reduced chip with one sensor pair. ``make handoff`` writes the views of both dies from their signed-off routed databases, checks the constraints and the timing models against each routed block, and ends each die's views with a manifest. The standard die's views go into ``build/handoff/``, from the layout of sign-off run 64, whose routed DEF and netlist are those that ``tools/layout_1_7.txt`` identifies. The compact die's views go into ``build/handoff_compact/``, from the compact layout of the same run, which ``tools/layout_1_7_compact.txt`` identifies. The committed views are in ``views/`` for the standard die and in ``views/compact/`` for the compact die. Every figure in this document was measured on these two layouts, on the standard one by ``make handoff`` or by the target that its line names, unless the line names the sign-off run or the earlier release that it comes from. The compact die's figures are in the section Compact die, each measured on its own layout.
 
 The ports, registers, resets, TAP and BIST are specified in the Kobellite-DFU interface document. This document adds what the chip team and the test engineer need beyond it.
 
-Release 1.6
+Release 1.7
 -----------
 
-Release 1.6 is the design at commit d40ed6e, release 1.5 with these changes:
+Release 1.7 is release 1.6 (commit d40ed6e) with one repair of the register file. A register write now acts at a ``clk`` edge only when the register port answers it at that edge, so a WEIGHT_DATA write that meets the start of a core reset, and is refused after the reset, leaves its staging word unchanged (Kobellite-DFU interface, Resets). Both dies were laid out again from synthesis, so every mask is new. The outline, every signal pin's layer, shape and place, the pin order, the supply pins, the bumps and the places of the ten macros are those of release 1.6 on both dies. On the standard die the outline, signal pins and pin order are still those of release 1.2, which ``make check_dropin`` compares with release 1.2's abstract in ``views/release_1_2/``. The register map, the ID register and the IDCODE are unchanged.
 
-* Outside a frame, the input stream stays closed while a load is requested or the load window is open, so a frame start offered then waits through the window. A frame start accepted up to the edge at which the CONTROL write acts still starts its frame, and the window opens after that frame (Kobellite-DFU interface, Load window and Requests that meet).
-* A WEIGHT_INDEX write that the core has answered without ``reg_err`` stores its word, also when ``rst_n`` is asserted in the next ``clk`` cycle (Kobellite-DFU interface, Resets).
-* The bumps stand on a square array of 50 um pitch (Supplies and bumps). The supply pins of the abstract therefore move, and the chip's bump map for the standard die differs from that of releases 1.2 and 1.4.
-* Both dies were laid out again from synthesis, so every mask is new. The outline, every signal pin's layer, shape and place, the pin order and the places of the ten macros are unchanged on both dies. On the standard die they are those of release 1.2, which ``make check_dropin`` compares with release 1.2's abstract in ``views/release_1_2/``.
+Release 1.7 keeps release 1.6's changes: the input stream stays closed while a load is requested or the load window is open, a WEIGHT_INDEX write that the core has answered stores its word even when ``rst_n`` is asserted in the next ``clk`` cycle, and the bumps stand on the square array of 50 um pitch (Supplies and bumps). The chip's bump map for the standard die therefore differs from that of releases 1.2 to 1.5.
 
-The register map, the ID register and the IDCODE are unchanged.
-
-.. list-table:: Release 1.5 against release 1.6
+.. list-table:: Release 1.6 against release 1.7
    :header-rows: 1
 
    * - figure
-     - standard die, release 1.5
      - standard die, release 1.6
-     - compact die, release 1.5
+     - standard die, release 1.7
      - compact die, release 1.6
+     - compact die, release 1.7
    * - power at the sustained workload, SS, 1.2 GHz grade (mW)
-     - 35.22
      - 35.29
+     - 35.49
      -
      -
    * - power at the sustained workload, SS, 1.0 GHz (mW)
-     - 29.62
      - 29.69
-     - 29.12
+     - 29.85
      - 29.30
+     - 29.18
    * - worst setup slack at SS, 1.2 GHz grade (ps)
-     - +24.8
      - +20.4
+     - +26.6
      -
      -
    * - worst setup slack at SS, 1.0 GHz (ps)
-     - +191.8
      - +187.4
-     - +27.3
+     - +193.6
      - +27.9
+     - +27.1
    * - worst hold slack at FF (ps)
      - +10.3
-     - +10.3
-     - +10.4
+     - +11.2
      - +11.1
+     - +11.9
    * - static drop on the worse rail, 1.2 GHz grade
-     - 0.94% (VSS)
+     - 1.55% (VDD)
      - 1.55% (VDD)
      -
      -
    * - static drop on the worse rail, 1.0 GHz
-     - 0.79% (VSS)
      - 1.30% (VDD)
-     - 1.15% (VSS)
+     - 1.30% (VDD)
      - 1.84% (VSS)
+     - 1.85% (VSS)
    * - standard cells, fill and tap cells aside
-     - 44,269
      - 45,002
-     - 43,963
+     - 44,712
      - 44,353
+     - 44,825
    * - leakage at SS, SRAMs included (mW)
-     - 1.578
      - 1.583
-     - 1.498
+     - 1.590
      - 1.505
+     - 1.518
    * - SLVT cells
-     - 1,274 (2.9%)
      - 1,366 (3.0%)
-     - 255 (0.6%)
+     - 1,402 (3.1%)
      - 316 (0.7%)
+     - 347 (0.8%)
 
-Release 1.5's figures are those of sign-off run 39 for the standard die, whose layout release 1.5 kept from release 1.4, and of run 47 for the compact die. Release 1.6's are those of runs 56 and 60. The cell counts and the SLVT shares come from ``make cell_flavours`` on each layout, and the leakage is sign-off's. The drop is higher than in release 1.5 because each net has fewer bumps on the 50 um array.
+Release 1.6's figures are those of sign-off run 56 for the standard die and run 60 for the compact die, and release 1.7's those of sign-off run 64 for both. The cell counts and the SLVT shares come from ``make cell_flavours`` on each layout, and the leakage is sign-off's.
 
 Release 1.4
 -----------
 
-Release 1.4 (commit 8a657f6) is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). Release 1.6 keeps both of its changes:
+Release 1.4 (commit 8a657f6) is a new layout of release 1.3's function (commit cb8acdb) that gives back the power which the 1.2 GHz grade cost (Kobellite-DFU plan, Power recovery). Release 1.7 keeps both of its changes:
 
 * 85 new clock gates, each a ``dfu_clock_gate``, stop the clock of 2,322 flops that sat on the root clock and load in few cycles of the sustained workload. The block now holds 245 clock gates.
 * A stage on the routed database (``flow/power_recovery.tcl``) swaps SLVT cells to LVT and LVT cells to RVT, outside the clock network, wherever setup and hold keep the stage's floors in every mode at both corners.
@@ -155,11 +150,11 @@ The standard die is sorted into two grades. They differ in the core clock, its c
      - ``kobellite_dfu_1000mhz.stil``
      - ``signoff/kobellite_dfu.toml``
 
-``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a part of release 1.6 from one of releases 1.2 to 1.5. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
+``reg_clk``, ``tap_tck``, the shift clock, the uncertainties and every port budget in absolute time are the same in both. The ID register and the IDCODE are those of release 1.2, so the grade is told apart by the chip's test program alone, and software cannot tell a part of release 1.7 from one of releases 1.2 to 1.6. The register map is release 1.2's, with STATUS.output_stall and STATUS.input_late.
 
-The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints, and their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_6.txt`` (``make identity_check``).
+The timing models, abstract, chain definitions and spare list serve both grades. The models are written with the 1.2 GHz constraints, and their arcs do not depend on the period. The balancing window in ``sdc/clock_insertion.txt`` is the 1.2 GHz grade's, which holds at 1.0 GHz as well, since no port's slack shrinks with a longer period. The 654 spare cells are all free, and each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, so that a later metal change can chain it without a lockup latch (Spare cells). The released layout's identity, the base of any later metal ECO, is ``tools/layout_1_7.txt`` (``make identity_check``).
 
-Release 1.5 (commit c9d4b53), release 1.4 (commit 8a657f6), release 1.3 (commit cb8acdb) and release 1.2 (commit 5bf091a) keep their views and their hand-off description at their commits, and ``make handoff`` there builds them.
+Release 1.6 (commit d40ed6e), release 1.5 (commit c9d4b53), release 1.4 (commit 8a657f6), release 1.3 (commit cb8acdb) and release 1.2 (commit 5bf091a) keep their views and their hand-off description at their commits, and ``make handoff`` there builds them.
 
 Views
 -----
@@ -216,9 +211,9 @@ Views
      - size and SHA-256 of each view, the commit, the sign-off reports of both grades and the checks' results
      - ``scripts/handoff_manifest.py``
 
-The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. In sign-off run 56 both configurations' ``rebuilt`` checks found no committed file that differed from the one just built. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
+The abstract, the two timing models, the chain definitions, both STIL protocols and the spare list are also committed in ``views/`` (``make views`` copies them there), and sign-off's ``rebuilt`` check holds them to the copies just built. In sign-off run 64 both configurations' ``rebuilt`` checks found no committed file that differed from the one just built. The build is deterministic: two builds of the hand-off from the same database gave byte-equal views and parasitics. ``make signoff`` writes these seven files before its sign-off runs. The manifest needs the report of each grade's run (``build/signoff/kobellite_dfu_1200mhz/report.json`` and ``build/signoff/kobellite_dfu/report.json``) and refuses a report whose DEF or GDS hash differs from the layout handed over, so the release order is ``make signoff``, then ``make handoff``, then the sign-off command with ``--release``.
 
-The GDS carries cell fill only: 23,563 filler cells, 47,848 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros.
+The GDS carries cell fill only: 23,327 filler cells, 48,057 decap cells and 3,769 tap cells, and no metal fill, which the kit's deck does not ask for. The ten SRAM cells are empty in it, because the kit ships no layout for the fakeram macros.
 
 Outline and pins
 ----------------
@@ -272,22 +267,22 @@ The M9 straps are 1.6 um wide and stand in VSS and VDD pairs 3 um apart, one pai
      - 1.0 GHz grade
      - 1.2 GHz grade
    * - power at the sustained workload, SS, one block (mW)
-     - 29.69
-     - 35.29
+     - 29.85
+     - 35.49
    * - of which the SRAMs (mW)
-     - 20.24
-     - 24.03
+     - 20.23
+     - 24.02
    * - current a rail at 0.63 V, and a bump (mA)
-     - 47.1 and 5.9
-     - 56.0 and 7.0
+     - 47.4 and 5.9
+     - 56.3 and 7.0
    * - static drop on VDD at that power
-     - 1.30% (8.17 mV)
-     - 1.55% (9.75 mV)
+     - 1.30% (8.19 mV)
+     - 1.55% (9.78 mV)
    * - static drop on VSS at that power
-     - 0.88% (5.51 mV)
-     - 1.04% (6.58 mV)
+     - 0.88% (5.55 mV)
+     - 1.05% (6.62 mV)
 
-The figures are those of sign-off run 56 on the sustained window of the workload. The worst drop of each rail lies at the weight banks on the east edge. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
+The figures are those of sign-off run 64 on the sustained window of the workload. The worst drop of each rail lies at the weight banks on the east edge. The drop is judged against the specification's 2.4% at 1.0 times the power (3% at 1.25 times). The figures rest on the SRAMs' stated figures (3 mW for each 64x256, 1 mW for each 256x64, 0.5 mW for the 256x32, and 1.2 times these at 1.2 GHz) added to the clock power of their views, and are estimates for that part. The drop is the block's own and comes on top of the chip's.
 
 Port timing
 -----------
@@ -340,49 +335,49 @@ The core clock tree is built from the ``clk`` pin on the south edge. ``scripts/c
      - reference, late
    * - func, bist
      - SS
-     - 13,431
-     - 228.5
-     - 248.7
-     - 269.4
-     - 40.9
-     - 208.3
-     - 249.4
+     - 13,379
+     - 234.7
+     - 251.8
+     - 265.6
+     - 30.9
+     - 212.7
+     - 251.8
    * - shift, capture
      - SS
-     - 13,487
-     - 228.5
-     - 248.7
-     - 269.4
-     - 40.9
-     - 208.3
-     - 249.4
+     - 13,432
+     - 234.7
+     - 251.8
+     - 265.6
+     - 30.9
+     - 211.2
+     - 253.2
    * - func, bist
      - FF
-     - 13,431
-     - 137.4
-     - 152.9
-     - 166.1
-     - 28.7
-     - 128.5
-     - 152.3
+     - 13,379
+     - 142.5
+     - 154.4
+     - 165.4
+     - 22.9
+     - 130.9
+     - 153.6
    * - shift, capture
      - FF
-     - 13,487
-     - 137.4
-     - 152.8
-     - 166.1
-     - 28.7
-     - 128.7
-     - 152.4
+     - 13,432
+     - 141.1
+     - 154.3
+     - 165.4
+     - 24.3
+     - 130.6
+     - 154.8
 
-In func and bist the reference register is ``u_weight_store.g_bank[1].u_collar.pin_write_data[39]``, and in shift and capture ``u_weight_store.g_bank[1].u_collar.pin_write_data[232]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.data_shift[23]`` in every mode, 112.1 to 132.3 ps from the ``tap_tck`` pin at SS and 69.2 to 80.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_write``, 145.1 to 170.0 ps from its pin at SS and 85.1 to 98.3 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
+In func and bist the reference register is ``u_requant.g_channel[5].bias[18]``, and in shift and capture ``u_window_input.top_row[2][20]``, in both grades. The ``tap_tck`` budgets count from ``u_tap.data_shift[6]`` in every mode, 111.3 to 131.4 ps from the ``tap_tck`` pin at SS and 68.7 to 80.0 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_data[15]``, 127.2 to 150.1 ps from its pin at SS and 73.1 to 84.8 ps at FF. ``reg_clk`` and ``tap_tck`` are asynchronous to ``clk`` and need no balancing with it.
 
-Sign-off measures the core clock skew in its own way, and run 56 reported 35.9 ps at both grades. Its port-register skew at SS was 15.1 ps in func, capture and bist against the 1.2 GHz grade's bar of 41.7 ps (5% of 0.833 ns), and 17.5 ps in shift.
+Sign-off measures the core clock skew in its own way, and run 64 reported 31.6 ps at both grades. Its port-register skew at SS was 13.0 ps in func and bist and 12.9 ps in capture, against the 1.2 GHz grade's bar of 41.7 ps (5% of 0.833 ns), and 17.5 ps in shift.
 
 Balancing with the chip
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 228.9 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 228.9 = 121.1 ps after its root.
+Every ``clk`` port budget counts from the reference register, so the ports meet their budgets when the neighbours' registers see the ``clk`` edge at the same time as that register. Its functional latency at SS is 232.2 ps, midway between early and late. The frame store and the perception fabric balance to 350 ps, so the chip's tree should deliver ``clk`` to the block's pin 350 - 232.2 = 117.8 ps after its root.
 
 The window comes from the functional port slacks with the port delays counted from the clock edge at the block's pin (``timing/block_SS.txt`` and ``block_FF.txt``). As the neighbours' edge comes later, an input loses setup slack and gains hold slack by the same amount, and an output does the reverse. The earliest and latest edge below are the bounds that every ``clk`` port of the input and output streams and of the scan ports keeps. They include the block's derates and the constraints' uncertainty, and the chip's own variation on its tree must fit inside the window.
 
@@ -396,19 +391,19 @@ The window comes from the functional port slacks with the port delays counted fr
      - window about the reference
      - chip's insertion at the pin
    * - SS
-     - 228.9
-     - 182.0 (``s_axis_tready`` setup)
-     - 266.9 (``m_axis_tready`` setup)
-     - -46.9 to +38.1
-     - 121.1, within 83.1 to 168.0
+     - 232.2
+     - 193.2 (``s_axis_tready`` setup)
+     - 272.0 (``m_axis_tready`` setup)
+     - -39.0 to +39.8
+     - 117.8, within 78.0 to 156.8
    * - FF
-     - 140.4
-     - 102.7 (``m_axis_tready`` hold)
-     - 230.7 (``s_axis_tready`` hold)
-     - -37.7 to +90.3
+     - 142.2
+     - 111.6 (``m_axis_tready`` hold)
+     - 230.5 (``s_axis_tready`` hold)
+     - -30.6 to +88.3
      - no neighbours' figure at FF
 
-At SS the chip's insertion to the pin may therefore lie anywhere from 83.1 to 168.0 ps, with 121.1 ps as its target. The window is 85.0 ps wide, since the port slacks are those of the 833 ps period. At FF the neighbours' edge must come 102.7 to 230.7 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.61), the target gives an edge near 141 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
+At SS the chip's insertion to the pin may therefore lie anywhere from 78.0 to 156.8 ps, with 117.8 ps as its target. The window is 78.8 ps wide, since the port slacks are those of the 833 ps period. At FF the neighbours' edge must come 111.6 to 230.5 ps after the block's pin. If the chip's tree and the neighbours' scale from SS to FF as the block's own tree does (by about 0.61), the target gives an edge near 142 ps at FF, inside that window. ``sdc/clock_insertion.txt`` holds these figures as ``make handoff`` writes them. The timing models give the tree of each clock at each corner as well (``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk``, ``reg_clk`` and ``tap_tck``).
 
 Timing models
 -------------
@@ -424,11 +419,11 @@ Each model is written in a session of its own corner, from the functional constr
      - slacks compared
      - worst difference
    * - SS
-     - 298
-     - 0.51 ps (``scan_out[4]``)
+     - 299
+     - 0.55 ps (``scan_out[4]``)
    * - FF
      - 298
-     - 0.31 ps (``scan_out[1]``)
+     - 0.37 ps (``s_axis_tready``)
 
 The check failed, as it should, when one block slack was moved by 3 ps. That case was run on an earlier release and not again, since the check has not changed since release 1.1. The models are of the functional mode only.
 
@@ -442,7 +437,7 @@ Constraints
 
 ``sdc/MODE.sdc`` is ``constraints/MODE.sdc`` with the objects that the project's constraints find by search written out by name: the outputs of the test mode register for the case analysis, and the reference pin of each clock's port budgets, chosen at SS on this layout. They need no helper script. ``scripts/check_sdc.tcl`` reads each against the routed netlist in the open static timer with the kit's own libraries, as a chip team would, and fails on any message of the timer, on any register clock pin that no clock reaches and on any unconstrained endpoint. Instances named ``spare_*`` are left out of both counts, since free spares have their inputs tied, and the number of pins left out is printed. A spare that a change has taken into use is named in the used list (see Spare cells) and counted like every other cell. All four modes of both grades were read with no message, no unclocked register and no unconstrained endpoint, and no spare pin had to be left out.
 
-The check failed, as it should, in each of the cases below, which were run on earlier releases and not on release 1.6, since the check has not changed since release 1.2:
+The check failed, as it should, in each of the cases below, which were run on earlier releases and not on release 1.7, since the check has not changed since release 1.2:
 
 * a copy of the 1.2 GHz functional constraints with ``m_axis_tready`` renamed, which gave two messages on release 1.4
 * a copy with one port renamed, and one with one pin renamed
@@ -464,7 +459,7 @@ The block's TAP follows the controller, instruction register, BYPASS and IDCODE 
 Scan test
 ---------
 
-Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops (11,613 in all, three chains of 725), with 1,751 lockup latches where a chain passes from one clock branch to another. 2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
+Every register outside the TAP and the reset synchronizers is on one of 16 chains, ``scan_in[k]`` to ``scan_out[k]``, of 725 or 726 scan flops (11,613 in all, three chains of 725), with 1,696 lockup latches where a chain passes from one clock branch to another. 2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux. A chain takes the flops of one clock branch that lie in one tile of the core (8.64 um square behind a clock gate or the test clock mux, 10.8 um on the root clock) as one run, and orders the runs by placement. All flops capture on the rising edge of ``clk``. The lockup latches (``DLLx1``) are open while ``clk`` is low, so a flop after one takes the bit of the cycle before.
 
 Scan entry and shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -486,25 +481,25 @@ For a capture the tester lowers ``scan_en`` and gives one or more ``clk`` pulses
      - SS
      - FF
    * - ``scan_en`` arrival at its pins after its port edge
-     - 128.6 to 1,708.4
-     - 64.3 to 818.0
+     - 117.4 to 990.6
+     - 58.3 to 470.4
    * - ``clk`` latency at the clock pins of those flops and gates
-     - 114.5 to 267.4
-     - 74.5 to 166.1
+     - 115.0 to 265.6
+     - 72.7 to 165.4
    * - required from a ``scan_en`` edge to the next ``clk`` edge
-     - 1,589.3
-     - 751.2
+     - 941.6
+     - 435.6
    * - required from a ``clk`` edge to the next ``scan_en`` edge
-     - 119.4
-     - 93.7
+     - 146.0
+     - 109.0
    * - ``scan_en_setup_before_clk``
-     - 1,690
+     - 1,050
      -
    * - ``scan_en_hold_after_clk``
-     - 220
+     - 250
      -
 
-The setup figure is set at ``u_weight_store.g_bank[1].u_collar.pin_write_data[95]`` and the hold figure at ``u_mac_array.g_column[2].u_column.operand_column[12]``, at both corners. The spread of nearly 1.6 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
+The setup figure is set at the clock gate ``u_requant.g_channel[33].u_bias_gate.u_icg`` and the hold figure at ``u_mac_array.g_column[0].u_column.operand_column[15]``, at both corners. The spread of nearly 0.9 ns in the arrival at SS is a weak point of the layout. Its ``scan_en`` tree is built for slew and load by the placement stage's electrical repair and is not balanced. It costs only test time, because the tester places the ``scan_en`` edges between the pulses.
 
 The block's at-speed capture timing (``constraints/capture.sdc``) takes the register port inputs as constants, so the chip's patterns must hold ``reg_rst_n`` high and ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` low through every capture. A pattern that moves them is not covered by the block's timing. ``rst_n`` reaches the registers through the synchronizers' scan bypass and may be a pattern input, but it must be held still around each capture. The TAP must not leave Run-Test/Idle, or the test mode may change.
 
@@ -605,9 +600,9 @@ Each clock pulse returns low at the end of its cycle, so the inputs change on th
 
 Every procedure fixes the TAP in Run-Test/Idle (``tap_trst_n`` high, ``tap_tms``, ``tap_tdi`` and ``tap_tck`` low), ``rst_n`` and ``reg_rst_n`` high, ``reg_clk`` low, and the register port inputs low. It also sets every output to X at its start and before the capture pulses, because a tester compares an output in every vector until its waveform character changes. ``rst_n`` could be a pattern input, because it reaches the registers through the synchronizers' bypass, but it is held to keep its asynchronous edges away from the capture pulses.
 
-``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.6 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and in sign-off run 56 a copy of the 1.2 GHz protocol with the first cell of chain 8 renamed failed it. Copies with one lockup annotation of chain 3 dropped, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
+``scripts/check_stil.py`` parses the STIL file on its own and compares it with the chain definitions: chain count, names, ports, lengths, cell order, inversions, lockup latches and holds. It fails a vector that inherits a measure from an earlier vector instead of setting it. It runs the TAP state machine over ``test_setup`` and requires the instruction and data of the chain definitions and an end in Run-Test/Idle. Given the scan enable timing, it measures each ``scan_en`` edge against the ``clk`` rises around it in every pair of procedures that can follow each other. ``make handoff`` keeps the file only when the check passes, and the manifest gives its result. ``make check`` runs the same comparison on the committed views in under a second. Both protocols of release 1.7 passed it, with ``scan_en`` leading ``clk`` by 10,416 ps and trailing it by 417 ps at 1.2 GHz (10,500 and 500 ps at 1.0 GHz), and in sign-off run 64 a copy of the 1.2 GHz protocol with the first cell of chain 8 renamed failed it. Copies with one lockup annotation of chain 3 dropped, one inversion mark or output mask dropped, and one scan output, register port hold or TEST_MODE bit changed each failed the check on earlier releases' views, as did a hold figure of 900 ps.
 
-The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.6 all 23,235 compares of ``kobellite_dfu.stil`` passed in the project checks of sign-off run 56. In the same run a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The other broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again: one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
+The STIL replay (``make stil_replay``, and in ``make routed_simulations`` on the hand-off's file) runs the protocol itself on a netlist. ``tests/stil/replay.py`` reads the file with the same reader as the check and expands ``test_setup``, then three ``load_unload`` calls of random bits with a ``capture`` between them, into timed events at the waveform tables' times. Every strobe of an ``L`` or ``H`` is compared, and the expected scan outputs come only from each chain's ``ScanLength`` and ``ScanInversion`` in the file, so the replay holds the file to the netlist rather than to the chain definitions. On the routed netlist of release 1.7 all 23,235 compares of ``kobellite_dfu.stil`` passed in the project checks of sign-off run 64. In the same run a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The other broken copies were run on the 1.0 layout (sign-off runs 16 and 17) and not again: one whose data scan loads 2'b00 failed 10,166 compares, and one whose ``load_unload`` fixes ``scan_en`` low failed all of them. ``capture_clk`` and ``launch_capture`` are not replayed, because what they capture is known only to a pattern tool.
 
 BIST
 ~~~~
@@ -631,9 +626,9 @@ The spares that a change has used are named in a text file, one instance a line,
 Compact die
 -----------
 
-The compact die is a second layout of the standard die's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of the standard die, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_6_compact.txt``.
+The compact die is a second layout of the standard die's netlist, for a cost-reduced chip with one sensor pair (Kobellite-DFU plan, Compact die). It carries the same cell name, ``kobellite_dfu``, the same RTL and synthesized netlist, and so the same ports, memories, clock gates, chains, BIST, TAP, ID register and IDCODE. Its function at the ports and its register map are those of the standard die, and the testbench checks the ID and the IDCODE on it as on the standard die. The core is sized for 65% starting utilization in place of 53%, and the layout is built and signed off at 1.0 GHz alone (``signoff/kobellite_dfu_compact.toml``). ``make DIE=compact handoff_layout`` writes its views into ``build/handoff_compact/``, with the file names and writers of the Views table less the 1.2 GHz constraints and the second STIL protocol, and ``make DIE=compact views`` copies the small ones to ``views/compact/``. The released layout's identity is ``tools/layout_1_7_compact.txt``.
 
-Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 60 of the compact configuration on that layout.
+Every figure in this section was measured on the compact layout by the target that its line names, or comes from sign-off run 64 of the compact configuration on that layout.
 
 Integrating the compact die
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,7 +674,7 @@ The compact die has no 1.2 GHz grade, because it was neither built nor signed of
 Compact outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract written from the layout equals the committed one byte for byte (sign-off's ``rebuilt`` check in run 60).
+The die is 161.19 um square, with the core 156.87 um square and 2.16 um in from each edge. Its area of 25,982 um2 is 18% less than the standard die's 31,659 um2. The pins keep the standard die's layers, shapes, groups, order, pitch and bit order (Outline and pins), at positions derived from the compact die's macro places. ``make DIE=compact pin_table`` writes the table from ``views/compact/kobellite_dfu.lef``, and ``make DIE=compact check_pin_table`` fails when the two differ. The abstract written from the layout equals the committed one byte for byte (sign-off's ``rebuilt`` check in run 64).
 
 .. include:: pins_compact.rst
 
@@ -716,30 +711,30 @@ The M9 strap pairs are offset so that every pad covers two straps of each net, 3
    :header-rows: 1
 
    * - figure
-     - standard die, sign-off run 56
-     - compact die, sign-off run 60
+     - standard die, sign-off run 64
+     - compact die, sign-off run 64
    * - power at the sustained workload, SS, 1.0 GHz (mW)
-     - 29.69
-     - 29.30 (goal 29.6)
+     - 29.85
+     - 29.18 (goal 29.6)
    * - current a rail at 0.63 V (mA)
-     - 47.1
-     - 46.5
+     - 47.4
+     - 46.3
    * - current a bump, VDD and VSS (mA)
      - 5.9 on each
      - 9.3 and 11.6
    * - static drop on VDD at that power
-     - 1.30% (8.17 mV)
-     - 1.35% (8.52 mV)
+     - 1.30% (8.19 mV)
+     - 1.35% (8.50 mV)
    * - static drop on VSS at that power
-     - 0.88% (5.51 mV)
-     - 1.84% (11.62 mV)
+     - 0.88% (5.55 mV)
+     - 1.85% (11.65 mV)
 
 The worst drop of each rail lies at the weight banks on the east edge, and is judged against the specification's 2.4% at 1.0 times the power. The currents are the power divided by the supply voltage and by the bump count of the rail. The SRAMs are counted as for the standard die (Supplies and bumps), so the power and the drop are estimates for that part, and the drop comes on top of the chip's.
 
 Compact clock and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those that ``make DIE=compact check_layout`` measured in the project checks of sign-off run 60, from which ``make DIE=compact handoff_layout`` writes ``build/handoff_compact/sdc/clock_insertion.txt``.
+The tree is built from the ``clk`` pin on the south edge and measured as on the standard die (Clock insertion and skew), with the compact die's constraints at 1.0 GHz. The figures below are those that ``make DIE=compact check_layout`` measured in the project checks of sign-off run 64, from which ``make DIE=compact handoff_layout`` writes ``build/handoff_compact/sdc/clock_insertion.txt``.
 
 .. list-table:: Latency of ``clk`` from its pin on the compact die (ps)
    :header-rows: 1
@@ -755,60 +750,60 @@ The tree is built from the ``clk`` pin on the south edge and measured as on the 
      - reference, late
    * - func, bist
      - SS
-     - 13,897
-     - 247.8
-     - 264.5
-     - 279.3
-     - 31.6
-     - 224.7
-     - 263.5
+     - 13,856
+     - 238.4
+     - 256.7
+     - 274.3
+     - 35.9
+     - 214.5
+     - 259.2
    * - shift, capture
      - SS
-     - 13,950
-     - 247.8
-     - 264.4
-     - 279.3
-     - 31.6
-     - 224.6
-     - 263.4
+     - 13,913
+     - 238.4
+     - 256.7
+     - 274.3
+     - 35.9
+     - 216.7
+     - 256.6
    * - func, bist
      - FF
-     - 13,897
-     - 151.4
-     - 162.3
-     - 173.0
-     - 21.6
-     - 137.6
-     - 160.2
+     - 13,856
+     - 144.6
+     - 156.5
+     - 166.3
+     - 21.7
+     - 134.0
+     - 160.1
    * - shift, capture
      - FF
-     - 13,950
-     - 150.1
-     - 162.3
-     - 173.0
-     - 22.9
-     - 139.4
-     - 162.4
+     - 13,913
+     - 142.5
+     - 156.5
+     - 166.3
+     - 23.8
+     - 131.3
+     - 153.7
 
-Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_requant.pop_sum[3]``, and in shift and capture ``u_mac_array.g_column[3].u_column.product[121]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[21]`` in every mode, 110.2 to 129.8 ps from the ``tap_tck`` pin at SS and 68.4 to 79.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_regport.request_address[2]``, 114.7 to 135.6 ps from its pin at SS and 65.9 to 76.6 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
+Every mode keeps the specification's 350 ps of insertion and 80 ps of skew at SS, and all ten macro clock pins are among the sinks. In func and bist the reference register is ``u_regs.g_staging[2].word[22]``, and in shift and capture ``u_requant.result_channel[3]``. The ``tap_tck`` budgets count from ``u_tap.data_shift[9]`` in every mode, 110.7 to 130.7 ps from the ``tap_tck`` pin at SS and 68.3 to 79.6 ps at FF. The ``reg_clk`` budgets of func and bist count from ``u_reset_sync_reg.stage_1``, 124.3 to 146.5 ps from its pin at SS and 71.1 to 82.6 ps at FF. The reference registers differ from the standard die's because each is chosen on its own layout.
 
-.. list-table:: Sign-off run 60, compact die
+.. list-table:: Sign-off run 64, compact die
    :header-rows: 1
 
    * - figure
      - compact die
      - floor or bar
    * - worst setup slack at SS (a MAC column, ``operand_column`` to ``product``)
-     - +27.9 ps
+     - +27.1 ps
      - +20 ps
-   * - worst hold slack at FF (``u_weight_store.g_bank[1].u_collar.expected_1`` to the scan input of ``u_requant.result_clamped``)
-     - +11.1 ps
+   * - worst hold slack at FF (``u_out_stream.g_beat[1].clamped[1]`` to the scan input of ``u_out_stream.g_beat[1].depth[13]``)
+     - +11.9 ps
      - +9 ps
    * - port-register skew of ``clk`` at SS
-     - 13.5 ps
+     - 15.0 ps
      - 50 ps (5% of 1.0 ns)
    * - clock slew at TT
-     - 33.4 ps
+     - 34.1 ps
      -
 
 The balancing window is derived as for the standard die (Balancing with the chip), from the functional port slacks of the 1.0 GHz constraints.
@@ -823,19 +818,19 @@ The balancing window is derived as for the standard die (Balancing with the chip
      - window about the reference
      - chip's insertion at the pin
    * - SS
-     - 244.1
-     - 189.9 (``s_axis_tready`` setup)
-     - 317.4 (``m_axis_tready`` setup)
-     - -54.2 to +73.3
-     - 105.9, within 32.6 to 160.1
+     - 236.8
+     - 164.3 (``s_axis_tready`` setup)
+     - 319.3 (``m_axis_tready`` setup)
+     - -72.5 to +82.4
+     - 113.2, within 30.7 to 185.7
    * - FF
-     - 148.9
-     - 82.7 (``m_axis_tready`` hold)
-     - 279.6 (``s_axis_tready`` hold)
-     - -66.2 to +130.7
+     - 147.1
+     - 85.1 (``m_axis_tready`` hold)
+     - 274.4 (``s_axis_tready`` hold)
+     - -62.0 to +127.3
      - no neighbours' figure at FF
 
-With the neighbours at 350 ps, the chip's insertion to the compact die's pin should be 105.9 ps, and anything from 32.6 to 160.1 ps keeps every port within its budget. The window is 127.5 ps wide against the standard die's 85.0 ps, because its port slacks are those of the 1 ns period. A chip tree that delivers the standard die's target of 121.1 ps therefore also fits the compact die. Scaled from SS to FF as the block's own tree scales (by about 0.61), the target gives an edge near 150 ps at FF, inside the window.
+With the neighbours at 350 ps, the chip's insertion to the compact die's pin should be 113.2 ps, and anything from 30.7 to 185.7 ps keeps every port within its budget. The window is 154.9 ps wide against the standard die's 78.8 ps, because its port slacks are those of the 1 ns period. A chip tree that delivers the standard die's target of 117.8 ps therefore also fits the compact die. Scaled from SS to FF as the block's own tree scales (by about 0.61), the target gives an edge near 144 ps at FF, inside the window.
 
 Compact timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,17 +845,17 @@ The models (``views/compact/kobellite_dfu_SS.lib`` and ``kobellite_dfu_FF.lib``)
      - worst difference
    * - SS
      - 298
-     - 0.61 ps (``m_axis_tdata[23]``)
+     - 0.61 ps (``scan_out[2]``)
    * - FF
      - 298
-     - 0.43 ps (``m_axis_tuser[0]``)
+     - 0.43 ps (``scan_out[2]``)
 
 The constraints of the four modes in ``sdc/1000mhz/`` were read against the compact die's routed netlist (``build/handoff_compact/sdc/1000mhz/check.log``) with no message, no unclocked register pin and no unconstrained endpoint, and no spare pin had to be left out. The SPEF files are one extraction, as on the standard die.
 
 Compact scan test
 ~~~~~~~~~~~~~~~~~
 
-The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. Behind a clock gate or the test clock mux a run takes the flops of a tile 6.48 um square, against 8.64 um on the standard die, which keeps the chain wire under 4% on the denser die at the cost of more lockup latches. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured the chains as follows in the project checks of sign-off run 60.
+The compact die keeps the 16 chains of 11,613 scan flops and the standard die's scan entry, shift and capture (Scan test), with the chains ordered on its own placement. Behind a clock gate or the test clock mux a run takes the flops of a tile 6.48 um square, against 8.64 um on the standard die, which keeps the chain wire under 4% on the denser die at the cost of more lockup latches. ``make DIE=compact check_layout`` (``build/kobellite_dfu_compact/logs/scan_check.log``) measured the chains as follows in the project checks of sign-off run 64.
 
 .. list-table::
    :header-rows: 1
@@ -872,16 +867,16 @@ The compact die keeps the 16 chains of 11,613 scan flops and the standard die's 
      - 725 (chains 0, 5 and 10) and 726, spread 0.14%
      - 1%
    * - lockup latches
-     - 2,225, at every change of clock branch
+     - 2,188, at every change of clock branch
      -
    * - scan chain wire
-     - 14,301 um of 382,978 um of routed signal wire, 3.73%
+     - 14,265 um of 377,861 um of routed signal wire, 3.78%
      - 4%
    * - SLVT cells
-     - 316 of 44,353, 0.7%
+     - 347 of 44,825, 0.8%
      - 35%
 
-2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux, as on the standard die. The compact die has 474 more lockup latches than the standard die's 1,751, so its chain definitions and STIL protocol are its own and cannot be exchanged with the standard die's.
+2,406 of the flops are on the ungated root clock, and the others behind 235 clock gates and the test clock mux, as on the standard die. The compact die has 492 more lockup latches than the standard die's 1,696, so its chain definitions and STIL protocol are its own and cannot be exchanged with the standard die's.
 
 .. list-table:: ``scan_en`` timing on the compact die (ps)
    :header-rows: 1
@@ -890,34 +885,34 @@ The compact die keeps the 16 chains of 11,613 scan flops and the standard die's 
      - SS
      - FF
    * - ``scan_en`` arrival at its pins after its port edge
-     - 125.2 to 1,358.0
-     - 63.7 to 661.7
+     - 135.6 to 1,830.4
+     - 68.7 to 896.8
    * - ``clk`` latency at the clock pins of those flops and gates
-     - 125.7 to 279.3
-     - 79.7 to 173.0
+     - 115.2 to 274.3
+     - 72.6 to 166.3
    * - required from a ``scan_en`` edge to the next ``clk`` edge
-     - 1,270.2
-     - 616.3
+     - 1,797.6
+     - 878.8
    * - required from a ``clk`` edge to the next ``scan_en`` edge
-     - 139.9
-     - 111.3
+     - 126.2
+     - 103.2
    * - ``scan_en_setup_before_clk``
-     - 1,380
+     - 1,900
      -
    * - ``scan_en_hold_after_clk``
-     - 240
+     - 230
      -
 
-The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 98 free spare flops left out. The setup figure is set at ``u_requant.g_channel[19].scale[2]`` at SS and at the clock gate ``u_requant.g_channel[3].u_bias_gate.u_icg`` at FF, and the hold figure at ``u_mac_array.g_column[2].u_column.operand_column[14]`` at both corners. The tester must place a ``scan_en`` edge 1,380 ps before the next ``clk`` edge, against 1,690 ps on the standard die.
+The figures are those of ``build/handoff_compact/timing/scan_enable.txt``, over the same 11,858 pins, with the scan enable pins of the 98 free spare flops left out. The setup figure is set at the clock gate ``u_requant.g_channel[20].u_scale_gate.u_icg`` at SS and at the clock gate ``u_requant.g_channel[16].u_scale_gate.u_icg`` at FF, and the hold figure at ``u_mac_array.g_column[0].u_column.operand_column[6]`` at both corners. The tester must place a ``scan_en`` edge 1,900 ps before the next ``clk`` edge, against 1,050 ps on the standard die.
 
-The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 2,225 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. On the compact die's routed netlist, the STIL replay passed all 23,235 compares, and in sign-off run 60 a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
+The one protocol, ``kobellite_dfu.stil``, captures at 1,000 ps, and its waveform tables are those of the standard die's ``kobellite_dfu_1000mhz.stil``. The STIL check passed with 16 chains, 11,613 scan cells and 2,188 lockup latches, and with ``scan_en`` leading ``clk`` by 10,500 ps and trailing it by 500 ps. On the compact die's routed netlist, the STIL replay passed all 23,235 compares, and in sign-off run 64 a copy with the ``ScanInversion`` of chain 3 flipped failed 1,452 of them. The scan shift simulation of all 16 chains from the hand-off's chain definitions passed with no mismatch.
 
-The compact die's project checks in sign-off run 60 repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
+The compact die's project checks in sign-off run 64 repeated these on its routed netlist (``make DIE=compact routed_simulations``): the scan shift of the 16 chains (790 shifts), the STIL replay (23,235 compares), the four-state simulation at 1.0 ns with its seven control outputs known from 0 to 400 cycles after reset, and the six BIST runs through the TAP at 1.0 ns, each planted memory fault caught with its status.
 
 Compact spare cells
 ~~~~~~~~~~~~~~~~~~~
 
-The compact die carries 98 spare groups of the standard die's six cells, 588 cells in all, on a grid of 11.6 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 25.22 um from it. The GDS carries 22,611 filler cells, 29,527 decap cells and 3,334 tap cells, and no metal fill.
+The compact die carries 98 spare groups of the standard die's six cells, 588 cells in all, on a grid of 11.6 um in place of 12.8 um, since the groups take the same share of the cell area on a smaller core. ``build/handoff_compact/kobellite_dfu_spares.txt`` lists them in the form of the Spare cells section, and every one is free. Each spare flop is clocked from the leaf of its nearest flop on the ungated core clock, the farthest 29.21 um from it. The GDS carries 22,331 filler cells, 29,486 decap cells and 3,334 tap cells, and no metal fill.
 
 
 
@@ -944,14 +939,14 @@ What was not done or measured
    * - no antenna figures in the abstract
      - the abstract writer gives none, so nets that the chip routes to the block's pins are not checked for antennas against the block's gates
    * - no metal fill
-     - the kit's deck asks for none, and sign-off's DRC passed without it on releases 1.1 to 1.6
+     - the kit's deck asks for none, and sign-off's DRC passed without it on releases 1.1 to 1.7
    * - the balancing window at FF gives no insertion for the chip's tree
      - the neighbours' 350 ps is given at SS only
    * - the ``scan_en`` times count from the block's pins
      - the chip's path from the tester to those pins is not known to the block and comes on top, beyond the 100 ps margin
-   * - the broken copies of the arcs and constraint checks, the STIL check's other cases and the STIL replay's other copies were not run on release 1.6
-     - these checks have not changed since release 1.4, and their broken copies were run on earlier releases. On release 1.6 every check passed, and in sign-off run 56 the STIL check and the STIL replay each failed on one broken copy of the protocol
+   * - the broken copies of the arcs and constraint checks, the STIL check's other cases and the STIL replay's other copies were not run on release 1.7
+     - these checks have not changed since release 1.4, and their broken copies were run on earlier releases. On release 1.7 every check passed, and in sign-off run 64 the STIL check and the STIL replay each failed on one broken copy of the protocol
    * - no 1.2 GHz figures for the compact die
      - the compact die is built and judged at 1.0 GHz only
-   * - the broken copies of the arcs, constraint and STIL checks were not run on the compact die of release 1.6
-     - these checks are the standard die's, unchanged. On the compact die every check passed, and in sign-off run 60 the STIL replay failed on one broken copy of the protocol
+   * - the broken copies of the arcs, constraint and STIL checks were not run on the compact die of release 1.7
+     - these checks are the standard die's, unchanged. On the compact die every check passed, and in sign-off run 64 the STIL replay failed on one broken copy of the protocol
