@@ -510,3 +510,35 @@ Figures up to run 04 are at SS in the functional mode, with ideal clocks and wir
      - 0
      - 0
      - 17,332
+   * - 61 the extended testbench on release 1.6's RTL: reset_core fails at both grades on a refused WEIGHT_DATA write that changed its word (record 37)
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 62 repaired RTL: bench at both grades, coverage, 26 of 30 and 18 of 20 mutants (record 37)
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 63 trial layouts of release 1.7, sign-off's slack check at 1.2 GHz on the standard die; the compact die first laid out from the old netlist (record 37)
+     - sign-off (slack)
+     - +26.6
+     - 0
+     - +11.2
+     - 0
+     -
+     - 17,291
+   * - 64 full sign-off at f731220: all three configurations passed, both dies' project checks passed (record 37)
+     - sign-off
+     - +26.6 (1.2 GHz), +193.6 (1.0 GHz), +27.1 (compact)
+     - 0
+     - +11.2 (standard), +11.9 (compact)
+     - 0
+     - 0
+     - 17,291 (standard), 17,369 (compact)
